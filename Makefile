@@ -1,0 +1,134 @@
+# Every level is built in build/<design>/ by one script per stage, with a
+# checkpoint after each. A stage runs again only when the content of its
+# inputs or settings changes, so fresh checkouts reuse what is built.
+
+THREADS ?= 4
+BUILD ?= build
+export THREADS
+
+include tools/tools.mk
+
+ifeq ($(DESIGN),)
+
+# LEVEL TARGETS
+LEVEL_STAGES := synth floorplan pdn scan-swap global-place scan-stitch \
+                detail-place place abstract cts global-route detail-route final \
+                ci check-floorplan early equiv clean
+
+.PHONY: all model ci-engine $(foreach s,$(LEVEL_STAGES),$(s)-engine $(s)-cluster)
+
+all: place-engine abstract-engine $(if $(wildcard flow/npc_cluster.mk rtl/top/npc_cluster.v),place-cluster)
+
+$(addsuffix -engine,$(LEVEL_STAGES)):
+	$(MAKE) --no-print-directory DESIGN=npc_engine $(@:-engine=)
+
+$(addsuffix -cluster,$(LEVEL_STAGES)):
+	$(MAKE) --no-print-directory DESIGN=npc_cluster $(@:-cluster=)
+
+model:
+	$(MAKE) -C model/murphi
+
+else
+
+LEVEL := $(patsubst npc_%,%,$(DESIGN))
+RESULTS := $(BUILD)/$(DESIGN)
+REPORTS := $(RESULTS)/reports
+LOGS := $(RESULTS)/logs
+STAMPS := $(RESULTS)/stamps
+
+# PLATFORM
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+VT_ORDER := LVT RVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+corner_libs = $(foreach vt,$(VT_ORDER), \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+SC_LEFS := $(foreach vt,$(VT_ORDER),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+SC_GDS := $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+include flow/$(DESIGN).mk
+
+# Macro views come after the cells, because the first Liberty file sets the units.
+LIB_FILES_SS := $(call corner_libs,SS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EXTRA_LIBS_SS)
+LIB_FILES_FF := $(call corner_libs,FF) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EXTRA_LIBS_FF)
+LIB_FILES_TT := $(call corner_libs,TT) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EXTRA_LIBS_TT)
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef) $(EXTRA_LEFS)
+
+export DESIGN LEVEL RESULTS REPORTS LOGS PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS \
+       LIB_FILES_SS LIB_FILES_FF LIB_FILES_TT VERILOG_FILES SDC_FUNC SDC_SHIFT
+
+# Settings that change a stage's result are part of its stamp.
+export STAMP_SETTINGS := $(foreach v,$(sort $(FLOW_SETTINGS)),$(v)=$($(v)))
+COMMON_INPUTS := Makefile tools/tools.mk flow/$(DESIGN).mk flow/common.tcl flow/stamp.sh
+stage = flow/stamp.sh $(STAMPS)/$(1) "$(2)" "$(COMMON_INPUTS) $(3)" $(LOGS)/$(1).log
+
+# STAGES
+.PHONY: synth floorplan pdn scan-swap global-place scan-stitch detail-place place \
+        abstract ci check-floorplan early equiv clean
+
+synth:
+	@$(call stage,1_synth,$(RESULTS)/1_synth.v,$(VERILOG_FILES) $(SDC_FUNC) $(SYNTH_INPUTS)) $(SYNTH_CMD)
+
+floorplan: synth
+	@$(call stage,2_floorplan,$(RESULTS)/2_floorplan.odb,$(RESULTS)/1_synth.v $(SDC_FUNC) $(FLOORPLAN_TCL) flow/floorplan.tcl) \
+	    $(PNR_CMD) $(FLOORPLAN_TCL)
+
+pdn: floorplan
+	@$(call stage,3_pdn,$(RESULTS)/3_pdn.odb,$(RESULTS)/2_floorplan.odb $(PDN_TCL)) $(PNR_CMD) $(PDN_TCL)
+
+scan-swap: pdn
+	@$(call stage,4_scan_swap,$(RESULTS)/4_scan_swap.odb,$(RESULTS)/3_pdn.odb flow/scan_swap.tcl) \
+	    $(PNR_CMD) flow/scan_swap.tcl
+
+global-place: scan-swap
+	@$(call stage,5_global_place,$(RESULTS)/5_global_place.odb,$(RESULTS)/4_scan_swap.odb $(SDC_FUNC) flow/global_place.tcl) \
+	    $(PNR_CMD) flow/global_place.tcl
+
+scan-stitch: global-place
+	@$(call stage,6_scan_stitch,$(RESULTS)/6_scan_stitch.odb $(RESULTS)/6_scan_stitch.def $(RESULTS)/6_scan_stitch.v,$(RESULTS)/5_global_place.odb flow/scan_stitch.tcl) \
+	    $(PNR_CMD) flow/scan_stitch.tcl
+
+detail-place: scan-stitch
+	@$(call stage,7_detail_place,$(RESULTS)/7_detail_place.odb $(RESULTS)/7_detail_place.def,$(RESULTS)/6_scan_stitch.odb $(SDC_FUNC) flow/detail_place.tcl) \
+	    $(PNR_CMD) flow/detail_place.tcl
+
+place: detail-place
+
+# The abstract is written from one corner per session, so that no view takes
+# another corner's clock-to-output.
+ABSTRACT_CORNERS ?= ss ff tt
+ABSTRACT_SOURCE ?= 7_detail_place
+abstract: $(if $(filter 7_detail_place,$(ABSTRACT_SOURCE)),detail-place,floorplan)
+	@$(foreach c,$(ABSTRACT_CORNERS),$(call stage,abstract_$(c),$(RESULTS)/$(DESIGN)_$(c).lib $(RESULTS)/$(DESIGN).lef,$(RESULTS)/$(ABSTRACT_SOURCE).odb $(SDC_FUNC) $(ABSTRACT_TCL)) \
+	    env ABSTRACT_CORNER=$(c) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(PNR_CMD) $(ABSTRACT_TCL) &&) true
+
+# CHECKS
+ci: scan-stitch
+	@$(call stage,ci_checks,$(REPORTS)/ci_checks.rpt,$(RESULTS)/6_scan_stitch.odb $(SDC_FUNC) flow/ci_checks.tcl) \
+	    $(PNR_CMD) flow/ci_checks.tcl
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_STAGE=6_scan_stitch
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early EARLY_DEF=$(RESULTS)/6_scan_stitch.def
+
+FLOORPLAN_CHECK_STAGE ?= 7_detail_place
+check-floorplan:
+	$(PNR_CMD) tests/check_floorplan.tcl $(RESULTS)/$(FLOORPLAN_CHECK_STAGE).odb
+
+equiv: scan-stitch
+	@$(call stage,equiv,$(REPORTS)/equiv.rpt,$(RESULTS)/6_scan_stitch.v $(VERILOG_FILES) tools/equiv.sh) \
+	    $(EQUIV_CMD) $(RESULTS)/6_scan_stitch.v
+
+EARLY_DEF ?= $(RESULTS)/7_detail_place.def
+early:
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
+
+clean:
+	rm -rf $(RESULTS)
+
+endif

@@ -1,0 +1,50 @@
+# SOURCES
+VERILOG_FILES := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/engine/*.v))
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x21
+SDC_FUNC := constraints/npc_engine_func.sdc
+SDC_SHIFT := constraints/npc_engine_shift.sdc
+
+# SYNTHESIS
+# RESULT_SLOTS brings the engine nearest its planned 26,000 cells.
+RESULT_SLOTS ?= 8
+SYNTH_PARAMETERS := RESULT_SLOTS=$(RESULT_SLOTS)
+CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
+# Flops map to DFFHQN, whose scan twin is SDFH, and never to SLVT, which the
+# kit update bans for sequential cells.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFF*_SL DHL*_SL DLL*_SL ICG*_SL
+
+# FLOORPLAN
+FLOORPLAN_TCL := flow/floorplan_engine.tcl
+CORE_UTILIZATION := 54
+CORE_ASPECT_RATIO := 1.5
+CORE_MARGIN := 1.08
+DIE_WIDTH :=
+DIE_HEIGHT :=
+PIN_LAYER := M5
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M6
+MACRO_HALO := 2.0
+TAG_SRAM_GAP := 6.0
+TAPCELL_DISTANCE := 25
+
+# POWER GRID
+PDN_TCL := flow/pdn_engine.tcl
+
+# PLACEMENT
+PLACE_DENSITY := 0.62
+CLOCK_LATENCY_PS := 250
+SPARE_FRACTION := 0.005
+
+# SCAN
+SCAN_CHAINS := 4
+# Synchronizer flops stay out of the chains.
+SCAN_EXCLUDE_MODULES := npc_sync npc_reset_sync
+
+# ABSTRACT
+ABSTRACT_TCL := flow/abstract_engine.tcl
+
+FLOW_SETTINGS := VERILOG_FILES MACROS RESULT_SLOTS SYNTH_PARAMETERS CLOCK_GATE_CELL DONT_USE_CELLS \
+    CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN DIE_WIDTH DIE_HEIGHT PIN_LAYER MIN_ROUTING_LAYER \
+    MAX_ROUTING_LAYER MACRO_HALO TAG_SRAM_GAP TAPCELL_DISTANCE PLACE_DENSITY CLOCK_LATENCY_PS \
+    SPARE_FRACTION SCAN_CHAINS SCAN_EXCLUDE_MODULES
+export $(FLOW_SETTINGS) TOP
