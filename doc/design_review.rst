@@ -1,0 +1,202 @@
+Suleja-NPC design review
+========================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it and recomputing its
+budgets. Each finding below was shown with a failing case. Every fix is in
+the specification, and each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - DR-01
+     - serious
+     - Only the work half was mapped, so the next packet's lookups could not
+       start early. An IPv6 LPM of 7 levels costs 7(L + 3) + 6 cycles, and
+       with about 55 cycles of other work the 192-cycle budget held only for
+       L of 15 or less. Slots beyond 2 bought nothing.
+     - The loaded other half is readable, with a ``next loaded`` status bit.
+       Both memory latencies are stated (16 and 24 in the workload, 64 at
+       most), and the specification gives the per-protocol budget.
+     - ``+test=workload`` with its two figures against the goals.
+       ``+test=slots`` reads the next half and launches its lookups before
+       ``DONE``.
+   * - DR-02
+     - serious
+     - A return registered in one cycle released a load held in MEM, which
+       read the slot register before the slot took the new data. A launch
+       held on the same slot set pending as the return cleared it, and with
+       clear winning a later load read stale data without stalling.
+     - The returned data is bypassed into the MEM load on a slot match.
+       Setting pending wins over clearing it.
+     - ``+test=slots`` (launch and return on one slot in one cycle, return
+       releasing a held load). The lookup slot model in ``make model``.
+   * - DR-03
+     - serious
+     - With a flop on each side of the boundary and at mid-spine, about four
+       unload words arrived after ready fell. A lookup request seen for one
+       extra cycle was taken twice, and the second result overwrote the
+       slot.
+     - Boundary ports use credits or grants. Load and unload move whole
+       packets, and a request is a one-cycle pulse counted once.
+     - ``+test=backpressure`` with long and toggling header_out_ready stalls
+       and a check of one memory request set per launch.
+   * - DR-04
+     - serious
+     - The engine waited for half 1 while the distributor loaded packet 25
+       into half 0. The watchdog counted from the switch and never fired,
+       the order queue filled and input stopped for good.
+     - One next-half pointer, half 0 after reset, used by both loading and
+       switching. The watchdog counts from the end of the load.
+     - ``+test=malformed`` with widely spaced headers. The completion model
+       in ``make model``.
+   * - DR-05
+     - serious
+     - ``addi x1; nop; nop; add x2, x1, x1`` read the register file in the
+       cycle x1 was written, and no bypass covered distance 3.
+     - Write-through register file (WB to ID).
+     - ``+test=isa`` over every dependency distance from 1 to 4 for each
+       source operand.
+   * - DR-06
+     - serious
+     - A refill answered after a core reset alone was written into a new
+       miss's line with a valid tag. Beats after a reset cut went to an
+       unreset FIFO head. An old lookup tag 0 became the result of the
+       first new lookup.
+     - Both memories answer within 64 cycles. Responses during the reset, in
+       the 64 cycles after it or with nothing in flight are dropped and
+       counted, and both request valids stay low for those 64 cycles.
+     - ``+test=reset_core`` with lookups and refills in flight and answered
+       after the release, and an access in the first cycle after it. The
+       four-state reset simulation.
+   * - DR-07
+     - serious
+     - An APB read during a core reset held apb_ready low for the whole reset
+       and could hang the bus. A core reset just after an answer gave mixed
+       read data with no error, and a toggle handshake took the reset's
+       acknowledge flip as the next answer.
+     - The core's reset state is synchronized into ``pclk``, and such an
+       access ends at once with apb_slverr and a dropped write. Four-phase
+       handshake, each reset clearing its own end, and an unreset read data
+       holding register.
+     - ``+test=apb`` (access during a core reset). ``+test=reset_apb``
+       (presetn during an access and during a handshake, access in the
+       first cycle after).
+   * - DR-08
+     - serious
+     - A core reset after beats 1 and 2 left the parser to send beats 3 and
+       4 as a new header, so every later header was split. The traffic
+       manager got two beats with no last. Ready and valid with a
+       synchronous reset stayed live for a cycle after rst_n fell.
+     - Headers are delimited by ``last``, and a header whose ``last`` is not
+       on its fourth beat is dropped and counted. The traffic manager
+       applies the same rule. Every valid and ready output is gated by the
+       asynchronously asserted synchronizer output.
+     - ``+test=reset_core`` in the middle of an input and of an output
+       header. ``+test=malformed``.
+   * - DR-09
+     - serious
+     - From an all-ones start, a slot's pending bit behind a clock gate that
+       opened only on a launch or a return left reset at 1. The first launch
+       stalled for good and the watchdog then failed every packet.
+     - Every clock gate is held open while its reset is asserted.
+     - Sign-off gate simulation from all ones. The four-state reset
+       simulation, in which no control output is unknown after reset.
+   * - DR-10
+     - serious
+     - The top came to 592.4 x 244.8 um, which is 2.42:1. At 592 x 237 the
+       spine was 36 um, with 2,322 tracks for about 1,100 through-wires.
+     - About 630 x 252 um, with 24 um end regions and a 52 um spine.
+     - The CI floorplan check of aspect ratio, channel widths and spine
+       height. Global route overflow at the spine's middle.
+   * - DR-11
+     - serious
+     - In a 90.4 um core the 11.2 um tag SRAM could only stand in front of
+       the data SRAM's M4 pin face, blocking its read data or its address,
+       control and clock pins.
+     - The tag SRAM stands at least 6 um from that pin face behind a
+       keep-out, with its own pins facing the fetch logic.
+     - The CI floorplan check of keep-outs and macro orientation. The
+       engine's global route.
+   * - DR-12
+     - serious
+     - No engine pin carried the watchdog limit or the sequence number that
+       the completion unit checks.
+     - watchdog_limit, engine_enable and engine_error pins, and load_seq and
+       unload_seq sidebands.
+     - ``+test=errors`` (watchdog). The completion unit's sequence check in
+       every run.
+   * - DR-13
+     - serious
+     - One slot is about 230 cells, so 4 to 12 slots move the engine by
+       about 3.5%. A count above the estimate would pick 4 slots and miss
+       the throughput that assumes 8.
+     - The rule stands (nearest the cell estimate within 4 to 12), and the
+       throughput goals are not relaxed, so a setting below 8 must still
+       meet them.
+     - The engine's first synthesis count in the run records, then
+       ``+test=workload``.
+   * - DR-14
+     - serious
+     - 64 contexts of 173 bits came to about 11,100 flops, 65% of the top's
+       17,000 cells, in the middle of the spine.
+     - 16 contexts (4-bit tag), sized from about 9 in flight at 16 cycles.
+       A context keeps only the key bits its operation uses.
+     - The cluster's first synthesis against its estimate, in the run
+       records.
+   * - DR-15
+     - minor
+     - One key per bucket left about 11.5% of keys uninstallable at 25% load,
+       and the bucket's two words were read one after the other.
+     - Chained entries, with a chain pointer in the result word. The two
+       words are requested back to back.
+     - ``+test=mixed`` with hash collision chains of at least two.
+   * - DR-16
+     - minor
+     - The engine figure left out the switch after ``DONE`` (about 3
+       cycles), so 192 allowed about 24.4 at header_out.
+     - The figure is the mean interval between successive hand-backs of one
+       engine.
+     - ``+test=workload``.
+   * - DR-17
+     - minor
+     - A chain stitched by location could end on a synchronizer's first
+       stage, which fails the crossings check after layout.
+     - Synchronizer flops stay out of the chains.
+     - Sign-off crossings on the routed levels. The CI scan check of chain
+       ends.
+   * - DR-18
+     - minor
+     - The ECO margin trial scaled only RC. The ban also turns SLVT flops
+       into LVT (42.4 to 51.7 ps clock to output) and removes BUFx2, the
+       flow's hold buffer.
+     - The base uses the library as released. The margin trial swaps the
+       banned cells as well as scaling RC.
+     - The margin trial's run record, before RTL freeze.
+   * - DR-19
+     - minor
+     - A 1.0% and 2.0% split gave the top too little. The kit's own
+       measurement was 2.7% at 1.6 W/mm2 with single-point bumps 50 um
+       apart, against about 0.2% inside a block.
+     - 0.5% for the engine and 2.5% for the top, with pad-sized feed points
+       and a power estimate in the specification.
+     - Sign-off ir at both levels.
+   * - DR-20
+     - minor
+     - 550 ps stated as a mean left 50 ps to the 600 ps limit before derate
+       and skew.
+     - 550 ps is the latest arrival at SS with the late derate, with 250 ps
+       at the top and 250 ps in the engine.
+     - The project's flat clock script over every register of the cluster.
+   * - DR-21
+     - minor
+     - With the boundary and mid-spine registers a drain takes about 15
+       cycles, not 10.
+     - Still under 24. The figure in the specification is corrected.
+     - ``+test=workload``.

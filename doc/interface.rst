@@ -1,0 +1,357 @@
+Suleja-NPC interfaces
+=====================
+
+This note gives what is seen at the ports and registers of npc_cluster and
+npc_engine. Signals are active high unless named ``_n``. Every port but
+``pclk``, ``presetn`` and the APB signals is timed on the rising edge of
+``clk``. A valid and ready pair transfers on an edge where both are 1.
+
+
+Cluster ports
+-------------
+
+================== ===== ===== ====== ==============================================
+Port               Dir   Width Edge   Meaning
+================== ===== ===== ====== ==============================================
+header_in_valid    in    1     west   a beat is offered
+header_in_ready    out   1     west   the cluster takes the beat
+header_in_data     in    128   west   beat data, header byte 16b + j in bits 8j+7:8j
+header_in_desc     in    64    west   descriptor, valid with the first beat
+header_in_last     in    1     west   marks the fourth beat
+header_out_valid   out   1     east   a beat is offered
+header_out_ready   in    1     east   the traffic manager takes the beat
+header_out_data    out   128   east   as header_in_data
+header_out_desc    out   64    east   descriptor, valid with the first beat
+header_out_last    out   1     east   marks the fourth beat
+lookup_req_valid   out   1     north  a lookup memory read is offered
+lookup_req_ready   in    1     north  the memory takes the read
+lookup_req_addr    out   32    north  byte address, 16-byte aligned
+lookup_req_tag     out   4     north  tag (the accelerator's context)
+lookup_rsp_valid   in    1     north  a response word
+lookup_rsp_tag     in    4     north  tag of the request it answers
+lookup_rsp_data    in    128   north  the 16 bytes at the address, byte 0 in 7:0
+refill_req_valid   out   1     north  a line read is offered
+refill_req_ready   in    1     north  the store takes the read
+refill_req_addr    out   32    north  byte address, 64-byte aligned
+refill_rsp_valid   in    1     north  a beat of a line
+refill_rsp_data    in    128   north  beat data, beat 0 holds bytes 0 to 15
+pclk               in    1     south  APB clock, 100 MHz
+presetn            in    1     south  APB reset, asynchronous, active low
+apb_sel            in    1     south  PSEL
+apb_enable         in    1     south  PENABLE
+apb_write          in    1     south  PWRITE
+apb_addr           in    12    south  PADDR, byte address
+apb_wdata          in    32    south  PWDATA
+apb_rdata          out   32    south  PRDATA
+apb_ready          out   1     south  PREADY
+apb_slverr         out   1     south  PSLVERR, valid with apb_ready
+clk                in    1     south  core clock, 900 MHz
+rst_n              in    1     south  core reset, asynchronous, active low
+scan_en            in    1     south  shift enable, 0 in functional mode
+scan_in            in    40    south  chain inputs
+scan_out           out   40    south  chain outputs
+================== ===== ===== ====== ==============================================
+
+Header streams
+~~~~~~~~~~~~~~
+
+A header is exactly four beats. The descriptor is sampled with the first
+beat and ``last`` is 1 on the fourth beat only. A sender holds valid, data,
+descriptor and last steady from the cycle valid rises until the beat is
+taken, except when the sender's logic is reset. Ready may change in any
+cycle. Both cluster outputs are registered, and header_in is taken into a
+skid buffer, so the cluster's ready never depends combinationally on its
+valid and header_out_valid never depends on header_out_ready.
+
+Headers are delimited by ``last``. A run of beats that ends in ``last`` and
+is not exactly four beats long is a malformed header. On header_in the
+cluster takes every beat of it, drops it and counts it in
+``HEADERS_DROPPED``. On header_out the cluster sends a malformed header only
+when a core reset cuts a header short, and the receiver must discard it.
+
+Headers leave in the order they arrived, less those dropped. Each leaves
+with the descriptor that the forwarding program wrote.
+
+Lookup memory
+~~~~~~~~~~~~~
+
+The cluster reads the chip's lookup memory with a tagged request and
+response. A request transfers when lookup_req_valid and lookup_req_ready
+are both 1, and the cluster then holds address and tag steady while valid
+is 1. The memory must:
+
+- return exactly one response for every request taken, with the tag of the
+  request;
+- return every response within 64 cycles of taking its request;
+- return responses with the same tag in the order of their requests.
+  Responses with different tags may return in any order.
+
+There is no response ready, because a context is held for every tag in
+flight. At most 16 requests are outstanding. The accelerator sends the two
+words of a hash entry back to back with one tag, so their responses return
+in address order.
+
+Instruction store
+~~~~~~~~~~~~~~~~~
+
+A refill request transfers when refill_req_valid and refill_req_ready are
+both 1, with address steady while valid is 1. The store returns the 64-byte
+line as four beats, beat 0 first, one per refill_rsp_valid. Lines return in
+request order, and every beat of a line arrives within 64 cycles of taking
+its request. Beats of a line may have gaps between them. At most eight lines
+are outstanding, one per engine.
+
+APB
+~~~
+
+The APB port is an APB3 slave on ``pclk``. A transfer has a setup cycle
+(apb_sel 1, apb_enable 0) and then an access phase (apb_sel 1, apb_enable 1)
+that lasts until apb_ready is 1. Address, write and write data stay steady
+through the transfer. apb_rdata and apb_slverr are valid in the cycle
+apb_ready is 1.
+
+Each access crosses to ``clk`` and back through two-flop synchronizers. An
+access that completes normally therefore has wait states, of which the
+count depends on the phase of the two clocks. An access that meets a core
+reset completes without waiting for the core, as given below.
+
+Only 32-bit accesses exist. apb_addr[1:0] is ignored.
+
+
+APB registers
+-------------
+
+============ ================= ====== ============= ================================================
+Address      Name              Access Reset         Meaning
+============ ================= ====== ============= ================================================
+0x000        ID                R      0x4E50_0100   identification
+0x004        ENGINE_ENABLE     RW     0x0000_00FF   bit e enables loads into engine e
+0x008        WATCHDOG_LIMIT    RW     0x0000_0800   [15:0] cycles from load to forced hand-back, 0 off
+0x00C        ENGINE_ERROR      R/W1C  0             bit e set by engine e's error pulse
+0x010        HASH_BASE         RW     0             byte address, 32-byte aligned
+0x014        HASH_MASK         RW     0             [23:0] index mask, entries less 1
+0x018        TRIE4_BASE        RW     0             byte address, 16-byte aligned
+0x01C        TRIE6_BASE        RW     0             byte address, 16-byte aligned
+0x020        PACKETS_IN        R      0             headers taken into engines
+0x024        PACKETS_OUT       R      0             headers sent on header_out
+0x028        HEADERS_DROPPED   R      0             malformed headers dropped at header_in
+0x02C        LOOKUPS           R      0             lookup operations completed
+0x030        RESPONSES_DROPPED R      0             lookup and refill responses dropped
+0x034        SEQUENCE_ERRORS   R      0             unloads whose sequence number was not expected
+============ ================= ====== ============= ================================================
+
+- Every register is in the ``clk`` domain and returns to its reset value on
+  a core reset. ``presetn`` does not touch them.
+- The counters are 32 bits, wrap, and are cleared only by the core reset.
+- A write to a read-only register is ignored without an error.
+- Bits of a register that are not listed read 0 and ignore writes.
+
+
+Engine ports
+------------
+
+Every engine port is registered just inside the engine, and no ready is
+used combinationally across the boundary. Every control crossing the
+boundary is a one-cycle pulse or a whole-packet transfer, so any number of
+register stages may lie between an engine and the units it talks to.
+
+================ ===== ===== ==========================================================
+Port             Dir   Width Meaning
+================ ===== ===== ==========================================================
+clk              in    1     core clock
+rst_n            in    1     core reset, asynchronous, synchronized inside
+engine_id        in    3     engine number, tied at the top
+engine_enable    in    1     0 stops new load credits, all else goes on
+watchdog_limit   in    16    cycles from the end of a load, 0 disables the watchdog
+engine_error     out   1     one-cycle pulse per error or watchdog hand-back
+load_valid       in    1     one word of a packet
+load_ready       out   1     load credit pulse
+load_data        in    64    word 0 descriptor, words 1 to 8 header
+load_last        in    1     with word 8
+load_seq         in    5     sequence number, sampled with word 0
+unload_valid     out   1     one word of a packet
+unload_ready     in    1     unload grant pulse
+unload_data      out   64    word 0 descriptor (bit 63 set on error), words 1 to 8 header
+unload_last      out   1     with word 8
+unload_seq       out   5     sequence number of the packet, with every word
+lookup_req_valid out   1     request pulse
+lookup_req_ready in    1     request credit pulse
+lookup_req_key   out   128   key, KEY3 in bits 127:96
+lookup_req_op    out   2     operation, see below
+lookup_req_slot  out   4     result slot
+lookup_rsp_valid in    1     result pulse
+lookup_rsp_slot  in    4     result slot
+lookup_rsp_data  in    128   result
+refill_req_valid out   1     line request pulse
+refill_req_ready in    1     refill credit pulse
+refill_req_addr  out   32    line byte address, 64-byte aligned
+refill_rsp_valid in    1     one beat of the line
+refill_rsp_data  in    128   beat data, beat 0 first
+scan_en          in    1     shift enable
+scan_in          in    4     chain inputs
+scan_out         out   4     chain outputs
+================ ===== ===== ==========================================================
+
+Valid, ready and error outputs are 0 from the assertion of rst_n itself.
+Data outputs are undefined until their first valid.
+
+Packet load
+~~~~~~~~~~~
+
+The engine pulses load_ready once for each packet it can take. It gives a
+credit when its next half is empty, engine_enable is 1 and no credit for
+that half is outstanding. After a credit the top sends exactly nine words,
+one per cycle of load_valid, with load_last on the ninth. Words may have
+gaps between them. The engine holds at most one credit outstanding.
+
+Packet unload
+~~~~~~~~~~~~~
+
+The completion unit pulses unload_ready to grant one whole packet, only to
+the engine at the head of its order queue and only when it has room for
+nine words. The engine remembers one grant. When its unloading half is
+ready it sends nine words on nine consecutive cycles with unload_valid 1,
+unload_last on the ninth and unload_seq on every word.
+
+Lookup request and return
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine holds one lookup credit after reset. It pulses lookup_req_valid
+once per request and only while it holds a credit, which the request uses.
+The top pulses lookup_req_ready to return the credit when it has moved the
+request out of its one-entry buffer for that engine. A request is counted
+once, however it is registered on the way.
+
+A result arrives as one cycle of lookup_rsp_valid with its slot. The top
+drives the return bus to all engines with a valid per engine.
+
+Refill
+~~~~~~
+
+The engine holds one refill credit after reset and pulses refill_req_valid
+once per line, which uses the credit. The top pulses refill_req_ready to
+return it when it has taken the request. The line comes back as four
+refill_rsp_valid pulses in order, beat 0 first.
+
+
+Engine registers
+----------------
+
+The lookup port and the control registers take 32-bit accesses only. Any
+other width, and any address in these regions not listed, is an error.
+
+============================ ========= ====== =====================================================
+Address                      Name      Access Meaning
+============================ ========= ====== =====================================================
+0x2000_0000                  KEY0      RW     key[31:0]
+0x2000_0004                  KEY1      RW     key[63:32]
+0x2000_0008                  KEY2      RW     key[95:64]
+0x2000_000C                  KEY3      RW     key[127:96]
+0x2000_0010                  LAUNCH    W      [3:0] slot, [9:8] operation, sends the request
+0x2000_0014                  PENDING   R      bit s is 1 while slot s is pending
+0x2000_0100 + 16s + 4w       RESULT    R      slot s, word w (w = 0 to 3) = result[32w+31:32w]
+0x3000_0000                  DONE      W      any value, hands the work half back
+0x3000_0004                  STATUS    R      bit 0 work packet present, bit 1 next half loaded
+0x3000_0008                  ENGINE_ID R      engine_id
+0x3000_000C                  SEQ       R      sequence number of the work packet
+0x3000_0010                  CYCLE     R      free-running cycle counter, 0 at reset
+============================ ========= ====== =====================================================
+
+- A write to ``LAUNCH`` stalls while the slot is pending or no credit is
+  held, then sends the key staging registers as they are in that cycle.
+  A slot number of RESULT_SLOTS or more is an error.
+- A load from ``RESULT`` of a pending slot stalls until the result returns,
+  and the load takes the returned data.
+- The operations are 0 hash exact match, 1 IPv4 LPM, 2 IPv6 LPM and
+  3 direct read. Their keys and results are given in the specification.
+
+Scratchpad words
+~~~~~~~~~~~~~~~~
+
+Each half holds a packet in words 0 to 8. Bytes are little-endian, so byte
+address A of a half is bits 8(A mod 8) + 7 to 8(A mod 8) of word A / 8.
+Header byte i (byte 0 first on the wire) is at byte address 8 + i. Beat b of
+a header holds header bytes 16b to 16b + 15, which are scratchpad words
+2b + 1 and 2b + 2.
+
+
+Descriptor
+----------
+
+The descriptor travels with header_in_desc, scratchpad word 0 and
+header_out_desc.
+
+====== ========================================================================
+Bits   Field
+====== ========================================================================
+15:0   packet length in bytes, from the parser
+23:16  ingress port, from the parser
+27:24  header type hint from the parser: 0 unknown, 1 IPv4, 2 IPv6, 3 MPLS,
+       4 VLAN and IPv4, 5 VLAN and IPv6
+31:28  reserved, 0
+47:32  egress port or next hop, written by the program
+55:48  action flags, written by the program: 48 forward, 49 drop, 50 to the
+       control plane, 51 lookup miss
+58:56  number of the engine that ran the packet, written by the program
+62:59  reserved, 0
+63     error, set by the engine on an error or the watchdog
+====== ========================================================================
+
+
+Where requests meet
+-------------------
+
+======================================================= ============================================================
+Case                                                    Outcome
+======================================================= ============================================================
+two engines' lookup requests in one cycle               both wait in their own buffers, and the arbiter takes one a
+                                                        cycle round-robin from the last winner, so the order is free
+lookup requests while all 16 contexts are busy          the requests wait in their buffers and the credits are not
+                                                        returned until they move
+a launch and a return on one slot in one cycle          pending stays set and the returned data is written, the new
+                                                        result overwrites it when it returns
+a launch to a pending slot                              the launch stalls until the return, then issues
+a load from a pending slot meeting its return           the load takes the returned data by bypass
+refill requests from several engines                    one taken a cycle, round-robin, and the returns go back in
+                                                        the order the store was asked
+DONE while the other half is empty                      the work half goes to unloading, STATUS bit 0 reads 0, and
+                                                        the switch happens when the next half is loaded
+an APB access during a core reset                       ends in its first access cycle with apb_slverr, a write is
+                                                        dropped
+a core reset during an APB access                       the access ends at once with apb_slverr, and a write may or
+                                                        may not have taken effect
+presetn during an APB handshake                         apb_ready falls with presetn. A write that reached the core
+                                                        has taken effect. The first access after the release waits
+                                                        for the core side to finish the old exchange
+memory responses during a core reset and 64 cycles      dropped, and counted in RESPONSES_DROPPED after the release
+after its release
+a lookup response for a tag with nothing in flight      dropped and counted
+a refill beat with no line outstanding                  dropped and counted
+same-tag lookup responses                               must return in request order, which the accelerator relies
+                                                        on for the two words of a hash entry
+a header whose last is not on its fourth beat           every beat is taken, the header is dropped and counted, and
+                                                        the next beat starts a new header
+a fifth beat without last                               taken and dropped with the rest of that header
+a sequence number that is not the expected one          the header is sent and SEQUENCE_ERRORS counts it
+an APB access to an unmapped address                    apb_slverr, a write is ignored and a read returns 0
+======================================================= ============================================================
+
+
+Reset at the ports
+------------------
+
+======================== =========================================== ====================================
+Port group               While rst_n is asserted                     While presetn is asserted
+======================== =========================================== ====================================
+header_in                ready 0 from the assertion                  no effect
+header_out               valid 0 from the assertion, a header in     no effect
+                         progress is cut short
+lookup_req, refill_req   valid 0, and for 64 cycles after release    no effect
+lookup_rsp, refill_rsp   dropped, and for 64 cycles after release    no effect
+APB                      an access ends at once with apb_slverr      apb_ready 0
+======================== =========================================== ====================================
+
+In the first cycle after rst_n is released on ``clk`` through the
+synchronizer, header_in_ready may rise as soon as an engine offers a
+credit. The engines clear their tag SRAMs for 64 cycles before their first
+fetch, which does not delay the first header's load.

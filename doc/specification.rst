@@ -1,0 +1,717 @@
+Suleja-NPC packet-engine cluster
+================================
+
+Suleja-NPC is the packet-engine cluster of the router's network processor.
+The chip carries twelve of them. Headers arrive from the parser on the west
+edge, each goes to one of eight engines, which runs it to completion, and
+the headers leave on the east edge to the traffic manager in the order they
+arrived. The engines share one lookup accelerator on the chip's lookup
+memory and fetch their code from the chip's instruction store through a
+refill arbiter. This is the shared lookup coprocessor and completion unit
+arrangement of the surveyed network processors (Understanding Network
+Processors, sections 3.13 and 4.2).
+
+We harden the engine once and place it eight times. The top holds the
+shared units and the wiring between them. The process is ASAP7 with the
+platform's fakeram macros, closed at 900 MHz in the SS corner (0.63 V,
+100 C).
+
+========== ============= =========================================== =======================
+Level      RTL top       Contents                                    Estimate
+========== ============= =========================================== =======================
+partition  npc_engine    RV32I pipeline, cache, scratchpad, lookup   26,000 cells, 4 SRAMs
+                         port, placed 8 times
+top        npc_cluster   distributor, completion, lookup, refill,    17,000 cells of its own
+                         APB, wiring
+========== ============= =========================================== =======================
+
+Cell counts are estimates until the first synthesis of each level. The
+ports, registers and formats are specified in *Suleja-NPC interfaces*, and
+what chip integration must provide is in *Suleja-NPC integration notes*.
+
+
+Packet flow
+-----------
+
+A header is 64 bytes with a 64-bit descriptor. It crosses header_in as four
+128-bit beats with the descriptor on the first beat and ``last`` on the
+fourth. The distributor gives it the next 5-bit sequence number and an
+engine that has offered a free scratchpad half, round-robin over the
+engines. It writes the header into that engine as nine 64-bit words
+(descriptor, then header words 0 to 7) and pushes the engine number into
+the order queue.
+
+The engine switches to the loaded half and runs the forwarding program on
+it. The program reads the header, launches lookups into result slots,
+writes the egress port and action into the descriptor and stores to
+``DONE``. The half then waits to be unloaded, and the engine goes on with
+its other half.
+
+The completion unit only unloads the engine at the head of the order queue,
+so headers leave in arrival order by construction. It checks each returned
+sequence number against the one it expects and counts a mismatch.
+
+
+Engine
+------
+
+Pipeline
+~~~~~~~~
+
+The engine is a five-stage RV32I pipeline (IF, ID, EX, MEM, WB) without
+the privileged architecture.
+
+- Forwarding from EX/MEM and MEM/WB into EX. The register file is written
+  through, so a WB write is seen by the ID read in the same cycle.
+- One bubble on a load-use dependency.
+- Branches and jumps resolve in EX with not-taken prediction, so a taken
+  branch flushes two instructions.
+- FENCE is a no-op.
+- The register file is 31 x 32 flops with one clock gate per register.
+
+A stall holds the stage registers through their clock gates, so releasing a
+stall drives a few gate enables rather than every register's enable. Every
+clock gate is held open while its reset is asserted, because the scan flop
+has no reset pin and the synchronous reset must reach every flop through
+the gated clock (DR-09).
+
+Instruction cache
+~~~~~~~~~~~~~~~~~
+
+The cache is direct mapped, 4 KB, with 64 lines of 64 bytes. Data is in one
+256x128 SRAM holding four instructions a word, and the tags in one 64x21
+SRAM holding a valid bit and a 20-bit tag.
+
+============= ==================== =====================================
+Field         Bits of the PC       Use
+============= ==================== =====================================
+tag           pc[31:12]            compared with the tag word
+index         pc[11:6]             tag address, data address bits [7:2]
+word          pc[5:4]              data address bits [1:0]
+instruction   pc[3:2]              selects 32 bits of the 128-bit word
+============= ==================== =====================================
+
+After reset the engine clears the 64 tags in 64 cycles before its first
+fetch. A miss requests the line at ``{pc[31:6], 6'b0}``, writes the four
+returned beats into the data SRAM, writes the tag and restarts the fetch.
+The engine holds at most one miss.
+
+Scratchpad
+~~~~~~~~~~
+
+The scratchpad is two 256x64 halves of 2 KB. One half is the engine's work
+half. The other is empty, loading, loaded or unloading. A packet occupies
+words 0 to 8 of its half (descriptor, then header), and the rest of the
+half is free for the program. Bytes are little-endian, so header byte i
+(byte 0 first on the wire) is at byte address 8 + i of the half.
+
+The engine owns one next-half pointer, which is half 0 after reset. Loading
+always writes the half it names, and the switch to a new work half always
+takes it, so a packet is always loaded into the half the engine will switch
+to next (DR-04).
+
+- The engine offers a load credit when the next half is empty and
+  ``engine_enable`` is 1.
+- The switch happens when the engine has no work packet and the next half
+  is loaded. The pointer then flips.
+- A store to ``DONE`` hands the work half to the unload side. If the next
+  half is already loaded, the switch follows in the next cycle.
+- A half becomes empty when its ninth word has been unloaded.
+
+The loaded other half can be read by the program, with its state in
+``STATUS`` bit 1, so the program can launch the next packet's lookups while
+it finishes the current one (DR-01). The SRAM has no write mask, so byte and
+halfword stores are read-modify-write and cost one stall cycle.
+
+Lookup port
+~~~~~~~~~~~
+
+The program writes a key into four staging registers and then the operation
+and slot number into ``LAUNCH``. The launch sends one request and marks the
+slot pending. A load from a pending slot stalls until the result returns. A
+launch to a pending slot, or a launch without a request credit, stalls until
+the slot is free and a credit is held.
+
+RESULT_SLOTS is planned at 8 and accepted from 4 to 12. It is set after the
+first synthesis to bring npc_engine nearest its cell estimate. One slot is
+about 230 cells, so the setting moves the count by 3.5% at most (DR-13).
+
+The return port is registered at the engine's edge. In the cycle after that
+register the slot is written, its pending bit is cleared and the pipeline's
+hold is released. This is the engine's high-fanout path. A load held in MEM
+on that slot takes the returned data by bypass, because the slot register
+only holds the new result one cycle later (DR-02). When a launch and a
+return meet on one slot in one cycle, the pending bit stays set and the
+returned data is still written.
+
+Errors and watchdog
+~~~~~~~~~~~~~~~~~~~
+
+ECALL, EBREAK, an illegal instruction, a misaligned access or fetch target,
+and an unmapped or read-only access are errors. An error pulses
+``engine_error``, hands the work packet back with descriptor bit 63 set if
+there is one, flushes the pipeline and restarts the program at address 0.
+The registers keep their values.
+
+Each half counts cycles from the end of its load. When the work packet's
+count reaches ``watchdog_limit`` (0 disables it), the packet is handed back
+in the same way. Counting from the load rather than the switch means a
+packet that waits in the next half is still bounded, so the order queue
+never waits on a stuck program (DR-04, DR-12).
+
+Memory map
+~~~~~~~~~~
+
+========================== ========================== ============================
+Address                    Region                     Access
+========================== ========================== ============================
+0x0000_0000 to 0x0FFF_FFFF instruction space          fetch only
+0x1000_0000 to 0x1000_07FF work half                  read and write, all widths
+0x1000_0800 to 0x1000_0FFF other half                 read only, all widths
+0x2000_0000 to 0x2000_01BF lookup port                32-bit only
+0x3000_0000 to 0x3000_0013 control                    32-bit only
+========================== ========================== ============================
+
+Any other address is an error. The registers of the lookup port and the
+control region are listed in *Suleja-NPC interfaces*.
+
+
+Shared units
+------------
+
+Distributor
+~~~~~~~~~~~
+
+The distributor (``npc_distributor``) takes one beat a cycle into a header
+buffer, which decouples the four input beats from the nine load words.
+header_in_ready is low while no engine holds a free half or the order
+queue is full.
+
+Headers are delimited by ``last``. A header whose ``last`` is not on its
+fourth beat is dropped and counted in ``HEADERS_DROPPED``, and the
+distributor starts afresh after it. This keeps the framing after a core
+reset cuts a header short on either side (DR-08).
+
+Completion unit
+~~~~~~~~~~~~~~~
+
+The completion unit (``npc_completion``) holds the order queue with 16
+entries, one per scratchpad half of the cluster. It grants an unload only
+to the engine at the head of the queue and only when it has room for the
+whole packet, then packs the nine words into a descriptor and four beats.
+With the engine's port registers and the mid-spine register, a packet
+drains in about 15 cycles (DR-21).
+
+Lookup accelerator
+~~~~~~~~~~~~~~~~~~
+
+The lookup accelerator (``npc_lookup``) serves the eight engines' request
+ports round-robin into 16 contexts. The tag on the lookup memory interface
+is the context number. A request waits at the arbiter while every context
+is busy, and at most one lookup memory request leaves per cycle. A context
+keeps only the key bits its operation uses, which holds 16 contexts to
+about 2,000 flops (DR-14). The result returns to the engine's slot over one
+return bus that is driven from the middle of the spine and reaches every
+engine in one cycle.
+
+The operations follow the two usual lookup kernels, exact match by hashing
+and longest-prefix match on a trie (Understanding Network Processors,
+sections 2.1 and 2.2).
+
+== ============== ==================== ==========================================
+Op Name           Key                  Result to the slot
+== ============== ==================== ==========================================
+0  hash           key[127:0]           data[63:0] result (0 on a miss), data[64] hit
+1  IPv4 LPM       key[31:0]            data[31:0] result, data[64] found
+2  IPv6 LPM       key[63:0]            data[31:0] result, data[64] found
+3  direct read    key[31:0] address    the 128-bit word
+== ============== ==================== ==========================================
+
+Result bits not listed are 0. For the LPM keys the first address byte on
+the wire is the most significant byte of the key.
+
+**Hash.** The index is the CRC-32 of the 16 key bytes (the reflected
+Ethernet polynomial 0xEDB88320, initial value and final XOR 0xFFFFFFFF,
+byte j = key[8j+7:8j], byte 0 first), ANDed with ``HASH_MASK``. Entry k is
+32 bytes at ``HASH_BASE + 32k`` and both its words are requested back to
+back.
+
+========= ========== ======================================
+Word      Bits       Field
+========= ========== ======================================
+0 (+0)    127:0      stored key
+1 (+16)   63:0       result
+1         95:64      next entry byte address (32-byte aligned)
+1         96         next valid
+1         127        entry valid
+========= ========== ======================================
+
+An entry hits when it is valid and its stored key equals the key. On a
+mismatch with a valid next pointer the walk follows the chain (DR-15). At
+most 8 entries are visited, and the lookup then misses.
+
+**Trie.** The walker does longest-prefix match on a multibit trie with
+fixed strides, one memory read per level.
+
+=============== =============================== ========
+Operation       Strides (bits)                  Levels
+=============== =============================== ========
+IPv4            16, 8, 8                        3
+IPv6            16, 8, 8, 8, 8, 8, 8 (64 bits)  7
+=============== =============================== ========
+
+The level 0 table starts at ``TRIE4_BASE`` or ``TRIE6_BASE``. The entry for
+index i of a table at base B is 64 bits at ``B + 8i``, which is lane i[0]
+of the 128-bit word at ``(B + 8i) & ~15`` (lane 0 is bits 63:0).
+
+======= ===================================================
+Bits    Field
+======= ===================================================
+31:0    result
+59:32   child table byte address bits [31:4]
+62      result valid
+63      child valid
+======= ===================================================
+
+At each level a valid result is remembered. The walk goes on to the child
+table while the child is valid and levels remain, and otherwise stops and
+returns the last remembered result.
+
+Refill arbiter
+~~~~~~~~~~~~~~
+
+The refill arbiter (``npc_refill``) serves the eight refill request ports
+round-robin with one line outstanding per engine. The engine numbers wait in
+a FIFO in request order to route the returns, because the store answers in
+order. The return data is shared by all engines with a valid per engine.
+
+APB register block
+~~~~~~~~~~~~~~~~~~
+
+``npc_apb`` is an APB3 slave in ``pclk``. The registers live in the ``clk``
+domain and are reached through a four-phase request and acknowledge
+handshake with a two-flop synchronizer each way, and apb_ready stays low
+until the core side answers. The core's reset state is synchronized into
+``pclk`` too, so an access that meets a core reset ends at once with an
+error instead of waiting for it (DR-07).
+
+
+Throughput
+----------
+
+The cluster must take one 64-byte header every 24 cycles (37.5 million
+headers a second at 900 MHz). With eight engines, each engine has 192
+cycles per packet. The other shared resources have room at that rate.
+
+=================================== ================== ==========
+Resource                            Cycles per header  Of 24
+=================================== ================== ==========
+header_in, four beats               4                  17%
+one engine's load port, nine words  9                  38%
+completion drain (DR-21)            about 15           63%
+lookup memory requests, IPv6 worst  9 (7 trie, 2 hash) 38%
+=================================== ================== ==========
+
+The bench reports two figures on the sustained workload (at least 64
+packets, header_in always valid, header_out always ready, lookup memory at
+16 cycles and instruction store at 24):
+
+- ``cycles_per_packet``, the steady interval between headers at header_out,
+  with a goal of at most 24;
+- ``engine_cycles_per_packet``, the mean interval between successive
+  hand-backs of one engine, with a goal of at most 192. Counting between
+  hand-backs includes the switch between halves after ``DONE`` (DR-16).
+
+These goals assume 8 result slots and are not relaxed for fewer, so a
+setting below 8 must still meet them (DR-13).
+
+Lookup latency
+~~~~~~~~~~~~~~
+
+With a lookup memory latency of L cycles, a trie walk of n levels takes
+n(L + 3) + 6 cycles from the launch to the result in the slot. The 3 are
+the accelerator's own turnaround per level and the 6 are the trip from the
+engine's port register through the arbiter and back over the return bus.
+
+============= ========= ============ ============ ==================
+Lookup        Reads     Cycles       At L = 16    At L = 64
+============= ========= ============ ============ ==================
+IPv4 LPM      3         3(L+3)+6     63           207
+IPv6 LPM      7         7(L+3)+6     139          475
+hash, 1 probe 2         L+4+6        26           74
+============= ========= ============ ============ ==================
+
+An IPv6 packet whose program waits for its LPM needs 7(L + 3) + 6 cycles
+for it and about 55 cycles of other work, which is 194 cycles at L = 16 and
+misses 192 (DR-01). The forwarding program therefore launches the next
+packet's lookups from the other half, into its own slots, before it stores
+``DONE`` for the current one. The lookups of one packet then run under the
+work of the previous one, and the engine's interval is set by the larger of
+the two. That overlap is what 8 slots buy over 4. The goals are measured
+at the workload's latencies only, and the runs at other latencies check the
+order and the results.
+
+About 9 contexts are busy at 16 cycles on the workload's mix (Little's law
+on the reads per packet and the cycles each context is held), so 16
+contexts keep the arbiter from waiting in steady state.
+
+Refill loop
+~~~~~~~~~~~
+
+The block's own part of an instruction cache refill is at most 12 cycles
+plus the store's latency S, without contention.
+
+=========================================== ========= ========
+Step                                        Level     Cycles
+=========================================== ========= ========
+tag read shows the miss                     engine    1
+request in the engine's port register       engine    1
+per-engine request buffer                   top       1
+arbiter and refill_req register             top       1
+store latency                               outside   S
+refill_rsp input register                   top       1
+return bus register                         top       1
+engine port register, beat 0 written        engine    1
+beats 1 to 3 written                        engine    3
+tag written, fetch restarted                engine    1
+tag and data read, instruction in ID        engine    1
+total                                                 12 + S
+=========================================== ========= ========
+
+The bench measures the loop on a cold cache in ``+test=isa``.
+
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are asynchronous and active low at
+the pins. Each level synchronizes ``rst_n`` itself, asserted asynchronously
+and released on ``clk``, and the engine has its own synchronizer on its
+``rst_n`` pin. The APB block synchronizes ``presetn`` on ``pclk``. All other
+flops have a synchronous reset from the synchronizer's output.
+
+Every valid and ready output of both levels is ANDed at the port with the
+asynchronously asserted synchronizer output. No port therefore accepts or
+offers a transfer while the logic behind it is in reset, from the edge of
+the reset onward rather than one clock later (DR-08).
+
+**rst_n alone** resets the engines, the distributor, the completion unit,
+the lookup accelerator, the refill arbiter, the counters and the
+configuration registers, which return to their reset values. Headers in the
+cluster are lost.
+
+- header_in_ready, header_out_valid, lookup_req_valid and refill_req_valid
+  fall at the assertion. A header cut short on header_in is completed by the
+  parser after the release and dropped as malformed. A header cut short on
+  header_out is discarded by the traffic manager.
+- The memories keep running through the reset. Responses that arrive while
+  ``rst_n`` is asserted and in the 64 cycles after its release are dropped,
+  and those after the release are counted. Both request valids stay low for
+  those 64 cycles. Because both memories answer within 64 cycles, no old
+  response can reach a new request (DR-06).
+- An APB access during the reset, or one cut short by it, ends at once with
+  apb_slverr and a write is dropped.
+
+**presetn alone** resets the ``pclk`` side of the APB block. The
+configuration, the counters and all packet traffic are unaffected.
+apb_ready falls at the assertion. An access in progress is abandoned, and a
+write that had already reached the core side has taken effect. After the
+release the first access waits until the core side has finished the last
+exchange, then proceeds.
+
+The outcome of each case at the ports is given in *Suleja-NPC interfaces*. The
+bench tests each reset alone in mid-traffic, followed by an access in the
+first cycle after its release (``+test=reset_core``, ``+test=reset_apb``).
+
+
+Floorplan
+---------
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The engine is a 1.5:1 rectangle, wider than tall, at 54% utilization. We
+count utilization as standard cells plus macros over the core area, as
+sign-off does, on the routed partition.
+
+========================= ======= ============= ==========
+Macro                     Count   Size (um)     Area (um2)
+========================= ======= ============= ==========
+fakeram_256x128 (data)    1       16.72 x 84.0  1,404.5
+fakeram_256x64 (halves)   2       16.72 x 42.0  1,404.5
+fakeram7_64x21 (tags)     1       5.51 x 11.2   61.7
+total                                           2,870.7
+========================= ======= ============= ==========
+
+With 3,750 um2 of cells (26,000 cells at about 0.144 um2 each), the core
+needs (3,750 + 2,871) / 0.54 = 12,261 um2. At 1.5:1 that is 135.6 x 90.4 um.
+We round the height to 335 rows of 0.27 um (90.45 um) and take a core of
+about 136 x 90.45 um inside a die of about 138 x 92 um. The 84 um data SRAM
+with 1.2 um halos above and below sets a floor of 86.4 um (320 rows) on the
+core height.
+
+Across the core, the data SRAM (16.72 um), the 6 um keep-out at its pin
+face, the tag SRAM (5.51 um) and a scratchpad column (16.72 um) take 45 um,
+which leaves about 91 um of the width to the pipeline. The cells then fill
+about 42% of the area left to them.
+
+- The data SRAM stands flush on the west edge with its pins facing east.
+- The tag SRAM sits east of it, at least 6 um from the data SRAM's pin face,
+  with its pins facing the fetch logic. The keep-out leaves room for the
+  pin escape and hold buffers (DR-11).
+- The two scratchpad SRAMs are stacked on the east edge (84 um) with their
+  pins facing west.
+- The pipeline runs between them with fetch in the west, the register file
+  and execute in the middle, and memory and the lookup port in the east.
+- The macros are never turned by 90 degrees, because their pins are M4
+  shapes on one edge.
+- Routing uses M1 to M6. The supply straps and power pins are on M6.
+
+Engine pins
+~~~~~~~~~~~
+
+Every signal pin is on the north edge on M5, with the clock pin at the
+middle. From west to east the groups are refill, lookup request and return,
+load and unload.
+
+===================================== =====
+Group                                 Pins
+===================================== =====
+clock, reset, engine_id               5
+engine_enable, watchdog_limit, error  18
+packet load                           72
+packet unload                         72
+lookup request                        136
+lookup return                         133
+refill request and return             163
+scan                                  9
+total                                 608
+===================================== =====
+
+M5 runs north-south at a 0.048 um pitch, which gives 2,833 tracks over the
+136 um edge, 4.7 tracks a pin. We place the pins on every fourth track
+(0.192 um), so the 608 pins span 117 um of the edge.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a 2.5:1 rectangle with two rows of four engines about a spine
+that runs west to east.
+
+===================================== ===========================
+Dimension                             Value (um)
+===================================== ===========================
+width                                 24 + 4 x 138 + 3 x 10 + 24 = 630
+height                                8 + 92 + 52 + 92 + 8 = 252
+west and east end regions (ports)     24 each
+channels between engines              10 (limit 12)
+north and south margins               8 each
+spine                                 52
+===================================== ===========================
+
+630 / 252 is exactly 2.5, and the engines take 64% of the die. The south
+row is placed R0 and the north row MX, so every engine's pin edge faces the
+spine.
+
+- The distributor sits at the west end of the spine next to header_in and
+  the completion unit at the east end next to header_out.
+- The lookup accelerator and the refill arbiter sit in the middle under the
+  north-edge pins. The APB block, the reset synchronizer and the clock root
+  sit in the middle on the south side.
+- North and south ports reach the spine through the channels, and on M7
+  over the engines. The top routes on M1 to M7 and crosses an engine only on
+  M7.
+- The header and unload buses take one pipeline register at mid-spine, so
+  no single-cycle wire is longer than about 300 um.
+
+Spine routing
+~~~~~~~~~~~~~
+
+The wires crossing the spine's middle are those between the two halves of
+the cluster and the units in the middle.
+
+=================================================== ======
+Group                                               Wires
+=================================================== ======
+lookup requests of the four engines on one side     544
+refill requests of the four engines on one side     136
+lookup return bus to one side (data, slot, valids)  136
+refill return to one side (data, valids)            132
+load bus to the east engines (data, credits)        78
+unload bus from the west engines (data, grants)     78
+engine control and error                            24
+scan chains of the far engines                      32
+total                                               about 1,160
+=================================================== ======
+
+The horizontal layers across 52 um give 1,444 tracks on M2, 1,083 on M4 and
+812 on M6, 3,339 in all. The crossing uses about a third of them, or 61% of
+M4 and M6 alone if M2 is left to the cells. At the 36 um spine that an
+earlier outline gave, the same wires would have had 2,322 tracks (DR-10).
+
+
+Clocks and timing budgets
+-------------------------
+
+========= ============ ================================================
+Clock     Period       Use
+========= ============ ================================================
+clk       1.111 ns     core, functional mode
+pclk      10 ns        APB, asynchronous to clk
+clk, pclk 10 ns        scan shift
+========= ============ ================================================
+
+Two modes are timed, functional (scan_en held at 0) and shift (scan_en held
+at 1), each at SS and FF with 5% on-chip variation. The setup uncertainty
+is 35 ps and the hold uncertainty 10 ps.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge, runs north through the
+middle channel of the south row to the middle of the spine, and fans out
+over a balanced tree to the eight engine clock pins and the top's leaf
+clusters. SRAM clock pins hang on the register tree. ``pclk`` has its own
+small tree in the APB block.
+
+The neighbours' port registers are balanced to the cluster's insertion
+delay, so it is held to 600 ps with 100 ps of skew. The budget is at SS
+with the late derate.
+
+=============================================== ==========
+Segment                                         Budget
+=============================================== ==========
+clk port to each engine's clock pin             250 ps
+engine clock pin to its registers' mean         250 ps
+spread of any register about that mean          +-50 ps
+latest register                                 550 ps
+limit                                           600 ps
+skew across every register of the cluster       100 ps
+=============================================== ==========
+
+The top's registers are balanced to the engines' mean arrival of 500 ps,
+and 50 ps of margin is left under the limit. The project's flat clock script checks the latest
+arrival and the skew over every register of the routed cluster (DR-20).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, because
+the neighbours' port registers are balanced to it. What the cluster keeps
+is the period less the outside delay and the setup uncertainty.
+
+=============== ============== ============= =====================================
+Interface       Outside delay  Inside        Path inside
+=============== ============== ============= =====================================
+header in       450 ps         626 ps        west pins to the distributor's register
+header out      500 ps         576 ps        completion register to the east pins
+lookup, refill  550 ps         526 ps        middle units to the north pins
+APB             4.0 ns         5.965 ns      to pclk
+=============== ============== ============= =====================================
+
+Every engine port is registered just inside the engine, so each
+engine-to-top path runs from one register to one register across the
+boundary. We give the engine 376 ps on its side and the top 700 ps, which is
+the engine's input and output delay on every signal port in functional
+mode. The engine's share covers a pin buffer and a short wire to a register
+placed near its pin. The top's share covers the launch and up to about
+300 um of buffered wire to the mid-spine register or a middle unit. The
+flat timing of the cluster is the final judge of the split.
+
+Crossings
+~~~~~~~~~
+
+The only crossings are the APB handshake (request, acknowledge and the
+core's reset state) and the two reset inputs. Each has a
+``set_max_delay`` of at most 1.111 ns and a hold false path, and there are
+no clock groups. The synchronizer flops stay out of the scan chains, so no
+chain ends on a synchronizer's first stage (DR-17).
+
+
+Power and IR drop
+-----------------
+
+Static IR drop is held to 3% of 0.63 V per rail over both levels, because
+the drops of the two levels add. The top carries the whole cluster's
+current through the thin M8 and M9, so it takes the larger share (DR-19).
+
+======== ======= ========
+Level    Share   Drop
+======== ======= ========
+engine   0.5%    3.2 mV
+top      2.5%    15.8 mV
+total    3.0%    18.9 mV
+======== ======= ========
+
+The engine's grid runs M2 to M6 with its pins on M6. The top has an M8 and
+M9 mesh that reaches the engines' M6 pins through M7, fed at bump sites with
+VDD and VSS each on a 50 um grid. Each feed is a pad-sized group of points
+on the M9 straps under its bump.
+
+The power estimate below sets the current. It is an estimate, and the
+sign-off power check on the workload's activity replaces it.
+
+======================================= ========== ==========================================
+Part                                    Power      Basis
+======================================= ========== ==========================================
+SRAMs, 8 x (4.0 + 2 x 2.5 + 0.8) mW     78.4 mW    the stated per-macro figures
+clock, gated flops                      30 mW      56,000 flops, half clocked in a cycle, 1.2 fJ each
+data switching                          8 mW       225,000 nets, 0.1 toggle a cycle, 1 fF each
+leakage, SS 100 C                       5 mW       LVT 8 to 21 nW a cell, SLVT at most 25% at 6 times that
+total                                   121 mW     about 0.19 A at 0.63 V
+======================================= ========== ==========================================
+
+The flop count takes a quarter of the 225,000 cells as flops. The 1.2 fJ per
+clocked flop is the library's clock pin capacitance (0.46 fF) and internal
+energy (about 0.4 fJ an edge) of an LVT flop at SS, with a share of the
+tree. Over the 630 x 252 um die this is about 0.8 W/mm2. The kit's own
+measurement of a similar grid gave 2.7% at 1.6 W/mm2 with single-point
+bumps, so we expect about 1.3% at the top with single points and less with
+pad-sized feeds, inside the 2.5%. One engine draws about 15 mW, two thirds
+of it in its SRAMs, on 0.013 mm2 of its own M2 to M6 grid.
+
+
+Scan
+----
+
+Scan uses SDFH flops swapped in after the floorplan, with the chains
+stitched by placement after a first global placement. The engine has 4
+chains and the top 8. The ``pclk`` flops form one of the top's chains, so no
+chain changes clock and no lockup latch is needed. Synchronizer and reset
+synchronizer flops stay out of the chains. scan_en reaches every clock gate
+and scan flop through a buffer tree.
+
+At the cluster's ports, chains 0 to 7 are the top's own, and chain 8 + 4e + c
+is chain c of engine e. A project script flushes every chain in simulation.
+
+
+Late kit update and ECO
+-----------------------
+
+After base sign-off, the kit update bans every SLVT flip-flop and latch and
+the weakest drive of every buffer and inverter in all Vts. We read the ban
+as covering every SLVT flip-flop, latch and integrated clock gate (the gate
+holds a latch), and BUFx2, BUFx4f, HB1xp67, INVxp33 and CKINVDCx5p33 in
+every Vt. The update also raises wire capacitance by 12% on M1 to M3 and by
+8% on M4 to M7, with resistance unchanged. A script derives the updated
+technology LEF and extraction rules from the installed kit, and the ECO
+times with them.
+
+The base is built with the library as released, since the update arrives
+after base sign-off. It keeps the setup and hold margin that a trial at
+global route shows the update will cost, with the scaled RC and the banned
+cells swapped. The swap turns an SLVT flop into LVT (42.4 to 51.7 ps clock
+to output) and removes BUFx2, the flow's hold buffer (DR-18).
+
+The ECO runs on the frozen engine and top databases:
+
+- swap every banned cell one for one;
+- repair by sizing and buffering, changing under 5% of the instances of each
+  level beyond the swaps;
+- move no SRAM, pin or partition;
+- leave no banned instance at any level and meet every target with the new
+  capacitance.
+
+Spare cells, about 0.5% of the instances, are spread in each level after
+global placement for later functional changes. The ECO has its own sign-off
+configuration with the same limits and a table of what stays frozen.
