@@ -1,0 +1,455 @@
+#!/usr/bin/env python3
+
+import argparse
+import ipaddress
+import os
+import random
+import subprocess
+import sys
+
+sys.dont_write_bytecode = True
+import tempfile
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, HERE)
+
+from npc_model import (firmware_words, run_cluster, stream_from_packets,  # noqa: E402
+                       header_bytes, words_from_header)
+from reference import (Reference, FORWARD, DROP, TO_CONTROL, action,  # noqa: E402
+                       flow_key)
+from tables import (Tables, IPV4_WINDOW, IPV6_WINDOW, HASH_MASK,  # noqa: E402
+                    ipv4_routes)
+from lookup import hash_index, OP_IPV4, OP_IPV6  # noqa: E402
+import traffic as t  # noqa: E402
+import cycle_budget  # noqa: E402
+
+SEED = 0x5E1E7A
+ENGINE_FIELD = 0x7 << 56
+PROGRAMS = {
+    "firmware": "forwarding.S",
+}
+ASSEMBLER = "riscv64-unknown-elf-as"
+LINKER = "riscv64-unknown-elf-ld"
+OBJCOPY = "riscv64-unknown-elf-objcopy"
+
+
+# FIRMWARE
+
+def assemble(source, result_slots):
+    with tempfile.TemporaryDirectory() as folder:
+        objectfile = os.path.join(folder, "program.o")
+        elffile = os.path.join(folder, "program.elf")
+        binfile = os.path.join(folder, "program.bin")
+        subprocess.run([ASSEMBLER, "-march=rv32i", "-mabi=ilp32",
+                        "--defsym", "RESULT_SLOTS=%d" % result_slots,
+                        "-o", objectfile, source], check=True)
+        subprocess.run([LINKER, "-m", "elf32lriscv", "-Ttext=0", "-e", "_start",
+                        "--no-warn-rwx-segments", "-o", elffile, objectfile], check=True)
+        subprocess.run([OBJCOPY, "-O", "binary", "-j", ".text", elffile, binfile], check=True)
+        with open(binfile, "rb") as handle:
+            image = handle.read()
+    image += bytes(-len(image) % 64)
+    return [int.from_bytes(image[k:k + 16], "little") for k in range(0, len(image), 16)]
+
+
+# TABLE CONTENTS
+
+def make_flows(rng, routes, count):
+    flows = {}
+    destinations = [route for route in routes if (route[2] >> 16) & FORWARD]
+    while len(flows) < count:
+        prefix, length, _ = rng.choice(destinations)
+        destination = address_in(rng, prefix, length, 32)
+        source = "192.0.2.%d" % rng.randrange(1, 255)
+        protocol = rng.choice((t.PROTOCOL_TCP, t.PROTOCOL_TCP, t.PROTOCOL_UDP))
+        key = (source, int_to_ipv4(destination), rng.randrange(1024, 65536),
+               rng.choice((80, 443, 53, 22, 179, 4789)), protocol)
+        pick = rng.random()
+        if pick < 0.7:
+            result = action(32 + len(flows), FORWARD)
+        elif pick < 0.9:
+            result = action(0, DROP)
+        else:
+            result = action(0, TO_CONTROL)
+        flows[key] = result
+    return flows
+
+
+def make_labels(rng, count):
+    labels = {}
+    while len(labels) < count:
+        label = rng.randrange(16, 1 << 20)
+        pick = len(labels)
+        if pick == 1:
+            result = action(0, TO_CONTROL)
+        elif pick == 2:
+            result = action(0, DROP)
+        else:
+            result = action(64 + pick, FORWARD)
+        labels[label] = (result, rng.randrange(16, 1 << 20))
+    return labels
+
+
+def address_in(rng, prefix, length, width):
+    host = rng.getrandbits(width - length) if length < width else 0
+    return prefix | host
+
+
+def int_to_ipv4(value):
+    return "%d.%d.%d.%d" % (value >> 24, (value >> 16) & 255, (value >> 8) & 255, value & 255)
+
+
+# HEADERS
+
+class HeaderMaker:
+    def __init__(self, rng, tables):
+        self.rng = rng
+        self.tables = tables
+
+    def mac(self):
+        return bytes([0x02] + [self.rng.randrange(256) for _ in range(5)])
+
+    def filler(self):
+        return bytes(self.rng.randrange(256) for _ in range(64))
+
+    def ipv4_destination(self, miss=False):
+        rng = self.rng
+        if miss:
+            return "10.%d.%d.%d" % (rng.randrange(201, 256), rng.randrange(256), rng.randrange(256))
+        prefix, length, _ = rng.choice(self.tables.routes4)
+        return int_to_ipv4(address_in(rng, prefix, length, 32))
+
+    def ipv6_destination(self, miss=False):
+        rng = self.rng
+        if miss:
+            return "2002:%x:%x::1" % (rng.randrange(65536), rng.randrange(65536))
+        prefix, length, _ = rng.choice(self.tables.routes6)
+        high = address_in(rng, prefix, length, 64)
+        return str(ipaddress.IPv6Address((high << 64) | rng.getrandbits(64)))
+
+    def ipv4(self, vlan=False, protocol=None, destination=None, source=None, ttl=None,
+             flow=None, options=b"", fragment_offset=0, ports=None):
+        rng = self.rng
+        if flow is not None:
+            source, destination, source_port, destination_port, protocol = flow
+        else:
+            source_port = rng.randrange(1024, 65536)
+            destination_port = rng.choice((80, 443, 53, 123, 8080))
+            if ports is not None:
+                source_port, destination_port = ports
+        if protocol is None:
+            protocol = rng.choice((t.PROTOCOL_TCP, t.PROTOCOL_TCP, t.PROTOCOL_UDP))
+        destination = destination or self.ipv4_destination()
+        source = source or "198.51.100.%d" % rng.randrange(1, 255)
+        ttl = rng.randrange(2, 129) if ttl is None else ttl
+        length = rng.randrange(64, 1519)
+        l3_length = length - 18 - (4 if vlan else 0)
+        if protocol == t.PROTOCOL_TCP:
+            transport = t.tcp(source_port, destination_port, rng.getrandbits(32),
+                              rng.getrandbits(32), flags=rng.choice((0x02, 0x10, 0x18, 0x11)))
+        elif protocol == t.PROTOCOL_UDP:
+            transport = t.udp(source_port, destination_port, l3_length - 20 - len(options))
+        else:
+            transport = t.icmp_echo(rng.randrange(65536), rng.randrange(65536))
+        flags = 0x1 if fragment_offset else rng.choice((0x0, 0x2))
+        network = t.ipv4(source, destination, protocol, ttl, l3_length,
+                         identification=rng.randrange(65536), tos=rng.choice((0, 0x10, 0xB8)),
+                         flags=flags, fragment_offset=fragment_offset, options=options)
+        link = t.ethernet(self.mac(), self.mac(), t.ETHERTYPE_IPV4,
+                          vlan=rng.randrange(1, 4095) | (rng.randrange(8) << 13) if vlan else None)
+        kind = t.TYPE_VLAN_IPV4 if vlan else t.TYPE_IPV4
+        return self.finish(length, kind, link + network + transport)
+
+    def ipv6(self, vlan=False, destination=None, hop_limit=None, next_header=None):
+        rng = self.rng
+        destination = destination or self.ipv6_destination()
+        source = "2001:db8:ffff::%x" % rng.randrange(1, 65536)
+        next_header = next_header or rng.choice((t.PROTOCOL_TCP, t.PROTOCOL_UDP))
+        hop_limit = rng.randrange(2, 256) if hop_limit is None else hop_limit
+        length = rng.randrange(78, 1519)
+        payload = length - 18 - 40 - (4 if vlan else 0)
+        if next_header == t.PROTOCOL_TCP:
+            transport = t.tcp(rng.randrange(1024, 65536), 443, rng.getrandbits(32),
+                              rng.getrandbits(32))
+        else:
+            transport = t.udp(rng.randrange(1024, 65536), 53, payload)
+        network = t.ipv6(source, destination, next_header, hop_limit, payload,
+                         traffic_class=rng.randrange(256), flow_label=rng.getrandbits(20))
+        link = t.ethernet(self.mac(), self.mac(), t.ETHERTYPE_IPV6,
+                          vlan=rng.randrange(1, 4095) if vlan else None)
+        kind = t.TYPE_VLAN_IPV6 if vlan else t.TYPE_IPV6
+        return self.finish(length, kind, link + network + transport)
+
+    def mpls(self, label=None, ttl=None, depth=1):
+        rng = self.rng
+        if label is None:
+            label = rng.choice(sorted(self.tables.labels))
+        ttl = rng.randrange(2, 256) if ttl is None else ttl
+        stack = b""
+        for level in range(depth):
+            stack += t.mpls_entry(label if level == 0 else rng.randrange(16, 1 << 20),
+                                  rng.randrange(8), level == depth - 1,
+                                  ttl if level == 0 else 64)
+        length = rng.randrange(64, 1519)
+        inner = t.ipv4("198.51.100.%d" % rng.randrange(1, 255), self.ipv4_destination(),
+                       t.PROTOCOL_UDP, 64, length - 18 - 4 * depth)
+        link = t.ethernet(self.mac(), self.mac(), t.ETHERTYPE_MPLS)
+        return self.finish(length, t.TYPE_MPLS, link + stack + inner)
+
+    def unknown(self, type_hint=t.TYPE_UNKNOWN):
+        rng = self.rng
+        link = t.ethernet(self.mac(), self.mac(), rng.choice((0x0806, 0x88CC, 0x8863)))
+        return self.finish(rng.randrange(64, 1519), type_hint, link)
+
+    def raw(self, type_hint=t.TYPE_UNKNOWN):
+        return self.finish(64, type_hint, b"")
+
+    def finish(self, length, kind, data):
+        descriptor = t.descriptor(length, self.rng.randrange(256), kind)
+        return descriptor, t.fit(data, self.filler())
+
+
+def workload(maker, flows, count):
+    rng = maker.rng
+    flow_list = sorted(flows)
+    headers = []
+    for _ in range(count):
+        pick = rng.random()
+        if pick < 0.30:
+            flow = rng.choice(flow_list) if rng.random() < 0.5 else None
+            headers.append(maker.ipv4(flow=flow, protocol=None if flow else t.PROTOCOL_TCP))
+        elif pick < 0.42:
+            headers.append(maker.ipv4(protocol=t.PROTOCOL_UDP))
+        elif pick < 0.46:
+            headers.append(maker.ipv4(protocol=t.PROTOCOL_ICMP))
+        elif pick < 0.60:
+            headers.append(maker.ipv6())
+        elif pick < 0.72:
+            headers.append(maker.mpls())
+        elif pick < 0.84:
+            flow = rng.choice(flow_list) if rng.random() < 0.3 else None
+            headers.append(maker.ipv4(vlan=True, flow=flow))
+        elif pick < 0.94:
+            headers.append(maker.ipv6(vlan=True))
+        else:
+            headers.append(maker.unknown())
+    return headers
+
+
+def chained_miss(rng, tables):
+    """A 5-tuple that is not installed and lands in a bucket holding a chain of two or more."""
+    chains = tables.chains()
+    while True:
+        key = ("203.0.113.%d" % rng.randrange(1, 255), "10.1.2.%d" % rng.randrange(1, 128),
+               rng.randrange(1024, 65536), 80, t.PROTOCOL_TCP)
+        if chains.get(hash_index(flow_key(*key), HASH_MASK), 0) >= 2:
+            return key
+
+
+def mixed(maker, tables):
+    rng = maker.rng
+    flows_by_position = {}
+    forwarded_first = sorted(tables.flows, key=lambda key: not (tables.flows[key] >> 16) & 1)
+    for key in forwarded_first:
+        flows_by_position.setdefault(tables.chain_position[key][1], []).append(key)
+    labels_by_position = {}
+    for key, (_, position) in tables.chain_position.items():
+        if not isinstance(key, tuple):
+            labels_by_position.setdefault(position, []).append(key)
+    deepest = max(flows_by_position)
+    headers = [
+        maker.ipv4(protocol=t.PROTOCOL_TCP),
+        maker.ipv4(protocol=t.PROTOCOL_UDP),
+        maker.ipv4(protocol=t.PROTOCOL_ICMP),
+        maker.ipv4(flow=flows_by_position[1][0]),
+        maker.ipv4(flow=flows_by_position[2][0]),
+        maker.ipv4(flow=flows_by_position[deepest][0]),
+        maker.ipv4(vlan=True, flow=flows_by_position[2][-1]),
+        maker.ipv4(flow=chained_miss(rng, tables)),
+        maker.ipv4(destination="10.1.2.200"),
+        maker.ipv4(destination="10.1.2.130"),
+        maker.ipv4(destination="10.1.2.7"),
+        maker.ipv4(destination="10.1.77.1"),
+        maker.ipv4(destination="10.1.200.1"),
+        maker.ipv4(destination="10.2.3.9"),
+        maker.ipv4(destination="10.2.4.9"),
+        maker.ipv4(destination="10.3.5.5"),
+        maker.ipv4(destination="10.102.0.1"),
+        maker.ipv4(destination="10.101.7.70"),
+        maker.ipv4(destination="10.200.5.7"),
+        maker.ipv4(destination="10.250.1.1"),
+        maker.ipv4(ttl=1),
+        maker.ipv4(ttl=0),
+        maker.ipv4(ttl=2),
+        maker.ipv4(options=bytes([1, 1, 1, 0])),
+        maker.ipv4(vlan=True, options=bytes([7, 7, 4]) + bytes(5)),
+        maker.ipv4(fragment_offset=185),
+        maker.ipv4(vlan=True, protocol=t.PROTOCOL_UDP, destination="10.200.77.1"),
+        maker.ipv4(vlan=True, ttl=1),
+        maker.ipv6(destination="2001:db8:1:2345::9"),
+        maker.ipv6(destination="2001:db8:1:2399::9"),
+        maker.ipv6(destination="2001:db8:1:77::9"),
+        maker.ipv6(destination="2001:db8:a0f:1::1"),
+        maker.ipv6(destination="2001:db8:101:4::1"),
+        maker.ipv6(destination="2001:db8:1:5::1"),
+        maker.ipv6(destination="2001:db8:ff12::1"),
+        maker.ipv6(destination="2001:db9::1"),
+        maker.ipv6(destination="2002:c000:201::1"),
+        maker.ipv6(destination="2003:0:7fff::1"),
+        maker.ipv6(hop_limit=1),
+        maker.ipv6(vlan=True, destination="2001:db8:100:1::1"),
+        maker.ipv6(vlan=True, hop_limit=0),
+        maker.mpls(label=labels_by_position[1][0]),
+        maker.mpls(label=sorted(tables.labels)[1]),
+        maker.mpls(label=sorted(tables.labels)[2], depth=2),
+        maker.mpls(label=0x12345 if 0x12345 not in tables.labels else 0x12346),
+        maker.mpls(ttl=1),
+        maker.unknown(),
+        maker.unknown(type_hint=7),
+    ]
+    return headers
+
+
+# CHECKS
+
+def check_windows(engines):
+    for engine in engines:
+        for op, key, _ in engine.lookups:
+            if op == OP_IPV4:
+                first = (key >> 16) & 0xFFFF
+                assert IPV4_WINDOW[0] <= first < IPV4_WINDOW[1], hex(key)
+            elif op == OP_IPV6:
+                first = (key >> 48) & 0xFFFF
+                assert IPV6_WINDOW[0] <= first < IPV6_WINDOW[1], hex(key)
+
+
+def run_checked(name, program, tables, headers, result_slots, reference=None,
+                expect_errors=None):
+    packets = [words_from_header(descriptor, data) for descriptor, data in headers]
+    results = []
+    for policy, seed in (("always", 0), ("never", 0), ("random", 1), ("random", 2)):
+        results.append(run_cluster(program, tables.memory, tables.config, packets,
+                                   result_slots, policy, seed))
+    first = results[0]
+    for other in results[1:]:
+        assert [strip(p) for p in other.packets] == [strip(p) for p in first.packets], \
+            "%s: output depends on when the next half is seen" % name
+        assert other.requests == first.requests, "%s: lookup count depends on timing" % name
+    check_windows(first.engines)
+    errors = first.errors()
+    if expect_errors is None:
+        assert not errors, "%s: unexpected errors %s" % (name, errors[:4])
+    else:
+        expect_errors(errors)
+    if reference is not None:
+        for index, ((descriptor, data), words) in enumerate(zip(headers, first.packets)):
+            upper, expected = reference.forward(descriptor, data)
+            assert words[0] & ~ENGINE_FIELD == (descriptor & 0xFFFF_FFFF) | (upper << 32), \
+                "%s header %d: descriptor %016x, reference %06x" % (name, index, words[0], upper)
+            assert header_bytes(words) == expected, "%s header %d differs" % (name, index)
+    return packets, first
+
+
+def strip(words):
+    return [words[0] & ~ENGINE_FIELD] + words[1:]
+
+
+# OUTPUT FORMATS
+#
+# Every file is hex, one value per line, with no comments and no address markers, so that
+# the testbench reads it with $readmemh.
+#
+# firmware.hex, firmware_isa.hex, firmware_errors.hex, firmware_slots.hex
+#     Instruction store image from address 0, one 128-bit line of 32 hex digits per 16 bytes.
+#     The instruction at byte address 16k + 4j is bits 32j+31:32j of line k.
+# lookup_memory.hex
+#     Lookup memory from byte address 0, one 128-bit word per 16 bytes. Byte 16k+j is bits
+#     8j+7:8j of line k. Words past the last line read as zero.
+# config.hex
+#     32-bit words written over APB before traffic: HASH_BASE, HASH_MASK, TRIE4_BASE,
+#     TRIE6_BASE, then the watchdog limit of the errors run.
+# NAME_in.hex, NAME_out.hex
+#     Five lines per header: the 64-bit descriptor as 32 hex digits, then beats 0 to 3.
+#     Beat b holds header bytes 16b to 16b+15, with byte 16b+j in bits 8j+7:8j, so the first
+#     byte on the wire is the least significant. NAME_out.hex lists the headers in arrival
+#     order as the cluster hands them back. Descriptor bits 58:56 hold the number of the
+#     engine that the model gave the header (header k to engine k mod 8) and must be masked
+#     when comparing.
+# NAME_count.hex
+#     One line, the number of headers (8 hex digits).
+# NAME_lookups.hex
+#     One line, the lookup-memory requests that the set causes (8 hex digits).
+# cycle_budget.txt
+#     Plain-text table of the forwarding program's cycles per packet by protocol.
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_set(folder, name, packets, result):
+    write_lines(os.path.join(folder, name + "_in.hex"), stream_from_packets(packets))
+    write_lines(os.path.join(folder, name + "_out.hex"), stream_from_packets(result.packets))
+    write_lines(os.path.join(folder, name + "_count.hex"), ["%08x" % len(packets)])
+    write_lines(os.path.join(folder, name + "_lookups.hex"), ["%08x" % result.requests])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Regenerate the testbench's cases.")
+    parser.add_argument("--output", default=os.path.join(HERE, "cases"))
+    parser.add_argument("--slots", type=int, default=8, help="RESULT_SLOTS of the engine")
+    arguments = parser.parse_args()
+    folder = arguments.output
+    os.makedirs(folder, exist_ok=True)
+
+    rng = random.Random(SEED)
+    firmware = os.path.join(ROOT, "firmware")
+    images = {name: assemble(os.path.join(firmware, source), arguments.slots)
+              for name, source in PROGRAMS.items()}
+    for name, lines in images.items():
+        assert len(lines) * 16 <= 4096, "%s does not fit the instruction cache" % name
+        write_lines(os.path.join(folder, name + ".hex"), ["%032x" % line for line in lines])
+    programs = {name: firmware_words(lines) for name, lines in images.items()}
+
+    flows = make_flows(rng, ipv4_routes(), 44)
+    labels = make_labels(rng, 14)
+    tables = Tables(flows, labels)
+    chains = tables.chains()
+    assert max(chains.values()) >= 3 and sum(1 for n in chains.values() if n >= 2) >= 4
+    size = tables.memory.size_words()
+    write_lines(os.path.join(folder, "lookup_memory.hex"),
+                ["%032x" % tables.memory.words.get(k, 0) for k in range(size)])
+    write_lines(os.path.join(folder, "config.hex"), ["%08x" % v for v in tables.config_lines()])
+
+    reference = Reference(tables.routes4, tables.routes6,
+                          flows, {label: value for label, value in labels.items()})
+    maker = HeaderMaker(rng, tables)
+    summary = []
+
+    headers = workload(maker, flows, 128)
+    packets, result = run_checked("workload", programs["firmware"], tables, headers,
+                                  arguments.slots, reference)
+    write_set(folder, "workload", packets, result)
+    summary.append(("workload", len(packets), result.requests))
+
+    headers = mixed(maker, tables)
+    assert len(headers) == 48
+    packets, result = run_checked("mixed", programs["firmware"], tables, headers,
+                                  arguments.slots, reference)
+    write_set(folder, "mixed", packets, result)
+    summary.append(("mixed", len(packets), result.requests))
+
+    budget = cycle_budget.table(programs["firmware"], tables, maker, arguments.slots)
+    with open(os.path.join(folder, "cycle_budget.txt"), "w") as handle:
+        handle.write(budget)
+
+    for name, count, requests in summary:
+        print("%-10s %4d headers %5d lookup-memory requests" % (name, count, requests))
+    print("lookup memory %d words, hash chains %s" % (size, sorted(chains.values())[-6:]))
+    print(budget)
+
+
+if __name__ == "__main__":
+    main()
