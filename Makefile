@@ -76,7 +76,7 @@ synth:
 	@$(call stage,1_synth,$(RESULTS)/1_synth.v,$(VERILOG_FILES) $(SDC_FUNC) $(SYNTH_INPUTS)) $(SYNTH_CMD)
 
 floorplan: synth
-	@$(call stage,2_floorplan,$(RESULTS)/2_floorplan.odb,$(RESULTS)/1_synth.v $(SDC_FUNC) $(FLOORPLAN_TCL) flow/floorplan.tcl) \
+	@$(call stage,2_floorplan,$(RESULTS)/2_floorplan.odb,$(RESULTS)/1_synth.v $(SDC_FUNC) $(FLOORPLAN_TCL) $(FLOORPLAN_INPUTS)) \
 	    $(PNR_CMD) $(FLOORPLAN_TCL)
 
 pdn: floorplan

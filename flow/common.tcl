@@ -72,7 +72,7 @@ proc report_timing_summary {stage} {
     report_tns >> $file
     report_worst_slack -max >> $file
     report_worst_slack -min >> $file
-    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $file
     report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
     puts "$stage: WNS [format %.1f [sta::worst_slack_cmd max]] ps, TNS [format %.1f [sta::total_negative_slack_cmd max]] ps"
 }
@@ -96,4 +96,106 @@ proc kept_module_instances {netlist modules} {
         }
     }
     return $found
+}
+
+# FLOORPLAN HELPERS
+proc load_netlist {netlist} {
+    read_physical_views
+    read_timing_views ss
+    read_verilog $netlist
+    link_design $::env(DESIGN)
+    read_constraints
+    set_wire_values
+}
+
+proc make_routing_tracks {} {
+    source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+}
+
+proc set_layer_range {} {
+    set_routing_layers -signal [setting MIN_ROUTING_LAYER M2]-[setting MAX_ROUTING_LAYER M6] \
+        -clock [setting MIN_CLOCK_LAYER M4]-[setting MAX_ROUTING_LAYER M6]
+}
+
+proc um {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+proc dbu {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc snap_down {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc block_macros {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    return $macros
+}
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [block_macros] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc standard_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set area [expr {$area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+        }
+    }
+    return $area
+}
+
+proc macro_area {} {
+    set area 0.0
+    foreach inst [block_macros] {
+        set master [$inst getMaster]
+        set area [expr {$area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    }
+    return $area
+}
+
+# LAYOUT SETTINGS
+proc apply_dont_use {} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc core_box {} {
+    set box [[ord::get_db_block] getCoreArea]
+    return [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
+}
+
+proc inside_macro {x y {margin 0.0}} {
+    foreach inst [block_macros] {
+        set box [$inst getBBox]
+        if {$x > [dbu [$box xMin]] - $margin && $x < [dbu [$box xMax]] + $margin
+            && $y > [dbu [$box yMin]] - $margin && $y < [dbu [$box yMax]] + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc instance_location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([dbu [$box xMin]] + [dbu [$box xMax]]) / 2.0}] \
+        [expr {([dbu [$box yMin]] + [dbu [$box yMax]]) / 2.0}]]
 }

@@ -1,0 +1,19 @@
+source flow/common.tcl
+load_checkpoint 6_scan_stitch
+apply_dont_use
+set_layer_range
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_timing_summary 7_detail_place
+report_design_size 7_detail_place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_detail_place_drv.rpt
+
+save_checkpoint 7_detail_place -def
