@@ -32,7 +32,17 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # The synchronizers stay modules, so that later steps find their flops by
 # module and keep them out of the scan chains.
-set_keep_hierarchy $env(SCAN_EXCLUDE_MODULES)
+set sources {}
+foreach file $env(VERILOG_FILES) {
+    set handle [open $file]
+    append sources [read $handle]
+    close $handle
+}
+foreach module $env(SCAN_EXCLUDE_MODULES) {
+    if {[regexp "\\m$module\\s+(#\\(\[^;\]*\\)\\s*)?\\w+\\s*\\(" $sources]} {
+        set_keep_hierarchy $module
+    }
+}
 
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
