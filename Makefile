@@ -104,8 +104,13 @@ place: detail-place
 # another corner's clock-to-output.
 ABSTRACT_CORNERS ?= ss ff tt
 ABSTRACT_SOURCE ?= 7_detail_place
-abstract: $(if $(filter 7_detail_place,$(ABSTRACT_SOURCE)),detail-place,floorplan)
-	@$(foreach c,$(ABSTRACT_CORNERS),$(call stage,abstract_$(c),$(RESULTS)/$(DESIGN)_$(c).lib $(RESULTS)/$(DESIGN).lef,$(RESULTS)/$(ABSTRACT_SOURCE).odb $(SDC_FUNC) $(ABSTRACT_TCL)) \
+STAGE_TARGET_2_floorplan := floorplan
+STAGE_TARGET_3_pdn := pdn
+STAGE_TARGET_5_global_place := global-place
+STAGE_TARGET_6_scan_stitch := scan-stitch
+STAGE_TARGET_7_detail_place := detail-place
+abstract: $(STAGE_TARGET_$(ABSTRACT_SOURCE))
+	@$(foreach c,$(ABSTRACT_CORNERS),$(call stage,abstract_$(c),$(RESULTS)/$(DESIGN)_$(c).lib $(if $(filter ss,$(c)),$(RESULTS)/$(DESIGN).lef),$(RESULTS)/$(ABSTRACT_SOURCE).odb $(SDC_FUNC) $(ABSTRACT_TCL)) \
 	    env ABSTRACT_CORNER=$(c) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(PNR_CMD) $(ABSTRACT_TCL) &&) true
 
 # CHECKS

@@ -9,9 +9,10 @@ SDC_SHIFT := constraints/npc_engine_shift.sdc
 RESULT_SLOTS ?= 8
 SYNTH_PARAMETERS := RESULT_SLOTS=$(RESULT_SLOTS)
 CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
-# Flops map to DFFHQN, whose scan twin is SDFH, and never to SLVT, which the
-# kit update bans for sequential cells.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFF*_SL DHL*_SL DLL*_SL ICG*_SL
+# Flops map to LVT DFFHQN, whose scan twin is SDFH. The kit update bans SLVT
+# sequential cells, and LVT flops are faster than RVT ones.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* \
+    DFF*_R DFF*_SL DHL*_R DHL*_SL DLL*_R DLL*_SL ICG*_R ICG*_SL
 
 # FLOORPLAN
 FLOORPLAN_TCL := flow/floorplan_engine.tcl
@@ -23,7 +24,7 @@ DIE_HEIGHT :=
 PIN_LAYER := M5
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M6
-MACRO_HALO := 2.0
+MACRO_HALO := 1.0
 TAG_SRAM_GAP := 6.0
 TAPCELL_DISTANCE := 25
 
