@@ -18,7 +18,7 @@ sys.path.insert(0, HERE)
 from npc_model import (firmware_words, run_cluster, stream_from_packets,  # noqa: E402
                        header_bytes, words_from_header)
 from reference import (Reference, FORWARD, DROP, TO_CONTROL, action,  # noqa: E402
-                       flow_key)
+                       flow_key, label_key)
 from tables import (Tables, IPV4_WINDOW, IPV6_WINDOW, HASH_MASK,  # noqa: E402
                     ipv4_routes)
 from lookup import hash_index, OP_IPV4, OP_IPV6  # noqa: E402
@@ -29,7 +29,14 @@ SEED = 0x5E1E7A
 ENGINE_FIELD = 0x7 << 56
 PROGRAMS = {
     "firmware": "forwarding.S",
+    "firmware_isa": "isa.S",
+    "firmware_errors": "errors.S",
+    "firmware_slots": "slots.S",
 }
+# The ISA program is larger than the 4 KB instruction cache on purpose, so its first lines
+# are evicted and refilled on every header.
+CACHE_BYTES = 4096
+LARGER_THAN_CACHE = ("firmware_isa",)
 ASSEMBLER = "riscv64-unknown-elf-as"
 LINKER = "riscv64-unknown-elf-ld"
 OBJCOPY = "riscv64-unknown-elf-objcopy"
@@ -312,6 +319,61 @@ def mixed(maker, tables):
     return headers
 
 
+def isa_headers(maker, count):
+    rng = maker.rng
+    headers = []
+    for index in range(count):
+        data = bytearray(rng.randrange(256) for _ in range(64))
+        if index == 0:
+            data[0:8] = bytes(8)
+        elif index == 1:
+            data[0:8] = b"\xff" * 8
+        headers.append((t.descriptor(64, rng.randrange(256), t.TYPE_UNKNOWN), bytes(data)))
+    return headers
+
+
+# Selector in header byte 0x30 of the error program. The two endless loops come last, so no
+# header ever waits in an engine behind one, and every result stays independent of timing.
+ERROR_SELECTORS = (0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 7, 7)
+ERROR_CAUSES = {
+    1: "ecall", 2: "ebreak", 3: "illegal instruction", 4: "misaligned load",
+    5: "store to an unmapped or read-only address", 6: "load from an unmapped address",
+    7: "watchdog", 8: "misaligned store", 9: "store to an unmapped or read-only address",
+    10: "narrow access to a register", 11: "launch to a slot beyond the last",
+    12: "misaligned fetch", 13: "load from an unmapped address",
+    14: "load from an unmapped address", 15: "store to an unmapped or read-only address",
+}
+ERROR_SELECTOR_BYTE = 0x30
+
+
+def error_headers(maker):
+    headers = []
+    for selector in ERROR_SELECTORS:
+        descriptor, data = maker.ipv4()
+        data = bytearray(data)
+        data[ERROR_SELECTOR_BYTE] = selector
+        headers.append((descriptor, bytes(data)))
+    return headers
+
+
+def slot_headers(maker, tables, count):
+    rng = maker.rng
+    keys = [flow_key(*key) for key in sorted(tables.flows, key=lambda key: -tables.chain_position[key][1])[:3]]
+    keys += [label_key(label) for label in sorted(tables.labels)[:2]]
+    keys += [flow_key("203.0.113.1", "10.1.2.3", 1, 2, t.PROTOCOL_UDP)]
+    headers = []
+    for index in range(count):
+        data = bytearray(rng.randrange(256) for _ in range(64))
+        data[0:8] = bytes(rng.randrange(64) for _ in range(8))
+        address4 = maker.ipv4_destination(miss=index == 5)
+        data[8:12] = int(ipaddress.IPv4Address(address4)).to_bytes(4, "little")
+        address6 = int(ipaddress.IPv6Address(maker.ipv6_destination(miss=index == 6))) >> 64
+        data[16:24] = address6.to_bytes(8, "little")
+        data[24:40] = keys[index % len(keys)].to_bytes(16, "little")
+        headers.append((t.descriptor(64, rng.randrange(256), t.TYPE_UNKNOWN), bytes(data)))
+    return headers
+
+
 # CHECKS
 
 def check_windows(engines):
@@ -409,7 +471,7 @@ def main():
     images = {name: assemble(os.path.join(firmware, source), arguments.slots)
               for name, source in PROGRAMS.items()}
     for name, lines in images.items():
-        assert len(lines) * 16 <= 4096, "%s does not fit the instruction cache" % name
+        assert (len(lines) * 16 > CACHE_BYTES) == (name in LARGER_THAN_CACHE), name
         write_lines(os.path.join(folder, name + ".hex"), ["%032x" % line for line in lines])
     programs = {name: firmware_words(lines) for name, lines in images.items()}
 
@@ -440,6 +502,31 @@ def main():
                                   arguments.slots, reference)
     write_set(folder, "mixed", packets, result)
     summary.append(("mixed", len(packets), result.requests))
+
+    headers = isa_headers(maker, 8)
+    packets, result = run_checked("isa", programs["firmware_isa"], tables, headers,
+                                  arguments.slots)
+    write_set(folder, "isa", packets, result)
+    summary.append(("isa", len(packets), result.requests))
+
+    headers = error_headers(maker)
+
+    def expect_errors(errors):
+        by_header = {index: cause for cause, _, _, index in errors}
+        assert len(by_header) == len(errors), errors
+        for index, selector in enumerate(ERROR_SELECTORS):
+            assert by_header.get(index) == ERROR_CAUSES.get(selector), (index, selector, errors)
+
+    packets, result = run_checked("errors", programs["firmware_errors"], tables, headers,
+                                  arguments.slots, expect_errors=expect_errors)
+    write_set(folder, "errors", packets, result)
+    summary.append(("errors", len(packets), result.requests))
+
+    headers = slot_headers(maker, tables, 8)
+    packets, result = run_checked("slots", programs["firmware_slots"], tables, headers,
+                                  arguments.slots)
+    write_set(folder, "slots", packets, result)
+    summary.append(("slots", len(packets), result.requests))
 
     budget = cycle_budget.table(programs["firmware"], tables, maker, arguments.slots)
     with open(os.path.join(folder, "cycle_budget.txt"), "w") as handle:

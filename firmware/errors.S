@@ -1,0 +1,141 @@
+        .equ    WORK_HALF, 0x10000000
+        .equ    OTHER_HALF, 0x10000800
+        .equ    LOOKUP_PORT, 0x20000000
+        .equ    CONTROL, 0x30000000
+        .equ    UNMAPPED, 0x40000000
+
+        .equ    SELECTOR, 8 + 0x30          # header byte 0x30
+        .equ    BEFORE_MARK, 8 + 0x34       # written before the faulting instruction
+        .equ    AFTER_MARK, 8 + 0x38        # written only if the fault is not taken
+        .equ    LAUNCH, 0x10
+        .equ    RESULT, 0x100
+        .equ    DONE, 0x00
+        .equ    STATUS, 0x04
+        .equ    ENGINE_ID, 0x08
+        .equ    FORWARD, 0x10               # upper immediate of flag bit 48
+        .equ    CASES, 16
+
+        .text
+        .globl  _start
+_start:
+        li      s0, WORK_HALF
+        li      s1, LOOKUP_PORT
+        li      s2, CONTROL
+        li      s9, OTHER_HALF
+        lw      s3, ENGINE_ID(s2)
+        andi    s3, s3, 7
+        slli    s3, s3, 24
+
+wait_packet:
+        lw      t0, STATUS(s2)
+        andi    t0, t0, 1
+        beqz    t0, wait_packet
+
+        lui     t0, FORWARD
+        or      t0, t0, s3
+        sw      t0, 4(s0)
+        lbu     a0, SELECTOR(s0)
+        lui     t1, 0xA5A50
+        or      t1, t1, a0
+        sw      t1, BEFORE_MARK(s0)
+        sltiu   t0, a0, CASES
+        bnez    t0, dispatch
+        li      a0, 0
+dispatch:
+        la      t2, cases
+        slli    a0, a0, 2
+        add     t2, t2, a0
+        lui     a1, 0x5A5A5
+        jr      t2
+
+# ONE JUMP PER SELECTOR
+cases:
+        j       normal
+        j       environment_call
+        j       breakpoint
+        j       illegal
+        j       misaligned_load
+        j       other_half_store
+        j       unmapped_load
+        j       endless
+        j       misaligned_store
+        j       instruction_store
+        j       narrow_register_access
+        j       slot_beyond_last
+        j       misaligned_jump
+        j       instruction_load
+        j       result_beyond_last
+        j       status_store
+
+normal:
+        j       hand_back
+
+environment_call:
+        ecall
+        j       not_taken
+
+breakpoint:
+        ebreak
+        j       not_taken
+
+illegal:
+        .word   0x00000000
+        j       not_taken
+
+misaligned_load:
+        lw      t1, 2(s0)
+        j       not_taken
+
+other_half_store:
+        sw      a1, 0(s9)
+        j       not_taken
+
+unmapped_load:
+        li      t2, UNMAPPED
+        lw      t1, 0(t2)
+        j       not_taken
+
+endless:
+        j       endless
+
+misaligned_store:
+        sh      a1, 9(s0)
+        j       not_taken
+
+instruction_store:
+        sw      a1, 0x100(zero)
+        j       not_taken
+
+narrow_register_access:
+        lhu     t1, STATUS(s2)
+        j       not_taken
+
+slot_beyond_last:
+        li      t1, 15
+        sw      t1, LAUNCH(s1)
+        j       not_taken
+
+misaligned_jump:
+        la      t2, not_taken
+        addi    t2, t2, 2
+        jr      t2
+
+instruction_load:
+        lw      t1, 0x40(zero)
+        j       not_taken
+
+result_beyond_last:
+        lw      t1, RESULT + 16 * RESULT_SLOTS(s1)
+        j       not_taken
+
+status_store:
+        sw      a1, STATUS(s2)
+        j       not_taken
+
+# A fault that was not taken leaves its own mark in the header.
+not_taken:
+        sw      a1, AFTER_MARK(s0)
+
+hand_back:
+        sw      zero, DONE(s2)
+        j       wait_packet
