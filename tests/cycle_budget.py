@@ -36,8 +36,7 @@ def paths(maker, tables):
     ]
 
 
-def measure(program, tables, make, result_slots, policy):
-    headers = [make() for _ in range(STREAM)]
+def measure(program, tables, headers, result_slots, policy):
     packets = [(index, index, words_from_header(*header)) for index, header in enumerate(headers)]
     timing = Timing(lookup_latency=LOOKUP_LATENCY)
     engine = Engine(0, program, Accelerator(tables.memory, tables.config),
@@ -53,7 +52,7 @@ def measure(program, tables, make, result_slots, policy):
     return (last_cycle - first_cycle) / packets_counted, per_packet
 
 
-def table(program, tables, maker, result_slots):
+def table(program, tables, maker, result_slots, workload):
     lines = [
         "Forwarding program, cycles per packet in steady state on one engine",
         "lookup memory %d cycles, warm instruction cache, engine budget %d cycles"
@@ -63,9 +62,11 @@ def table(program, tables, maker, result_slots):
             "path", "instr", "ld-use", "branch", "rmw", "slot", "switch",
             "overlap", "no ovlp"),
     ]
-    for name, make in paths(maker, tables):
-        overlap, counts = measure(program, tables, make, result_slots, "always")
-        serial, serial_counts = measure(program, tables, make, result_slots, "never")
+    rows = [(name, [make() for _ in range(STREAM)]) for name, make in paths(maker, tables)]
+    rows.append(("workload mix, mean", workload))
+    for name, headers in rows:
+        overlap, counts = measure(program, tables, headers, result_slots, "always")
+        serial, _ = measure(program, tables, headers, result_slots, "never")
         lines.append("%-26s %6.0f %6.0f %6.0f %6.0f %6.0f %6.0f %9.0f %9.0f%s" % (
             name, counts["instructions"], counts["load_use"], counts["taken"],
             counts["byte_store"], counts["slot_wait"] + counts["launch_wait"],

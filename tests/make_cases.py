@@ -491,6 +491,7 @@ def main():
     summary = []
 
     headers = workload(maker, flows, 128)
+    workload_headers = headers
     packets, result = run_checked("workload", programs["firmware"], tables, headers,
                                   arguments.slots, reference)
     write_set(folder, "workload", packets, result)
@@ -528,7 +529,8 @@ def main():
     write_set(folder, "slots", packets, result)
     summary.append(("slots", len(packets), result.requests))
 
-    budget = cycle_budget.table(programs["firmware"], tables, maker, arguments.slots)
+    budget = cycle_budget.table(programs["firmware"], tables, maker, arguments.slots,
+                                workload_headers)
     with open(os.path.join(folder, "cycle_budget.txt"), "w") as handle:
         handle.write(budget)
 
