@@ -123,7 +123,8 @@ ci: scan-stitch
 
 FLOORPLAN_CHECK_STAGE ?= 7_detail_place
 check-floorplan:
-	$(PNR_CMD) tests/check_floorplan.tcl $(RESULTS)/$(FLOORPLAN_CHECK_STAGE).odb
+	env CHECK_ODB=$(RESULTS)/$(FLOORPLAN_CHECK_STAGE).odb CHECK_LEGAL=$(if $(filter 7_%,$(FLOORPLAN_CHECK_STAGE)),1,0) \
+	    $(PNR_CMD) tests/check_floorplan.tcl
 
 equiv: scan-stitch
 	@$(call stage,equiv,$(REPORTS)/equiv.rpt,$(RESULTS)/6_scan_stitch.v $(VERILOG_FILES) tools/equiv.sh) \

@@ -14,13 +14,15 @@ global_placement -timing_driven -density [setting PLACE_DENSITY 0.62]
 # SPARE CELLS
 # Spares for later functional changes are spread over the core in small
 # clusters, each gate's inputs tied low by the cluster's own tie cell. The
-# gates and ties are dont_touch. The flops are not, because a dont_touch flop
-# stops the clock tree builder.
+# gates and ties are dont_touch. The flops hang on the clock, so that no
+# register is left unclocked, and are not dont_touch, because a dont_touch
+# flop stops the clock tree builder.
 set cluster_cells {
     NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
     AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
 }
 set total [llength [$block getInsts]]
+set clock_net [[$block findBTerm clk] getNet]
 set clusters [expr {int(ceil([setting SPARE_FRACTION 0.005] * $total / [llength $cluster_cells]))}]
 lassign [core_box] core_lx core_ly core_ux core_uy
 set columns [expr {int(ceil(sqrt($clusters * 1.5)))}]
@@ -49,7 +51,9 @@ for {set row 0} {$row < $rows && $placed < $clusters} {incr row} {
             set inst [odb::dbInst_create $block $master ${name}_[string tolower [lindex [split $cell _] 0]]]
             foreach term [$inst getITerms] {
                 set mterm [$term getMTerm]
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getSigType] eq "CLOCK" || ([$master isSequential] && [$mterm getName] eq "CLK")} {
+                    $term connect $clock_net
+                } elseif {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
                     $term connect $low
                 }
             }
