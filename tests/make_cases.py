@@ -279,7 +279,7 @@ def mixed(maker, tables):
         maker.ipv4(destination="10.1.2.130"),
         maker.ipv4(destination="10.1.2.7"),
         maker.ipv4(destination="10.1.77.1"),
-        maker.ipv4(destination="10.1.200.1"),
+        maker.ipv4(destination="10.1.200.1", options=bytes([1] * 40)),
         maker.ipv4(destination="10.2.3.9"),
         maker.ipv4(destination="10.2.4.9"),
         maker.ipv4(destination="10.3.5.5"),

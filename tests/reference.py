@@ -89,7 +89,8 @@ class Reference:
         if (result >> 16) & FORWARD:
             rfc1624_ttl(header, offset)
             length = 4 * (header[offset] & 15)
-            assert ones_complement_sum(bytes(header[offset:offset + length])) == 0xFFFF
+            if offset + length <= len(header):
+                assert ones_complement_sum(bytes(header[offset:offset + length])) == 0xFFFF
         return result & 0xFFFFFF
 
     def ipv6(self, header, offset):
