@@ -122,7 +122,7 @@ class Engine:
 
     def hand_back(self, error):
         half = self.halves[self.work]
-        index, sequence = half.packet
+        index = half.packet[0]
         words = list(half.words[:PACKET_WORDS])
         if error:
             words[0] |= ERROR_BIT

@@ -109,6 +109,7 @@ def int_to_ipv4(value):
 
 
 # HEADERS
+# The formats follow Understanding Network Processors, section 2.1 (see traffic.py).
 
 class HeaderMaker:
     def __init__(self, rng, tables):
@@ -445,6 +446,11 @@ def strip(words):
 #     One line, the lookup-memory requests that the set causes (8 hex digits).
 # cycle_budget.txt
 #     Plain-text table of the forwarding program's cycles per packet by protocol.
+#
+# A header starts with the Ethernet destination address. Layer 3 begins at header byte 14,
+# or at byte 18 after an 802.1Q tag, and an MPLS label stack at byte 14. Bytes past the
+# protocol headers are payload.
+
 
 def write_lines(path, lines):
     with open(path, "w") as handle:

@@ -24,6 +24,9 @@ IPV6_WINDOW = (0x2000, 0x2010)      # 2000::/12
 
 WATCHDOG_LIMIT_ERRORS = 0x400
 
+# Every result holds the egress port in bits 15:0 and the descriptor's action flags (bits
+# 55:48) in bits 23:16. A label result also holds the outgoing label in bits 51:32. Hash keys
+# carry a class in key byte 15 (1 for an IPv4 5-tuple, 2 for an MPLS label).
 ROUTES4 = [
     ("10.0.0.0", 9, action(1, FORWARD)),
     ("10.1.0.0", 16, action(2, FORWARD)),

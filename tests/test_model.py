@@ -8,6 +8,7 @@ import subprocess
 import sys
 import tempfile
 import unittest
+import zlib
 
 sys.dont_write_bytecode = True
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -148,7 +149,6 @@ class LookupTest(unittest.TestCase):
         rng = random.Random(3)
         for _ in range(200):
             key = rng.getrandbits(128)
-            import zlib
             self.assertEqual(zlib.crc32(key_bytes(key)), crc32_bitwise(key_bytes(key)))
         self.assertEqual(crc32_bitwise(b"123456789"), 0xCBF4_3926)
 
