@@ -1,0 +1,73 @@
+#!/bin/bash
+# equiv.sh NETLIST: proves a layout netlist of $DESIGN equal to its RTL in
+# functional mode, with scan_en held low and the scan outputs taken off both.
+set -euo pipefail
+
+netlist=$1
+results=$(realpath "$RESULTS")
+work=$results/equiv
+rm -rf "$work"
+mkdir -p "$work/in" "$work/out" "$REPORTS"
+
+# REFERENCE
+parameters=()
+for assignment in ${SYNTH_PARAMETERS:-}; do
+    parameters+=(-G "$assignment")
+done
+libraries=()
+for lib in $LIB_FILES_SS; do
+    libraries+=(--lib "$lib")
+done
+"$SYNTH_EXE" ref --top "$DESIGN" "${libraries[@]}" "${parameters[@]}" \
+    --remove-port scan_out --findings "$work/out/findings.txt" \
+    -o "$work/in/ref.v" $VERILOG_FILES
+
+# CANDIDATE
+# Tap cells and the unconnected spare cells carry no logic, and the scan
+# outputs become inner wires.
+python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"^\s*TAPCELL_\w+\s+\S+\s*\(\);\n", "", text, flags=re.M)
+text = re.sub(r"^\s*\w+\s+spare_\w+\s*\([^;]*\);\n", "", text, flags=re.M)
+head, body = text.split(");", 1)
+head = re.sub(r",\s*scan_out\b", "", head)
+body = re.sub(r"^\s*output\s+(\[[^\]]*\]\s*)?scan_out;", r" wire \1scan_out;", body, count=1, flags=re.M)
+open(sys.argv[2], "w").write(head + ");" + body)
+PYTHON
+cp -r "$results/synth_hints" "$work/in/hints"
+
+# JOB
+lib_list=$(printf "'%s', " $LIB_FILES_SS)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$DESIGN'
+verilog_design2_top: '$DESIGN'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+clock_gates: as_enables
+hints: ['in/hints']
+threads: ${THREADS:-4}
+budget_wall_s: ${EQUIV_BUDGET_S:-1200}
+report_json: 'out/report.json'
+log_file: 'out/equiv.log'
+JOB
+
+# PROOF
+cd "$work"
+status=0
+"$EQUIV_EXE" --config job.yaml > out/summary.txt 2>&1 || status=$?
+cp out/summary.txt "$REPORTS/equiv.rpt"
+tail -n 20 out/summary.txt
+if [ $status -ne 0 ]; then
+    echo "equivalence: FAILED with exit $status" >&2
+    exit 1
+fi
+echo "equivalence: proved"
