@@ -1,0 +1,26 @@
+{
+  "top": "npc_cluster",
+  "files": ["rtl/common/*.v", "rtl/engine/*.v", "rtl/top/*.v"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+             {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "npc_cluster_tb",
+    "files": ["tb/npc_tb_*.sv", "tb/npc_cluster_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": ["+test=workload", "+test=mixed", "+test=backpressure", "+test=latency_min",
+                 "+test=latency_max", "+test=isa", "+test=errors", "+test=reset_core",
+                 "+test=reset_apb", "+test=apb", "+test=malformed", "+test=slots"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/npc_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x21", "npc_engine"],
+  "platform": "asap7",
+  "flow": {"config": "flow/npc_cluster.mk",
+           "sdc": ["constraints/npc_cluster_func.sdc", "constraints/npc_cluster_shift.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Understanding Network Processors"]}
+}
