@@ -243,6 +243,7 @@ module npc_cluster (
 
     // HEADER OUTPUT SLICE
     wire output_valid;
+    wire output_last;
     reg  packet_sent;
 
     npc_skid_buffer #(
@@ -256,16 +257,18 @@ module npc_cluster (
         .in_data    ({packed_last, packed_desc, packed_data}),
         .out_valid  (output_valid),
         .out_ready  (header_out_ready),
-        .out_data   ({header_out_last, header_out_desc, header_out_data})
+        .out_data   ({output_last, header_out_desc, header_out_data})
     );
 
+    // The slice's data is not reset, so last is qualified to be known after reset
     assign header_out_valid = output_valid && port_rst_sync_n;
+    assign header_out_last = output_last && header_out_valid;
 
     always @(posedge clk) begin
         if (!rst_sync_n)
             packet_sent <= 1'b0;
         else
-            packet_sent <= output_valid && header_out_ready && header_out_last;
+            packet_sent <= output_valid && header_out_ready && output_last;
     end
 
     // LOOKUP ACCELERATOR
