@@ -50,7 +50,6 @@ module npc_lookup (
     localparam ADDRESS_LSB = 137;
     localparam LEVEL_LSB = 166;
 
-    integer index;
     genvar engine;
     genvar number;
 
@@ -90,7 +89,9 @@ module npc_lookup (
     wire        walk_done;
     reg  [3:0]  response_number;   // context of the response in work
 
-    always @(*) begin
+    always @(*) begin : free_search
+        integer index;
+
         free_number = 4'd0;
         for (index = 15; index >= 0; index = index - 1) begin
             if (!busy[index])
@@ -131,7 +132,9 @@ module npc_lookup (
     reg  [3:0]   request_number;
     wire         request_clock;
 
-    always @(*) begin
+    always @(*) begin : request_mux
+        integer index;
+
         selected = 134'd0;
         selected_engine = 3'd0;
         for (index = 0; index < 8; index = index + 1) begin
@@ -328,7 +331,9 @@ module npc_lookup (
         .grant      (picked_onehot)
     );
 
-    always @(*) begin
+    always @(*) begin : pick_mux
+        integer index;
+
         picked_line = 28'd0;
         picked_op = 2'd0;
         picked_number = 4'd0;
@@ -396,14 +401,18 @@ module npc_lookup (
         response_data <= mem_rsp_data;
     end
 
-    always @(*) begin
+    always @(*) begin : outstanding_mux
+        integer index;
+
         response_outstanding = 2'd0;
         for (index = 0; index < 16; index = index + 1) begin
             response_outstanding = response_outstanding | (outstanding[2*index +: 2] & {2{response_onehot[index]}});
         end
     end
 
-    always @(*) begin
+    always @(*) begin : entry_mux
+        integer index;
+
         response_entry = 141'd0;
         for (index = 0; index < 16; index = index + 1) begin
             response_entry = response_entry | ({context_flat[ENTRY_BITS*index+LEVEL_LSB +: 3], context_flat[ENTRY_BITS*index +: 138]}
@@ -430,7 +439,9 @@ module npc_lookup (
     wire         is_direct = walk_op == OP_DIRECT;
     wire         match_now = walk_data == walk_payload;
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : response_state
+        integer index;
+
         if (!rst_sync_n) begin
             outstanding <= 32'd0;
             parity <= 16'd0;
