@@ -89,12 +89,12 @@ module npc_engine_fetch (
         end
     end
 
-    wire line_enable = miss;
+    // The line is only read once a refill starts, so a word killed by a redirect may load it and keep the redirect off the gate enable
     wire line_gated_clk;
 
     npc_clock_gate u_line_gate (
         .clk       (clk),
-        .enable    (line_enable),
+        .enable    (word_missing),
         .scan_en   (scan_en),
         .gated_clk (line_gated_clk)
     );
