@@ -110,6 +110,8 @@ module npc_cluster (
     wire [127:0]  refill_return_data;
 
     // HEADER INPUT SLICE
+    // The slice sees the port valid and ready through the port gate as well,
+    // so it takes no beat in the cycles between its own release and the port's.
     wire         beat_valid;
     wire         beat_ready;
     wire [127:0] beat_data;
@@ -123,7 +125,7 @@ module npc_cluster (
         .clk        (clk),
         .rst_sync_n (rst_sync_n),
         .scan_en    (scan_en),
-        .in_valid   (header_in_valid),
+        .in_valid   (header_in_valid && port_rst_sync_n),
         .in_ready   (input_ready),
         .in_data    ({header_in_last, header_in_desc, header_in_data}),
         .out_valid  (beat_valid),
@@ -256,7 +258,7 @@ module npc_cluster (
         .in_ready   (packed_ready),
         .in_data    ({packed_last, packed_desc, packed_data}),
         .out_valid  (output_valid),
-        .out_ready  (header_out_ready),
+        .out_ready  (header_out_ready && port_rst_sync_n),
         .out_data   ({output_last, header_out_desc, header_out_data})
     );
 
