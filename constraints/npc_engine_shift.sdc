@@ -10,6 +10,9 @@ set_case_analysis 1 [get_ports scan_en]
 # VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so they take the wider derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x21}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x21}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

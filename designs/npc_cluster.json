@@ -20,7 +20,7 @@
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x21", "npc_engine"],
   "platform": "asap7",
   "flow": {"config": "flow/npc_cluster.mk",
-           "sdc": ["constraints/npc_cluster_func.sdc", "constraints/npc_cluster_shift.sdc"]},
+           "sdc": ["constraints/npc_cluster_func.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Understanding Network Processors"]}
 }

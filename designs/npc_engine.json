@@ -19,7 +19,7 @@
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x21"],
   "platform": "asap7",
   "flow": {"config": "flow/npc_engine.mk",
-           "sdc": ["constraints/npc_engine_func.sdc", "constraints/npc_engine_shift.sdc"]},
+           "sdc": ["constraints/npc_engine_func.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Understanding Network Processors"]}
 }

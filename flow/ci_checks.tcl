@@ -25,7 +25,7 @@ foreach sdc [list $env(SDC_FUNC) $env(SDC_SHIFT)] {
     set handle [open $sdc]
     set text [read $handle]
     close $handle
-    foreach query [regexp -all -inline {\[get_(?:ports|pins|cells|nets|clocks)[^\]]*\]} $text] {
+    foreach query [regexp -all -inline {\[get_(?:ports|pins|cells|lib_cells|nets|clocks)[^\]]*\]} $text] {
         set words [string range $query 1 end-1]
         set command [lindex $words 0]
         set options {}

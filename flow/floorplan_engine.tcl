@@ -129,26 +129,25 @@ put_macro [lindex $scratchpads 1] $scratch_x [lindex $lower_box 3] MX
 
 # KEEP-OUTS
 # Rows stop a halo short of every macro. In front of each pin face a soft
-# strip holds only a share of cells, which leaves room for the pin escape and
-# for the hold buffers that SRAM inputs need. A hard blockage there would also
-# cover the row end caps, which the legalizer then rejects.
-proc partial_blockage {box density} {
+# blockage keeps global placement out, which leaves room for the pin escape,
+# while the legalizer may still put the SRAM inputs' hold buffers there. A
+# hard blockage would also cover the row end caps, which the legalizer then
+# rejects.
+proc soft_blockage {box} {
     lassign $box lx ly ux uy
     set blockage [odb::dbBlockage_create [ord::get_db_block] [um $lx] [um $ly] [um $ux] [um $uy]]
     $blockage setSoft
-    $blockage setMaxDensity $density
     return $blockage
 }
 
 set halo [setting MACRO_HALO 1.0]
-set face_density [setting PIN_FACE_DENSITY 40]
 set tag_box [macro_box $tag_sram]
-partial_blockage [list [lindex $data_box 2] [lindex $data_box 1] [lindex $tag_box 0] [lindex $data_box 3]] $face_density
+soft_blockage [list [lindex $data_box 2] [lindex $data_box 1] [lindex $tag_box 0] [lindex $data_box 3]]
 set face [setting PIN_FACE_DEPTH 3.0]
-partial_blockage [list [lindex $tag_box 2] [lindex $tag_box 1] [expr {[lindex $tag_box 2] + $face}] [lindex $tag_box 3]] $face_density
+soft_blockage [list [lindex $tag_box 2] [lindex $tag_box 1] [expr {[lindex $tag_box 2] + $face}] [lindex $tag_box 3]]
 foreach scratchpad $scratchpads {
     set box [macro_box $scratchpad]
-    partial_blockage [list [expr {[lindex $box 0] - $face}] [lindex $box 1] [lindex $box 0] [lindex $box 3]] $face_density
+    soft_blockage [list [expr {[lindex $box 0] - $face}] [lindex $box 1] [lindex $box 0] [lindex $box 3]]
 }
 
 # ROWS AND TAPS
