@@ -113,8 +113,9 @@ the specification, and each row names the test or run that covers it.
      - The top came to 592.4 x 244.8 um, which is 2.42:1. At 592 x 237 the
        spine was 36 um, with 2,322 tracks for about 1,100 through-wires.
      - About 630 x 252 um, with 24 um end regions and a 52 um spine.
-     - The CI floorplan check of aspect ratio, channel widths and spine
-       height. Global route overflow at the spine's middle.
+     - The top's floorplan check (``make check-floorplan``) of aspect
+       ratio, channel widths and spine height. Global route overflow at the
+       spine's middle.
    * - DR-11
      - serious
      - In a 90.4 um core the 11.2 um tag SRAM could only stand in front of
@@ -122,8 +123,8 @@ the specification, and each row names the test or run that covers it.
        control and clock pins.
      - The tag SRAM stands at least 6 um from that pin face behind a
        keep-out, with its own pins facing the fetch logic.
-     - The CI floorplan check of keep-outs and macro orientation. The
-       engine's global route.
+     - The engine's floorplan check (``make check-floorplan``) of keep-outs
+       and macro orientation. The engine's global route.
    * - DR-12
      - serious
      - No engine pin carried the watchdog limit or the sequence number that
@@ -147,7 +148,8 @@ the specification, and each row names the test or run that covers it.
      - 64 contexts of 173 bits came to about 11,100 flops, 65% of the top's
        17,000 cells, in the middle of the spine.
      - 16 contexts (4-bit tag), sized from about 9 in flight at 16 cycles.
-       A context keeps only the key bits its operation uses.
+       A context keeps only the key bits its operation uses. The RTL's
+       contexts are 169 bits, 2,704 flops in all.
      - The cluster's first synthesis against its estimate, in the run
        records.
    * - DR-15
@@ -169,8 +171,9 @@ the specification, and each row names the test or run that covers it.
      - A chain stitched by location could end on a synchronizer's first
        stage, which fails the crossings check after layout.
      - Synchronizer flops stay out of the chains.
-     - Sign-off crossings on the routed levels. The CI scan check of chain
-       ends.
+     - Sign-off crossings on the routed levels. The chain trace in
+       ``make check-floorplan``, which fails on a synchronizer flop in a
+       chain.
    * - DR-18
      - minor
      - The ECO margin trial scaled only RC. The ban also turns SLVT flops
@@ -198,5 +201,6 @@ the specification, and each row names the test or run that covers it.
      - minor
      - With the boundary and mid-spine registers a drain takes about 15
        cycles, not 10.
-     - Still under 24. The figure in the specification is corrected.
+     - Still under 24. The RTL takes 18 cycles from one grant to the next,
+       which the specification states.
      - ``+test=workload``.

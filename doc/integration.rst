@@ -29,10 +29,11 @@ drops every response that arrives while its rst_n is asserted and in the 64
 cycles after the release, and keeps both request valids low over the same
 window.
 
-The cluster issues at most one lookup request per cycle and holds at most
-16 in flight, and at most eight refill lines, one per engine. At the
-workload's rate a cluster sends at most about 0.4 lookup requests a
-cycle.
+The cluster issues at most one lookup request per cycle, with at most 16
+tags and 32 requests in flight (a hash entry's two words share a tag), and
+at most eight refill lines, one per engine. On the sustained workload a
+cluster sends about 0.17 lookup requests a cycle (4.1 per header), and a
+header of the worst kind causes 9.
 
 
 Header framing
@@ -71,9 +72,11 @@ keep each asserted for at least 4 cycles of its clock with the clocks
 running, because most flops have a synchronous reset that reaches them
 through held-open clock gates.
 
-After rst_n is released, the engines clear their cache tags (64 cycles)
-before their first fetch, and the memory request valids stay low for 64
-cycles. The configuration registers are back at their reset values, so the
+After rst_n is released, the top's logic leaves reset 2 cycles later and
+the engines 2 cycles after that. The engines clear their cache tags (64
+cycles) before their first fetch, and the memory request valids stay low
+for 64 cycles. APB accesses end with apb_slverr until the core's state has
+crossed into ``pclk``, about two ``pclk`` cycles after the release. The configuration registers are back at their reset values, so the
 table bases and the mask must be written again before traffic that needs
 lookups.
 

@@ -87,9 +87,9 @@ is 1. The memory must:
   Responses with different tags may return in any order.
 
 There is no response ready, because a context is held for every tag in
-flight. At most 16 requests are outstanding. The accelerator sends the two
-words of a hash entry back to back with one tag, so their responses return
-in address order.
+flight. The accelerator sends the two words of a hash entry back to back
+with one tag and takes the first response with that tag as word 0, so at
+most 32 requests are outstanding, two per tag.
 
 Instruction store
 ~~~~~~~~~~~~~~~~~
@@ -110,12 +110,17 @@ that lasts until apb_ready is 1. Address, write and write data stay steady
 through the transfer. apb_rdata and apb_slverr are valid in the cycle
 apb_ready is 1.
 
-Each access crosses to ``clk`` and back through two-flop synchronizers. An
-access that completes normally therefore has wait states, of which the
-count depends on the phase of the two clocks. An access that meets a core
-reset completes without waiting for the core, as given below.
+The block starts an access in its setup cycle. Each access crosses to
+``clk`` and back through two-flop synchronizers, so an access that completes
+normally has 3 or 4 wait states, depending on the phase of the two clocks.
+An access that follows another at once can wait up to 2 cycles more, while
+the handshake returns to idle. An access that meets a core reset ends in its
+first access cycle with apb_slverr.
 
-Only 32-bit accesses exist. apb_addr[1:0] is ignored.
+apb_rdata holds the value of the last read that completed without an error.
+A read that ends with apb_slverr leaves it unchanged, except a read of an
+unmapped address, which returns 0. Only 32-bit accesses exist, and
+apb_addr[1:0] is ignored.
 
 
 APB registers
@@ -132,7 +137,7 @@ Address      Name              Access Reset         Meaning
 0x014        HASH_MASK         RW     0             [23:0] index mask, entries less 1
 0x018        TRIE4_BASE        RW     0             byte address, 16-byte aligned
 0x01C        TRIE6_BASE        RW     0             byte address, 16-byte aligned
-0x020        PACKETS_IN        R      0             headers taken into engines
+0x020        PACKETS_IN        R      0             well-formed headers taken at header_in
 0x024        PACKETS_OUT       R      0             headers sent on header_out
 0x028        HEADERS_DROPPED   R      0             malformed headers dropped at header_in
 0x02C        LOOKUPS           R      0             lookup operations completed
@@ -144,6 +149,10 @@ Address      Name              Access Reset         Meaning
   a core reset. ``presetn`` does not touch them.
 - The counters are 32 bits, wrap, and are cleared only by the core reset.
 - A write to a read-only register is ignored without an error.
+- An ``engine_error`` pulse sets its bit even in the cycle that a write of 1
+  clears it.
+- ``RESPONSES_DROPPED`` counts a dropped lookup response and a dropped
+  refill beat in one cycle as two.
 - Bits of a register that are not listed read 0 and ignore writes.
 
 
@@ -176,7 +185,7 @@ unload_last      out   1     with word 8
 unload_seq       out   5     sequence number of the packet, with every word
 lookup_req_valid out   1     request pulse
 lookup_req_ready in    1     request credit pulse
-lookup_req_key   out   128   key, KEY3 in bits 127:96
+lookup_req_key   out   128   key staging registers, KEY3 in bits 127:96
 lookup_req_op    out   2     operation, see below
 lookup_req_slot  out   4     result slot
 lookup_rsp_valid in    1     result pulse
@@ -192,8 +201,9 @@ scan_in          in    4     chain inputs
 scan_out         out   4     chain outputs
 ================ ===== ===== ==========================================================
 
-Valid, ready and error outputs are 0 from the assertion of rst_n itself.
-Data outputs are undefined until their first valid.
+Valid and ready outputs are 0 from the assertion of rst_n itself, and
+engine_error from the first clock edge after it. Data outputs are
+undefined until their first valid.
 
 Packet load
 ~~~~~~~~~~~
@@ -218,6 +228,9 @@ Lookup request and return
 
 The engine holds one lookup credit after reset. It pulses lookup_req_valid
 once per request and only while it holds a credit, which the request uses.
+lookup_req_key is driven by the key staging registers, which the program
+can rewrite one cycle after the pulse at the earliest, so the key must be
+taken in the cycle of the pulse.
 The top pulses lookup_req_ready to return the credit when it has moved the
 request out of its one-entry buffer for that engine. A request is counted
 once, however it is registered on the way.
@@ -301,40 +314,80 @@ Bits   Field
 Where requests meet
 -------------------
 
-======================================================= ============================================================
-Case                                                    Outcome
-======================================================= ============================================================
-two engines' lookup requests in one cycle               both wait in their own buffers, and the arbiter takes one a
-                                                        cycle round-robin from the last winner, so the order is free
-lookup requests while all 16 contexts are busy          the requests wait in their buffers and the credits are not
-                                                        returned until they move
-a launch and a return on one slot in one cycle          pending stays set and the returned data is written, the new
-                                                        result overwrites it when it returns
-a launch to a pending slot                              the launch stalls until the return, then issues
-a load from a pending slot meeting its return           the load takes the returned data by bypass
-refill requests from several engines                    one taken a cycle, round-robin, and the returns go back in
-                                                        the order the store was asked
-DONE while the other half is empty                      the work half goes to unloading, STATUS bit 0 reads 0, and
-                                                        the switch happens when the next half is loaded
-an APB access during a core reset                       ends in its first access cycle with apb_slverr, a write is
-                                                        dropped
-a core reset during an APB access                       the access ends at once with apb_slverr, and a write may or
-                                                        may not have taken effect
-presetn during an APB handshake                         apb_ready falls with presetn. A write that reached the core
-                                                        has taken effect. The first access after the release waits
-                                                        for the core side to finish the old exchange
-memory responses during a core reset and 64 cycles      dropped, and counted in RESPONSES_DROPPED after the release
-after its release
-a lookup response for a tag with nothing in flight      dropped and counted
-a refill beat with no line outstanding                  dropped and counted
-same-tag lookup responses                               must return in request order, which the accelerator relies
-                                                        on for the two words of a hash entry
-a header whose last is not on its fourth beat           every beat is taken, the header is dropped and counted, and
-                                                        the next beat starts a new header
-a fifth beat without last                               taken and dropped with the rest of that header
-a sequence number that is not the expected one          the header is sent and SEQUENCE_ERRORS counts it
-an APB access to an unmapped address                    apb_slverr, a write is ignored and a read returns 0
-======================================================= ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two engines' lookup requests in one cycle
+     - Each waits in its own buffer. The arbiter takes one a cycle,
+       round-robin from the last engine served, so the order between
+       engines is free.
+   * - Lookup requests while all 16 contexts are busy
+     - The requests wait in their buffers, and their credits return only
+       when they move on.
+   * - A launch and a return on one slot in one cycle
+     - Pending stays set and the returned data is written. The new result
+       overwrites it when it returns, and a load of that slot waits for it.
+   * - A launch to a pending slot, or without a credit
+     - The launch stalls until the slot's return or the credit.
+   * - A load from a pending slot meeting its return
+     - The load takes the returned data by bypass.
+   * - A return for a slot that is not pending
+     - Dropped by the engine.
+   * - Refill requests from several engines
+     - One is taken a cycle, round-robin. The beats go back to the engines
+       in the order the store was asked.
+   * - A load or store to a half in a cycle the load or unload side writes
+       or reads it
+     - The access stalls for that cycle.
+   * - ``DONE`` while the other half is empty
+     - The work half goes to unloading and ``STATUS`` bit 0 reads 0. The
+       switch happens as soon as the next half is loaded.
+   * - ``DONE`` without a work packet
+     - Ignored.
+   * - An error without a work packet
+     - ``engine_error`` pulses and the program restarts at 0. Nothing is
+       handed back.
+   * - The watchdog expiry and a ``DONE`` store in MEM in one cycle
+     - The watchdog wins. The store is not done, and the packet is handed
+       back once, with the error bit.
+   * - A write of 1 to an ``ENGINE_ERROR`` bit and an error pulse on it
+     - The bit stays set.
+   * - An APB access during a core reset
+     - Ends in its first access cycle with apb_slverr, and a write is
+       dropped. This holds for about two ``pclk`` cycles after the release
+       too.
+   * - A core reset during an APB access
+     - The access ends with apb_slverr once the reset is seen in ``pclk``. A
+       write in it may or may not have been done, and is never done late.
+   * - presetn during an APB access or its handshake
+     - apb_ready falls at once and the access gets no answer. A write whose
+       setup cycle had ended before the assertion is done in the core. The
+       first access after the release waits until the core has dropped the
+       old acknowledge.
+   * - Lookup or refill responses during a core reset
+     - Dropped, and not counted.
+   * - Lookup or refill responses in the 64 cycles after a core reset
+     - Dropped and counted in ``RESPONSES_DROPPED``.
+   * - A lookup response for a tag with nothing in flight
+     - Dropped and counted.
+   * - A refill beat with no line outstanding
+     - Dropped and counted.
+   * - Lookup responses with the same tag
+     - Must return in request order. The first response of a hash entry's
+       tag is taken as its key word.
+   * - A header whose ``last`` comes before its fourth beat
+     - Every beat is taken, the header is dropped and counted, and the next
+       beat starts a new header.
+   * - A fourth beat without ``last``
+     - The header is dropped and counted, and beats are taken and dropped up
+       to and including the next ``last``.
+   * - An unload whose sequence number is not the expected one
+     - The header is sent, and ``SEQUENCE_ERRORS`` counts it.
+   * - An APB access to an unmapped address
+     - apb_slverr, a write is ignored and a read returns 0.
 
 
 Reset at the ports
@@ -351,7 +404,9 @@ lookup_rsp, refill_rsp   dropped, and for 64 cycles after release    no effect
 APB                      an access ends at once with apb_slverr      apb_ready 0
 ======================== =========================================== ====================================
 
-In the first cycle after rst_n is released on ``clk`` through the
-synchronizer, header_in_ready may rise as soon as an engine offers a
-credit. The engines clear their tag SRAMs for 64 cycles before their first
-fetch, which does not delay the first header's load.
+The top's logic leaves reset 2 cycles after rst_n is released, and the
+engines 2 cycles after that. header_in_ready rises 2 cycles after the top's
+logic, and the input register then takes two beats before it waits for the
+engines' first load credits. The engines clear their tag SRAMs for 64
+cycles before their first fetch, which does not delay the first header's
+load.

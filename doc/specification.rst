@@ -136,13 +136,18 @@ RESULT_SLOTS is planned at 8 and accepted from 4 to 12. It is set after the
 first synthesis to bring npc_engine nearest its cell estimate. One slot is
 about 230 cells, so the setting moves the count by 3.5% at most (DR-13).
 
-The return port is registered at the engine's edge. In the cycle after that
-register the slot is written, its pending bit is cleared and the pipeline's
-hold is released. This is the engine's high-fanout path. A load held in MEM
-on that slot takes the returned data by bypass, because the slot register
-only holds the new result one cycle later (DR-02). When a launch and a
-return meet on one slot in one cycle, the pending bit stays set and the
-returned data is still written.
+The return port is registered at the engine's edge. In the cycle in which
+that register holds a result, the hold on its slot is released, and the
+slot's data and pending bit are updated at the end of the cycle. This is
+the engine's high-fanout path. A load held in MEM on that slot takes the
+returned data by bypass, because the slot register only holds the result
+after that edge (DR-02). When a launch and a return meet on one slot in one
+cycle, the pending bit stays set and the returned data is still written. A
+return for a slot that is not pending is dropped.
+
+Each launch uses the engine's one request credit, and the top returns it
+when it takes the request out of its buffer. Launches from one engine are
+therefore at least 5 cycles apart.
 
 Errors and watchdog
 ~~~~~~~~~~~~~~~~~~~
@@ -151,7 +156,8 @@ ECALL, EBREAK, an illegal instruction, a misaligned access or fetch target,
 and an unmapped or read-only access are errors. An error pulses
 ``engine_error``, hands the work packet back with descriptor bit 63 set if
 there is one, flushes the pipeline and restarts the program at address 0.
-The registers keep their values.
+The registers keep their values. A store to ``DONE`` without a work
+packet is ignored.
 
 Each half counts cycles from the end of its load. When the work packet's
 count reaches ``watchdog_limit`` (0 disables it), the packet is handed back
@@ -168,8 +174,8 @@ Address                    Region                     Access
 0x0000_0000 to 0x0FFF_FFFF instruction space          fetch only
 0x1000_0000 to 0x1000_07FF work half                  read and write, all widths
 0x1000_0800 to 0x1000_0FFF other half                 read only, all widths
-0x2000_0000 to 0x2000_01BF lookup port                32-bit only
-0x3000_0000 to 0x3000_0013 control                    32-bit only
+0x2000_0000 to 0x2000_01FF lookup port                32-bit only
+0x3000_0000 to 0x3000_001F control                    32-bit only
 ========================== ========================== ============================
 
 Any other address is an error. The registers of the lookup port and the
@@ -183,9 +189,12 @@ Distributor
 ~~~~~~~~~~~
 
 The distributor (``npc_distributor``) takes one beat a cycle into a header
-buffer, which decouples the four input beats from the nine load words.
-header_in_ready is low while no engine holds a free half or the order
-queue is full.
+buffer, which decouples the four input beats from the nine load words. It
+holds one load credit per engine and takes beats only while some engine
+holds a credit, the order queue has room and the buffer is not being
+loaded. A header therefore passes in 14 cycles: four beats, one to choose
+the engine and nine load words. The load bus is shared by all engines, with
+a valid per engine, and has one register at mid-spine.
 
 Headers are delimited by ``last``. A header whose ``last`` is not on its
 fourth beat is dropped and counted in ``HEADERS_DROPPED``, and the
@@ -197,21 +206,30 @@ Completion unit
 
 The completion unit (``npc_completion``) holds the order queue with 16
 entries, one per scratchpad half of the cluster. It grants an unload only
-to the engine at the head of the queue and only when it has room for the
-whole packet, then packs the nine words into a descriptor and four beats.
-With the engine's port registers and the mid-spine register, a packet
-drains in about 15 cycles (DR-21).
+to the engine at the head of the queue and only when its packet buffer is
+empty, then packs the nine words into a descriptor and four beats. Since
+only one engine holds a grant, the unload buses are merged by an OR at the
+mid-spine register. A beat leaves as soon as its two words are in.
+
+With the completion register, the mid-spine register, the engine's port
+registers and its SRAM read, a packet takes 18 cycles from one grant to the
+next (DR-21 estimated about 15).
 
 Lookup accelerator
 ~~~~~~~~~~~~~~~~~~
 
-The lookup accelerator (``npc_lookup``) serves the eight engines' request
-ports round-robin into 16 contexts. The tag on the lookup memory interface
-is the context number. A request waits at the arbiter while every context
-is busy, and at most one lookup memory request leaves per cycle. A context
-keeps only the key bits its operation uses, which holds 16 contexts to
-about 2,000 flops (DR-14). The result returns to the engine's slot over one
-return bus that is driven from the middle of the spine and reaches every
+The lookup accelerator (``npc_lookup``) holds each engine's request in a
+one-entry buffer and serves the buffers round-robin into 16 contexts. The
+tag on the lookup memory interface is the context number. A request waits
+in its buffer while every context is busy, and at most one lookup memory
+request leaves per cycle. A context is 169 bits (a 128-bit payload that
+holds the key and then the result so far, the next address, level, slot,
+engine and operation), so the 16 contexts take 2,704 flops (DR-14).
+
+A response is registered at the port and worked on in the next cycle. A
+trie step or a chain step writes the context back and queues its next read,
+and the last step drives the result onto one return bus. The bus is driven
+from the middle of the spine, with a valid per engine, and reaches every
 engine in one cycle.
 
 The operations follow the two usual lookup kernels, exact match by hashing
@@ -301,99 +319,122 @@ Throughput
 
 The cluster must take one 64-byte header every 24 cycles (37.5 million
 headers a second at 900 MHz). With eight engines, each engine has 192
-cycles per packet. The other shared resources have room at that rate.
+cycles per packet. The shared paths have room at that rate.
 
-=================================== ================== ==========
-Resource                            Cycles per header  Of 24
-=================================== ================== ==========
-header_in, four beats               4                  17%
-one engine's load port, nine words  9                  38%
-completion drain (DR-21)            about 15           63%
-lookup memory requests, IPv6 worst  9 (7 trie, 2 hash) 38%
-=================================== ================== ==========
+======================================= ================== ==========
+Resource                                Cycles per header  Of 24
+======================================= ================== ==========
+distributor, four beats and nine words  14                 58%
+completion, grant to grant              18                 75%
+lookup memory requests, workload mean   4.1                17%
+lookup memory requests, worst header    9 (7 trie, 2 hash) 38%
+======================================= ================== ==========
 
-The bench reports two figures on the sustained workload (at least 64
-packets, header_in always valid, header_out always ready, lookup memory at
-16 cycles and instruction store at 24):
+The bench reports two figures on the sustained workload, with header_in
+always valid, header_out always ready, the lookup memory at 16 cycles and
+the instruction store at 24. Both are taken over at least 64 headers after
+the first 32.
 
-- ``cycles_per_packet``, the steady interval between headers at header_out,
-  with a goal of at most 24;
-- ``engine_cycles_per_packet``, the mean interval between successive
+- ``cycles_per_packet`` is the mean interval between headers at
+  header_out, with a goal of at most 24.
+- ``engine_cycles_per_packet`` is the mean interval between successive
   hand-backs of one engine, with a goal of at most 192. Counting between
   hand-backs includes the switch between halves after ``DONE`` (DR-16).
 
 These goals assume 8 result slots and are not relaxed for fewer, so a
 setting below 8 must still meet them (DR-13).
 
-Lookup latency
-~~~~~~~~~~~~~~
+Forwarding program budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With a lookup memory latency of L cycles, a trie walk of n levels takes
-n(L + 3) + 6 cycles from the launch to the result in the slot. The 3 are
-the accelerator's own turnaround per level and the 6 are the trip from the
-engine's port register through the arbiter and back over the return bus.
+A lookup of n dependent memory reads at a latency of L cycles takes
+6 + n(L + 3) cycles from the launch to the result in the slot, plus one
+cycle for the second word of each hash entry. An IPv4 walk is 3 reads and
+an IPv6 walk 7, so at L = 16 they take 63 and 139 cycles.
 
-============= ========= ============ ============ ==================
-Lookup        Reads     Cycles       At L = 16    At L = 64
-============= ========= ============ ============ ==================
-IPv4 LPM      3         3(L+3)+6     63           207
-IPv6 LPM      7         7(L+3)+6     139          475
-hash, 1 probe 2         L+4+6        26           74
-============= ========= ============ ============ ==================
+The reference model runs the forwarding program on one engine in steady
+state, at L = 16 with a warm cache, for the worst case of each protocol in
+the test tables (the longest trie walk and the deepest hash chain). The
+first figure lets the program launch the next packet's lookups from the
+other half before it stores ``DONE``. The second never lets it see the next
+half loaded before ``DONE``.
 
-An IPv6 packet whose program waits for its LPM needs 7(L + 3) + 6 cycles
-for it and about 55 cycles of other work, which is 194 cycles at L = 16 and
-misses 192 (DR-01). The forwarding program therefore launches the next
-packet's lookups from the other half, into its own slots, before it stores
-``DONE`` for the current one. The lookups of one packet then run under the
-work of the previous one, and the engine's interval is set by the larger of
-the two. That overlap is what 8 slots buy over 4. The goals are measured
-at the workload's latencies only, and the runs at other latencies check the
-order and the results.
+=========================== ============ ============ ==============
+Path                        Instructions With overlap Without overlap
+=========================== ============ ============ ==============
+IPv4 TCP, flow hit          108          135          161
+IPv4 TCP, flow miss         106          135          152
+IPv4 ICMP                   78           106          143
+VLAN IPv4 TCP, flow hit     114          141          168
+IPv6                        74           111          217
+VLAN IPv6                   80           115          224
+MPLS swap                   83           107          117
+unknown type                49           66           73
+workload mix, mean          97           123          145
+=========================== ============ ============ ==============
 
-About 9 contexts are busy at 16 cycles on the workload's mix (Little's law
-on the reads per packet and the cycles each context is held), so 16
-contexts keep the arbiter from waiting in steady state.
+Without the overlap both IPv6 paths miss 192, as the design review found
+(DR-01). With it every path fits, and the worst leaves 51 cycles. The rest
+of each figure is load-use bubbles, taken branches, read-modify-write
+stores, cycles held on a pending slot and 3 cycles of switching. The
+overlap needs slots for two packets at once, which is what 8 slots buy
+over 4. The goals are measured at the workload's latencies only, and the
+runs at other latencies check the order and the results.
+
+Lookup contexts
+~~~~~~~~~~~~~~~
+
+A context is held for about L + 3 cycles per memory read. The workload
+makes 4.1 reads per header (525 for its 128 headers), which at L = 16 keeps
+about 3.3 contexts busy, and 11.4 at L = 64. The worst header makes 9 reads,
+which keeps about 7.1 busy at L = 16 and would fill all 16 at L = 40 if
+every header were the worst. A request that finds no free context waits in
+its buffer, so a shortage costs time, never results.
 
 Refill loop
 ~~~~~~~~~~~
 
-The block's own part of an instruction cache refill is at most 12 cycles
-plus the store's latency S, without contention.
+The block's own part of an instruction cache refill is planned at no more
+than 12 cycles plus the store's latency S, without contention. S counts
+from the edge that takes the request to the edge that takes the first beat.
+The RTL takes 10 cycles plus S, counted from the cycle the missing word
+would have been in decode to the cycle it is.
 
-=========================================== ========= ========
-Step                                        Level     Cycles
-=========================================== ========= ========
-tag read shows the miss                     engine    1
-request in the engine's port register       engine    1
-per-engine request buffer                   top       1
-arbiter and refill_req register             top       1
-store latency                               outside   S
-refill_rsp input register                   top       1
-return bus register                         top       1
-engine port register, beat 0 written        engine    1
-beats 1 to 3 written                        engine    3
-tag written, fetch restarted                engine    1
-tag and data read, instruction in ID        engine    1
-total                                                 12 + S
-=========================================== ========= ========
+=================================================== ========= ========
+Step                                                Level     Cycles
+=================================================== ========= ========
+miss seen in decode, request into the port register engine    1
+request into the per-engine buffer                  top       1
+arbitration, request into the refill_req slice      top       1
+store latency                                       outside   S
+beat onto the return bus register                   top       1
+beat into the engine's port register                engine    1
+beats 0 to 3 written, tag written with beat 3       engine    4
+fetch restarts, tag and data read                   engine    1
+total                                                         10 + S
+=================================================== ========= ========
 
-The bench measures the loop on a cold cache in ``+test=isa``.
+The count assumes the four beats arrive on consecutive cycles. Each cycle of
+gap between beats adds one.
 
 
 Resets
 ------
 
 ``rst_n`` (core) and ``presetn`` (APB) are asynchronous and active low at
-the pins. Each level synchronizes ``rst_n`` itself, asserted asynchronously
-and released on ``clk``, and the engine has its own synchronizer on its
-``rst_n`` pin. The APB block synchronizes ``presetn`` on ``pclk``. All other
-flops have a synchronous reset from the synchronizer's output.
+the pins. The top synchronizes ``rst_n`` (asserted asynchronously, released
+on ``clk``) and drives every engine's ``rst_n`` pin from the result. Each
+engine synchronizes it again, so the engines leave reset 2 cycles after the
+top's logic. The APB block synchronizes ``presetn`` on ``pclk``. All other
+flops take a synchronous reset from their level's synchronizer.
 
-Every valid and ready output of both levels is ANDed at the port with the
-asynchronously asserted synchronizer output. No port therefore accepts or
-offers a transfer while the logic behind it is in reset, from the edge of
-the reset onward rather than one clock later (DR-08).
+Every valid and ready output of both levels is ANDed at the port with an
+asynchronously asserted synchronizer output. No port therefore offers or
+accepts a transfer while the logic behind it is in reset, from the edge of
+the reset onward rather than one clock later (DR-08). At the cluster's ports
+this is a second synchronizer behind the first, which falls with ``rst_n``
+and rises 2 cycles after the top's logic, so that the lightly loaded port
+gates stay off the reset tree.
 
 **rst_n alone** resets the engines, the distributor, the completion unit,
 the lookup accelerator, the refill arbiter, the counters and the
@@ -404,24 +445,35 @@ cluster are lost.
   fall at the assertion. A header cut short on header_in is completed by the
   parser after the release and dropped as malformed. A header cut short on
   header_out is discarded by the traffic manager.
+- header_in_ready rises 2 cycles after the top's logic leaves reset. The
+  input register takes two beats, and further beats wait until the engines
+  have offered their first credits.
 - The memories keep running through the reset. Responses that arrive while
-  ``rst_n`` is asserted and in the 64 cycles after its release are dropped,
-  and those after the release are counted. Both request valids stay low for
-  those 64 cycles. Because both memories answer within 64 cycles, no old
-  response can reach a new request (DR-06).
-- An APB access during the reset, or one cut short by it, ends at once with
-  apb_slverr and a write is dropped.
+  the top is in reset and in the 64 cycles after its release are dropped,
+  and both request valids stay low for those 64 cycles. Those in the 64
+  cycles are counted in ``RESPONSES_DROPPED``. Because both memories answer
+  within 64 cycles, no old response can reach a new request (DR-06).
+- An APB access during the reset ends at once with apb_slverr, and a write
+  is dropped. The core's state reaches ``pclk`` through a synchronizer, so
+  accesses keep ending this way for about two ``pclk`` cycles after the
+  release. An access that the reset cuts short ends the same way, and a
+  write in it may or may not have been done. The core side comes up only
+  once the APB side has dropped its request, so a cut request is never
+  carried out late.
 
 **presetn alone** resets the ``pclk`` side of the APB block. The
 configuration, the counters and all packet traffic are unaffected.
-apb_ready falls at the assertion. An access in progress is abandoned, and a
-write that had already reached the core side has taken effect. After the
-release the first access waits until the core side has finished the last
-exchange, then proceeds.
 
-The outcome of each case at the ports is given in *Suleja-NPC interfaces*. The
-bench tests each reset alone in mid-traffic, followed by an access in the
-first cycle after its release (``+test=reset_core``, ``+test=reset_apb``).
+- apb_ready falls at the assertion and an access in progress gets no
+  answer. A write whose request had reached the core has been done.
+- apb_ready stays low until 2 ``pclk`` cycles after the release. The first
+  access after that waits until the core side has dropped the old
+  acknowledge, then proceeds normally.
+
+The outcome of each case at the ports is given in *Suleja-NPC interfaces*.
+The bench tests each reset alone in mid-traffic, followed by an access in
+the first cycle after its release (``+test=reset_core``,
+``+test=reset_apb``).
 
 
 Floorplan
@@ -444,11 +496,19 @@ total                                           2,870.7
 ========================= ======= ============= ==========
 
 With 3,750 um2 of cells (26,000 cells at about 0.144 um2 each), the core
-needs (3,750 + 2,871) / 0.54 = 12,261 um2. At 1.5:1 that is 135.6 x 90.4 um.
-We round the height to 335 rows of 0.27 um (90.45 um) and take a core of
-about 136 x 90.45 um inside a die of about 138 x 92 um. The 84 um data SRAM
-with 1.2 um halos above and below sets a floor of 86.4 um (320 rows) on the
-core height.
+needs (3,750 + 2,871) / 0.54 = 12,261 um2, which at 1.5:1 is 135.6 x 90.4 um.
+The floorplan script derives the core from the synthesized netlist in the
+same way. It adds the area that the scan flops gain over the plain flops and
+then 15% for the clock tree, repair, hold buffers, spares and ECO sizing,
+so that the routed partition lands at 54%.
+
+The die is made exactly 1.5:1 on the site grid. The core is inset 0.864 um
+at the west and east edges and 2.16 um (8 rows) at the north and south
+edges, where the pins and the supply edge lie. The 84 um data SRAM with 1 um
+halos above and below sets a floor of 319 rows (86.1 um) on the core
+height. For the estimate above the core is 335 rows (90.45 um), and the die
+comes to about 142.6 x 95.0 um. The outline is fixed at RTL freeze from the
+first synthesis.
 
 Across the core, the data SRAM (16.72 um), the 6 um keep-out at its pin
 face, the tag SRAM (5.51 um) and a scratchpad column (16.72 um) take 45 um,
@@ -471,8 +531,11 @@ Engine pins
 ~~~~~~~~~~~
 
 Every signal pin is on the north edge on M5, with the clock pin at the
-middle. From west to east the groups are refill, lookup request and return,
-load and unload.
+middle. The west half carries refill, lookup request, control and reset,
+over the fetch logic and the register file. The east half carries the lookup
+return, load and unload, over the memory stage and the scratchpad. Each
+chain's scan input and output sit over the quarter of the core that the
+chain covers.
 
 ===================================== =====
 Group                                 Pins
@@ -488,15 +551,17 @@ scan                                  9
 total                                 608
 ===================================== =====
 
-M5 runs north-south at a 0.048 um pitch, which gives 2,833 tracks over the
-136 um edge, 4.7 tracks a pin. We place the pins on every fourth track
-(0.192 um), so the 608 pins span 117 um of the edge.
+The west half holds 322 pins and the east half 277. M5 runs north-south at
+a 0.048 um pitch, about 1,400 tracks in each half of a 136 um edge, so the
+pins are spread about 0.21 um apart in the west and 0.24 um in the east,
+every fourth or fifth track.
 
 Top outline
 ~~~~~~~~~~~
 
 The top is a 2.5:1 rectangle with two rows of four engines about a spine
-that runs west to east.
+that runs west to east. The figures below take an engine of 138 x 92 um,
+and are scaled to the engine's final outline at RTL freeze.
 
 ===================================== ===========================
 Dimension                             Value (um)
@@ -527,27 +592,34 @@ spine.
 Spine routing
 ~~~~~~~~~~~~~
 
-The wires crossing the spine's middle are those between the two halves of
-the cluster and the units in the middle.
+The wires crossing the spine's middle are those between the units in the
+middle and the four engines of one side, with the buses that pass through.
+The lookup accelerator, the refill arbiter and the mid-spine register sit at
+the middle, so one side's engines send their requests and unload buses
+across, and the merged unload bus passes on to the completion unit.
 
 =================================================== ======
-Group                                               Wires
+Group on the east side of the middle                Wires
 =================================================== ======
-lookup requests of the four engines on one side     544
-refill requests of the four engines on one side     136
-lookup return bus to one side (data, slot, valids)  136
-refill return to one side (data, valids)            132
-load bus to the east engines (data, credits)        78
-unload bus from the west engines (data, grants)     78
+lookup requests of four engines                     544
+refill requests of four engines                     136
+lookup return bus (data, slot, four valids)         136
+refill return (data, four valids)                   132
+load bus (data, last, sequence, valids, credits)    78
+unload buses of four engines, with grants           288
+merged unload bus to the completion unit            71
+order queue push and pop                            10
 engine control and error                            24
-scan chains of the far engines                      32
-total                                               about 1,160
+scan chains of four engines                         32
+total                                               about 1,450
 =================================================== ======
 
 The horizontal layers across 52 um give 1,444 tracks on M2, 1,083 on M4 and
-812 on M6, 3,339 in all. The crossing uses about a third of them, or 61% of
-M4 and M6 alone if M2 is left to the cells. At the 36 um spine that an
-earlier outline gave, the same wires would have had 2,322 tracks (DR-10).
+812 on M6, 3,339 in all. The crossing uses 43% of them, or 77% of M4 and M6
+alone if M2 is left to the cells. Because the top's cells fill only a few
+percent of the spine, M2 is largely free. At the 36 um spine that an
+earlier outline gave there would have been 2,322 tracks (DR-10). Global
+route overflow at this cut is checked on the placed top.
 
 
 Clocks and timing budgets
@@ -611,9 +683,18 @@ APB             4.0 ns         5.965 ns      to pclk
 
 Every engine port is registered just inside the engine, so each
 engine-to-top path runs from one register to one register across the
-boundary. We give the engine 376 ps on its side and the top 700 ps, which is
-the engine's input and output delay on every signal port in functional
-mode. The engine's share covers a pin buffer and a short wire to a register
+boundary. The engine's constraints give the top 550 ps of every such path,
+and 600 ps of the lookup and refill return buses, which are driven from the
+middle of the spine to all eight engines. The engine keeps the rest.
+
+=============================== ========== =============
+Engine ports                    Top share  Engine share
+=============================== ========== =============
+lookup and refill return        600 ps     476 ps
+every other signal port         550 ps     526 ps
+=============================== ========== =============
+
+The engine's share covers a pin buffer and a short wire to a register
 placed near its pin. The top's share covers the launch and up to about
 300 um of buffered wire to the mid-spine register or a middle unit. The
 flat timing of the cluster is the final judge of the split.
