@@ -4,10 +4,12 @@
 set -euo pipefail
 
 netlist=$1
+mkdir -p "$REPORTS"
 results=$(realpath "$RESULTS")
+reports=$(realpath "$REPORTS")
 work=$results/equiv
 rm -rf "$work"
-mkdir -p "$work/in" "$work/out" "$REPORTS"
+mkdir -p "$work/in" "$work/out"
 
 # REFERENCE
 parameters=()
@@ -64,7 +66,7 @@ JOB
 cd "$work"
 status=0
 "$EQUIV_EXE" --config job.yaml > out/summary.txt 2>&1 || status=$?
-cp out/summary.txt "$REPORTS/equiv.rpt"
+cp out/summary.txt "$reports/equiv.rpt"
 tail -n 20 out/summary.txt
 if [ $status -ne 0 ]; then
     echo "equivalence: FAILED with exit $status" >&2
