@@ -213,7 +213,9 @@ mid-spine register. A beat leaves as soon as its two words are in.
 
 With the completion register, the mid-spine register, the engine's port
 registers and its SRAM read, a packet takes 18 cycles from one grant to the
-next (DR-21 estimated about 15).
+next (DR-21 estimated about 15). Traced in the simulator on the workload
+run, 110 of the 127 intervals between grants were 18 cycles and the rest
+longer, waiting on an engine.
 
 Lookup accelerator
 ~~~~~~~~~~~~~~~~~~
@@ -415,7 +417,9 @@ total                                                         10 + S
 =================================================== ========= ========
 
 The count assumes the four beats arrive on consecutive cycles. Each cycle of
-gap between beats adds one.
+gap between beats adds one. Traced in the simulator on the workload run
+(``+test=workload``, S = 24), the uncontended misses took 34 cycles from
+the miss in decode to the missing word in decode.
 
 
 Resets
