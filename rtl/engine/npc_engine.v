@@ -107,6 +107,7 @@ module npc_engine #(
     // FETCH
     wire hold;
     wire redirect;
+    wire trap;
     wire [31:2] redirect_pc;
     wire [31:0] instruction;
     wire [31:2] pc;
@@ -121,6 +122,7 @@ module npc_engine #(
         .scan_en           (scan_en),
         .hold              (hold),
         .redirect          (redirect),
+        .redirect_early    (trap),
         .redirect_pc       (redirect_pc),
         .instruction       (instruction),
         .pc                (pc),
@@ -171,6 +173,7 @@ module npc_engine #(
         .engine_id        (engine_id_q),
         .hold             (hold),
         .redirect         (redirect),
+        .trap             (trap),
         .redirect_pc      (redirect_pc),
         .instruction      (instruction),
         .pc               (pc),

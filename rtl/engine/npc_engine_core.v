@@ -9,6 +9,7 @@ module npc_engine_core #(
 
     output wire        hold,
     output wire        redirect,
+    output wire        trap,
     output wire [31:2] redirect_pc,
     input  wire [31:0] instruction,
     input  wire [31:2] pc,
@@ -47,7 +48,6 @@ module npc_engine_core #(
 );
 
     wire freeze;
-    wire trap;
     wire writeback_write;
     wire [4:0] destination_w;
     wire [31:0] writeback_data;

@@ -6,6 +6,7 @@ module npc_engine_fetch (
 
     input  wire         hold,              // decode and fetch hold their instruction
     input  wire         redirect,
+    input  wire         redirect_early,    // trap part of redirect, from registers
     input  wire [31:2]  redirect_pc,
 
     output wire [31:0]  instruction,
@@ -104,9 +105,10 @@ module npc_engine_fetch (
     end
 
     // FETCH ADDRESS
-    // During a refill the fetch address holds the restart address, and a redirect replaces it
+    // During a refill the fetch address holds the restart address. A held decode stage means a load or a frozen
+    // stage in execute, neither of which can branch, so the late branch decision is kept off the gate enable.
     wire advance = running & ~hold;
-    wire fetch_pc_enable = redirect | word_missing | advance | ~rst_sync_n;
+    wire fetch_pc_enable = redirect_early | refilling | word_missing | advance | ~rst_sync_n;
     wire fetch_pc_gated_clk;
 
     npc_clock_gate u_fetch_pc_gate (
@@ -123,7 +125,7 @@ module npc_engine_fetch (
             fetch_pc <= redirect_pc;
         else if (word_missing)
             fetch_pc <= pc;
-        else
+        else if (running)
             fetch_pc <= fetch_pc + 30'd1;
     end
 
