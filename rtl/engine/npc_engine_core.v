@@ -310,7 +310,7 @@ module npc_engine_core #(
     wire access_error = memory_operation & (misaligned | ~(scratch_legal | register_legal));
 
     // STALL AND TRAP
-    // Every stall comes from the memory stage and freezes all five stages, so a release only reopens the stage gates
+    // A memory-stage stall freezes all five stages, so its release only reopens the stage gates
     wire fault = valid_m & (exception_m | access_error);
     wire live = valid_m & ~exception_m & ~access_error & ~watchdog_trap;
 

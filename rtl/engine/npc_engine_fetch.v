@@ -90,7 +90,8 @@ module npc_engine_fetch (
         end
     end
 
-    // The line is only read once a refill starts, so a word killed by a redirect may load it and keep the redirect off the gate enable
+    // The line is read only after a refill starts, so a word that a redirect kills may still load it.
+    // That keeps the late branch decision off this gate enable.
     wire line_gated_clk;
 
     npc_clock_gate u_line_gate (
