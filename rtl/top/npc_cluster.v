@@ -61,8 +61,9 @@ module npc_cluster (
     );
 
     // A second synchronizer behind the first gates the valid and ready
-    // outputs. It falls with rst_n and rises two cycles after the logic
-    // leaves reset, and its light load keeps the port paths short.
+    // outputs and resets the engines. It falls with rst_n and rises two
+    // cycles after the top's logic, so the top is running when the engines
+    // give their first credits, and its light load keeps these paths short.
     npc_reset_sync u_port_reset_sync (
         .clk        (clk),
         .rst_n      (rst_sync_n),
@@ -372,11 +373,10 @@ module npc_cluster (
     assign scan_out[7:0] = 8'd0;
 
     // ENGINES
-    // Each engine leaves reset after the top, so the top sees its first credits.
 
     npc_engine u_engine0 (
         .clk              (clk),
-        .rst_n            (rst_sync_n),
+        .rst_n            (port_rst_sync_n),
         .engine_id        (3'd0),
         .engine_enable    (engine_enable[0]),
         .watchdog_limit   (watchdog_limit),
@@ -411,7 +411,7 @@ module npc_cluster (
 
     npc_engine u_engine1 (
         .clk              (clk),
-        .rst_n            (rst_sync_n),
+        .rst_n            (port_rst_sync_n),
         .engine_id        (3'd1),
         .engine_enable    (engine_enable[1]),
         .watchdog_limit   (watchdog_limit),
@@ -446,7 +446,7 @@ module npc_cluster (
 
     npc_engine u_engine2 (
         .clk              (clk),
-        .rst_n            (rst_sync_n),
+        .rst_n            (port_rst_sync_n),
         .engine_id        (3'd2),
         .engine_enable    (engine_enable[2]),
         .watchdog_limit   (watchdog_limit),
@@ -481,7 +481,7 @@ module npc_cluster (
 
     npc_engine u_engine3 (
         .clk              (clk),
-        .rst_n            (rst_sync_n),
+        .rst_n            (port_rst_sync_n),
         .engine_id        (3'd3),
         .engine_enable    (engine_enable[3]),
         .watchdog_limit   (watchdog_limit),
@@ -516,7 +516,7 @@ module npc_cluster (
 
     npc_engine u_engine4 (
         .clk              (clk),
-        .rst_n            (rst_sync_n),
+        .rst_n            (port_rst_sync_n),
         .engine_id        (3'd4),
         .engine_enable    (engine_enable[4]),
         .watchdog_limit   (watchdog_limit),
@@ -551,7 +551,7 @@ module npc_cluster (
 
     npc_engine u_engine5 (
         .clk              (clk),
-        .rst_n            (rst_sync_n),
+        .rst_n            (port_rst_sync_n),
         .engine_id        (3'd5),
         .engine_enable    (engine_enable[5]),
         .watchdog_limit   (watchdog_limit),
@@ -586,7 +586,7 @@ module npc_cluster (
 
     npc_engine u_engine6 (
         .clk              (clk),
-        .rst_n            (rst_sync_n),
+        .rst_n            (port_rst_sync_n),
         .engine_id        (3'd6),
         .engine_enable    (engine_enable[6]),
         .watchdog_limit   (watchdog_limit),
@@ -621,7 +621,7 @@ module npc_cluster (
 
     npc_engine u_engine7 (
         .clk              (clk),
-        .rst_n            (rst_sync_n),
+        .rst_n            (port_rst_sync_n),
         .engine_id        (3'd7),
         .engine_enable    (engine_enable[7]),
         .watchdog_limit   (watchdog_limit),

@@ -302,7 +302,7 @@ module npc_lookup (
     // free. Walk steps and new contexts that find it busy wait as pending
     // until the round-robin picks them.
     reg  [15:0] pending;
-    reg  [31:0] outstanding;      // two bits per context
+    reg  [31:0] outstanding;      // two bits per context, requests taken by the memory
     reg         second_valid;
     reg  [3:0]  second_number;
     reg  [26:0] second_address;   // entry address bits 31:5
@@ -450,7 +450,7 @@ module npc_lookup (
         end else begin
             for (index = 0; index < 16; index = index + 1) begin
                 outstanding[2*index +: 2] <= outstanding[2*index +: 2]
-                                             + {1'b0, issue_push && (issue_number == index[3:0])}
+                                             + {1'b0, mem_req_valid && mem_req_ready && (mem_req_tag == index[3:0])}
                                              - {1'b0, walk_valid && (response_number == index[3:0])};
             end
             parity <= parity ^ ((walk_valid && is_hash) ? (16'd1 << response_number) : 16'd0);

@@ -102,7 +102,7 @@ module npc_refill (
     reg  [23:0] order_flat;
     reg  [2:0]  write_pointer;
     reg  [2:0]  read_pointer;
-    reg  [3:0]  line_count;
+    reg  [3:0]  line_count;       // lines taken by the store and not yet returned
     reg  [1:0]  beat_count;
     wire [2:0]  head_engine = order_flat[3*read_pointer +: 3];
     wire        beat_accept = store_rsp_valid && window_done && (line_count != 4'd0);
@@ -132,7 +132,7 @@ module npc_refill (
                 write_pointer <= write_pointer + 3'd1;
             if (line_end)
                 read_pointer <= read_pointer + 3'd1;
-            line_count <= line_count + {3'd0, grant_taken} - {3'd0, line_end};
+            line_count <= line_count + {3'd0, store_req_valid && store_req_ready} - {3'd0, line_end};
             if (beat_accept)
                 beat_count <= beat_count + 2'd1;
             return_valid <= beat_accept ? (8'd1 << head_engine) : 8'd0;
