@@ -65,6 +65,11 @@ export DESIGN LEVEL RESULTS REPORTS LOGS PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEF
 
 # Settings that change a stage's result are part of its stamp.
 export STAMP_SETTINGS := $(foreach v,$(sort $(FLOW_SETTINGS)),$(v)=$($(v)))
+SCAN_SWAP_TCL ?= flow/scan_swap.tcl
+GLOBAL_PLACE_TCL ?= flow/global_place.tcl
+SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
+DETAIL_PLACE_TCL ?= flow/detail_place.tcl
+CI_CHECKS_TCL ?= flow/ci_checks.tcl
 COMMON_INPUTS := Makefile tools/tools.mk flow/$(DESIGN).mk flow/common.tcl flow/stamp.sh
 stage = flow/stamp.sh $(STAMPS)/$(1) "$(2)" "$(COMMON_INPUTS) $(3)" $(LOGS)/$(1).log
 
@@ -83,20 +88,20 @@ pdn: floorplan
 	@$(call stage,3_pdn,$(RESULTS)/3_pdn.odb,$(RESULTS)/2_floorplan.odb $(PDN_TCL)) $(PNR_CMD) $(PDN_TCL)
 
 scan-swap: pdn
-	@$(call stage,4_scan_swap,$(RESULTS)/4_scan_swap.odb,$(RESULTS)/3_pdn.odb flow/scan_swap.tcl) \
-	    $(PNR_CMD) flow/scan_swap.tcl
+	@$(call stage,4_scan_swap,$(RESULTS)/4_scan_swap.odb,$(RESULTS)/3_pdn.odb $(SCAN_SWAP_TCL)) \
+	    $(PNR_CMD) $(SCAN_SWAP_TCL)
 
 global-place: scan-swap
-	@$(call stage,5_global_place,$(RESULTS)/5_global_place.odb,$(RESULTS)/4_scan_swap.odb $(SDC_FUNC) flow/global_place.tcl) \
-	    $(PNR_CMD) flow/global_place.tcl
+	@$(call stage,5_global_place,$(RESULTS)/5_global_place.odb,$(RESULTS)/4_scan_swap.odb $(SDC_FUNC) $(GLOBAL_PLACE_TCL)) \
+	    $(PNR_CMD) $(GLOBAL_PLACE_TCL)
 
 scan-stitch: global-place
-	@$(call stage,6_scan_stitch,$(RESULTS)/6_scan_stitch.odb $(RESULTS)/6_scan_stitch.def $(RESULTS)/6_scan_stitch.v,$(RESULTS)/5_global_place.odb flow/scan_stitch.tcl) \
-	    $(PNR_CMD) flow/scan_stitch.tcl
+	@$(call stage,6_scan_stitch,$(RESULTS)/6_scan_stitch.odb $(RESULTS)/6_scan_stitch.def $(RESULTS)/6_scan_stitch.v,$(RESULTS)/5_global_place.odb $(SCAN_STITCH_TCL)) \
+	    $(PNR_CMD) $(SCAN_STITCH_TCL)
 
 detail-place: scan-stitch
-	@$(call stage,7_detail_place,$(RESULTS)/7_detail_place.odb $(RESULTS)/7_detail_place.def,$(RESULTS)/6_scan_stitch.odb $(SDC_FUNC) flow/detail_place.tcl) \
-	    $(PNR_CMD) flow/detail_place.tcl
+	@$(call stage,7_detail_place,$(RESULTS)/7_detail_place.odb $(RESULTS)/7_detail_place.def,$(RESULTS)/6_scan_stitch.odb $(SDC_FUNC) $(DETAIL_PLACE_TCL)) \
+	    $(PNR_CMD) $(DETAIL_PLACE_TCL)
 
 place: detail-place
 
@@ -115,8 +120,8 @@ abstract: $(STAGE_TARGET_$(ABSTRACT_SOURCE))
 
 # CHECKS
 ci: scan-stitch
-	@$(call stage,ci_checks,$(REPORTS)/ci_checks.rpt,$(RESULTS)/6_scan_stitch.odb $(SDC_FUNC) flow/ci_checks.tcl) \
-	    $(PNR_CMD) flow/ci_checks.tcl
+	@$(call stage,ci_checks,$(REPORTS)/ci_checks.rpt,$(RESULTS)/6_scan_stitch.odb $(SDC_FUNC) $(SDC_SHIFT) $(CI_CHECKS_TCL)) \
+	    $(PNR_CMD) $(CI_CHECKS_TCL)
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_STAGE=6_scan_stitch
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early EARLY_DEF=$(RESULTS)/6_scan_stitch.def

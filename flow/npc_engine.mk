@@ -5,9 +5,10 @@ SDC_FUNC := constraints/npc_engine_func.sdc
 SDC_SHIFT := constraints/npc_engine_shift.sdc
 
 # SYNTHESIS
-# RESULT_SLOTS brings the engine nearest its planned 26,000 cells.
-RESULT_SLOTS ?= 8
-SYNTH_PARAMETERS := RESULT_SLOTS=$(RESULT_SLOTS)
+# The RTL's default sets the result slots, since sign-off compares the layout
+# with the RTL as written. RESULT_SLOTS given to make is for trials only.
+RESULT_SLOTS ?=
+SYNTH_PARAMETERS := $(if $(RESULT_SLOTS),RESULT_SLOTS=$(RESULT_SLOTS))
 CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
 # Flops map to LVT DFFHQN, whose scan twin is SDFH. The kit update bans SLVT
 # sequential cells, and LVT flops are faster than RVT ones.
