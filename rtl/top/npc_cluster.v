@@ -146,7 +146,7 @@ module npc_cluster (
     wire [2:0]  dist_order_engine;
     wire [4:0]  dist_order_seq;
     wire        order_pop;
-    wire        packet_accepted;
+    wire        packet_loaded;
     wire        header_dropped;
 
     npc_distributor u_distributor (
@@ -167,7 +167,7 @@ module npc_cluster (
         .order_engine    (dist_order_engine),
         .order_seq       (dist_order_seq),
         .order_pop       (order_pop),
-        .packet_accepted (packet_accepted),
+        .packet_loaded   (packet_loaded),
         .header_dropped  (header_dropped)
     );
 
@@ -271,7 +271,7 @@ module npc_cluster (
         if (!rst_sync_n)
             packet_sent <= 1'b0;
         else
-            packet_sent <= output_valid && header_out_ready && output_last;
+            packet_sent <= header_out_valid && header_out_ready && output_last;
     end
 
     // LOOKUP ACCELERATOR
@@ -352,7 +352,7 @@ module npc_cluster (
         .clk            (clk),
         .rst_sync_n     (rst_sync_n),
         .scan_en        (scan_en),
-        .packet_in      (packet_accepted),
+        .packet_in      (packet_loaded),
         .packet_out     (packet_sent),
         .header_dropped (header_dropped),
         .lookup_done    (lookup_done),

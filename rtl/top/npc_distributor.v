@@ -25,7 +25,7 @@ module npc_distributor (
     input  wire         order_pop,
 
     // EVENTS
-    output reg          packet_accepted,
+    output reg          packet_loaded,
     output reg          header_dropped
 );
 
@@ -64,10 +64,10 @@ module npc_distributor (
         if (!rst_sync_n) begin
             beat_count <= 2'd0;
             discarding <= 1'b0;
-            packet_accepted <= 1'b0;
+            packet_loaded <= 1'b0;
             header_dropped <= 1'b0;
         end else begin
-            packet_accepted <= well_formed;
+            packet_loaded <= start_load;
             header_dropped <= early_last || missing_last;
             if (accept && discarding && beat_last)
                 discarding <= 1'b0;
