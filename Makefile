@@ -13,7 +13,7 @@ ifeq ($(DESIGN),)
 # LEVEL TARGETS
 LEVEL_STAGES := synth floorplan pdn scan-swap global-place scan-stitch \
                 detail-place place abstract cts global-route detail-route final \
-                ci check-floorplan early equiv clean
+                picture ci check-floorplan early equiv clean
 
 .PHONY: all model ci-engine $(foreach s,$(LEVEL_STAGES),$(s)-engine $(s)-cluster)
 
@@ -75,7 +75,7 @@ stage = flow/stamp.sh $(STAMPS)/$(1) "$(2)" "$(COMMON_INPUTS) $(3)" $(LOGS)/$(1)
 
 # STAGES
 .PHONY: synth floorplan pdn scan-swap global-place scan-stitch detail-place place \
-        abstract ci check-floorplan early equiv clean
+        abstract picture ci check-floorplan early equiv clean
 
 synth:
 	@$(call stage,1_synth,$(RESULTS)/1_synth.v,$(VERILOG_FILES) $(SDC_FUNC) $(SYNTH_INPUTS)) $(SYNTH_CMD)
@@ -117,6 +117,13 @@ STAGE_TARGET_7_detail_place := detail-place
 abstract: $(STAGE_TARGET_$(ABSTRACT_SOURCE))
 	@$(foreach c,$(ABSTRACT_CORNERS),$(call stage,abstract_$(c),$(RESULTS)/$(DESIGN)_$(c).lib $(if $(filter ss,$(c)),$(RESULTS)/$(DESIGN).lef),$(RESULTS)/$(ABSTRACT_SOURCE).odb $(SDC_FUNC) $(ABSTRACT_TCL)) \
 	    env ABSTRACT_CORNER=$(c) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(PNR_CMD) $(ABSTRACT_TCL) &&) true
+
+# PICTURE
+# Drawn by OpenROAD from the stage's DEF, since the router draws none.
+PICTURE_STAGE ?= 7_detail_place
+picture:
+	env PICTURE_DEF=$(RESULTS)/$(PICTURE_STAGE).def PICTURE_PNG=$(REPORTS)/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl
 
 # CHECKS
 ci: scan-stitch

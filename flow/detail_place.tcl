@@ -3,7 +3,10 @@ load_checkpoint 6_scan_stitch
 apply_dont_use
 set_layer_range
 
-# REPAIR AND LEGALIZE
+# PORT BUFFERS, REPAIR AND LEGALIZE
+# Every switching port gets its own buffer next to the pin. scan_en, held by
+# case analysis, already drives only the root of its tree.
+buffer_ports -inputs -outputs -buffer_cell [setting PORT_BUFFER_CELL BUFx3_ASAP7_75t_L]
 estimate_parasitics -placement
 repair_design
 detailed_placement

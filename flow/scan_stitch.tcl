@@ -116,7 +116,8 @@ close $report
 # SCAN ENABLE TREE
 # scan_en reaches every SE pin through buffers placed by location: sinks are
 # split at the median, alternately in x and y, into groups of at most
-# SCAN_ENABLE_FANOUT, each driven by a buffer at its centre, and so on up.
+# SCAN_ENABLE_FANOUT, each driven by a buffer at its centre, and so on up to
+# a single root buffer on the port.
 set buffer_master [$db findMaster [setting SCAN_ENABLE_BUFFER BUFx4_ASAP7_75t_L]]
 set fanout [setting SCAN_ENABLE_FANOUT 24]
 set created 0
@@ -139,7 +140,7 @@ foreach term [$source_net getITerms] {
     lappend sinks [list $term $x $y]
 }
 set level 0
-while {[llength $sinks] > $fanout} {
+while {[llength $sinks] > 1} {
     set next {}
     foreach group [split_groups $sinks $fanout 0] {
         set x 0.0
