@@ -467,7 +467,7 @@ def write_set(folder, name, packets, result):
 def main():
     parser = argparse.ArgumentParser(description="Regenerate the testbench's cases.")
     parser.add_argument("--output", default=os.path.join(HERE, "cases"))
-    parser.add_argument("--slots", type=int, default=8, help="RESULT_SLOTS of the engine")
+    parser.add_argument("--slots", type=int, default=12, help="RESULT_SLOTS of the engine")
     arguments = parser.parse_args()
     folder = arguments.output
     os.makedirs(folder, exist_ok=True)

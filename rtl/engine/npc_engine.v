@@ -1,6 +1,6 @@
 // Packet engine partition: RV32I pipeline, instruction cache, scratchpad and lookup port.
 module npc_engine #(
-    parameter RESULT_SLOTS = 8
+    parameter RESULT_SLOTS = 12
 ) (
     input  wire         clk,
     input  wire         rst_n,
