@@ -1,0 +1,1224 @@
+`timescale 1ns/1ps
+// Self-checking testbench of the packet-engine cluster.
+module npc_cluster_tb;
+
+    localparam int MAX_HEADERS = 256;
+    localparam logic [63:0] DESC_MASK = ~(64'h7 << 56);     // engine number, written by the firmware
+
+    // APB REGISTERS
+
+    localparam logic [11:0] REG_ID                = 12'h000;
+    localparam logic [11:0] REG_ENGINE_ENABLE     = 12'h004;
+    localparam logic [11:0] REG_WATCHDOG_LIMIT    = 12'h008;
+    localparam logic [11:0] REG_ENGINE_ERROR      = 12'h00C;
+    localparam logic [11:0] REG_HASH_BASE         = 12'h010;
+    localparam logic [11:0] REG_HASH_MASK         = 12'h014;
+    localparam logic [11:0] REG_TRIE4_BASE        = 12'h018;
+    localparam logic [11:0] REG_TRIE6_BASE        = 12'h01C;
+    localparam logic [11:0] REG_PACKETS_IN        = 12'h020;
+    localparam logic [11:0] REG_PACKETS_OUT       = 12'h024;
+    localparam logic [11:0] REG_HEADERS_DROPPED   = 12'h028;
+    localparam logic [11:0] REG_LOOKUPS           = 12'h02C;
+    localparam logic [11:0] REG_RESPONSES_DROPPED = 12'h030;
+    localparam logic [11:0] REG_SEQUENCE_ERRORS   = 12'h034;
+
+    localparam logic [31:0] ID_VALUE = 32'h4E50_0100;
+
+    // CLOCKS AND RESETS
+
+    real  period_ns = 1.111;
+    logic clk = 1'b0;
+    logic pclk = 1'b0;
+    logic rst_n = 1'b1;
+    logic presetn = 1'b1;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.111;
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // The APB clock starts at an offset so that its edges never meet the core clock's.
+    initial begin
+        #3.3;
+        forever #5.0 pclk = ~pclk;
+    end
+
+    // DUT PORTS
+
+    logic         header_in_valid;
+    logic         header_in_ready;
+    logic [127:0] header_in_data;
+    logic [63:0]  header_in_desc;
+    logic         header_in_last;
+    logic         header_out_valid;
+    logic         header_out_ready;
+    logic [127:0] header_out_data;
+    logic [63:0]  header_out_desc;
+    logic         header_out_last;
+    logic         lookup_req_valid;
+    logic         lookup_req_ready;
+    logic [31:0]  lookup_req_addr;
+    logic [3:0]   lookup_req_tag;
+    logic         lookup_rsp_valid;
+    logic [3:0]   lookup_rsp_tag;
+    logic [127:0] lookup_rsp_data;
+    logic         refill_req_valid;
+    logic         refill_req_ready;
+    logic [31:0]  refill_req_addr;
+    logic         refill_rsp_valid;
+    logic [127:0] refill_rsp_data;
+    logic         apb_sel;
+    logic         apb_enable;
+    logic         apb_write;
+    logic [11:0]  apb_addr;
+    logic [31:0]  apb_wdata;
+    logic [31:0]  apb_rdata;
+    logic         apb_ready;
+    logic         apb_slverr;
+    logic         scan_en = 1'b0;
+    logic [39:0]  scan_in = '0;
+    logic [39:0]  scan_out;
+
+    npc_cluster dut (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .pclk             (pclk),
+        .presetn          (presetn),
+        .header_in_valid  (header_in_valid),
+        .header_in_ready  (header_in_ready),
+        .header_in_data   (header_in_data),
+        .header_in_desc   (header_in_desc),
+        .header_in_last   (header_in_last),
+        .header_out_valid (header_out_valid),
+        .header_out_ready (header_out_ready),
+        .header_out_data  (header_out_data),
+        .header_out_desc  (header_out_desc),
+        .header_out_last  (header_out_last),
+        .lookup_req_valid (lookup_req_valid),
+        .lookup_req_ready (lookup_req_ready),
+        .lookup_req_addr  (lookup_req_addr),
+        .lookup_req_tag   (lookup_req_tag),
+        .lookup_rsp_valid (lookup_rsp_valid),
+        .lookup_rsp_tag   (lookup_rsp_tag),
+        .lookup_rsp_data  (lookup_rsp_data),
+        .refill_req_valid (refill_req_valid),
+        .refill_req_ready (refill_req_ready),
+        .refill_req_addr  (refill_req_addr),
+        .refill_rsp_valid (refill_rsp_valid),
+        .refill_rsp_data  (refill_rsp_data),
+        .apb_sel          (apb_sel),
+        .apb_enable       (apb_enable),
+        .apb_write        (apb_write),
+        .apb_addr         (apb_addr),
+        .apb_wdata        (apb_wdata),
+        .apb_rdata        (apb_rdata),
+        .apb_ready        (apb_ready),
+        .apb_slverr       (apb_slverr),
+        .scan_en          (scan_en),
+        .scan_in          (scan_in),
+        .scan_out         (scan_out)
+    );
+
+    // RUN SETTINGS
+
+    string test = "workload";
+    string cases = "tests/cases";
+    string traffic = "workload";
+    string firmware = "firmware";
+
+    int   lookup_latency_min = 16;
+    int   lookup_latency_max = 16;
+    logic lookup_sweep = 1'b0;
+    int   lookup_ready_percent = 100;
+    int   store_latency = 24;
+    int   store_ready_percent = 100;
+    int   sink_mode = 0;
+    int   gap_min = 0;
+    int   gap_max = 0;
+    logic use_watchdog_limit = 1'b0;
+    int   cycle_limit = 40000;
+
+    logic source_enable = 1'b0;
+    logic source_hold = 1'b0;
+    logic sink_hold = 1'b0;
+    logic core_reset_seen = 1'b0;
+
+    // TESTBENCH COMPONENTS
+
+    logic        source_held;
+    logic        source_busy;
+    int          source_items_done;
+    logic        source_taken;
+    int          source_taken_item;
+    int          source_taken_first_cycle;
+    int          source_pending;
+
+    npc_tb_header_source #(.MAX_HEADERS(MAX_HEADERS)) source (
+        .clk               (clk),
+        .valid             (header_in_valid),
+        .ready             (header_in_ready),
+        .data              (header_in_data),
+        .desc              (header_in_desc),
+        .last              (header_in_last),
+        .enable            (source_enable),
+        .hold_mid          (source_hold),
+        .gap_min           (gap_min),
+        .gap_max           (gap_max),
+        .held              (source_held),
+        .busy              (source_busy),
+        .items_done        (source_items_done),
+        .taken             (source_taken),
+        .taken_item        (source_taken_item),
+        .taken_first_cycle (source_taken_first_cycle),
+        .pending           (source_pending)
+    );
+
+    logic         sink_held;
+    logic         sink_done;
+    logic [63:0]  sink_done_desc;
+    logic [511:0] sink_done_data;
+    int           sink_done_first_cycle;
+    int           sink_headers;
+    int           sink_partial_dropped;
+    int           sink_errors;
+
+    npc_tb_header_sink sink (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .valid            (header_out_valid),
+        .ready            (header_out_ready),
+        .data             (header_out_data),
+        .desc             (header_out_desc),
+        .last             (header_out_last),
+        .checking         (core_reset_seen),
+        .ready_mode       (sink_mode),
+        .hold_mid         (sink_hold),
+        .held             (sink_held),
+        .done             (sink_done),
+        .done_desc        (sink_done_desc),
+        .done_data        (sink_done_data),
+        .done_first_cycle (sink_done_first_cycle),
+        .headers          (sink_headers),
+        .partial_dropped  (sink_partial_dropped),
+        .error_count      (sink_errors)
+    );
+
+    int lookup_requests;
+    int lookup_responses;
+    int lookup_outstanding;
+    int lookup_errors;
+
+    npc_tb_lookup_memory lookup_memory (
+        .clk           (clk),
+        .req_valid     (lookup_req_valid),
+        .req_ready     (lookup_req_ready),
+        .req_addr      (lookup_req_addr),
+        .req_tag       (lookup_req_tag),
+        .rsp_valid     (lookup_rsp_valid),
+        .rsp_tag       (lookup_rsp_tag),
+        .rsp_data      (lookup_rsp_data),
+        .checking      (core_reset_seen),
+        .latency_min   (lookup_latency_min),
+        .latency_max   (lookup_latency_max),
+        .ready_percent (lookup_ready_percent),
+        .latency_sweep (lookup_sweep),
+        .requests      (lookup_requests),
+        .responses     (lookup_responses),
+        .outstanding   (lookup_outstanding),
+        .error_count   (lookup_errors)
+    );
+
+    int refill_requests;
+    int refill_lines;
+    int refill_outstanding;
+    int store_errors;
+
+    npc_tb_instruction_store instruction_store (
+        .clk            (clk),
+        .req_valid      (refill_req_valid),
+        .req_ready      (refill_req_ready),
+        .req_addr       (refill_req_addr),
+        .rsp_valid      (refill_rsp_valid),
+        .rsp_data       (refill_rsp_data),
+        .checking       (core_reset_seen),
+        .latency        (store_latency),
+        .ready_percent  (store_ready_percent),
+        .requests       (refill_requests),
+        .lines_returned (refill_lines),
+        .outstanding    (refill_outstanding),
+        .error_count    (store_errors)
+    );
+
+    int apb_errors;
+
+    npc_tb_apb_master apb (
+        .pclk        (pclk),
+        .presetn     (presetn),
+        .apb_sel     (apb_sel),
+        .apb_enable  (apb_enable),
+        .apb_write   (apb_write),
+        .apb_addr    (apb_addr),
+        .apb_wdata   (apb_wdata),
+        .apb_rdata   (apb_rdata),
+        .apb_ready   (apb_ready),
+        .apb_slverr  (apb_slverr),
+        .error_count (apb_errors)
+    );
+
+    // REFERENCE DATA
+
+    logic [127:0] expected_lines [0:5*MAX_HEADERS-1];
+    logic [31:0]  config_words [0:7];
+    logic [31:0]  count_word [0:0];
+    logic [31:0]  lookups_word [0:0];
+    int expected_count = 0;
+    int expected_lookups = -1;
+    logic expected_errors = 1'b0;
+
+    // BOOKKEEPING
+
+    int cycle = 0;
+    int bench_errors = 0;
+    int release_cycle = 0;             // first edge after the last core reset ended
+    int since_release = 0;             // edges since the last core reset ended
+    int core_resets = 0;
+
+    int out_count = 0;                 // headers seen at header_out in the whole run
+    int out_first_cycle [0:MAX_HEADERS-1];
+    int out_engine [0:MAX_HEADERS-1];
+    int out_match [0:MAX_HEADERS-1];
+    logic matched [0:MAX_HEADERS-1];
+    int match_pointer = 0;
+    logic subsequence = 1'b0;          // headers cut by a core reset may be missing
+
+    int headers_taken = 0;             // whole headers accepted at header_in
+    int header_taken_cycle [0:MAX_HEADERS-1];
+    logic header_after_reset [0:MAX_HEADERS-1];
+    int headers_since_reset = 0;
+    int fragments_since_reset = 0;
+    int outputs_since_reset = 0;
+    int expected_drops = 0;            // headers the distributor must drop since the last core reset
+
+    // Responses seen during a core reset and in the edges after it, for the drop counter.
+    int stale_lookup_in_reset = 0;
+    int stale_lookup_early = 0;        // edges 1 to 3 after release
+    int stale_lookup_window = 0;       // edges 4 to 60
+    int stale_lookup_late = 0;         // edges 61 to 72
+    int stale_refill_in_reset = 0;
+    int stale_refill_early = 0;
+    int stale_refill_window = 0;
+    int stale_refill_late = 0;
+
+    initial begin
+        for (int header = 0; header < MAX_HEADERS; header++) begin
+            out_first_cycle[header] = 0;
+            out_engine[header] = 0;
+            out_match[header] = -1;
+            matched[header] = 1'b0;
+            header_taken_cycle[header] = -1;
+            header_after_reset[header] = 1'b0;
+        end
+        for (int line = 0; line < 5 * MAX_HEADERS; line++)
+            expected_lines[line] = '0;
+        for (int word = 0; word < 8; word++)
+            config_words[word] = '0;
+        count_word[0] = '0;
+        lookups_word[0] = '0;
+    end
+
+    function automatic void fail(string message);
+        bench_errors++;
+        $display("ERROR cycle %0d: %s", cycle, message);
+    endfunction
+
+    function automatic int total_errors();
+        return bench_errors + sink_errors + lookup_errors + store_errors + apb_errors;
+    endfunction
+
+    task automatic finish_run();
+        int errors = total_errors();
+        $display("%s: %0d headers out, %0d lookup requests, %0d refill lines, %0d core resets",
+                 test, out_count, lookup_requests, refill_lines, core_resets);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d errors in %s", errors, test);
+        $finish;
+    endtask
+
+    // WATCHDOG
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cycle >= cycle_limit) begin
+            fail($sformatf("watchdog: %s still running after %0d cycles (%0d of %0d headers out)",
+                           test, cycle_limit, out_count, expected_count));
+            finish_run();
+        end
+        if (total_errors() >= 30) begin
+            $display("too many errors, stopping");
+            finish_run();
+        end
+    end
+
+    // RESET AND PORT CHECKS
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            since_release <= 0;
+            if (core_reset_seen) begin
+                if (header_in_ready !== 1'b0) fail("header_in_ready is not low while rst_n is asserted");
+                if (header_out_valid !== 1'b0) fail("header_out_valid is not low while rst_n is asserted");
+                if (lookup_req_valid !== 1'b0) fail("lookup_req_valid is not low while rst_n is asserted");
+                if (refill_req_valid !== 1'b0) fail("refill_req_valid is not low while rst_n is asserted");
+            end
+            stale_lookup_in_reset <= stale_lookup_in_reset + int'(lookup_rsp_valid);
+            stale_refill_in_reset <= stale_refill_in_reset + int'(refill_rsp_valid);
+        end else if (core_reset_seen) begin
+            since_release <= since_release + 1;
+            if (since_release == 0)
+                release_cycle <= cycle;
+            if ($isunknown(header_in_ready)) fail("header_in_ready is unknown");
+            if ($isunknown(lookup_req_valid)) fail("lookup_req_valid is unknown");
+            if ($isunknown(refill_req_valid)) fail("refill_req_valid is unknown");
+            if (since_release < 64) begin
+                if (lookup_req_valid !== 1'b0)
+                    fail($sformatf("lookup_req_valid high %0d cycles after rst_n release", since_release + 1));
+                if (refill_req_valid !== 1'b0)
+                    fail($sformatf("refill_req_valid high %0d cycles after rst_n release", since_release + 1));
+            end
+            if (since_release < 3) begin
+                stale_lookup_early <= stale_lookup_early + int'(lookup_rsp_valid);
+                stale_refill_early <= stale_refill_early + int'(refill_rsp_valid);
+            end else if (since_release < 60) begin
+                stale_lookup_window <= stale_lookup_window + int'(lookup_rsp_valid);
+                stale_refill_window <= stale_refill_window + int'(refill_rsp_valid);
+            end else if (since_release < 72) begin
+                stale_lookup_late <= stale_lookup_late + int'(lookup_rsp_valid);
+                stale_refill_late <= stale_refill_late + int'(refill_rsp_valid);
+            end
+        end
+    end
+
+    always @(negedge rst_n)
+        core_reset_seen <= 1'b1;
+
+    // INPUT BOOKKEEPING
+    // A header whose first beat went in before the last core reset reaches the
+    // distributor as a fragment, so it counts as one to drop.
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            headers_since_reset <= 0;
+            fragments_since_reset <= 0;
+        end else if (source_taken) begin
+            if (source_taken_item >= 0 && (core_resets == 0 || source_taken_first_cycle >= release_cycle)) begin
+                header_taken_cycle[source_taken_item] = source_taken_first_cycle;
+                header_after_reset[source_taken_item] = 1'b1;
+                headers_taken++;
+                headers_since_reset <= headers_since_reset + 1;
+            end else begin
+                fragments_since_reset <= fragments_since_reset + 1;
+            end
+        end
+    end
+
+    // SCOREBOARD
+
+    function automatic logic [127:0] expected_beat(int header, int beat);
+        return expected_lines[5 * header + 1 + beat];
+    endfunction
+
+    function automatic logic [63:0] expected_desc(int header);
+        return expected_lines[5 * header][63:0];
+    endfunction
+
+    function automatic logic same_header(int header, logic [63:0] desc, logic [511:0] data);
+        if ((desc & DESC_MASK) !== (expected_desc(header) & DESC_MASK))
+            return 1'b0;
+        for (int beat = 0; beat < 4; beat++)
+            if (data[128*beat +: 128] !== expected_beat(header, beat))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic void describe_mismatch(int header, logic [63:0] desc, logic [511:0] data);
+        if ((desc & DESC_MASK) !== (expected_desc(header) & DESC_MASK))
+            fail($sformatf("header %0d: descriptor 0x%016h, expected 0x%016h (bits 58:56 masked)",
+                           header, desc, expected_desc(header)));
+        for (int beat = 0; beat < 4; beat++)
+            if (data[128*beat +: 128] !== expected_beat(header, beat))
+                fail($sformatf("header %0d beat %0d: 0x%032h, expected 0x%032h",
+                               header, beat + 1, data[128*beat +: 128], expected_beat(header, beat)));
+    endfunction
+
+    always @(posedge clk) begin
+        int found;
+        if (sink_done) begin
+            found = -1;
+            if (out_count >= MAX_HEADERS || out_count >= expected_count + 64) begin
+                fail("far more headers out than the traffic set holds");
+            end else if (!subsequence) begin
+                if (out_count >= expected_count)
+                    fail($sformatf("header %0d out, but the set holds only %0d", out_count, expected_count));
+                else if (!same_header(out_count, sink_done_desc, sink_done_data))
+                    describe_mismatch(out_count, sink_done_desc, sink_done_data);
+                else
+                    found = out_count;
+            end else begin
+                for (int header = match_pointer; header < expected_count && found < 0; header++)
+                    if (same_header(header, sink_done_desc, sink_done_data))
+                        found = header;
+                if (found < 0)
+                    fail($sformatf("header out (descriptor 0x%016h) is not a later header of the expected stream after header %0d",
+                                   sink_done_desc, match_pointer - 1));
+                else
+                    match_pointer = found + 1;
+            end
+            if (found >= 0)
+                matched[found] = 1'b1;
+            if (out_count < MAX_HEADERS) begin
+                out_first_cycle[out_count] = sink_done_first_cycle;
+                out_engine[out_count] = int'(sink_done_desc[58:56]);
+                out_match[out_count] = found;
+            end
+            out_count++;
+            outputs_since_reset <= outputs_since_reset + 1;
+        end
+        if (!rst_n)
+            outputs_since_reset <= 0;
+    end
+
+    // FILES
+
+    function automatic logic file_exists(string path);
+        int handle = $fopen(path, "r");
+        if (handle == 0)
+            return 1'b0;
+        $fclose(handle);
+        return 1'b1;
+    endfunction
+
+    function automatic logic need_file(string path);
+        if (file_exists(path))
+            return 1'b1;
+        fail($sformatf("cannot open %s", path));
+        return 1'b0;
+    endfunction
+
+    task automatic load_files(logic count_lookups);
+        string path;
+
+        path = {cases, "/", firmware, ".hex"};
+        if (need_file(path))
+            instruction_store.load(path);
+        path = {cases, "/lookup_memory.hex"};
+        if (need_file(path))
+            lookup_memory.load(path);
+        path = {cases, "/config.hex"};
+        if (need_file(path))
+            $readmemh(path, config_words);
+        path = {cases, "/", traffic, "_in.hex"};
+        if (need_file(path))
+            source.load(path);
+        path = {cases, "/", traffic, "_out.hex"};
+        if (need_file(path))
+            $readmemh(path, expected_lines);
+        path = {cases, "/", traffic, "_count.hex"};
+        if (need_file(path))
+            $readmemh(path, count_word);
+        expected_count = int'(count_word[0]);
+        if (expected_count <= 0 || expected_count > MAX_HEADERS) begin
+            fail($sformatf("%s holds %0d headers, outside 1 to %0d", path, expected_count, MAX_HEADERS));
+            expected_count = 0;
+        end
+        if (count_lookups) begin
+            path = {cases, "/", traffic, "_lookups.hex"};
+            if (need_file(path)) begin
+                $readmemh(path, lookups_word);
+                expected_lookups = int'(lookups_word[0]);
+            end
+        end
+        for (int header = 0; header < expected_count; header++)
+            if (expected_desc(header)[63])
+                expected_errors = 1'b1;
+    endtask
+
+    // APB ACCESS
+
+    task automatic register_read(input logic [11:0] address, output logic [31:0] value);
+        logic slverr;
+        logic aborted;
+        int waits;
+        apb.access(1'b0, address, '0, value, slverr, aborted, waits);
+        if (aborted || slverr)
+            fail($sformatf("APB read of 0x%03h ended with %s", address, aborted ? "no answer" : "apb_slverr"));
+    endtask
+
+    task automatic register_write(input logic [11:0] address, input logic [31:0] value);
+        logic [31:0] unused;
+        logic slverr;
+        logic aborted;
+        int waits;
+        apb.access(1'b1, address, value, unused, slverr, aborted, waits);
+        if (aborted || slverr)
+            fail($sformatf("APB write of 0x%03h ended with %s", address, aborted ? "no answer" : "apb_slverr"));
+    endtask
+
+    task automatic register_expect(input logic [11:0] address, input logic [31:0] value, input string name);
+        logic [31:0] got;
+        register_read(address, got);
+        if (got !== value)
+            fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, got, value));
+    endtask
+
+    // After a core reset the APB side may still see the core in reset, so
+    // an access can end with apb_slverr for a few cycles. Retry until it does not.
+    task automatic register_write_settled(input logic [11:0] address, input logic [31:0] value);
+        logic [31:0] unused;
+        logic slverr;
+        logic aborted;
+        int waits;
+        for (int attempt = 0; attempt < 16; attempt++) begin
+            apb.access(1'b1, address, value, unused, slverr, aborted, waits);
+            if (!slverr && !aborted)
+                return;
+        end
+        fail($sformatf("APB write of 0x%03h still refused 16 accesses after the core reset", address));
+    endtask
+
+    task automatic configure(logic settled);
+        if (settled) begin
+            register_write_settled(REG_HASH_BASE, config_words[0]);
+        end else begin
+            register_write(REG_HASH_BASE, config_words[0]);
+        end
+        register_write(REG_HASH_MASK, config_words[1]);
+        register_write(REG_TRIE4_BASE, config_words[2]);
+        register_write(REG_TRIE6_BASE, config_words[3]);
+        if (use_watchdog_limit)
+            register_write(REG_WATCHDOG_LIMIT, config_words[4]);
+    endtask
+
+    // RESETS
+
+    task automatic assert_core_reset();
+        @(negedge clk);
+        rst_n = 1'b0;
+        core_resets++;
+    endtask
+
+    task automatic release_core_reset();
+        @(negedge clk);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic assert_apb_reset();
+        @(negedge pclk);
+        #1.7;
+        presetn = 1'b0;
+    endtask
+
+    task automatic release_apb_reset();
+        @(negedge pclk);
+        presetn = 1'b1;
+    endtask
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_pclk(int count);
+        repeat (count) @(posedge pclk);
+    endtask
+
+    task automatic start_up();
+        #0.2;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        wait_cycles(16);
+        release_core_reset();
+        release_apb_reset();
+        wait_pclk(2);
+    endtask
+
+    // TRAFFIC
+
+    task automatic queue_all_headers();
+        for (int header = 0; header < expected_count; header++)
+            source.push_header(header);
+    endtask
+
+    task automatic wait_for_outputs(int count);
+        while (out_count < count)
+            @(posedge clk);
+    endtask
+
+    task automatic drain(int cycles);
+        wait_for_outputs(expected_count);
+        wait_cycles(cycles);
+    endtask
+
+    // FINAL CHECKS
+
+    task automatic check_counters(logic check_lookups);
+        logic [31:0] value;
+
+        register_expect(REG_SEQUENCE_ERRORS, 0, "SEQUENCE_ERRORS");
+        register_expect(REG_HEADERS_DROPPED, expected_drops, "HEADERS_DROPPED");
+        register_expect(REG_PACKETS_OUT, outputs_since_reset, "PACKETS_OUT");
+        register_read(REG_PACKETS_IN, value);
+        if (value != headers_since_reset && value != headers_since_reset + fragments_since_reset)
+            fail($sformatf("PACKETS_IN reads %0d, expected %0d headers accepted since reset", value, headers_since_reset));
+        if (core_resets == 0)
+            register_expect(REG_RESPONSES_DROPPED, 0, "RESPONSES_DROPPED");
+        if (!expected_errors)
+            register_expect(REG_ENGINE_ERROR, 0, "ENGINE_ERROR");
+
+        if (check_lookups) begin
+            if (lookup_requests != expected_lookups)
+                fail($sformatf("%0d lookup-memory requests, expected %0d for the %s set (one request set per launch)",
+                               lookup_requests, expected_lookups, traffic));
+            register_read(REG_LOOKUPS, value);
+            if (value > lookup_requests || value * 16 < lookup_requests)
+                fail($sformatf("LOOKUPS reads %0d against %0d memory requests", value, lookup_requests));
+        end
+    endtask
+
+    task automatic check_all_out();
+        if (out_count != expected_count)
+            fail($sformatf("%0d headers out, expected %0d", out_count, expected_count));
+        if (source_pending != 0 || source_busy)
+            fail("the source still holds headers that were never accepted");
+    endtask
+
+    // THROUGHPUT FIGURES
+    // Steady state starts after the first 32 headers, once every engine has run both halves.
+
+    task automatic report_figures();
+        int first = 32;
+        int final_header = out_count - 1;
+        longint engine_sum = 0;
+        int engine_intervals = 0;
+        real cycles_per_packet;
+        real engine_cycles_per_packet;
+
+        if (final_header - first < 64) begin
+            fail($sformatf("only %0d headers in the steady-state window, at least 64 needed", final_header - first));
+            return;
+        end
+        cycles_per_packet = real'(out_first_cycle[final_header] - out_first_cycle[first]) / real'(final_header - first);
+
+        for (int engine = 0; engine < 8; engine++) begin
+            int previous = -1;
+            for (int header = first; header <= final_header; header++) begin
+                if (out_engine[header] != engine)
+                    continue;
+                if (previous >= 0) begin
+                    engine_sum += out_first_cycle[header] - previous;
+                    engine_intervals++;
+                end
+                previous = out_first_cycle[header];
+            end
+        end
+        if (engine_intervals == 0) begin
+            fail("no engine handed back two headers in the steady-state window");
+            return;
+        end
+        engine_cycles_per_packet = real'(engine_sum) / real'(engine_intervals);
+
+        $display("FIGURE cycles_per_packet %0.2f", cycles_per_packet);
+        $display("FIGURE engine_cycles_per_packet %0.2f", engine_cycles_per_packet);
+    endtask
+
+    // BEFORE TRAFFIC
+
+    task automatic queue_headers();
+        int lengths [0:4] = '{2, 1, 6, 3, 5};
+        int places [0:4] = '{3, 10, 17, 25, 40};
+        int fragment = 0;
+
+        for (int header = 0; header < expected_count; header++) begin
+            if (test == "malformed" && fragment < 5 && header == places[fragment]) begin
+                source.push_fragment(lengths[fragment]);
+                fragment++;
+            end
+            source.push_header(header);
+        end
+        expected_drops = fragment;
+    endtask
+
+    // Reset values, read and write, unmapped addresses and read-only registers
+    task automatic check_register_map();
+        logic [11:0] addresses [0:13] = '{REG_ID, REG_ENGINE_ENABLE, REG_WATCHDOG_LIMIT, REG_ENGINE_ERROR,
+                                          REG_HASH_BASE, REG_HASH_MASK, REG_TRIE4_BASE, REG_TRIE6_BASE,
+                                          REG_PACKETS_IN, REG_PACKETS_OUT, REG_HEADERS_DROPPED, REG_LOOKUPS,
+                                          REG_RESPONSES_DROPPED, REG_SEQUENCE_ERRORS};
+        logic [31:0] reset_values [0:13] = '{ID_VALUE, 32'h0000_00FF, 32'h0000_0800, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+        logic [11:0] writable [0:5] = '{REG_ENGINE_ENABLE, REG_WATCHDOG_LIMIT, REG_HASH_BASE,
+                                         REG_HASH_MASK, REG_TRIE4_BASE, REG_TRIE6_BASE};
+        logic [31:0] patterns [0:5] = '{32'h0000_005A, 32'h0000_1234, 32'h00AB_CDE0,
+                                         32'h0012_3456, 32'h00FE_DCB0, 32'h0123_4560};
+        logic [11:0] unmapped [0:3] = '{12'h038, 12'h040, 12'h7FC, 12'hFFC};
+        logic [11:0] read_only [0:1] = '{REG_ID, REG_PACKETS_IN};
+        logic [31:0] value;
+        logic slverr;
+        logic aborted;
+        int waits;
+
+        for (int index = 0; index < 14; index++)
+            register_expect(addresses[index], reset_values[index], "reset value");
+
+        for (int index = 0; index < 6; index++)
+            register_write(writable[index], patterns[index]);
+        for (int index = 0; index < 6; index++)
+            register_expect(writable[index], patterns[index], "written value");
+
+        for (int index = 0; index < 4; index++) begin
+            apb.access(1'b0, unmapped[index], '0, value, slverr, aborted, waits);
+            if (aborted || !slverr || value !== 0)
+                fail($sformatf("read of unmapped 0x%03h: slverr %b, data 0x%08h, expected apb_slverr and 0",
+                               unmapped[index], slverr, value));
+            apb.access(1'b1, unmapped[index], 32'hFFFF_FFFF, value, slverr, aborted, waits);
+            if (aborted || !slverr)
+                fail($sformatf("write to unmapped 0x%03h ended without apb_slverr", unmapped[index]));
+        end
+        for (int index = 0; index < 2; index++)
+            apb.access(1'b1, read_only[index], 32'h1234_5678, value, slverr, aborted, waits);
+        for (int index = 0; index < 6; index++)
+            register_expect(writable[index], patterns[index], "value after writes elsewhere");
+        for (int index = 0; index < 2; index++)
+            register_expect(read_only[index], (index == 0) ? ID_VALUE : 32'h0, "read-only value after a write");
+
+        register_write(REG_ENGINE_ENABLE, 32'h0000_00FF);
+    endtask
+
+    // DURING TRAFFIC
+
+    // Only engine 0 takes new load credits at first, so every lookup of the
+    // early headers comes from one requester. Engines 1 to 7 hold one credit each from reset.
+    localparam int SINGLE_REQUESTER_HEADERS = 12;
+
+    task automatic single_requester_phase();
+        while (headers_taken < SINGLE_REQUESTER_HEADERS)
+            @(posedge clk);
+        source_enable = 1'b0;
+        wait_for_outputs(SINGLE_REQUESTER_HEADERS);
+        register_write(REG_ENGINE_ENABLE, 32'h0000_00FF);
+        source_enable = 1'b1;
+    endtask
+
+    task automatic check_single_requester();
+        int taken [0:7];
+        for (int engine = 0; engine < 8; engine++)
+            taken[engine] = 0;
+        for (int header = 0; header < SINGLE_REQUESTER_HEADERS; header++)
+            taken[out_engine[header]]++;
+        for (int engine = 1; engine < 8; engine++)
+            if (taken[engine] > 1)
+                fail($sformatf("engine %0d took %0d headers while disabled, at most 1 allowed", engine, taken[engine]));
+    endtask
+
+    // CORE RESET IN MID-TRAFFIC
+
+    // Reset with the source stopped after two beats, and optionally the sink too.
+    // The holds go up only while lookups (and refills) are in flight, and are
+    // dropped again if the traffic has moved on by the time both are in place.
+    // The source presents its third beat through the reset, so header_in sees
+    // valid in the first cycle after it.
+    task automatic core_reset_mid_traffic(logic hold_output, logic need_refill, int length);
+        int start = cycle;
+        logic lined_up = 1'b0;
+
+        while (!lined_up) begin
+            while (!(lookup_outstanding > 0 && (!need_refill || refill_outstanding > 0)) && cycle - start < 8000)
+                @(posedge clk);
+            source_hold = 1'b1;
+            sink_hold = hold_output;
+            for (int wait_hold = 0; wait_hold < 400 && !(source_held && (!hold_output || sink_held)); wait_hold++)
+                @(posedge clk);
+            for (int wait_flight = 0; wait_flight < 300 && source_held && (!hold_output || sink_held)
+                 && !(lookup_outstanding > 0 && (!need_refill || refill_outstanding > 0)); wait_flight++)
+                @(posedge clk);
+            lined_up = source_held && (!hold_output || sink_held) && lookup_outstanding > 0
+                       && (!need_refill || refill_outstanding > 0);
+            if (!lined_up) begin
+                if (cycle - start >= 8000) begin
+                    fail($sformatf("no moment with the input%s mid-header and lookups%s in flight within 8000 cycles",
+                                   hold_output ? " and output" : "", need_refill ? " and refills" : ""));
+                    finish_run();
+                end
+                source_hold = 1'b0;
+                sink_hold = 1'b0;
+                wait_cycles(7);
+            end
+        end
+        $display("core reset at cycle %0d: %0d lookups and %0d refill lines in flight", cycle, lookup_outstanding, refill_outstanding);
+
+        source_enable = 1'b0;
+        assert_core_reset();
+        stale_lookup_in_reset = 0;
+        stale_lookup_early = 0;
+        stale_lookup_window = 0;
+        stale_lookup_late = 0;
+        stale_refill_in_reset = 0;
+        stale_refill_early = 0;
+        stale_refill_window = 0;
+        stale_refill_late = 0;
+        source_hold = 1'b0;
+        sink_hold = 1'b0;
+        wait_cycles(length);
+        release_core_reset();
+        subsequence = 1'b1;
+        expected_drops = 1;
+
+        recover_from_core_reset();
+    endtask
+
+    // First access in the first pclk cycle after the release. The APB side can
+    // still see the core in reset, which ends the access with apb_slverr.
+    task automatic recover_from_core_reset();
+        logic [31:0] value;
+        logic slverr;
+        logic aborted;
+        int waits;
+
+        apb.access(1'b0, REG_ID, '0, value, slverr, aborted, waits);
+        if (aborted)
+            fail("the first APB access after the core reset got no answer");
+        else if (!slverr && value !== ID_VALUE)
+            fail($sformatf("the first APB access after the core reset read ID as 0x%08h", value));
+        configure(1'b1);
+        register_expect(REG_HASH_BASE, config_words[0], "HASH_BASE after reconfiguration");
+
+        // The cut header's last two beats must reach the distributor and be dropped.
+        while (source_busy || since_release < 80)
+            @(posedge clk);
+        register_expect(REG_HEADERS_DROPPED, 1, "HEADERS_DROPPED after the cut input header");
+        check_stale_responses();
+        source_enable = 1'b1;
+    endtask
+
+    task automatic check_stale_responses();
+        logic [31:0] value;
+        int low = stale_lookup_window + stale_refill_window / 4;
+        int high = stale_lookup_in_reset + stale_lookup_early + stale_lookup_window + stale_lookup_late
+                   + stale_refill_in_reset + stale_refill_early + stale_refill_window + stale_refill_late;
+
+        $display("stale responses: %0d lookup and %0d refill beats in reset, %0d and %0d in the 64 cycles after",
+                 stale_lookup_in_reset, stale_refill_in_reset,
+                 stale_lookup_early + stale_lookup_window + stale_lookup_late,
+                 stale_refill_early + stale_refill_window + stale_refill_late);
+        if (stale_lookup_early + stale_lookup_window == 0)
+            fail("no lookup response arrived after the reset ended, so the drop window went untested");
+        register_read(REG_RESPONSES_DROPPED, value);
+        if (value < low || value > high)
+            fail($sformatf("RESPONSES_DROPPED reads %0d, expected %0d to %0d", value, low, high));
+    endtask
+
+    task automatic core_resets_in_traffic();
+        // Cold caches: refills and lookups in flight, input cut after two beats
+        core_reset_mid_traffic(1'b0, 1'b1, 12);
+
+        // Warm: output also cut after two beats
+        while (source_items_done < expected_count / 2)
+            @(posedge clk);
+        core_reset_mid_traffic(1'b1, 1'b0, 9);
+        if (sink_partial_dropped == 0)
+            fail("the second core reset did not cut an output header");
+    endtask
+
+    task automatic wait_for_surviving_headers();
+        while (source_pending != 0 || source_busy || !matched[expected_count - 1])
+            @(posedge clk);
+        wait_cycles(300);
+        for (int header = 0; header < expected_count; header++)
+            if (header_after_reset[header] && header_taken_cycle[header] >= release_cycle && !matched[header])
+                fail($sformatf("header %0d went in after the last core reset but never came out", header));
+    endtask
+
+    // APB RESET ALONE
+    // presetn is asserted k pclk cycles into an access, for k from 0 to 9, which
+    // covers the setup and access phases and the handshake's return to idle.
+    // The access in the first cycle after each release must read the right value.
+
+    task automatic apb_resets_in_traffic();
+        logic [11:0] targets [0:3] = '{REG_ID, REG_HASH_BASE, REG_TRIE6_BASE, REG_HASH_MASK};
+        logic [31:0] expected [0:3];
+        logic [31:0] watchdog_values [0:15];
+        int watchdog_count = 1;
+        logic [31:0] value;
+        logic [31:0] cut_value;
+        logic slverr;
+        logic aborted;
+        logic known;
+        int waits;
+
+        expected = '{ID_VALUE, config_words[0], config_words[3], config_words[1]};
+        watchdog_values[0] = 32'h0000_0800;
+
+        for (int step = 0; step < 10; step++) begin
+            wait_pclk(3);
+            fork
+                begin
+                    apb.access(step[0], step[0] ? REG_WATCHDOG_LIMIT : REG_TRIE4_BASE, 32'h0000_0900 + step,
+                               cut_value, slverr, aborted, waits);
+                    if (!step[0] && !aborted && !slverr && cut_value !== config_words[2])
+                        fail($sformatf("read cut by presetn returned 0x%08h", cut_value));
+                end
+                begin
+                    wait_pclk(step);
+                    assert_apb_reset();
+                end
+            join
+            if (step[0]) begin
+                watchdog_values[watchdog_count] = 32'h0000_0900 + step;
+                watchdog_count++;
+            end
+            wait_pclk(3);
+            release_apb_reset();
+
+            apb.access(1'b0, targets[step % 4], '0, value, slverr, aborted, waits, 1'b1);
+            if (aborted || slverr)
+                fail($sformatf("first access after presetn (step %0d) ended with %s", step, aborted ? "no answer" : "apb_slverr"));
+            else if (value !== expected[step % 4])
+                fail($sformatf("first access after presetn (step %0d) read 0x%08h from 0x%03h, expected 0x%08h",
+                               step, value, targets[step % 4], expected[step % 4]));
+        end
+
+        // A write cut by presetn may or may not have landed.
+        known = 1'b0;
+        register_read(REG_WATCHDOG_LIMIT, value);
+        for (int index = 0; index < watchdog_count; index++)
+            if (value === watchdog_values[index])
+                known = 1'b1;
+        if (!known)
+            fail($sformatf("WATCHDOG_LIMIT reads 0x%08h, which no write put there", value));
+    endtask
+
+    task automatic during_traffic();
+        case (test)
+            "backpressure": single_requester_phase();
+            "reset_core":   core_resets_in_traffic();
+            "reset_apb":    apb_resets_in_traffic();
+            "latency_max": begin
+                while (headers_taken < expected_count / 2)
+                    @(posedge clk);
+                lookup_latency_min = 4;
+            end
+            default: ;
+        endcase
+    endtask
+
+    // AFTER TRAFFIC
+
+    // Sticky error flags, cleared by writing ones
+    task automatic check_error_flags();
+        logic [31:0] flags;
+
+        register_read(REG_ENGINE_ERROR, flags);
+        if (expected_errors && flags[7:0] == 8'd0)
+            fail("ENGINE_ERROR is clear after headers handed back with the error bit");
+        if (flags[31:8] != 24'd0)
+            fail($sformatf("ENGINE_ERROR reads 0x%08h, bits above 7 set", flags));
+        register_write(REG_ENGINE_ERROR, 32'h0000_0000);
+        register_expect(REG_ENGINE_ERROR, flags, "ENGINE_ERROR after writing zeros");
+        for (int engine = 0; engine < 8; engine++) begin
+            if (!flags[engine])
+                continue;
+            register_write(REG_ENGINE_ERROR, 32'h1 << engine);
+            flags[engine] = 1'b0;
+            register_expect(REG_ENGINE_ERROR, flags, "ENGINE_ERROR after clearing one bit");
+        end
+    endtask
+
+    // Accesses during a core reset end at once with apb_slverr and a write is
+    // dropped. A core reset that cuts an access short also ends it at once.
+    task automatic apb_during_core_reset();
+        logic [31:0] value;
+        logic slverr;
+        logic aborted;
+        int waits;
+
+        assert_core_reset();
+        wait_pclk(4);
+        for (int write = 0; write < 2; write++) begin
+            apb.access(write[0], write[0] ? REG_WATCHDOG_LIMIT : REG_ID, 32'h0000_4321, value, slverr, aborted, waits);
+            if (aborted || !slverr || waits > 4)
+                fail($sformatf("%s during a core reset: slverr %b after %0d wait cycles, expected apb_slverr at once",
+                               write ? "write" : "read", slverr, waits));
+        end
+        release_core_reset();
+        first_access_after_core_reset();
+        register_expect(REG_WATCHDOG_LIMIT, 32'h0000_0800, "WATCHDOG_LIMIT after a write during the core reset");
+        register_expect(REG_PACKETS_OUT, 0, "PACKETS_OUT after the core reset");
+
+        for (int delay = 1; delay <= 3; delay++) begin
+            register_write_settled(REG_HASH_BASE, 32'h0000_0040);
+            fork
+                begin
+                    apb.access(1'b0, REG_HASH_BASE, '0, value, slverr, aborted, waits);
+                    if (aborted)
+                        fail("an access cut by a core reset got no answer");
+                    else if (!slverr && value !== 32'h0000_0040)
+                        fail($sformatf("an access cut by a core reset read 0x%08h without apb_slverr", value));
+                    else if (waits > 8)
+                        fail($sformatf("an access cut by a core reset waited %0d cycles", waits));
+                end
+                begin
+                    wait_pclk(delay);
+                    assert_core_reset();
+                end
+            join
+            wait_cycles(60);
+            release_core_reset();
+            first_access_after_core_reset();
+            register_expect(REG_HASH_BASE, 0, "HASH_BASE after a core reset");
+        end
+    endtask
+
+    // Access in the first pclk cycle after the core reset, then until the APB side sees it over.
+    task automatic first_access_after_core_reset();
+        logic [31:0] value;
+        logic slverr;
+        logic aborted;
+        int waits;
+        for (int attempt = 0; attempt < 16; attempt++) begin
+            apb.access(1'b0, REG_ID, '0, value, slverr, aborted, waits);
+            if (aborted) begin
+                fail("an access after the core reset got no answer");
+                return;
+            end
+            if (!slverr) begin
+                if (value !== ID_VALUE)
+                    fail($sformatf("ID reads 0x%08h after the core reset", value));
+                return;
+            end
+        end
+        fail("APB still refused accesses 16 tries after the core reset ended");
+    endtask
+
+    task automatic after_traffic();
+        case (test)
+            "backpressure": check_single_requester();
+            "errors":       check_error_flags();
+            "apb": begin
+                check_error_flags();
+                apb_during_core_reset();
+            end
+            default: ;
+        endcase
+    endtask
+
+    // MAIN
+
+    initial begin
+        void'($value$plusargs("test=%s", test));
+        void'($value$plusargs("cases=%s", cases));
+
+        case (test)
+            "workload": begin
+                cycle_limit = 20000;
+            end
+            "mixed": begin
+                traffic = "mixed";
+                lookup_latency_min = 8;
+                lookup_latency_max = 24;
+                sink_mode = 1;
+            end
+            "backpressure": begin
+                traffic = "mixed";
+                sink_mode = 2;
+                lookup_ready_percent = 70;
+                store_ready_percent = 70;
+            end
+            "latency_min": begin
+                traffic = "mixed";
+                lookup_latency_min = 4;
+                lookup_latency_max = 4;
+                store_latency = 4;
+            end
+            "latency_max": begin
+                traffic = "mixed";
+                lookup_latency_min = 64;
+                lookup_latency_max = 64;
+                store_latency = 64;
+                lookup_ready_percent = 80;
+            end
+            "isa": begin
+                traffic = "isa";
+                firmware = "firmware_isa";
+            end
+            "errors": begin
+                traffic = "errors";
+                firmware = "firmware_errors";
+                use_watchdog_limit = 1'b1;
+                sink_mode = 1;
+            end
+            "reset_core": begin
+                traffic = "mixed";
+                lookup_latency_min = 40;
+                lookup_latency_max = 40;
+                store_latency = 40;
+            end
+            "reset_apb": begin
+                traffic = "mixed";
+            end
+            "apb": begin
+                traffic = "errors";
+                firmware = "firmware_errors";
+                use_watchdog_limit = 1'b1;
+            end
+            "malformed": begin
+                traffic = "mixed";
+                gap_min = 40;
+                gap_max = 200;
+            end
+            "slots": begin
+                traffic = "slots";
+                firmware = "firmware_slots";
+                lookup_latency_min = 4;
+                lookup_latency_max = 16;
+                lookup_sweep = 1'b1;
+            end
+            default: begin
+                fail($sformatf("unknown test '%s'", test));
+                finish_run();
+            end
+        endcase
+
+        // The models clear their memories at time 0, so load after that.
+        #0.1;
+        load_files(test != "reset_core");
+        if (total_errors() != 0)
+            finish_run();
+        $display("%s: %0d headers from %s with %s, lookup latency %0d to %0d, store latency %0d",
+                 test, expected_count, traffic, firmware, lookup_latency_min, lookup_latency_max, store_latency);
+
+        start_up();
+        if (test == "apb")
+            check_register_map();
+        configure(1'b0);
+        if (test == "backpressure")
+            register_write(REG_ENGINE_ENABLE, 32'h0000_0001);
+        queue_headers();
+        source_enable = 1'b1;
+
+        during_traffic();
+
+        if (test == "reset_core") begin
+            wait_for_surviving_headers();
+        end else begin
+            drain(300);
+            check_all_out();
+        end
+        if (test == "workload")
+            report_figures();
+        check_counters(test != "reset_core");
+
+        after_traffic();
+        finish_run();
+    end
+
+endmodule
