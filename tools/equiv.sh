@@ -1,6 +1,4 @@
 #!/bin/bash
-# equiv.sh NETLIST: proves a layout netlist of $DESIGN equal to its RTL in
-# functional mode, with scan_en held low and the scan outputs taken off both.
 set -euo pipefail
 
 netlist=$1
