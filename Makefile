@@ -1,7 +1,3 @@
-# Every level is built in build/<design>/ by one script per stage, with a
-# checkpoint after each. A stage runs again only when the content of its
-# inputs or settings changes, so fresh checkouts reuse what is built.
-
 THREADS ?= 4
 BUILD ?= build
 export THREADS
@@ -63,7 +59,8 @@ MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef) $(EXTRA_LEFS)
 export DESIGN LEVEL RESULTS REPORTS LOGS PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS \
        LIB_FILES_SS LIB_FILES_FF LIB_FILES_TT VERILOG_FILES SDC_FUNC SDC_SHIFT
 
-# Settings that change a stage's result are part of its stamp.
+# A stage runs again only when the content of its inputs, its settings or its
+# command changes. Dates are not used, because a checkout lays every file anew.
 export STAMP_SETTINGS := $(foreach v,$(sort $(FLOW_SETTINGS)),$(v)=$($(v)))
 SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 GLOBAL_PLACE_TCL ?= flow/global_place.tcl

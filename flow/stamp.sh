@@ -1,5 +1,4 @@
 #!/bin/bash
-# stamp.sh STAMP 'OUTPUTS' 'INPUTS' LOG COMMAND...
 set -euo pipefail
 
 stamp=$1
