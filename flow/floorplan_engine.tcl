@@ -10,11 +10,10 @@ set tech [ord::get_db_tech]
 set excluded [kept_module_instances $results/1_synth.v $env(SCAN_EXCLUDE_MODULES)]
 set scan_growth 0.0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
         continue
     }
-    if {[lsearch -glob $excluded "[lindex [split $name /] 0]"] >= 0} {
+    if {[lindex [split [$inst getName] /] 0] in $excluded} {
         continue
     }
     set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
@@ -187,12 +186,6 @@ set east_ports [ports_matching {
     load_valid load_ready load_last load_seq* load_data*
     unload_valid unload_ready unload_last unload_seq* unload_data*
 }]
-set chains [setting SCAN_CHAINS 4]
-set scan_ports {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-
 set m5_grid [$block findTrackGrid [$tech findLayer M5]]
 lassign [$m5_grid getGridPatternX 0] track_origin track_count track_pitch
 set track_origin [dbu $track_origin]
@@ -226,6 +219,7 @@ set edge_margin [setting PIN_EDGE_MARGIN 2.0]
 put_pin clk $middle
 spread_pins $west_ports $edge_margin [expr {$middle - 0.5}]
 spread_pins $east_ports [expr {$middle + 0.5}] [expr {$die_width - $edge_margin}]
+set chains [setting SCAN_CHAINS 4]
 set quarter [expr {($core_ux - $core_lx) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set centre [expr {$core_lx + ($chain + 0.5) * $quarter}]
