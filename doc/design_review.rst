@@ -141,8 +141,8 @@ the specification, and each row names the test or run that covers it.
      - The rule stands (nearest the cell estimate within 4 to 12), and the
        throughput goals are not relaxed, so a setting below 8 must still
        meet them.
-     - The engine's first synthesis count in the run records, then
-       ``+test=workload``.
+     - The engine's first synthesis (9,783 cells at 8 slots, 10,614 at 12,
+       so 12 were set), then ``+test=workload``.
    * - DR-14
      - serious
      - 64 contexts of 173 bits came to about 11,100 flops, 65% of the top's

@@ -73,7 +73,7 @@ running, because most flops have a synchronous reset that reaches them
 through held-open clock gates.
 
 After rst_n is released, the top's logic leaves reset 2 cycles later and
-the engines 2 cycles after that. The engines clear their cache tags (64
+the engines 4 cycles after that. The engines clear their cache tags (64
 cycles) before their first fetch, and the memory request valids stay low
 for 64 cycles. APB accesses end with apb_slverr until the core's state has
 crossed into ``pclk``, about two ``pclk`` cycles after the release. The configuration registers are back at their reset values, so the

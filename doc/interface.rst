@@ -137,8 +137,8 @@ Address      Name              Access Reset         Meaning
 0x014        HASH_MASK         RW     0             [23:0] index mask, entries less 1
 0x018        TRIE4_BASE        RW     0             byte address, 16-byte aligned
 0x01C        TRIE6_BASE        RW     0             byte address, 16-byte aligned
-0x020        PACKETS_IN        R      0             well-formed headers taken at header_in
-0x024        PACKETS_OUT       R      0             headers sent on header_out
+0x020        PACKETS_IN        R      0             headers whose load into an engine began
+0x024        PACKETS_OUT       R      0             last beats taken on header_out
 0x028        HEADERS_DROPPED   R      0             malformed headers dropped at header_in
 0x02C        LOOKUPS           R      0             lookup operations completed
 0x030        RESPONSES_DROPPED R      0             lookup and refill responses dropped
@@ -405,7 +405,7 @@ APB                      an access ends at once with apb_slverr      apb_ready 0
 ======================== =========================================== ====================================
 
 The top's logic leaves reset 2 cycles after rst_n is released, and the
-engines 2 cycles after that. header_in_ready rises 2 cycles after the top's
+engines 4 cycles after that. header_in_ready rises 2 cycles after the top's
 logic, and the input register then takes two beats before it waits for the
 engines' first load credits. The engines clear their tag SRAMs for 64
 cycles before their first fetch, which does not delay the first header's

@@ -16,18 +16,20 @@ shared units and the wiring between them. The process is ASAP7 with the
 platform's fakeram macros, closed at 900 MHz in the SS corner (0.63 V,
 100 C).
 
-========== ============= =========================================== =======================
-Level      RTL top       Contents                                    Estimate
-========== ============= =========================================== =======================
-partition  npc_engine    RV32I pipeline, cache, scratchpad, lookup   26,000 cells, 4 SRAMs
-                         port, placed 8 times
-top        npc_cluster   distributor, completion, lookup, refill,    17,000 cells of its own
-                         APB, wiring
-========== ============= =========================================== =======================
+========== ============= =================================== ========== =====================
+Level      RTL top       Contents                            Planned    First synthesis
+========== ============= =================================== ========== =====================
+partition  npc_engine    RV32I pipeline, cache, scratchpad,  26,000     10,614 cells, 4 SRAMs
+                         lookup port, placed 8 times
+top        npc_cluster   distributor, completion, lookup,    17,000
+                         refill, APB, wiring
+========== ============= =================================== ========== =====================
 
-Cell counts are estimates until the first synthesis of each level. The
-ports, registers and formats are specified in *Suleja-NPC interfaces*, and
-what chip integration must provide is in *Suleja-NPC integration notes*.
+The planned counts were estimates. The engine's first synthesis came to
+about 40% of its plan, which sets its outline by the height of its tallest
+SRAM rather than by utilization (see Floorplan). The ports, registers and
+formats are specified in *Suleja-NPC interfaces*, and what chip integration
+must provide is in *Suleja-NPC integration notes*.
 
 
 Packet flow
@@ -132,9 +134,10 @@ slot pending. A load from a pending slot stalls until the result returns. A
 launch to a pending slot, or a launch without a request credit, stalls until
 the slot is free and a credit is held.
 
-RESULT_SLOTS is planned at 8 and accepted from 4 to 12. It is set after the
-first synthesis to bring npc_engine nearest its cell estimate. One slot is
-about 230 cells, so the setting moves the count by 3.5% at most (DR-13).
+RESULT_SLOTS could be set from 4 to 12, and the rule was to take the setting
+that brings npc_engine nearest its planned count. The first synthesis gave
+9,783 cells at 8 slots and 10,614 at 12, about 208 cells a slot, so the
+engine has 12 slots (DR-13).
 
 The return port is registered at the engine's edge. In the cycle in which
 that register holds a result, the hold on its slot is released, and the
@@ -343,8 +346,8 @@ the first 32.
   hand-backs of one engine, with a goal of at most 192. Counting between
   hand-backs includes the switch between halves after ``DONE`` (DR-16).
 
-These goals assume 8 result slots and are not relaxed for fewer, so a
-setting below 8 must still meet them (DR-13).
+These goals were set for 8 result slots and would not have been relaxed for
+fewer (DR-13). The engine has 12.
 
 Forwarding program budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,8 +382,7 @@ Without the overlap both IPv6 paths miss 192, as the design review found
 (DR-01). With it every path fits, and the worst leaves 51 cycles. The rest
 of each figure is load-use bubbles, taken branches, read-modify-write
 stores, cycles held on a pending slot and 3 cycles of switching. The
-overlap needs slots for two packets at once, which is what 8 slots buy
-over 4. The goals are measured at the workload's latencies only, and the
+overlap needs slots for two packets at once. The goals are measured at the workload's latencies only, and the
 runs at other latencies check the order and the results.
 
 Lookup contexts
@@ -427,18 +429,19 @@ Resets
 
 ``rst_n`` (core) and ``presetn`` (APB) are asynchronous and active low at
 the pins. The top synchronizes ``rst_n`` (asserted asynchronously, released
-on ``clk``) and drives every engine's ``rst_n`` pin from the result. Each
-engine synchronizes it again, so the engines leave reset 2 cycles after the
-top's logic. The APB block synchronizes ``presetn`` on ``pclk``. All other
+on ``clk``), and a second synchronizer behind the first falls with it and
+rises 2 cycles after the top's logic leaves reset. The second one drives
+every engine's ``rst_n`` pin and gates the cluster's valid and ready ports.
+Each engine synchronizes its pin again, so the engines leave reset 4 cycles
+after the top's logic, and the top is running when they give their first
+credits. The APB block synchronizes ``presetn`` on ``pclk``. All other
 flops take a synchronous reset from their level's synchronizer.
 
 Every valid and ready output of both levels is ANDed at the port with an
 asynchronously asserted synchronizer output. No port therefore offers or
 accepts a transfer while the logic behind it is in reset, from the edge of
-the reset onward rather than one clock later (DR-08). At the cluster's ports
-this is a second synchronizer behind the first, which falls with ``rst_n``
-and rises 2 cycles after the top's logic, so that the lightly loaded port
-gates stay off the reset tree.
+the reset onward rather than one clock later (DR-08). The lightly loaded
+second synchronizer keeps these gates off the top's reset tree.
 
 **rst_n alone** resets the engines, the distributor, the completion unit,
 the lookup accelerator, the refill arbiter, the counters and the
@@ -499,25 +502,42 @@ fakeram7_64x21 (tags)     1       5.51 x 11.2   61.7
 total                                           2,870.7
 ========================= ======= ============= ==========
 
-With 3,750 um2 of cells (26,000 cells at about 0.144 um2 each), the core
-needs (3,750 + 2,871) / 0.54 = 12,261 um2, which at 1.5:1 is 135.6 x 90.4 um.
-The floorplan script derives the core from the synthesized netlist in the
-same way. It adds the area that the scan flops gain over the plain flops and
-then 15% for the clock tree, repair, hold buffers, spares and ECO sizing,
-so that the routed partition lands at 54%.
+The plan took 3,750 um2 of cells (26,000 cells at about 0.144 um2 each),
+for which the core needs (3,750 + 2,871) / 0.54 = 12,261 um2, or
+135.6 x 90.4 um at 1.5:1. The floorplan script derives the core from the
+synthesized netlist in the same way. It adds the area that the scan flops
+gain over the plain flops and then 15% for the clock tree, repair, hold
+buffers, spares and ECO sizing.
 
 The die is made exactly 1.5:1 on the site grid. The core is inset 0.864 um
 at the west and east edges and 2.16 um (8 rows) at the north and south
 edges, where the pins and the supply edge lie. The 84 um data SRAM with 1 um
 halos above and below sets a floor of 319 rows (86.1 um) on the core
-height. For the estimate above the core is 335 rows (90.45 um), and the die
-comes to about 142.6 x 95.0 um. The outline is fixed at RTL freeze from the
-first synthesis.
+height, which the even row count of the die raises to 320 rows (86.4 um).
+
+The engine's floorplan run found much less logic than planned, so this
+floor sets the outline:
+
+=============================== ==================
+Item                            Floorplan run
+=============================== ==================
+synthesized cell area           1,509.5 um2
+scan swap growth                228.6 um2
+routed cell estimate (+15%)     1,998.8 um2
+macro area                      2,870.7 um2
+core for 54%                    9,017.6 um2
+core at the height floor        134.35 x 86.40 um, 11,608 um2
+die                             136.08 x 90.72 um
+utilization, routed estimate    41.9%
+=============================== ==================
+
+At 1.5:1 no core lower than 86.4 um exists, so the engine cannot reach 54%
+unless its cells grow to 0.54 x 11,608 - 2,871 = 3,397 um2. The outline
+above is the smallest that holds the macros, and it is fixed at RTL freeze.
 
 Across the core, the data SRAM (16.72 um), the 6 um keep-out at its pin
 face, the tag SRAM (5.51 um) and a scratchpad column (16.72 um) take 45 um,
-which leaves about 91 um of the width to the pipeline. The cells then fill
-about 42% of the area left to them.
+which leaves about 89 um of the width to the pipeline.
 
 - The data SRAM stands flush on the west edge with its pins facing east.
 - The tag SRAM sits east of it, at least 6 um from the data SRAM's pin face,
@@ -564,23 +584,25 @@ Top outline
 ~~~~~~~~~~~
 
 The top is a 2.5:1 rectangle with two rows of four engines about a spine
-that runs west to east. The figures below take an engine of 138 x 92 um,
-and are scaled to the engine's final outline at RTL freeze.
+that runs west to east. The plan sized it for an engine of 138 x 92 um. The
+engine's floorplan run gave 136.08 x 90.72 um, which shrinks it slightly.
 
-===================================== ===========================
-Dimension                             Value (um)
-===================================== ===========================
-width                                 24 + 4 x 138 + 3 x 10 + 24 = 630
-height                                8 + 92 + 52 + 92 + 8 = 252
-west and east end regions (ports)     24 each
-channels between engines              10 (limit 12)
-north and south margins               8 each
-spine                                 52
-===================================== ===========================
+===================================== ============================= ===============================
+Dimension (um)                        Plan                          Engine as floorplanned
+===================================== ============================= ===============================
+width                                 24 + 4 x 138 + 3 x 10 + 24    24 + 4 x 136.08 + 3 x 10 + 24
+                                      = 630                         = 622.3
+height                                8 + 92 + 52 + 92 + 8 = 252    8 + 90.72 + 52 + 90.72 + 8
+                                                                    = 249.4
+aspect                                2.50                          2.495
+===================================== ============================= ===============================
 
-630 / 252 is exactly 2.5, and the engines take 64% of the die. The south
-row is placed R0 and the north row MX, so every engine's pin edge faces the
-spine.
+The end regions on the west and east hold the port logic (24 um each), the
+channels between engines are 10 um (the limit is 12), and the margins on
+the north and south are 8 um. The engines take 64% of the die. The top's
+floorplan script settles the last fraction of a micron to make the die
+exactly 2.5:1. The south row is placed R0 and the north row MX, so every
+engine's pin edge faces the spine.
 
 - The distributor sits at the west end of the spine next to header_in and
   the completion unit at the east end next to header_out.
@@ -736,24 +758,29 @@ on the M9 straps under its bump.
 The power estimate below sets the current. It is an estimate, and the
 sign-off power check on the workload's activity replaces it.
 
-======================================= ========== ==========================================
+======================================= ========== ==============================================
 Part                                    Power      Basis
-======================================= ========== ==========================================
+======================================= ========== ==============================================
 SRAMs, 8 x (4.0 + 2 x 2.5 + 0.8) mW     78.4 mW    the stated per-macro figures
-clock, gated flops                      30 mW      56,000 flops, half clocked in a cycle, 1.2 fJ each
-data switching                          8 mW       225,000 nets, 0.1 toggle a cycle, 1 fF each
-leakage, SS 100 C                       5 mW       LVT 8 to 21 nW a cell, SLVT at most 25% at 6 times that
-total                                   121 mW     about 0.19 A at 0.63 V
-======================================= ========== ==========================================
+clock, gated flops                      17 mW      31,000 flops, at most half clocked in a cycle
+data switching                          4 mW       102,000 cells, 0.1 toggle a cycle, 1 fF each
+leakage, SS 100 C                       2.5 mW     LVT 8 to 21 nW a cell, SLVT at 6 times that
+total                                   102 mW     about 0.16 A at 0.63 V
+======================================= ========== ==============================================
 
-The flop count takes a quarter of the 225,000 cells as flops. The 1.2 fJ per
-clocked flop is the library's clock pin capacitance (0.46 fF) and internal
-energy (about 0.4 fJ an edge) of an LVT flop at SS, with a share of the
-tree. Over the 630 x 252 um die this is about 0.8 W/mm2. The kit's own
+The counts take the engine's first synthesis (10,614 cells, 3,138 flops,
+eight times) and the top's planned 17,000 cells with about 6,000 flops,
+most of them in the lookup contexts and the header buffers. A clocked flop
+costs about 1.2 fJ a cycle, from the library's clock pin capacitance
+(0.46 fF) and internal energy (about 0.4 fJ an edge) of an LVT flop at SS,
+with a share of the tree. The leakage allows a quarter of the cells to be
+SLVT, the most the targets permit.
+
+Over a die of about 622 x 249 um this is about 0.66 W/mm2. The kit's own
 measurement of a similar grid gave 2.7% at 1.6 W/mm2 with single-point
-bumps, so we expect about 1.3% at the top with single points and less with
-pad-sized feeds, inside the 2.5%. One engine draws about 15 mW, two thirds
-of it in its SRAMs, on 0.013 mm2 of its own M2 to M6 grid.
+bumps, so we expect about 1.1% at the top with single points and less with
+pad-sized feeds, inside the 2.5%. One engine draws about 12 mW, 80% of it
+in its SRAMs, on 0.012 mm2 of its own M2 to M6 grid.
 
 
 Scan
