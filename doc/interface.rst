@@ -149,6 +149,9 @@ Address      Name              Access Reset         Meaning
   a core reset. ``presetn`` does not touch them.
 - The counters are 32 bits, wrap, and are cleared only by the core reset.
 - A write to a read-only register is ignored without an error.
+- Clearing an ``ENGINE_ENABLE`` bit stops that engine's new load credits. A
+  credit it has already given is still used, so it can take one more
+  header.
 - An ``engine_error`` pulse sets its bit even in the cycle that a write of 1
   clears it.
 - ``RESPONSES_DROPPED`` counts a dropped lookup response and a dropped
