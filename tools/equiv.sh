@@ -14,6 +14,9 @@ parameters=()
 for assignment in ${SYNTH_PARAMETERS:-}; do
     parameters+=(-G "$assignment")
 done
+for module in ${SYNTH_BLACKBOXES:-}; do
+    parameters+=(--blackbox "$module")
+done
 libraries=()
 for lib in $LIB_FILES_SS; do
     libraries+=(--lib "$lib")

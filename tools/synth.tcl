@@ -18,7 +18,14 @@ set parameters {}
 foreach assignment $env(SYNTH_PARAMETERS) {
     lappend parameters -parameter $assignment
 }
-read_rtl -top $env(DESIGN) {*}$parameters {*}$env(VERILOG_FILES)
+# Hardened blocks stay instances, timed by their own Liberty views.
+set boxes {}
+if {[info exists env(SYNTH_BLACKBOXES)]} {
+    foreach module $env(SYNTH_BLACKBOXES) {
+        lappend boxes -blackbox $module
+    }
+}
+read_rtl -top $env(DESIGN) {*}$parameters {*}$boxes {*}$env(VERILOG_FILES)
 
 # SETTINGS
 # Registers keep their names and the polarity that the RTL gives them, so that
