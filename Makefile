@@ -24,6 +24,8 @@ $(addsuffix -cluster,$(LEVEL_STAGES)):
 model:
 	$(MAKE) -C model/murphi
 
+-include checks/checks.mk
+
 else
 
 LEVEL := $(patsubst npc_%,%,$(DESIGN))
