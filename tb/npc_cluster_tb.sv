@@ -133,10 +133,12 @@ module npc_cluster_tb;
     int   lookup_ready_percent = 100;
     int   store_latency = 24;
     int   store_ready_percent = 100;
+    int   store_gap_percent = 0;
     int   sink_mode = 0;
     int   gap_min = 0;
     int   gap_max = 0;
     logic use_watchdog_limit = 1'b0;
+    logic watchdog_off = 1'b0;
     int   cycle_limit = 40000;
 
     logic source_enable = 1'b0;
@@ -218,6 +220,7 @@ module npc_cluster_tb;
         .rsp_valid     (lookup_rsp_valid),
         .rsp_tag       (lookup_rsp_tag),
         .rsp_data      (lookup_rsp_data),
+        .rst_n         (rst_n),
         .checking      (core_reset_seen),
         .latency_min   (lookup_latency_min),
         .latency_max   (lookup_latency_max),
@@ -241,9 +244,11 @@ module npc_cluster_tb;
         .req_addr       (refill_req_addr),
         .rsp_valid      (refill_rsp_valid),
         .rsp_data       (refill_rsp_data),
+        .rst_n          (rst_n),
         .checking       (core_reset_seen),
         .latency        (store_latency),
         .ready_percent  (store_ready_percent),
+        .gap_percent    (store_gap_percent),
         .requests       (refill_requests),
         .lines_returned (refill_lines),
         .outstanding    (refill_outstanding),
@@ -251,6 +256,7 @@ module npc_cluster_tb;
     );
 
     int apb_errors;
+    logic [31:0] apb_last_read;
 
     npc_tb_apb_master apb (
         .pclk        (pclk),
@@ -262,8 +268,9 @@ module npc_cluster_tb;
         .apb_wdata   (apb_wdata),
         .apb_rdata   (apb_rdata),
         .apb_ready   (apb_ready),
-        .apb_slverr  (apb_slverr),
-        .error_count (apb_errors)
+        .apb_slverr     (apb_slverr),
+        .last_read_data (apb_last_read),
+        .error_count    (apb_errors)
     );
 
     // REFERENCE DATA
@@ -296,9 +303,8 @@ module npc_cluster_tb;
     int header_taken_cycle [0:MAX_HEADERS-1];
     logic header_after_reset [0:MAX_HEADERS-1];
     int headers_since_reset = 0;
-    int fragments_since_reset = 0;
+    int fragments_since_reset = 0;     // malformed runs of beats the distributor must drop
     int outputs_since_reset = 0;
-    int expected_drops = 0;            // headers the distributor must drop since the last core reset
 
     // Responses seen during a core reset and in the edges after it, for the drop counter.
     int stale_lookup_in_reset = 0;
@@ -546,6 +552,9 @@ module npc_cluster_tb;
     endtask
 
     // APB ACCESS
+    // A normal access has 3 or 4 wait states, and up to 2 more right after another.
+
+    localparam int APB_WAITS = 6;
 
     task automatic register_read(input logic [11:0] address, output logic [31:0] value);
         logic slverr;
@@ -554,6 +563,8 @@ module npc_cluster_tb;
         apb.access(1'b0, address, '0, value, slverr, aborted, waits);
         if (aborted || slverr)
             fail($sformatf("APB read of 0x%03h ended with %s", address, aborted ? "no answer" : "apb_slverr"));
+        else if (waits > APB_WAITS)
+            fail($sformatf("APB read of 0x%03h took %0d wait states", address, waits));
     endtask
 
     task automatic register_write(input logic [11:0] address, input logic [31:0] value);
@@ -564,6 +575,8 @@ module npc_cluster_tb;
         apb.access(1'b1, address, value, unused, slverr, aborted, waits);
         if (aborted || slverr)
             fail($sformatf("APB write of 0x%03h ended with %s", address, aborted ? "no answer" : "apb_slverr"));
+        else if (waits > APB_WAITS)
+            fail($sformatf("APB write of 0x%03h took %0d wait states", address, waits));
     endtask
 
     task automatic register_expect(input logic [11:0] address, input logic [31:0] value, input string name);
@@ -599,6 +612,8 @@ module npc_cluster_tb;
         register_write(REG_TRIE6_BASE, config_words[3]);
         if (use_watchdog_limit)
             register_write(REG_WATCHDOG_LIMIT, config_words[4]);
+        if (watchdog_off)
+            register_write(REG_WATCHDOG_LIMIT, 32'h0);
     endtask
 
     // RESETS
@@ -666,11 +681,9 @@ module npc_cluster_tb;
         logic [31:0] value;
 
         register_expect(REG_SEQUENCE_ERRORS, 0, "SEQUENCE_ERRORS");
-        register_expect(REG_HEADERS_DROPPED, expected_drops, "HEADERS_DROPPED");
+        register_expect(REG_HEADERS_DROPPED, fragments_since_reset, "HEADERS_DROPPED");
         register_expect(REG_PACKETS_OUT, outputs_since_reset, "PACKETS_OUT");
-        register_read(REG_PACKETS_IN, value);
-        if (value != headers_since_reset && value != headers_since_reset + fragments_since_reset)
-            fail($sformatf("PACKETS_IN reads %0d, expected %0d headers accepted since reset", value, headers_since_reset));
+        register_expect(REG_PACKETS_IN, headers_since_reset, "PACKETS_IN");
         if (core_resets == 0)
             register_expect(REG_RESPONSES_DROPPED, 0, "RESPONSES_DROPPED");
         if (!expected_errors)
@@ -746,7 +759,6 @@ module npc_cluster_tb;
             end
             source.push_header(header);
         end
-        expected_drops = fragment;
     endtask
 
     // Reset values, read and write, unmapped addresses and read-only registers
@@ -762,6 +774,8 @@ module npc_cluster_tb;
                                          32'h0012_3456, 32'h00FE_DCB0, 32'h0123_4560};
         logic [11:0] unmapped [0:3] = '{12'h038, 12'h040, 12'h7FC, 12'hFFC};
         logic [11:0] read_only [0:1] = '{REG_ID, REG_PACKETS_IN};
+        logic [11:0] narrow [0:2] = '{REG_ENGINE_ENABLE, REG_WATCHDOG_LIMIT, REG_HASH_MASK};
+        logic [31:0] narrow_ones [0:2] = '{32'h0000_00FF, 32'h0000_FFFF, 32'h00FF_FFFF};
         logic [31:0] value;
         logic slverr;
         logic aborted;
@@ -791,7 +805,12 @@ module npc_cluster_tb;
         for (int index = 0; index < 2; index++)
             register_expect(read_only[index], (index == 0) ? ID_VALUE : 32'h0, "read-only value after a write");
 
-        register_write(REG_ENGINE_ENABLE, 32'h0000_00FF);
+        // Bits not listed read 0, and apb_addr[1:0] is ignored.
+        for (int index = 0; index < 3; index++)
+            register_write(narrow[index], 32'hFFFF_FFFF);
+        for (int index = 0; index < 3; index++)
+            register_expect(narrow[index], narrow_ones[index], "value after writing ones");
+        register_expect(REG_ID | 12'h003, ID_VALUE, "ID at a byte offset");
     endtask
 
     // DURING TRAFFIC
@@ -871,7 +890,6 @@ module npc_cluster_tb;
         wait_cycles(length);
         release_core_reset();
         subsequence = 1'b1;
-        expected_drops = 1;
 
         recover_from_core_reset();
     endtask
@@ -895,6 +913,9 @@ module npc_cluster_tb;
         // The cut header's last two beats must reach the distributor and be dropped.
         while (source_busy || since_release < 80)
             @(posedge clk);
+        if (fragments_since_reset != 1)
+            fail($sformatf("%0d runs of beats went in after the reset, expected only the cut header's last two",
+                           fragments_since_reset));
         register_expect(REG_HEADERS_DROPPED, 1, "HEADERS_DROPPED after the cut input header");
         check_stale_responses();
         source_enable = 1'b1;
@@ -902,9 +923,9 @@ module npc_cluster_tb;
 
     task automatic check_stale_responses();
         logic [31:0] value;
-        int low = stale_lookup_window + stale_refill_window / 4;
-        int high = stale_lookup_in_reset + stale_lookup_early + stale_lookup_window + stale_lookup_late
-                   + stale_refill_in_reset + stale_refill_early + stale_refill_window + stale_refill_late;
+        int low = stale_lookup_window + stale_refill_window;
+        int high = stale_lookup_early + stale_lookup_window + stale_lookup_late
+                   + stale_refill_early + stale_refill_window + stale_refill_late;
 
         $display("stale responses: %0d lookup and %0d refill beats in reset, %0d and %0d in the 64 cycles after",
                  stale_lookup_in_reset, stale_refill_in_reset,
@@ -941,22 +962,21 @@ module npc_cluster_tb;
     // APB RESET ALONE
     // presetn is asserted k pclk cycles into an access, for k from 0 to 9, which
     // covers the setup and access phases and the handshake's return to idle.
-    // The access in the first cycle after each release must read the right value.
+    // Odd steps are writes whose setup cycle has ended, so the core must have
+    // done them. The access in the first cycle after each release must read
+    // the right value.
 
     task automatic apb_resets_in_traffic();
         logic [11:0] targets [0:3] = '{REG_ID, REG_HASH_BASE, REG_TRIE6_BASE, REG_HASH_MASK};
         logic [31:0] expected [0:3];
-        logic [31:0] watchdog_values [0:15];
-        int watchdog_count = 1;
+        logic [11:0] target;
         logic [31:0] value;
         logic [31:0] cut_value;
         logic slverr;
         logic aborted;
-        logic known;
         int waits;
 
         expected = '{ID_VALUE, config_words[0], config_words[3], config_words[1]};
-        watchdog_values[0] = 32'h0000_0800;
 
         for (int step = 0; step < 10; step++) begin
             wait_pclk(3);
@@ -972,29 +992,17 @@ module npc_cluster_tb;
                     assert_apb_reset();
                 end
             join
-            if (step[0]) begin
-                watchdog_values[watchdog_count] = 32'h0000_0900 + step;
-                watchdog_count++;
-            end
             wait_pclk(3);
             release_apb_reset();
 
-            apb.access(1'b0, targets[step % 4], '0, value, slverr, aborted, waits, 1'b1);
+            target = step[0] ? REG_WATCHDOG_LIMIT : targets[(step / 2) % 4];
+            apb.access(1'b0, target, '0, value, slverr, aborted, waits, 1'b1);
             if (aborted || slverr)
                 fail($sformatf("first access after presetn (step %0d) ended with %s", step, aborted ? "no answer" : "apb_slverr"));
-            else if (value !== expected[step % 4])
+            else if (value !== (step[0] ? 32'h0000_0900 + step : expected[(step / 2) % 4]))
                 fail($sformatf("first access after presetn (step %0d) read 0x%08h from 0x%03h, expected 0x%08h",
-                               step, value, targets[step % 4], expected[step % 4]));
+                               step, value, target, step[0] ? 32'h0000_0900 + step : expected[(step / 2) % 4]));
         end
-
-        // A write cut by presetn may or may not have landed.
-        known = 1'b0;
-        register_read(REG_WATCHDOG_LIMIT, value);
-        for (int index = 0; index < watchdog_count; index++)
-            if (value === watchdog_values[index])
-                known = 1'b1;
-        if (!known)
-            fail($sformatf("WATCHDOG_LIMIT reads 0x%08h, which no write put there", value));
     endtask
 
     task automatic during_traffic();
@@ -1041,13 +1049,17 @@ module npc_cluster_tb;
         logic aborted;
         int waits;
 
+        // The read data register is not reset and keeps the last good read.
+        register_expect(REG_HASH_MASK, config_words[1], "HASH_MASK");
         assert_core_reset();
         wait_pclk(4);
         for (int write = 0; write < 2; write++) begin
             apb.access(write[0], write[0] ? REG_WATCHDOG_LIMIT : REG_ID, 32'h0000_4321, value, slverr, aborted, waits);
-            if (aborted || !slverr || waits > 4)
-                fail($sformatf("%s during a core reset: slverr %b after %0d wait cycles, expected apb_slverr at once",
+            if (aborted || !slverr || waits != 0)
+                fail($sformatf("%s during a core reset: slverr %b after %0d wait states, expected apb_slverr in the first access cycle",
                                write ? "write" : "read", slverr, waits));
+            else if (!write && value !== config_words[1])
+                fail($sformatf("read during a core reset returned 0x%08h, not the last good read 0x%08h", value, config_words[1]));
         end
         release_core_reset();
         first_access_after_core_reset();
@@ -1125,6 +1137,7 @@ module npc_cluster_tb;
                 traffic = "mixed";
                 lookup_latency_min = 8;
                 lookup_latency_max = 24;
+                store_gap_percent = 20;
                 sink_mode = 1;
             end
             "backpressure": begin
@@ -1132,6 +1145,7 @@ module npc_cluster_tb;
                 sink_mode = 2;
                 lookup_ready_percent = 70;
                 store_ready_percent = 70;
+                store_gap_percent = 30;
             end
             "latency_min": begin
                 traffic = "mixed";
@@ -1146,9 +1160,12 @@ module npc_cluster_tb;
                 store_latency = 64;
                 lookup_ready_percent = 80;
             end
+            // The ISA program is larger than the cache and runs far past the
+            // default watchdog limit on cold lines, so the watchdog is switched off.
             "isa": begin
                 traffic = "isa";
                 firmware = "firmware_isa";
+                watchdog_off = 1'b1;
             end
             "errors": begin
                 traffic = "errors";

@@ -11,6 +11,7 @@ module npc_tb_apb_master (
     input  logic [31:0] apb_rdata,
     input  logic        apb_ready,
     input  logic        apb_slverr,
+    output logic [31:0] last_read_data,    // last read that ended without apb_slverr
     output int          error_count
 );
 
@@ -25,6 +26,7 @@ module npc_tb_apb_master (
         apb_write = 1'b0;
         apb_addr = '0;
         apb_wdata = '0;
+        last_read_data = '0;
         error_count = 0;
     end
 
@@ -111,6 +113,8 @@ module npc_tb_apb_master (
                 job_slverr = apb_slverr;
                 if (!job_write && !job_slverr && $isunknown(apb_rdata))
                     report($sformatf("read of 0x%03h returned unknown data", job_address));
+                if (!job_write && !job_slverr)
+                    last_read_data = apb_rdata;
                 if ($isunknown(apb_slverr))
                     report($sformatf("access to 0x%03h ended with an unknown slverr", job_address));
                 @(negedge pclk);

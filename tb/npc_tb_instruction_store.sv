@@ -10,9 +10,11 @@ module npc_tb_instruction_store #(
     input  logic [31:0]  req_addr,
     output logic         rsp_valid,
     output logic [127:0] rsp_data,
-    input  logic         checking,         // port is out of reset
+    input  logic         rst_n,
+    input  logic         checking,         // out of the first reset
     input  int           latency,          // request edge to first beat edge, in cycles
     input  int           ready_percent,
+    input  int           gap_percent,      // chance of a gap before a beat, where the bound allows
     output int           requests,
     output int           lines_returned,
     output int           outstanding,      // lines not yet fully returned
@@ -21,8 +23,11 @@ module npc_tb_instruction_store #(
 
     logic [127:0] memory [0:WORDS-1];
 
-    logic [31:0] line_addr [0:LINES-1];
-    int          line_due  [0:LINES-1];
+    localparam int BOUND = 64;             // every beat of a line within this many cycles of its request
+
+    logic [31:0] line_addr   [0:LINES-1];
+    int          line_due    [0:LINES-1];
+    int          line_latest [0:LINES-1];  // edge that must drive the line's last beat
     int head = 0;
     int tail = 0;
     int beat = 0;
@@ -34,6 +39,7 @@ module npc_tb_instruction_store #(
         for (int line = 0; line < LINES; line++) begin
             line_addr[line] = '0;
             line_due[line] = 0;
+            line_latest[line] = 0;
         end
         req_ready = 1'b1;
         rsp_valid = 1'b0;
@@ -53,12 +59,31 @@ module npc_tb_instruction_store #(
         $display("ERROR cycle %0d: instruction store: %s", cycle, message);
     endfunction
 
+    // A beat must go now if waiting one more cycle would push some queued line past its bound.
+    function automatic logic must_send();
+        for (int line = head; line < tail; line++)
+            if (cycle + (4 - beat) + 4 * (line - head) > line_latest[line % LINES])
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    logic        stalled = 1'b0;
+    logic [31:0] stalled_addr = '0;
+
     always @(posedge clk) begin
         logic [31:0] word;
+        logic send;
         cycle <= cycle + 1;
 
         // RETURN BEATS OF THE OLDEST LINE
-        if (head != tail && line_due[head % LINES] <= cycle) begin
+        send = 1'b0;
+        if (head != tail) begin
+            send = (beat > 0 || line_due[head % LINES] <= cycle) && $urandom_range(99, 0) >= gap_percent;
+            send = send || must_send();
+            if (send && cycle + 3 - beat > line_latest[head % LINES])
+                report($sformatf("line 0x%08h finishes past its %0d-cycle bound", line_addr[head % LINES], BOUND));
+        end
+        if (send) begin
             word = (line_addr[head % LINES] >> 4) + beat;
             rsp_valid <= 1'b1;
             rsp_data <= (word < WORDS) ? memory[word] : '0;
@@ -75,8 +100,14 @@ module npc_tb_instruction_store #(
         end
 
         // ACCEPT
-        if (checking && req_ready && $isunknown(req_valid))
-            report("refill_req_valid is unknown");
+        if (checking && rst_n) begin
+            if ($isunknown(req_valid))
+                report("refill_req_valid is unknown");
+            if (stalled && (req_valid !== 1'b1 || req_addr !== stalled_addr))
+                report("refill request withdrawn or changed before it was taken");
+        end
+        stalled = rst_n && req_valid === 1'b1 && !req_ready;
+        stalled_addr = req_addr;
         if (req_valid === 1'b1 && req_ready) begin
             if ($isunknown(req_addr))
                 report("refill request with an unknown address");
@@ -87,6 +118,7 @@ module npc_tb_instruction_store #(
             end else begin
                 line_addr[tail % LINES] = {req_addr[31:6], 6'd0};
                 line_due[tail % LINES] = cycle + latency - 1;
+                line_latest[tail % LINES] = cycle + BOUND - 1;
                 tail++;
             end
             requests <= requests + 1;

@@ -12,7 +12,8 @@ module npc_tb_lookup_memory #(
     output logic         rsp_valid,
     output logic [3:0]   rsp_tag,
     output logic [127:0] rsp_data,
-    input  logic         checking,         // port is out of reset
+    input  logic         rst_n,
+    input  logic         checking,         // out of the first reset
     input  int           latency_min,      // request edge to response edge, in cycles
     input  int           latency_max,
     input  int           ready_percent,
@@ -36,6 +37,9 @@ module npc_tb_lookup_memory #(
 
     int cycle = 0;
     int order = 0;
+
+    logic        stalled = 1'b0;
+    logic [35:0] stalled_request = '0;
 
     initial begin
         for (int word = 0; word < WORDS; word++)
@@ -123,8 +127,14 @@ module npc_tb_lookup_memory #(
         end
 
         // ACCEPT
-        if (checking && req_ready && $isunknown(req_valid))
-            report("lookup_req_valid is unknown");
+        if (checking && rst_n) begin
+            if ($isunknown(req_valid))
+                report("lookup_req_valid is unknown");
+            if (stalled && (req_valid !== 1'b1 || {req_addr, req_tag} !== stalled_request))
+                report("lookup request withdrawn or changed before it was taken");
+        end
+        stalled = rst_n && req_valid === 1'b1 && !req_ready;
+        stalled_request = {req_addr, req_tag};
         if (req_valid === 1'b1 && req_ready) begin
             if ($isunknown({req_addr, req_tag}))
                 report($sformatf("request with unknown address or tag (0x%08h, %0d)", req_addr, req_tag));
