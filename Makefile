@@ -25,6 +25,7 @@ model:
 	$(MAKE) -C model/murphi
 
 -include checks/checks.mk
+-include tests/tests.mk
 
 else
 
