@@ -1,0 +1,63 @@
+# SPECIFICATION LIMITS
+SLVT_LIMIT_PCT := 25
+ENGINE_UTILIZATION_PCT := 54
+# Points either side of the engine's target.
+UTILIZATION_TOLERANCE_PCT := 2
+ENGINE_ASPECT := 1.5
+CLUSTER_ASPECT := 2.5
+CHANNEL_LIMIT_UM := 12
+CLOCK_INSERTION_LIMIT_PS := 600
+CLOCK_SKEW_LIMIT_PS := 100
+# Cycles of the engine's own part, beside the store's latency.
+REFILL_OWN_LIMIT := 12
+export SLVT_LIMIT_PCT ENGINE_UTILIZATION_PCT UTILIZATION_TOLERANCE_PCT ENGINE_ASPECT CLUSTER_ASPECT \
+    CHANNEL_LIMIT_UM CLOCK_INSERTION_LIMIT_PS CLOCK_SKEW_LIMIT_PS REFILL_OWN_LIMIT BUILD
+
+# The drivers run inside the engine's make context, which gives the
+# platform folder, the Liberty lists and the tool commands. Every level
+# reads the same kit, so the cluster's checks use it too.
+in_flow = $(MAKE) --no-print-directory -s -f Makefile -f checks/context.mk DESIGN=npc_engine CHECK_COMMAND='$(1)' run-check
+
+CHECK_TARGETS := check-scan check-unknowns check-flat-timing check-clock check-cells check-targets
+.PHONY: checks $(CHECK_TARGETS)
+
+check-scan:
+	@status=0; \
+	$(call in_flow,checks/scan_shift.sh npc_engine) || status=1; \
+	$(call in_flow,checks/scan_shift.sh npc_cluster) || status=1; \
+	exit $$status
+
+check-unknowns:
+	@$(call in_flow,checks/reset_unknowns.sh)
+
+check-flat-timing:
+	@$(call in_flow,checks/flat_timing.sh)
+
+check-clock:
+	@$(call in_flow,checks/clock_tree.sh)
+
+check-cells:
+	@status=0; \
+	$(call in_flow,checks/cell_mix.sh npc_engine) || status=1; \
+	$(call in_flow,checks/cell_mix.sh npc_cluster) || status=1; \
+	exit $$status
+
+check-targets:
+	@$(call in_flow,checks/floorplan_targets.sh)
+
+# A target that stops without a verdict line counts as failed.
+checks:
+	@mkdir -p $(BUILD)/checks
+	@for target in $(CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory -s $$target > $(BUILD)/checks/$$target.out 2>&1; \
+	    status=$$?; \
+	    grep -v '^make' $(BUILD)/checks/$$target.out; \
+	    if ! grep -q -e '^PASS ' -e '^FAIL ' $(BUILD)/checks/$$target.out \
+	            || { [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(BUILD)/checks/$$target.out; }; then \
+	        echo "FAIL $$target: stopped with status $$status and no verdict"; \
+	    fi; \
+	done | tee $(BUILD)/checks/summary.txt; \
+	passed=$$(grep -c '^PASS ' $(BUILD)/checks/summary.txt); \
+	failed=$$(grep -c '^FAIL ' $(BUILD)/checks/summary.txt); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,101 @@
+set top $env(FLAT_TOP)
+set block_module $env(FLAT_BLOCK)
+set mode $env(FLAT_MODE)
+set corner $env(FLAT_CORNER)
+set report_file $env(FLAT_REPORT)
+
+# DESIGN
+# The block's own timing view is left out, so that its netlist links in
+# place of the abstract.
+foreach lib $env(FLAT_LIBS) {
+    if {![string match ${block_module}_* [file tail $lib]]} {
+        read_liberty $lib
+    }
+}
+read_verilog $env(FLAT_BLOCK_NETLIST)
+read_verilog $env(FLAT_TOP_NETLIST)
+link_design $top
+
+set copies {}
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq $block_module} {
+        lappend copies [get_full_name $cell]
+    }
+}
+if {[llength $copies] == 0} {
+    error "no instance of $block_module in $top"
+}
+
+# PARASITICS
+# Each copy takes the block's SPEF under its own path. The files are read
+# again after the constraints, since a load that the SDC sets is timed
+# wrongly until they are.
+proc read_parasitics {} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach copy $::copies {
+        read_spef -path $copy $::env(FLAT_BLOCK_SPEF)
+    }
+}
+
+set ::clock_tree_built 1
+read_parasitics
+read_sdc $env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+
+# SLACK
+set report [open $report_file w]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set endpoints [llength [sta::endpoints]]
+puts $report [format "RESULT %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f copies %d endpoints %d" \
+    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [llength $copies] $endpoints]
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file
+
+# CLOCK ARRIVALS
+# Latest and earliest arrival of the rising edge at every flop's clock pin,
+# the engines' included. Clock gates and macros are no registers here.
+if {[info exists env(FLAT_ARRIVALS)] && $env(FLAT_ARRIVALS) ne ""} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set gate 0
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $out]} {
+                set gate 1
+            }
+        }
+        if {$gate} {
+            continue
+        }
+        lappend arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin]]
+    }
+    set handle [open $env(FLAT_ARRIVALS) w]
+    if {[llength $arrivals] == 0} {
+        puts $handle "ARRIVALS none"
+    } else {
+        set late [lsort -real -index 0 $arrivals]
+        set early [lsort -real -index 1 $arrivals]
+        set sum 0.0
+        foreach arrival $arrivals {
+            set sum [expr {$sum + [lindex $arrival 0]}]
+        }
+        puts $handle [format "ARRIVALS registers %d latest %.1f earliest %.1f mean %.1f latest_min %.1f spread %.1f latest_pin %s earliest_pin %s" \
+            [llength $arrivals] [lindex $late end 0] [lindex $early 0 1] [expr {$sum / [llength $arrivals]}] \
+            [lindex $late 0 0] [expr {[lindex $late end 0] - [lindex $late 0 0]}] [lindex $late end 2] [lindex $early 0 2]]
+        foreach arrival [lrange [lreverse $late] 0 9] {
+            puts $handle [format "last %.1f %s" [lindex $arrival 0] [lindex $arrival 2]]
+        }
+        foreach arrival [lrange $late 0 9] {
+            puts $handle [format "first %.1f %s" [lindex $arrival 0] [lindex $arrival 2]]
+        }
+    }
+    close $handle
+}

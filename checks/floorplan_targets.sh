@@ -1,0 +1,47 @@
+#!/bin/sh
+set -u
+. checks/common.sh
+[ -n "${PNR_CMD:-}" ] || { key=targets; fail "run from make, which gives the tool commands"; }
+
+# OUTLINES, PARTITIONS AND PIN EDGES
+for level in npc_engine npc_cluster; do
+    key=outline_$level
+    latest=$(latest_database "$level")
+    if [ -z "$latest" ]; then
+        echo "FAIL $key: no database in $BUILD/$level"
+        failures=$((failures + 1))
+        continue
+    fi
+    mkdir -p "$CHECKS_OUT/$level"
+    log=$CHECKS_OUT/$level/floorplan_targets.log
+    aspect=$ENGINE_ASPECT
+    [ "$level" = npc_cluster ] && aspect=$CLUSTER_ASPECT
+    env CHECK_SOURCE="${latest#* }" CHECK_LEVEL="$level" CHECK_ASPECT="$aspect" CHECK_CHANNEL_UM="$CHANNEL_LIMIT_UM" \
+        $PNR_CMD checks/floorplan_targets.tcl > "$log" 2>&1
+    status=$?
+    grep -E '^(PASS|FAIL) ' "$log"
+    failures=$((failures + $(grep -c '^FAIL ' "$log")))
+    if [ $status -ne 0 ] || ! grep -q "^[A-Z]* $key:" "$log"; then
+        echo "FAIL $key: the floorplan script stopped, see $log"
+        failures=$((failures + 1))
+    fi
+done
+
+# REFILL LOOP
+# The engine's own part of a refill, measured on uncontended misses by the
+# four-state run of the cluster RTL.
+key=refill_loop
+log=$CHECKS_OUT/npc_cluster/reset_unknowns.log
+if ! fresh "$log" rtl/*/*.v checks/reset_unknowns_tb.sv; then
+    checks/reset_unknowns.sh > /dev/null
+fi
+figure=$(sed -n 's/^FIGURE refill_loop_own_cycles //p' "$log" 2>/dev/null)
+case $figure in
+    [0-9]*)
+        cycles=${figure%% *}
+        verdict "$key" "$(calc "$cycles <= $REFILL_OWN_LIMIT")" \
+            "$cycles cycles plus the store's latency ${figure#* }, limit $REFILL_OWN_LIMIT" ;;
+    *)
+        verdict "$key" 0 "no figure from the four-state run (${figure:-no log}), see $log" ;;
+esac
+exit $failures
