@@ -11,11 +11,19 @@ fail() {
     exit 1
 }
 
-# Latest numbered stage database of a level, as "NUMBER PATH".
+# Latest numbered stage database of a level, as "NUMBER PATH". A stage
+# older than the one before it is stale, since that one was run again, so
+# the walk stops there.
 latest_database() {
     ls "$BUILD/$1"/[0-9]*_*.odb 2>/dev/null \
         | awk -F/ '{ split($NF, part, "_"); print part[1] + 0, $0 }' \
-        | sort -n -k1,1 | tail -n 1
+        | sort -n -k1,1 \
+        | while read -r number path; do
+            stamp=$(stat -c %Y "$path")
+            [ -n "${previous:-}" ] && [ "$stamp" -lt "$previous" ] && break
+            previous=$stamp
+            echo "$number $path"
+        done | tail -n 1
 }
 
 # True when the first file exists and is newer than every other file.

@@ -20,6 +20,11 @@ for input in "$top_netlist" "$top_spef" "$engine_netlist" "$engine_spef" \
     [ -s "$input" ] || missing="${missing:+$missing, }$input"
 done
 [ -z "$missing" ] || fail "missing input: $missing"
+for level in npc_engine npc_cluster; do
+    latest=$(latest_database "$level")
+    [ "${latest#* }" = "$BUILD/$level/11_final.odb" ] \
+        || fail "the final database of $level is missing or older than $(basename "${latest#* }")"
+done
 mkdir -p "$out"
 start=$(date +%s)
 
