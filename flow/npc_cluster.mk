@@ -1,0 +1,98 @@
+# SOURCES
+# The engine is not synthesized here. Its instances resolve to the hardened
+# block's Liberty view, so the top sees it as a macro.
+VERILOG_FILES := rtl/common/npc_clock_gate.v rtl/common/npc_sync.v rtl/common/npc_reset_sync.v \
+    $(sort $(wildcard rtl/top/*.v))
+MACROS :=
+SDC_FUNC := constraints/npc_cluster_func.sdc
+SDC_SHIFT := constraints/npc_cluster_shift.sdc
+
+# ENGINE VIEWS
+ENGINE_VIEWS := $(BUILD)/npc_engine
+EXTRA_LEFS := $(ENGINE_VIEWS)/npc_engine.lef
+EXTRA_LIBS_SS := $(ENGINE_VIEWS)/npc_engine_ss.lib
+EXTRA_LIBS_FF := $(ENGINE_VIEWS)/npc_engine_ff.lib
+EXTRA_LIBS_TT := $(ENGINE_VIEWS)/npc_engine_tt.lib
+SYNTH_INPUTS += $(EXTRA_LIBS_SS)
+
+synth: | $(EXTRA_LEFS) $(EXTRA_LIBS_SS)
+
+$(EXTRA_LEFS) $(EXTRA_LIBS_SS):
+	$(MAKE) --no-print-directory DESIGN=npc_engine abstract
+
+# SYNTHESIS
+SYNTH_PARAMETERS :=
+CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
+# Flops are LVT DFFHQN, as in the engine.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* \
+    DFF*_R DFF*_SL DHL*_R DHL*_SL DLL*_R DLL*_SL ICG*_R ICG*_SL
+
+# FLOORPLAN
+# The outline follows from the engine's size: end regions, four columns and
+# three channels across, margins, two rows and the spine up, grown to 2.5:1.
+FLOORPLAN_TCL := flow/floorplan_cluster.tcl
+FLOORPLAN_INPUTS := $(EXTRA_LEFS)
+CORE_ASPECT_RATIO := 2.5
+END_REGION := 24
+CHANNEL_WIDTH := 10
+CHANNEL_LIMIT := 12
+EDGE_MARGIN := 8
+SPINE_HEIGHT := 52
+MACRO_HALO := 1.0
+SOUTH_ENGINES := 0 1 2 3
+NORTH_ENGINES := 4 5 6 7
+PIN_LAYER_HORIZONTAL := M4
+PIN_LAYER_VERTICAL := M5
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+TAPCELL_DISTANCE := 25
+
+# Cells of each top unit, by instance name, for its placement region, and
+# how far each middle region reaches either way from the die's middle.
+DISTRIBUTOR_CELLS := u_header_in_slice[./]* u_distributor[./]*
+COMPLETION_CELLS := u_completion[./]* u_header_out_slice[./]*
+SPINE_CELLS := u_spine[./]*
+MIDDLE_CELLS := u_lookup[./]* u_refill[./]*
+SOUTH_CELLS := u_apb[./]* u_reset_sync[./]*
+SPINE_UNIT_REACH := 25
+MIDDLE_UNIT_REACH := 100
+SOUTH_UNIT_REACH := 40
+
+# POWER GRID
+# M7 straps at a pitch below the channels' row width, M8 and M9 at an eighth
+# of the bump pitch.
+PDN_TCL := flow/pdn_cluster.tcl
+PDN_M7_PITCH := 5.4
+PDN_M7_WIDTH := 0.544
+PDN_MESH_WIDTH := 1.6
+BUMP_PITCH := 50
+BUMP_PAD := 16
+
+# PLACEMENT
+# Before the clock tree every register of the top takes the engines' mean
+# register arrival. The engine views carry their own tree's delay, so their
+# clock pins come out earlier by that much.
+PLACE_DENSITY := 0.55
+CLOCK_LATENCY_PS := 500
+SPARE_FRACTION := 0.005
+PORT_BUFFER_CELL := BUFx3_ASAP7_75t_L
+
+# SCAN
+# Chains 0 to 6 take the core flops by place and chain 7 the APB flops.
+SCAN_CHAINS := 8
+SCAN_CLOCK_CHAINS := pclk:7
+SCAN_EXCLUDE_MODULES := npc_sync npc_reset_sync
+
+FLOW_SETTINGS := VERILOG_FILES MACROS EXTRA_LEFS EXTRA_LIBS_SS SYNTH_PARAMETERS CLOCK_GATE_CELL DONT_USE_CELLS \
+    CORE_ASPECT_RATIO END_REGION CHANNEL_WIDTH CHANNEL_LIMIT EDGE_MARGIN SPINE_HEIGHT MACRO_HALO \
+    SOUTH_ENGINES NORTH_ENGINES PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    TAPCELL_DISTANCE DISTRIBUTOR_CELLS COMPLETION_CELLS SPINE_CELLS MIDDLE_CELLS SOUTH_CELLS SPINE_UNIT_REACH \
+    MIDDLE_UNIT_REACH SOUTH_UNIT_REACH PDN_M7_PITCH PDN_M7_WIDTH PDN_MESH_WIDTH BUMP_PITCH BUMP_PAD \
+    PLACE_DENSITY CLOCK_LATENCY_PS SPARE_FRACTION PORT_BUFFER_CELL SCAN_CHAINS SCAN_CLOCK_CHAINS \
+    SCAN_EXCLUDE_MODULES
+export $(FLOW_SETTINGS)
+
+# REPORTS
+.PHONY: report
+report: detail-place
+	$(PNR_CMD) flow/report_cluster.tcl
