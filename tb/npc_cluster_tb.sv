@@ -386,6 +386,7 @@ module npc_cluster_tb;
             if (since_release == 0)
                 release_cycle <= cycle;
             if ($isunknown(header_in_ready)) fail("header_in_ready is unknown");
+            if ($isunknown(header_out_last)) fail("header_out_last is unknown");
             if ($isunknown(lookup_req_valid)) fail("lookup_req_valid is unknown");
             if ($isunknown(refill_req_valid)) fail("refill_req_valid is unknown");
             if (since_release < 64) begin
@@ -891,12 +892,12 @@ module npc_cluster_tb;
         release_core_reset();
         subsequence = 1'b1;
 
-        recover_from_core_reset();
+        recover_from_core_reset(need_refill);
     endtask
 
     // First access in the first pclk cycle after the release. The APB side can
     // still see the core in reset, which ends the access with apb_slverr.
-    task automatic recover_from_core_reset();
+    task automatic recover_from_core_reset(logic need_refill);
         logic [31:0] value;
         logic slverr;
         logic aborted;
@@ -917,11 +918,11 @@ module npc_cluster_tb;
             fail($sformatf("%0d runs of beats went in after the reset, expected only the cut header's last two",
                            fragments_since_reset));
         register_expect(REG_HEADERS_DROPPED, 1, "HEADERS_DROPPED after the cut input header");
-        check_stale_responses();
+        check_stale_responses(need_refill);
         source_enable = 1'b1;
     endtask
 
-    task automatic check_stale_responses();
+    task automatic check_stale_responses(logic need_refill);
         logic [31:0] value;
         int low = stale_lookup_window + stale_refill_window;
         int high = stale_lookup_early + stale_lookup_window + stale_lookup_late
@@ -933,6 +934,8 @@ module npc_cluster_tb;
                  stale_refill_early + stale_refill_window + stale_refill_late);
         if (stale_lookup_early + stale_lookup_window == 0)
             fail("no lookup response arrived after the reset ended, so the drop window went untested");
+        if (need_refill && stale_refill_early + stale_refill_window == 0)
+            fail("no refill beat arrived after the reset ended, so the drop window went untested");
         register_read(REG_RESPONSES_DROPPED, value);
         if (value < low || value > high)
             fail($sformatf("RESPONSES_DROPPED reads %0d, expected %0d to %0d", value, low, high));

@@ -144,6 +144,8 @@ module npc_tb_apb_master (
         if (reset_seen) begin
             if ($isunknown(apb_ready))
                 report("apb_ready is unknown");
+            else if (presetn && $isunknown(apb_slverr))
+                report("apb_slverr is unknown");
             else if (!presetn && apb_ready)
                 report("apb_ready high while presetn is asserted");
         end
