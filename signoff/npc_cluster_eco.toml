@@ -1,0 +1,93 @@
+include = "signoff/npc_cluster.limits.toml"
+design = "designs/npc_cluster.json"
+
+[files]
+synth = "build/npc_cluster/1_synth.v"
+def = "build/npc_cluster/12_eco.def"
+gds = "build/npc_cluster/12_eco.gds"
+
+# The ECO is judged against the routed base as it was frozen. Cells may be
+# resized, swapped and buffered, but the ports, pins, outline, logic and
+# clock tree stay as they were.
+[frozen]
+start = "build/npc_cluster/11_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+reason = "the kit update's ECO swaps banned cells and repairs timing by sizing and buffering on the frozen top, with every engine in its place"
+
+# UPDATED KIT
+# The technology LEF and the extraction rules carry the raised wire
+# capacitance. They are derived from the installed kit at build time.
+[platform]
+lef = ["build/kit_update/asap7_tech_1x_201209.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/npc_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npc_cluster_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/macros/fakeram7_64x21.v"]
+
+# The engines are the partition's ECO, with views written from it under the
+# updated wire values.
+[[macro]]
+name = "npc_engine"
+lef = "build/npc_engine/eco_views/npc_engine.lef"
+gds = "build/npc_engine/12_eco.gds"
+lib = { slow = "build/npc_engine/eco_views/npc_engine_ss.lib", typical = "build/npc_engine/eco_views/npc_engine_tt.lib", fast = "build/npc_engine/eco_views/npc_engine_ff.lib" }
+report = "build/signoff/npc_engine_eco/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous core and APB resets, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "reset synchronizers are not scanned, so shift mode keeps the functional reset paths"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request*", "u_apb.core_ack*", "u_apb.core_up*"]
+reason = "four-phase request and acknowledge between pclk and clk, and the core side's up state into pclk, each through npc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_addr*", "u_apb.access_write*", "u_apb.access_wdata*", "u_apb.core_rdata*", "u_apb.core_error*"]
+reason = "access words held still while the request is up, and answer words held while the acknowledge is up, read only once the synchronized request or acknowledge is seen"
