@@ -9,7 +9,7 @@ mkdir -p "$out"
 # A level's cells, read from its latest database.
 mix_of() {
     latest=$(latest_database "$1")
-    [ -n "$latest" ] || fail "no database in $BUILD/$1"
+    [ -n "$latest" ] || fail "no ${wanted}database in $BUILD/$1"
     env CHECK_SOURCE="${latest#* }" $PNR_CMD checks/cell_mix.tcl > "$CHECKS_OUT/$1/cell_mix.log" 2>&1
     line=$(grep '^MIX ' "$CHECKS_OUT/$1/cell_mix.log")
     [ -n "$line" ] || fail "no cell count for $1, see $CHECKS_OUT/$1/cell_mix.log"

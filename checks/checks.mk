@@ -13,13 +13,18 @@ REFILL_OWN_LIMIT := 12
 export SLVT_LIMIT_PCT ENGINE_UTILIZATION_PCT UTILIZATION_TOLERANCE_PCT ENGINE_ASPECT CLUSTER_ASPECT \
     CHANNEL_LIMIT_UM CLOCK_INSERTION_LIMIT_PS CLOCK_SKEW_LIMIT_PS REFILL_OWN_LIMIT BUILD
 
+# VARIANT
+# base judges the stages up to the final one, eco the ECO's own stage.
+CHECK_VARIANT ?= base
+export CHECK_VARIANT
+
 # The drivers run inside the engine's make context, which gives the
 # platform folder, the Liberty lists and the tool commands. Every level
 # reads the same kit, so the cluster's checks use it too.
 in_flow = $(MAKE) --no-print-directory -s -f Makefile -f checks/context.mk DESIGN=npc_engine CHECK_COMMAND='$(1)' run-check
 
 CHECK_TARGETS := check-scan check-unknowns check-flat-timing check-clock check-cells check-targets
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks checks-eco $(CHECK_TARGETS)
 
 check-scan:
 	@status=0; \
@@ -46,18 +51,22 @@ check-targets:
 	@$(call in_flow,checks/floorplan_targets.sh)
 
 # A target that stops without a verdict line counts as failed.
+CHECK_LOGS := $(BUILD)/checks/$(CHECK_VARIANT)
 checks:
-	@mkdir -p $(BUILD)/checks
+	@mkdir -p $(CHECK_LOGS)
 	@for target in $(CHECK_TARGETS); do \
-	    $(MAKE) --no-print-directory -s $$target > $(BUILD)/checks/$$target.out 2>&1; \
+	    $(MAKE) --no-print-directory -s $$target > $(CHECK_LOGS)/$$target.out 2>&1; \
 	    status=$$?; \
-	    grep -v '^make' $(BUILD)/checks/$$target.out; \
-	    if ! grep -q -e '^PASS ' -e '^FAIL ' $(BUILD)/checks/$$target.out \
-	            || { [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(BUILD)/checks/$$target.out; }; then \
+	    grep -v '^make' $(CHECK_LOGS)/$$target.out; \
+	    if ! grep -q -e '^PASS ' -e '^FAIL ' $(CHECK_LOGS)/$$target.out \
+	            || { [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(CHECK_LOGS)/$$target.out; }; then \
 	        echo "FAIL $$target: stopped with status $$status and no verdict"; \
 	    fi; \
-	done | tee $(BUILD)/checks/summary.txt; \
-	passed=$$(grep -c '^PASS ' $(BUILD)/checks/summary.txt); \
-	failed=$$(grep -c '^FAIL ' $(BUILD)/checks/summary.txt); \
+	done | tee $(CHECK_LOGS)/summary.txt; \
+	passed=$$(grep -c '^PASS ' $(CHECK_LOGS)/summary.txt); \
+	failed=$$(grep -c '^FAIL ' $(CHECK_LOGS)/summary.txt); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+checks-eco:
+	@$(MAKE) --no-print-directory checks CHECK_VARIANT=eco

@@ -9,9 +9,9 @@ out=$CHECKS_OUT/flat
 session=$(checks/flat_timing.sh func:ss)
 line=$(grep '^ARRIVALS ' "$out/arrivals.rpt" 2>/dev/null)
 if [ -z "$line" ] || ! fresh "$out/arrivals.rpt" "$out/func_ss.rpt"; then
-    reason=$(echo "$session" | sed -n 's/^FAIL flat_timing: //p')
-    echo "FAIL clock_insertion: no clock arrivals (${reason:-see $out/func_ss.log})"
-    echo "FAIL clock_skew: no clock arrivals (${reason:-see $out/func_ss.log})"
+    reason=$(echo "$session" | sed -n 's/^FAIL flat_timing[a-z_]*: //p')
+    echo "FAIL clock_insertion$key_suffix: no clock arrivals (${reason:-see $out/func_ss.log})"
+    echo "FAIL clock_skew$key_suffix: no clock arrivals (${reason:-see $out/func_ss.log})"
     exit 1
 fi
 field() {

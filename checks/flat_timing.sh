@@ -10,10 +10,10 @@ sessions=${*:-func:ss func:ff shift:ss shift:ff}
 # The final netlist and parasitics of both levels and the top's
 # constraints. A missing input fails the check.
 constraints=${CLUSTER_CONSTRAINTS:-constraints}
-top_netlist=$BUILD/npc_cluster/11_final.v
-top_spef=$BUILD/npc_cluster/11_final.spef
-engine_netlist=$BUILD/npc_engine/11_final.v
-engine_spef=$BUILD/npc_engine/11_final.spef
+top_netlist=$BUILD/npc_cluster/$final_stage.v
+top_spef=$BUILD/npc_cluster/$final_stage.spef
+engine_netlist=$BUILD/npc_engine/$final_stage.v
+engine_spef=$BUILD/npc_engine/$final_stage.spef
 missing=""
 for input in "$top_netlist" "$top_spef" "$engine_netlist" "$engine_spef" \
         "$constraints/npc_cluster_func.sdc" "$constraints/npc_cluster_shift.sdc"; do
@@ -22,7 +22,7 @@ done
 [ -z "$missing" ] || fail "missing input: $missing"
 for level in npc_engine npc_cluster; do
     latest=$(latest_database "$level")
-    [ "${latest#* }" = "$BUILD/$level/11_final.odb" ] \
+    [ "${latest#* }" = "$BUILD/$level/$final_stage.odb" ] \
         || fail "the final database of $level is missing or older than $(basename "${latest#* }")"
 done
 mkdir -p "$out"

@@ -8,7 +8,7 @@ for level in npc_engine npc_cluster; do
     key=outline_$level
     latest=$(latest_database "$level")
     if [ -z "$latest" ]; then
-        echo "FAIL $key: no database in $BUILD/$level"
+        echo "FAIL $key$key_suffix: no ${wanted}database in $BUILD/$level"
         failures=$((failures + 1))
         continue
     fi
@@ -19,10 +19,10 @@ for level in npc_engine npc_cluster; do
     env CHECK_SOURCE="${latest#* }" CHECK_LEVEL="$level" CHECK_ASPECT="$aspect" CHECK_CHANNEL_UM="$CHANNEL_LIMIT_UM" \
         $PNR_CMD checks/floorplan_targets.tcl > "$log" 2>&1
     status=$?
-    grep -E '^(PASS|FAIL) ' "$log"
+    grep -E '^(PASS|FAIL) ' "$log" | sed "s/^\([A-Z]*\) \([a-z_]*\):/\1 \2$key_suffix:/"
     failures=$((failures + $(grep -c '^FAIL ' "$log")))
     if [ $status -ne 0 ] || ! grep -q "^[A-Z]* $key:" "$log"; then
-        echo "FAIL $key: the floorplan script stopped, see $log"
+        echo "FAIL $key$key_suffix: the floorplan script stopped, see $log"
         failures=$((failures + 1))
     fi
 done

@@ -11,7 +11,7 @@ mkdir -p "$out"
 # also on the engine's, whose netlist each engine copy takes.
 trace() {
     latest=$(latest_database "$1")
-    [ -n "$latest" ] || fail "no database in $BUILD/$1"
+    [ -n "$latest" ] || fail "no ${wanted}database in $BUILD/$1"
     stage=${latest%% *}
     database=${latest#* }
     [ "$stage" -ge 6 ] || fail "$(basename "$database") of $1 is from before the scan stitch"
