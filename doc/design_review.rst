@@ -74,7 +74,9 @@ the specification, and each row names the test or run that covers it.
        counted, and both request valids stay low for those 64 cycles.
      - ``+test=reset_core`` with lookups and refills in flight and answered
        after the release, and an access in the first cycle after it. The
-       four-state reset simulation.
+       lookup slot model in ``make model`` (window one cycle short fails).
+       The four-state run with resets in mid-traffic (``make
+       check-unknowns``).
    * - DR-07
      - serious
      - An APB read during a core reset held apb_ready low for the whole reset
@@ -106,16 +108,17 @@ the specification, and each row names the test or run that covers it.
        opened only on a launch or a return left reset at 1. The first launch
        stalled for good and the watchdog then failed every packet.
      - Every clock gate is held open while its reset is asserted.
-     - Sign-off gate simulation from all ones. The four-state reset
-       simulation, in which no control output is unknown after reset.
+     - Sign-off gate simulation from all ones. The four-state run (``make
+       check-unknowns``), in which no control signal may be unknown after
+       reset.
    * - DR-10
      - serious
      - The top came to 592.4 x 244.8 um, which is 2.42:1. At 592 x 237 the
        spine was 36 um, with 2,322 tracks for about 1,100 through-wires.
      - About 630 x 252 um, with 24 um end regions and a 52 um spine.
-     - The top's floorplan check (``make check-floorplan``) of aspect
-       ratio, channel widths and spine height. Global route overflow at the
-       spine's middle.
+     - ``make check-targets`` on the top (outline ratio, two rows about the
+       spine with its height, channel widths, pin edges). Global route
+       overflow at the spine's middle.
    * - DR-11
      - serious
      - In a 90.4 um core the 11.2 um tag SRAM could only stand in front of
@@ -173,7 +176,7 @@ the specification, and each row names the test or run that covers it.
      - Synchronizer flops stay out of the chains.
      - Sign-off crossings on the routed levels. The chain trace in
        ``make check-floorplan``, which fails on a synchronizer flop in a
-       chain.
+       chain. ``make check-scan`` shifts every chain.
    * - DR-18
      - minor
      - The ECO margin trial scaled only RC. The ban also turns SLVT flops
@@ -181,7 +184,8 @@ the specification, and each row names the test or run that covers it.
        flow's hold buffer.
      - The base uses the library as released. The margin trial swaps the
        banned cells as well as scaling RC.
-     - The margin trial's run record, before RTL freeze.
+     - The margin trial (``make margin-trial``) and its run record, before
+       RTL freeze.
    * - DR-19
      - minor
      - A 1.0% and 2.0% split gave the top too little. The kit's own
@@ -196,7 +200,8 @@ the specification, and each row names the test or run that covers it.
        and skew.
      - 550 ps is the latest arrival at SS with the late derate, with 250 ps
        at the top and 250 ps in the engine.
-     - The project's flat clock script over every register of the cluster.
+     - ``make check-clock``, the latest arrival and the spread over every
+       register of the flat cluster, engines included.
    * - DR-21
      - minor
      - With the boundary and mid-spine registers a drain takes about 15

@@ -113,8 +113,9 @@ Scan
 
 The cluster has 40 chains, shifted at 100 MHz with scan_en at 1. Chains 0
 to 7 are the top's own, and chain 8 + 4e + c at the cluster's ports is chain
-c of engine e (e from 0 to 7, c from 0 to 3). One of the top's chains holds
-the ``pclk`` flops, so pclk must run during shift. The reset synchronizers
+c of engine e (e from 0 to 7, c from 0 to 3). The top's chain 7 holds the
+``pclk`` flops and is shifted by pclk, while every other chain is shifted
+by clk, so both clocks must run during shift. The reset synchronizers
 and the clock-crossing synchronizers are not scanned.
 
 

@@ -145,8 +145,11 @@ slot's data and pending bit are updated at the end of the cycle. This is
 the engine's high-fanout path. A load held in MEM on that slot takes the
 returned data by bypass, because the slot register only holds the result
 after that edge (DR-02). When a launch and a return meet on one slot in one
-cycle, the pending bit stays set and the returned data is still written. A
-return for a slot that is not pending is dropped.
+cycle, the pending bit stays set and the returned data is still written,
+but never read, because the slot stays pending. A return for a slot that is
+not pending is dropped. The slot registers are not reset, so after a reset
+the program must launch a slot before it loads from it. A load from a slot
+not launched since the reset returns an unknown value.
 
 Each launch uses the engine's one request credit, and the top returns it
 when it takes the request out of its buffer. Launches from one engine are
@@ -213,6 +216,17 @@ to the engine at the head of the queue and only when its packet buffer is
 empty, then packs the nine words into a descriptor and four beats. Since
 only one engine holds a grant, the unload buses are merged by an OR at the
 mid-spine register. A beat leaves as soon as its two words are in.
+
+Exactly one grant is outstanding in the cluster. The head engine may get it
+before its packet is handed back, and keeps it until it sends the packet.
+The queue's head is popped when the packet's last word reaches the
+completion unit. An engine unloads its halves in turn, so when both wait,
+the older packet goes first. At most 17 packets lie between assignment and
+departure (16 in the queue and one on its way to an engine), so the 32
+sequence numbers never wrap onto a packet in flight. The queue can be full
+while the distributor holds a credit, because the half of a packet on its
+way to the completion unit is empty before its entry leaves the queue. The
+distributor then waits for that one packet.
 
 With the completion register, the mid-spine register, the engine's port
 registers and its SRAM read, a packet takes 18 cycles from one grant to the
@@ -421,7 +435,10 @@ total                                                         10 + S
 The count assumes the four beats arrive on consecutive cycles. Each cycle of
 gap between beats adds one. Traced in the simulator on the workload run
 (``+test=workload``, S = 24), the uncontended misses took 34 cycles from
-the miss in decode to the missing word in decode.
+the miss in decode to the missing word in decode. The four-state reset run
+(``make check-unknowns``) measures the same span on every uncontended miss
+and reports the longest own part as ``refill_loop_own_cycles``, against a
+limit of 12.
 
 
 Resets
@@ -460,6 +477,15 @@ cluster are lost.
   and both request valids stay low for those 64 cycles. Those in the 64
   cycles are counted in ``RESPONSES_DROPPED``. Because both memories answer
   within 64 cycles, no old response can reach a new request (DR-06).
+- The window counts from the first cycle after the top's release and
+  applies to responses in the cluster's response registers. It must last at
+  least the memories' bound, and the lookup slot model fails with a window
+  one cycle shorter, so 64 has no cycle to spare. During the window the
+  engines may launch and the accelerator may assign contexts. Only the
+  memory requests wait for its end.
+- With memories inside their bound, neither a response for an idle tag nor
+  a return for a slot that is not pending can occur. Those two drops guard
+  against a memory outside its bound.
 - An APB access during the reset ends at once with apb_slverr, and a write
   is dropped. The core's state reaches ``pclk`` through a synchronizer, so
   accesses keep ending this way for about two ``pclk`` cycles after the
@@ -584,25 +610,34 @@ Top outline
 ~~~~~~~~~~~
 
 The top is a 2.5:1 rectangle with two rows of four engines about a spine
-that runs west to east. The plan sized it for an engine of 138 x 92 um. The
-engine's floorplan run gave 136.08 x 90.72 um, which shrinks it slightly.
+that runs west to east. The plan sized it for an engine of 138 x 92 um as
+630 x 252 um. The floorplan script builds it from the engine's outline:
 
-===================================== ============================= ===============================
-Dimension (um)                        Plan                          Engine as floorplanned
-===================================== ============================= ===============================
-width                                 24 + 4 x 138 + 3 x 10 + 24    24 + 4 x 136.08 + 3 x 10 + 24
-                                      = 630                         = 622.3
-height                                8 + 92 + 52 + 92 + 8 = 252    8 + 90.72 + 52 + 90.72 + 8
-                                                                    = 249.4
-aspect                                2.50                          2.495
-===================================== ============================= ===============================
+- the least width is two 24 um end regions, four engines and three 10 um
+  channels, and the least height two 8 um margins, two engines and a 52 um
+  spine, each margin and the spine rounded up to whole rows;
+- the die then grows in steps of two rows (0.54 um) by 25 sites (1.35 um),
+  which keep both sides on the grid at exactly 2.5:1, until it holds both;
+- extra width goes to the end regions and extra height to the spine;
+- the engine columns stand on a 0.432 um step, which holds both the site
+  grid and the M5 pitch, so every engine's pins land on the top's M5
+  tracks.
 
-The end regions on the west and east hold the port logic (24 um each), the
-channels between engines are 10 um (the limit is 12), and the margins on
-the north and south are 8 um. The engines take 64% of the die. The top's
-floorplan script settles the last fraction of a micron to make the die
-exactly 2.5:1. The south row is placed R0 and the north row MX, so every
-engine's pin edge faces the spine.
+================================ ============== =========================
+Dimension (um)                   Plan           Engine of 136.08 x 90.72
+================================ ============== =========================
+least width                      630            622.32
+least height                     252            249.75
+die                              630 x 252      625.05 x 250.02
+engine column pitch              148            146.016
+channels                         10             9.936 (limit 12)
+west and east end regions        24             25.06 and 25.87
+south and north margins          8              8.10
+spine                            52             52.38
+================================ ============== =========================
+
+The engines take 63% of the die. The south row is placed R0 and the north
+row MX, so every engine's pin edge faces the spine.
 
 - The distributor sits at the west end of the spine next to header_in and
   the completion unit at the east end next to header_out.
@@ -640,12 +675,12 @@ scan chains of four engines                         32
 total                                               about 1,450
 =================================================== ======
 
-The horizontal layers across 52 um give 1,444 tracks on M2, 1,083 on M4 and
-812 on M6, 3,339 in all. The crossing uses 43% of them, or 77% of M4 and M6
-alone if M2 is left to the cells. Because the top's cells fill only a few
-percent of the spine, M2 is largely free. At the 36 um spine that an
-earlier outline gave there would have been 2,322 tracks (DR-10). Global
-route overflow at this cut is checked on the placed top.
+The horizontal layers across the 52.38 um spine give 1,455 tracks on M2,
+1,091 on M4 and 818 on M6, 3,364 in all. The crossing uses 43% of them, or
+76% of M4 and M6 alone if M2 is left to the cells. Because the top's cells
+fill only a few percent of the spine, M2 is largely free. At the 36 um
+spine that an earlier outline gave there would have been 2,322 tracks
+(DR-10). Global route overflow at this cut is checked on the placed top.
 
 
 Clocks and timing budgets
@@ -750,10 +785,21 @@ top      2.5%    15.8 mV
 total    3.0%    18.9 mV
 ======== ======= ========
 
-The engine's grid runs M2 to M6 with its pins on M6. The top has an M8 and
-M9 mesh that reaches the engines' M6 pins through M7, fed at bump sites with
-VDD and VSS each on a 50 um grid. Each feed is a pad-sized group of points
-on the M9 straps under its bump.
+The grids are:
+
+- engine: M1 and M2 rails along the rows, M5 straps and M6 straps above
+  them, which are the block's supply pins. The SRAMs' supply pins are M4
+  stripes across each macro, which denser M5 straps over the macro pick up;
+- top: M1 and M2 rails in the spine, channels, margins and end regions,
+  tied straight up to M7 straps at a 5.4 um pitch. The pitch is below the
+  width of a channel's rows, so every row piece meets straps of both nets.
+  The same M7 straps cross every engine and join its M6 pins;
+- top mesh: M8 and M9 straps 1.6 um wide at a 6.25 um pitch, an eighth of
+  the bump pitch, placed so that three straps of a bump's own net run under
+  its 16 um pad;
+- feeds: VDD and VSS bumps each on a 50 um grid, the VSS grid offset by
+  half a pitch both ways. Each bump feeds its net at a group of points on
+  the M9 straps under its pad.
 
 The power estimate below sets the current. It is an estimate, and the
 sign-off power check on the workload's activity replaces it.
@@ -776,7 +822,7 @@ costs about 1.2 fJ a cycle, from the library's clock pin capacitance
 with a share of the tree. The leakage allows a quarter of the cells to be
 SLVT, the most the targets permit.
 
-Over a die of about 622 x 249 um this is about 0.66 W/mm2. The kit's own
+Over the 625.05 x 250.02 um die this is about 0.65 W/mm2. The kit's own
 measurement of a similar grid gave 2.7% at 1.6 W/mm2 with single-point
 bumps, so we expect about 1.1% at the top with single points and less with
 pad-sized feeds, inside the 2.5%. One engine draws about 12 mW, 80% of it
@@ -788,8 +834,9 @@ Scan
 
 Scan uses SDFH flops swapped in after the floorplan, with the chains
 stitched by placement after a first global placement. The engine has 4
-chains and the top 8. The ``pclk`` flops form one of the top's chains, so no
-chain changes clock and no lockup latch is needed. Synchronizer and reset
+chains and the top 8. The top's chain 7 holds the ``pclk`` flops and chains
+0 to 6 the core flops by place, so no chain changes clock and no lockup
+latch is needed. Synchronizer and reset
 synchronizer flops stay out of the chains. scan_en reaches every clock gate
 and scan flop through a buffer tree.
 
@@ -801,29 +848,54 @@ Late kit update and ECO
 -----------------------
 
 After base sign-off, the kit update bans every SLVT flip-flop and latch and
-the weakest drive of every buffer and inverter in all Vts. We read the ban
-as covering every SLVT flip-flop, latch and integrated clock gate (the gate
-holds a latch), and BUFx2, BUFx4f, HB1xp67, INVxp33 and CKINVDCx5p33 in
-every Vt. The update also raises wire capacitance by 12% on M1 to M3 and by
-8% on M4 to M7, with resistance unchanged. A script derives the updated
-technology LEF and extraction rules from the installed kit, and the ECO
-times with them.
+the weakest drive of every buffer and inverter in all Vts. It also raises
+wire capacitance by 12% on M1 to M3 and by 8% on M4 to M7, with resistance
+unchanged. We read the ban as covering the SLVT integrated clock gates too,
+because each holds a latch.
+
+A script derives the update from the installed platform:
+
+- the wire capacitance in the layer values, the extraction rules and the
+  technology LEF, where the raised value is added as area capacitance so
+  that a reader of the LEF alone sees it;
+- the banned list of 62 cells, 26 flip-flops, 6 latches and 10 clock gates
+  in SLVT and 12 buffers and 8 inverters over the four flavours. Every
+  SLVT flop, latch and clock gate is replaced by the LVT cell of the same
+  name and footprint. Each buffer or inverter family (letter stem, function
+  and any letter after the drive, in one flavour) loses its member with the
+  highest drive resistance, and is replaced by the next weakest. Members
+  within 2% of the weakest count as equal and the smallest is taken,
+  because the hold buffers HB1 to HB4 share one output stage. In every
+  flavour this bans BUFx2, BUFx4f, HB1xp67, INVxp33 and CKINVDCx5p33, which
+  are replaced by BUFx3, BUFx6f, HB2xp67, INVxp67 and CKINVDCx6p67;
+- the dont_use patterns for the list.
+
+A check holds the derived files to the update as stated.
 
 The base is built with the library as released, since the update arrives
-after base sign-off. It keeps the setup and hold margin that a trial at
-global route shows the update will cost, with the scaled RC and the banned
-cells swapped. The swap turns an SLVT flop into LVT (42.4 to 51.7 ps clock
-to output) and removes BUFx2, the flow's hold buffer (DR-18).
+after base sign-off. It keeps the setup and hold margin that a trial shows
+the update will cost. The trial times a level's latest database at SS and
+FF four ways, with the kit's wires, the scaled wires, the banned cells
+swapped one for one and both, and counts the banned instances by kind. The
+swap turns an SLVT flop into LVT (42.4 to 51.7 ps clock to output) and
+removes BUFx2, the flow's hold buffer (DR-18).
 
 The ECO runs on the frozen engine and top databases:
 
-- swap every banned cell one for one;
-- repair by sizing and buffering, changing under 5% of the instances of each
-  level beyond the swaps;
-- move no SRAM, pin or partition;
-- leave no banned instance at any level and meet every target with the new
-  capacitance.
+- swap every banned cell one for one, which costs nothing against the
+  change limit;
+- repair slew, capacitance, setup and hold on global routes of the updated
+  wires by sizing and buffering, removing no cell of the start;
+- legalize with every unchanged cell locked, reroute only the nets of
+  changed or moved cells, and fill;
+- fail on a moved SRAM, pin or partition, a banned cell left at any level,
+  or changes to 5% of a level's instances beyond the swaps.
 
 Spare cells, about 0.5% of the instances, are spread in each level after
 global placement for later functional changes. The ECO has its own sign-off
-configuration with the same limits and a table of what stays frozen.
+configuration at each level, with the base limits, the frozen routed base
+as its start, and the updated technology LEF and extraction rules at every
+corner.
+
+
+.. include:: protocol_models.rst
