@@ -69,13 +69,14 @@ the privileged architecture.
 - Branches and jumps resolve in EX with not-taken prediction, so a taken
   branch flushes two instructions.
 - FENCE is a no-op.
-- The register file is 31 x 32 flops with one clock gate per register.
+- The register file is 31 x 32 flops with one clock gate per register. It
+  is not reset, so the program sets a register before it reads it.
 
 A stall holds the stage registers through their clock gates, so releasing a
 stall drives a few gate enables rather than every register's enable. Every
-clock gate is held open while its reset is asserted, because the scan flop
-has no reset pin and the synchronous reset must reach every flop through
-the gated clock (DR-09).
+clock gate in front of flops that have a reset is held open while the reset
+is asserted, because the scan flop has no reset pin and the synchronous
+reset must reach those flops through the gated clock (DR-09).
 
 Instruction cache
 ~~~~~~~~~~~~~~~~~
@@ -198,8 +199,10 @@ The distributor (``npc_distributor``) takes one beat a cycle into a header
 buffer, which decouples the four input beats from the nine load words. It
 holds one load credit per engine and takes beats only while some engine
 holds a credit, the order queue has room and the buffer is not being
-loaded. A header therefore passes in 14 cycles: four beats, one to choose
-the engine and nine load words. The load bus is shared by all engines, with
+loaded. A header therefore passes in 14 cycles at best, four beats, one to
+choose the engine and nine load words. Traced on the workload run, loads
+started 14 cycles apart at first and 18 apart in steady state, where the
+completion unit sets the pace. The load bus is shared by all engines, with
 a valid per engine, and has one register at mid-spine.
 
 Headers are delimited by ``last``. A header whose ``last`` is not on its
@@ -222,8 +225,9 @@ before its packet is handed back, and keeps it until it sends the packet.
 The queue's head is popped when the packet's last word reaches the
 completion unit. An engine unloads its halves in turn, so when both wait,
 the older packet goes first. At most 17 packets lie between assignment and
-departure (16 in the queue and one on its way to an engine), so the 32
-sequence numbers never wrap onto a packet in flight. The queue can be full
+departure (16 in the queue and one in the completion unit's buffer after
+its entry has left the queue), so the 32 sequence numbers never wrap onto
+a packet in flight. The queue can be full
 while the distributor holds a credit, because the half of a packet on its
 way to the completion unit is empty before its entry leaves the queue. The
 distributor then waits for that one packet.
@@ -361,7 +365,8 @@ the first 32.
   hand-backs includes the switch between halves after ``DONE`` (DR-16).
 
 These goals were set for 8 result slots and would not have been relaxed for
-fewer (DR-13). The engine has 12.
+fewer (DR-13). The engine has 12. On the RTL in the simulator, the workload
+run gives 20.6 cycles per packet and 159.9 engine cycles per packet.
 
 Forwarding program budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,8 +401,9 @@ Without the overlap both IPv6 paths miss 192, as the design review found
 (DR-01). With it every path fits, and the worst leaves 51 cycles. The rest
 of each figure is load-use bubbles, taken branches, read-modify-write
 stores, cycles held on a pending slot and 3 cycles of switching. The
-overlap needs slots for two packets at once. The goals are measured at the workload's latencies only, and the
-runs at other latencies check the order and the results.
+overlap needs slots for two packets at once. The goals are measured at the
+workload's latencies only, and the runs at other latencies check the order
+and the results.
 
 Lookup contexts
 ~~~~~~~~~~~~~~~
@@ -498,7 +504,8 @@ cluster are lost.
 configuration, the counters and all packet traffic are unaffected.
 
 - apb_ready falls at the assertion and an access in progress gets no
-  answer. A write whose request had reached the core has been done.
+  answer. A write whose setup cycle had ended before the assertion is done
+  in the core all the same.
 - apb_ready stays low until 2 ``pclk`` cycles after the release. The first
   access after that waits until the core side has dropped the old
   acknowledge, then proceeds normally.
@@ -515,9 +522,9 @@ Floorplan
 Engine outline
 ~~~~~~~~~~~~~~
 
-The engine is a 1.5:1 rectangle, wider than tall, at 54% utilization. We
-count utilization as standard cells plus macros over the core area, as
-sign-off does, on the routed partition.
+The engine is specified as a 1.5:1 rectangle, wider than tall, at 54%
+utilization. We count utilization as standard cells plus macros over the
+core area, as sign-off does, on the routed partition.
 
 ========================= ======= ============= ==========
 Macro                     Count   Size (um)     Area (um2)
@@ -541,7 +548,7 @@ edges, where the pins and the supply edge lie. The 84 um data SRAM with 1 um
 halos above and below sets a floor of 319 rows (86.1 um) on the core
 height, which the even row count of the die raises to 320 rows (86.4 um).
 
-The engine's floorplan run found much less logic than planned, so this
+The engine's floorplan stage found much less logic than planned, so this
 floor sets the outline:
 
 =============================== ==================
@@ -650,6 +657,25 @@ row MX, so every engine's pin edge faces the spine.
 - The header and unload buses take one pipeline register at mid-spine, so
   no single-cycle wire is longer than about 300 um.
 
+Top pins
+~~~~~~~~
+
+============ ===== ===== ======================================================
+Edge         Pins  Layer Placement
+============ ===== ===== ======================================================
+west         195   M4    header_in, across the spine, 0.144 um apart
+east         195   M4    header_out, across the spine, 0.144 um apart
+north        334   M5    lookup memory west of the middle and instruction store
+                         east of it, 0.192 um apart
+south        166   M5    clk at the middle, APB to the west, rst_n, scan_en and
+                         the top's chains to the east, each engine's chains
+                         under its column
+============ ===== ===== ======================================================
+
+The header rows take 28 um of the 52.38 um spine's edge. The north rows
+take about 33 um each side of the middle, over the two middle engines of
+the north row, so those wires reach the spine on M7.
+
 Spine routing
 ~~~~~~~~~~~~~
 
@@ -723,8 +749,11 @@ skew across every register of the cluster       100 ps
 =============================================== ==========
 
 The top's registers are balanced to the engines' mean arrival of 500 ps,
-and 50 ps of margin is left under the limit. The project's flat clock script checks the latest
-arrival and the skew over every register of the routed cluster (DR-20).
+and 50 ps of margin is left under the limit. Before the tree is built, the
+engine is timed with 250 ps of ideal clock latency and the top with 500 ps.
+``make check-clock`` takes the latest arrival and the spread over every
+register of the routed cluster, engines included, from a flat timing
+session at SS (DR-20).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -764,9 +793,11 @@ Crossings
 ~~~~~~~~~
 
 The only crossings are the APB handshake (request, acknowledge and the
-core's reset state) and the two reset inputs. Each has a
-``set_max_delay`` of at most 1.111 ns and a hold false path, and there are
-no clock groups. The synchronizer flops stay out of the scan chains, so no
+core's reset state, each through npc_sync) and the two reset inputs. The
+address, write data and read data that the handshake qualifies are held
+steady while it is up. Every path between ``pclk`` and ``clk`` and from
+either reset pin has a ``set_max_delay`` of 1.111 ns that ignores clock
+latency and a hold false path, and there are no clock groups. The synchronizer flops stay out of the scan chains, so no
 chain ends on a synchronizer's first stage (DR-17).
 
 
