@@ -10,47 +10,52 @@ npc_engine. Signals are active high unless named ``_n``. Every port but
 Cluster ports
 -------------
 
-================== ===== ===== ====== ==============================================
-Port               Dir   Width Edge   Meaning
-================== ===== ===== ====== ==============================================
-header_in_valid    in    1     west   a beat is offered
-header_in_ready    out   1     west   the cluster takes the beat
-header_in_data     in    128   west   beat data, header byte 16b + j in bits 8j+7:8j
-header_in_desc     in    64    west   descriptor, valid with the first beat
-header_in_last     in    1     west   marks the fourth beat
-header_out_valid   out   1     east   a beat is offered
-header_out_ready   in    1     east   the traffic manager takes the beat
-header_out_data    out   128   east   as header_in_data
-header_out_desc    out   64    east   descriptor, valid with the first beat
-header_out_last    out   1     east   marks the fourth beat
-lookup_req_valid   out   1     north  a lookup memory read is offered
-lookup_req_ready   in    1     north  the memory takes the read
-lookup_req_addr    out   32    north  byte address, 16-byte aligned
-lookup_req_tag     out   4     north  tag (the accelerator's context)
-lookup_rsp_valid   in    1     north  a response word
-lookup_rsp_tag     in    4     north  tag of the request it answers
-lookup_rsp_data    in    128   north  the 16 bytes at the address, byte 0 in 7:0
-refill_req_valid   out   1     north  a line read is offered
-refill_req_ready   in    1     north  the store takes the read
-refill_req_addr    out   32    north  byte address, 64-byte aligned
-refill_rsp_valid   in    1     north  a beat of a line
-refill_rsp_data    in    128   north  beat data, beat 0 holds bytes 0 to 15
-pclk               in    1     south  APB clock, 100 MHz
-presetn            in    1     south  APB reset, asynchronous, active low
-apb_sel            in    1     south  PSEL
-apb_enable         in    1     south  PENABLE
-apb_write          in    1     south  PWRITE
-apb_addr           in    12    south  PADDR, byte address
-apb_wdata          in    32    south  PWDATA
-apb_rdata          out   32    south  PRDATA
-apb_ready          out   1     south  PREADY
-apb_slverr         out   1     south  PSLVERR, valid with apb_ready
-clk                in    1     south  core clock, 900 MHz
-rst_n              in    1     south  core reset, asynchronous, active low
-scan_en            in    1     south  shift enable, 0 in functional mode
-scan_in            in    40    south  chain inputs
-scan_out           out   40    south  chain outputs
-================== ===== ===== ====== ==============================================
+================== ===== ===== ====== ===== ==================================================
+Port               Dir   Width Edge   Reset Meaning
+================== ===== ===== ====== ===== ==================================================
+header_in_valid    in    1     west         a beat is offered
+header_in_ready    out   1     west   0     the cluster takes the beat
+header_in_data     in    128   west         beat data, header byte 16b + j in bits 8j+7:8j
+header_in_desc     in    64    west         descriptor, sampled with the first beat
+header_in_last     in    1     west         marks the fourth beat
+header_out_valid   out   1     east   0     a beat is offered
+header_out_ready   in    1     east         the traffic manager takes the beat
+header_out_data    out   128   east   X     as header_in_data
+header_out_desc    out   64    east   X     descriptor, held on all four beats
+header_out_last    out   1     east   0     marks the fourth beat
+lookup_req_valid   out   1     north  0     a lookup memory read is offered
+lookup_req_ready   in    1     north        the memory takes the read
+lookup_req_addr    out   32    north  X     byte address, 16-byte aligned
+lookup_req_tag     out   4     north  X     tag (the accelerator's context)
+lookup_rsp_valid   in    1     north        a response word
+lookup_rsp_tag     in    4     north        tag of the request it answers
+lookup_rsp_data    in    128   north        the 16 bytes at the address, byte 0 in 7:0
+refill_req_valid   out   1     north  0     a line read is offered
+refill_req_ready   in    1     north        the store takes the read
+refill_req_addr    out   32    north  X     byte address, 64-byte aligned
+refill_rsp_valid   in    1     north        a beat of a line
+refill_rsp_data    in    128   north        beat data, beat 0 holds bytes 0 to 15
+pclk               in    1     south        APB clock, 100 MHz
+presetn            in    1     south        APB reset, asynchronous, active low
+apb_sel            in    1     south        PSEL
+apb_enable         in    1     south        PENABLE
+apb_write          in    1     south        PWRITE
+apb_addr           in    12    south        PADDR, byte address
+apb_wdata          in    32    south        PWDATA
+apb_rdata          out   32    south  X     PRDATA, held from the last good read
+apb_ready          out   1     south  0     PREADY
+apb_slverr         out   1     south  0     PSLVERR, valid with apb_ready
+clk                in    1     south        core clock, 900 MHz
+rst_n              in    1     south        core reset, asynchronous, active low
+scan_en            in    1     south        shift enable, 0 in functional mode
+scan_in            in    40    south        chain inputs
+scan_out           out   40    south  X     chain outputs
+================== ===== ===== ====== ===== ==================================================
+
+The reset column gives the value while the logic behind the port is in
+reset (rst_n for the core ports, presetn for apb_ready and apb_slverr). X
+marks data that is undefined until its first transfer. Valid and ready
+outputs are 0 from the assertion itself.
 
 Header streams
 ~~~~~~~~~~~~~~
@@ -126,24 +131,24 @@ apb_addr[1:0] is ignored.
 APB registers
 -------------
 
-============ ================= ====== ============= ================================================
-Address      Name              Access Reset         Meaning
-============ ================= ====== ============= ================================================
-0x000        ID                R      0x4E50_0100   identification
-0x004        ENGINE_ENABLE     RW     0x0000_00FF   bit e enables loads into engine e
-0x008        WATCHDOG_LIMIT    RW     0x0000_0800   [15:0] cycles from load to forced hand-back, 0 off
-0x00C        ENGINE_ERROR      R/W1C  0             bit e set by engine e's error pulse
-0x010        HASH_BASE         RW     0             byte address, 32-byte aligned
-0x014        HASH_MASK         RW     0             [23:0] index mask, entries less 1
-0x018        TRIE4_BASE        RW     0             byte address, 16-byte aligned
-0x01C        TRIE6_BASE        RW     0             byte address, 16-byte aligned
-0x020        PACKETS_IN        R      0             headers whose load into an engine began
-0x024        PACKETS_OUT       R      0             last beats taken on header_out
-0x028        HEADERS_DROPPED   R      0             malformed headers dropped at header_in
-0x02C        LOOKUPS           R      0             lookup operations completed
-0x030        RESPONSES_DROPPED R      0             lookup and refill responses dropped
-0x034        SEQUENCE_ERRORS   R      0             unloads whose sequence number was not expected
-============ ================= ====== ============= ================================================
+============ ================= ====== ============= ======= ============================================
+Address      Name              Access Reset         Bits    Meaning
+============ ================= ====== ============= ======= ============================================
+0x000        ID                R      0x4E50_0100   31:0    identification
+0x004        ENGINE_ENABLE     RW     0x0000_00FF   7:0     bit e enables load credits of engine e
+0x008        WATCHDOG_LIMIT    RW     0x0000_0800   15:0    cycles from load to forced hand-back, 0 off
+0x00C        ENGINE_ERROR      R/W1C  0             7:0     bit e set by engine e's error pulse
+0x010        HASH_BASE         RW     0             31:5    hash table byte address, 32-byte aligned
+0x014        HASH_MASK         RW     0             23:0    index mask, entries less 1
+0x018        TRIE4_BASE        RW     0             31:4    IPv4 level 0 table, 16-byte aligned
+0x01C        TRIE6_BASE        RW     0             31:4    IPv6 level 0 table, 16-byte aligned
+0x020        PACKETS_IN        R      0             31:0    headers whose load into an engine began
+0x024        PACKETS_OUT       R      0             31:0    last beats taken on header_out
+0x028        HEADERS_DROPPED   R      0             31:0    malformed headers dropped at header_in
+0x02C        LOOKUPS           R      0             31:0    lookup operations completed
+0x030        RESPONSES_DROPPED R      0             31:0    lookup and refill responses dropped
+0x034        SEQUENCE_ERRORS   R      0             31:0    unloads whose sequence number was not expected
+============ ================= ====== ============= ======= ============================================
 
 - Every register is in the ``clk`` domain and returns to its reset value on
   a core reset. ``presetn`` does not touch them.
@@ -156,7 +161,7 @@ Address      Name              Access Reset         Meaning
   clears it.
 - ``RESPONSES_DROPPED`` counts a dropped lookup response and a dropped
   refill beat in one cycle as two.
-- Bits of a register that are not listed read 0 and ignore writes.
+- Bits outside a register's field read 0 and ignore writes.
 
 
 Engine ports
@@ -167,46 +172,45 @@ used combinationally across the boundary. Every control crossing the
 boundary is a one-cycle pulse or a whole-packet transfer, so any number of
 register stages may lie between an engine and the units it talks to.
 
-================ ===== ===== ==========================================================
-Port             Dir   Width Meaning
-================ ===== ===== ==========================================================
-clk              in    1     core clock
-rst_n            in    1     core reset, asynchronous, synchronized inside
-engine_id        in    3     engine number, tied at the top
-engine_enable    in    1     0 stops new load credits, all else goes on
-watchdog_limit   in    16    cycles from the end of a load, 0 disables the watchdog
-engine_error     out   1     one-cycle pulse per error or watchdog hand-back
-load_valid       in    1     one word of a packet
-load_ready       out   1     load credit pulse
-load_data        in    64    word 0 descriptor, words 1 to 8 header
-load_last        in    1     with word 8
-load_seq         in    5     sequence number, sampled with word 0
-unload_valid     out   1     one word of a packet
-unload_ready     in    1     unload grant pulse
-unload_data      out   64    word 0 descriptor (bit 63 set on error), words 1 to 8 header
-unload_last      out   1     with word 8
-unload_seq       out   5     sequence number of the packet, with every word
-lookup_req_valid out   1     request pulse
-lookup_req_ready in    1     request credit pulse
-lookup_req_key   out   128   key staging registers, KEY3 in bits 127:96
-lookup_req_op    out   2     operation, see below
-lookup_req_slot  out   4     result slot
-lookup_rsp_valid in    1     result pulse
-lookup_rsp_slot  in    4     result slot
-lookup_rsp_data  in    128   result
-refill_req_valid out   1     line request pulse
-refill_req_ready in    1     refill credit pulse
-refill_req_addr  out   32    line byte address, 64-byte aligned
-refill_rsp_valid in    1     one beat of the line
-refill_rsp_data  in    128   beat data, beat 0 first
-scan_en          in    1     shift enable
-scan_in          in    4     chain inputs
-scan_out         out   4     chain outputs
-================ ===== ===== ==========================================================
+================ ===== ===== ===== ============================================================
+Port             Dir   Width Reset Meaning
+================ ===== ===== ===== ============================================================
+clk              in    1           core clock
+rst_n            in    1           core reset, asynchronous, synchronized inside
+engine_id        in    3           engine number, tied at the top
+engine_enable    in    1           0 stops new load credits, all else goes on
+watchdog_limit   in    16          cycles from the end of a load, 0 disables the watchdog
+engine_error     out   1     0     one-cycle pulse per error or watchdog hand-back
+load_valid       in    1           one word of a packet
+load_ready       out   1     0     load credit pulse
+load_data        in    64          word 0 descriptor, words 1 to 8 header
+load_last        in    1           with word 8
+load_seq         in    5           sequence number, sampled with word 0
+unload_valid     out   1     0     one word of a packet
+unload_ready     in    1           unload grant pulse
+unload_data      out   64    X     word 0 descriptor (bit 63 set on error), words 1 to 8 header
+unload_last      out   1     0     with word 8
+unload_seq       out   5     X     sequence number of the packet, with every word
+lookup_req_valid out   1     0     request pulse
+lookup_req_ready in    1           request credit pulse
+lookup_req_key   out   128   X     key staging registers, KEY3 in bits 127:96
+lookup_req_op    out   2     X     operation
+lookup_req_slot  out   4     X     result slot
+lookup_rsp_valid in    1           result pulse
+lookup_rsp_slot  in    4           result slot
+lookup_rsp_data  in    128         result
+refill_req_valid out   1     0     line request pulse
+refill_req_ready in    1           refill credit pulse
+refill_req_addr  out   32    X     line byte address, 64-byte aligned
+refill_rsp_valid in    1           one beat of the line
+refill_rsp_data  in    128         beat data, beat 0 first
+scan_en          in    1           shift enable
+scan_in          in    4           chain inputs
+scan_out         out   4     X     chain outputs
+================ ===== ===== ===== ============================================================
 
 Valid and ready outputs are 0 from the assertion of rst_n itself, and
-engine_error from the first clock edge after it. Data outputs are
-undefined until their first valid.
+engine_error from the first clock edge after it.
 
 Packet load
 ~~~~~~~~~~~
