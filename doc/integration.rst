@@ -6,7 +6,8 @@ headers from the parser on its west edge, returns them to the traffic
 manager on its east edge, reads the lookup memory and the instruction store
 through its north edge, and has APB, clock, reset and scan on its south
 edge. This note lists what the chip must provide around it. The ports and
-registers are specified in *Suleja-NPC interfaces*.
+registers are specified in *Suleja-NPC interfaces*, and the outline and pin
+rows in *Suleja-NPC packet-engine cluster*, section Floorplan.
 
 
 Memories
@@ -74,11 +75,13 @@ through held-open clock gates.
 
 After rst_n is released, the top's logic leaves reset 2 cycles later and
 the engines 4 cycles after that. The engines clear their cache tags (64
-cycles) before their first fetch, and the memory request valids stay low
-for 64 cycles. APB accesses end with apb_slverr until the core's state has
-crossed into ``pclk``, about two ``pclk`` cycles after the release. The configuration registers are back at their reset values, so the
-table bases and the mask must be written again before traffic that needs
-lookups.
+cycles) before their first fetch. The memory request valids stay low, and
+responses are dropped, for the 64 cycles after the top's logic leaves
+reset, which is 66 cycles after the pin. APB accesses end with apb_slverr
+until the core's state has crossed into ``pclk``, about two ``pclk`` cycles
+after the release. The configuration registers are back at their reset
+values, so the table bases and the mask must be written again before
+traffic that needs lookups.
 
 
 Clocks
