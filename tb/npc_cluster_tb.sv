@@ -38,7 +38,7 @@ module npc_cluster_tb;
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
-    // The APB clock starts at an offset so that its edges never meet the core clock's.
+    // The APB clock is started at an offset, unrelated to the core clock.
     initial begin
         #3.3;
         forever #5.0 pclk = ~pclk;
@@ -144,7 +144,7 @@ module npc_cluster_tb;
     logic source_enable = 1'b0;
     logic source_hold = 1'b0;
     logic sink_hold = 1'b0;
-    logic core_reset_seen = 1'b0;
+    logic core_reset_acted = 1'b0;     // a clock edge has passed with rst_n asserted
 
     // TESTBENCH COMPONENTS
 
@@ -181,7 +181,6 @@ module npc_cluster_tb;
     logic [63:0]  sink_done_desc;
     logic [511:0] sink_done_data;
     int           sink_done_first_cycle;
-    int           sink_headers;
     int           sink_partial_dropped;
     int           sink_errors;
 
@@ -193,7 +192,7 @@ module npc_cluster_tb;
         .data             (header_out_data),
         .desc             (header_out_desc),
         .last             (header_out_last),
-        .checking         (core_reset_seen),
+        .checking         (core_reset_acted),
         .ready_mode       (sink_mode),
         .hold_mid         (sink_hold),
         .held             (sink_held),
@@ -201,7 +200,6 @@ module npc_cluster_tb;
         .done_desc        (sink_done_desc),
         .done_data        (sink_done_data),
         .done_first_cycle (sink_done_first_cycle),
-        .headers          (sink_headers),
         .partial_dropped  (sink_partial_dropped),
         .error_count      (sink_errors)
     );
@@ -221,7 +219,7 @@ module npc_cluster_tb;
         .rsp_tag       (lookup_rsp_tag),
         .rsp_data      (lookup_rsp_data),
         .rst_n         (rst_n),
-        .checking      (core_reset_seen),
+        .checking      (core_reset_acted),
         .latency_min   (lookup_latency_min),
         .latency_max   (lookup_latency_max),
         .ready_percent (lookup_ready_percent),
@@ -245,7 +243,7 @@ module npc_cluster_tb;
         .rsp_valid      (refill_rsp_valid),
         .rsp_data       (refill_rsp_data),
         .rst_n          (rst_n),
-        .checking       (core_reset_seen),
+        .checking       (core_reset_acted),
         .latency        (store_latency),
         .ready_percent  (store_ready_percent),
         .gap_percent    (store_gap_percent),
@@ -294,14 +292,12 @@ module npc_cluster_tb;
     int out_count = 0;                 // headers seen at header_out in the whole run
     int out_first_cycle [0:MAX_HEADERS-1];
     int out_engine [0:MAX_HEADERS-1];
-    int out_match [0:MAX_HEADERS-1];
     logic matched [0:MAX_HEADERS-1];
     int match_pointer = 0;
     logic subsequence = 1'b0;          // headers cut by a core reset may be missing
 
     int headers_taken = 0;             // whole headers accepted at header_in
-    int header_taken_cycle [0:MAX_HEADERS-1];
-    logic header_after_reset [0:MAX_HEADERS-1];
+    int header_taken_cycle [0:MAX_HEADERS-1];     // first beat, for headers taken whole
     int headers_since_reset = 0;
     int fragments_since_reset = 0;     // malformed runs of beats the distributor must drop
     int outputs_since_reset = 0;
@@ -320,10 +316,8 @@ module npc_cluster_tb;
         for (int header = 0; header < MAX_HEADERS; header++) begin
             out_first_cycle[header] = 0;
             out_engine[header] = 0;
-            out_match[header] = -1;
             matched[header] = 1'b0;
             header_taken_cycle[header] = -1;
-            header_after_reset[header] = 1'b0;
         end
         for (int line = 0; line < 5 * MAX_HEADERS; line++)
             expected_lines[line] = '0;
@@ -344,8 +338,8 @@ module npc_cluster_tb;
 
     task automatic finish_run();
         int errors = total_errors();
-        $display("%s: %0d headers out, %0d lookup requests, %0d refill lines, %0d core resets",
-                 test, out_count, lookup_requests, refill_lines, core_resets);
+        $display("%s: %0d headers out, %0d lookup requests, %0d responses, %0d refill lines, %0d core resets",
+                 test, out_count, lookup_requests, lookup_responses, refill_lines, core_resets);
         if (errors == 0)
             $display("BENCH PASS");
         else
@@ -373,7 +367,7 @@ module npc_cluster_tb;
     always @(posedge clk) begin
         if (!rst_n) begin
             since_release <= 0;
-            if (core_reset_seen) begin
+            if (core_reset_acted) begin
                 if (header_in_ready !== 1'b0) fail("header_in_ready is not low while rst_n is asserted");
                 if (header_out_valid !== 1'b0) fail("header_out_valid is not low while rst_n is asserted");
                 if (lookup_req_valid !== 1'b0) fail("lookup_req_valid is not low while rst_n is asserted");
@@ -381,7 +375,7 @@ module npc_cluster_tb;
             end
             stale_lookup_in_reset <= stale_lookup_in_reset + int'(lookup_rsp_valid);
             stale_refill_in_reset <= stale_refill_in_reset + int'(refill_rsp_valid);
-        end else if (core_reset_seen) begin
+        end else if (core_reset_acted) begin
             since_release <= since_release + 1;
             if (since_release == 0)
                 release_cycle <= cycle;
@@ -408,8 +402,11 @@ module npc_cluster_tb;
         end
     end
 
-    always @(negedge rst_n)
-        core_reset_seen <= 1'b1;
+    // From a random start the reset reaches the port gates only at the first
+    // clock edge, so the checks wait for that edge.
+    always @(posedge clk)
+        if (!rst_n)
+            core_reset_acted <= 1'b1;
 
     // INPUT BOOKKEEPING
     // A header whose first beat went in before the last core reset reaches the
@@ -422,7 +419,6 @@ module npc_cluster_tb;
         end else if (source_taken) begin
             if (source_taken_item >= 0 && (core_resets == 0 || source_taken_first_cycle >= release_cycle)) begin
                 header_taken_cycle[source_taken_item] = source_taken_first_cycle;
-                header_after_reset[source_taken_item] = 1'b1;
                 headers_taken++;
                 headers_since_reset <= headers_since_reset + 1;
             end else begin
@@ -488,7 +484,6 @@ module npc_cluster_tb;
             if (out_count < MAX_HEADERS) begin
                 out_first_cycle[out_count] = sink_done_first_cycle;
                 out_engine[out_count] = int'(sink_done_desc[58:56]);
-                out_match[out_count] = found;
             end
             out_count++;
             outputs_since_reset <= outputs_since_reset + 1;
@@ -958,7 +953,7 @@ module npc_cluster_tb;
             @(posedge clk);
         wait_cycles(300);
         for (int header = 0; header < expected_count; header++)
-            if (header_after_reset[header] && header_taken_cycle[header] >= release_cycle && !matched[header])
+            if (header_taken_cycle[header] >= release_cycle && !matched[header])
                 fail($sformatf("header %0d went in after the last core reset but never came out", header));
     endtask
 

@@ -17,7 +17,7 @@ module npc_tb_apb_master (
 
     localparam int TIMEOUT = 300;          // pclk cycles in the access phase
 
-    logic reset_seen = 1'b0;
+    logic reset_seen = 1'b0;               // a pclk edge has passed with presetn asserted
     int   cycle = 0;
 
     initial begin
@@ -30,8 +30,6 @@ module npc_tb_apb_master (
         error_count = 0;
     end
 
-    always @(negedge presetn)
-        reset_seen = 1'b1;
 
     function automatic void idle();
         apb_sel = 1'b0;
@@ -141,6 +139,8 @@ module npc_tb_apb_master (
 
     always @(posedge pclk) begin
         cycle <= cycle + 1;
+        if (!presetn)
+            reset_seen <= 1'b1;
         if (reset_seen) begin
             if ($isunknown(apb_ready))
                 report("apb_ready is unknown");

@@ -8,7 +8,7 @@ module npc_tb_header_sink (
     input  logic [127:0] data,
     input  logic [63:0]  desc,
     input  logic         last,
-    input  logic         checking,         // out of the first reset
+    input  logic         checking,         // the first reset has acted
     input  int           ready_mode,       // see READY PATTERNS
     input  logic         hold_mid,         // stop after two beats of a header
     output logic         held,
@@ -16,7 +16,6 @@ module npc_tb_header_sink (
     output logic [63:0]  done_desc,
     output logic [511:0] done_data,
     output int           done_first_cycle,
-    output int           headers,
     output int           partial_dropped,  // headers cut by a core reset
     output int           error_count
 );
@@ -44,7 +43,6 @@ module npc_tb_header_sink (
         done_desc = '0;
         done_data = '0;
         done_first_cycle = 0;
-        headers = 0;
         partial_dropped = 0;
         error_count = 0;
     end
@@ -113,7 +111,6 @@ module npc_tb_header_sink (
                     done_desc <= captured_desc;
                     done_data <= captured_data;
                     done_first_cycle <= first_cycle;
-                    headers <= headers + 1;
                     beat = 0;
                 end else begin
                     beat++;

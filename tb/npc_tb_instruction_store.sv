@@ -11,7 +11,7 @@ module npc_tb_instruction_store #(
     output logic         rsp_valid,
     output logic [127:0] rsp_data,
     input  logic         rst_n,
-    input  logic         checking,         // out of the first reset
+    input  logic         checking,         // the first reset has acted
     input  int           latency,          // request edge to first beat edge, in cycles
     input  int           ready_percent,
     input  int           gap_percent,      // chance of a gap before a beat, where the bound allows
@@ -108,7 +108,7 @@ module npc_tb_instruction_store #(
         end
         stalled = rst_n && req_valid === 1'b1 && !req_ready;
         stalled_addr = req_addr;
-        if (req_valid === 1'b1 && req_ready) begin
+        if (checking && req_valid === 1'b1 && req_ready) begin
             if ($isunknown(req_addr))
                 report("refill request with an unknown address");
             if (req_addr[5:0] != 6'd0)

@@ -13,7 +13,7 @@ module npc_tb_lookup_memory #(
     output logic [3:0]   rsp_tag,
     output logic [127:0] rsp_data,
     input  logic         rst_n,
-    input  logic         checking,         // out of the first reset
+    input  logic         checking,         // the first reset has acted
     input  int           latency_min,      // request edge to response edge, in cycles
     input  int           latency_max,
     input  int           ready_percent,
@@ -135,7 +135,7 @@ module npc_tb_lookup_memory #(
         end
         stalled = rst_n && req_valid === 1'b1 && !req_ready;
         stalled_request = {req_addr, req_tag};
-        if (req_valid === 1'b1 && req_ready) begin
+        if (checking && req_valid === 1'b1 && req_ready) begin
             if ($isunknown({req_addr, req_tag}))
                 report($sformatf("request with unknown address or tag (0x%08h, %0d)", req_addr, req_tag));
             if (req_addr[3:0] != 4'd0)
@@ -155,7 +155,7 @@ module npc_tb_lookup_memory #(
             end
             requests <= requests + 1;
         end
-        outstanding <= outstanding + ((req_valid === 1'b1 && req_ready) ? 1 : 0) - ((chosen >= 0) ? 1 : 0);
+        outstanding <= outstanding + ((checking && req_valid === 1'b1 && req_ready) ? 1 : 0) - ((chosen >= 0) ? 1 : 0);
 
         req_ready <= ($urandom_range(99, 0) < ready_percent);
     end

@@ -8,7 +8,7 @@ cd "$root" || exit 1
 mkdir -p "$build"
 
 # BUILD
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ZERODLY \
         --top-module npc_cluster_tb -f tb/npc_cluster_tb.f \
         --Mdir "$build/obj" -o bench -j 4 > "$build/build.log" 2>&1; then
     grep -m 5 '%Error' "$build/build.log"
