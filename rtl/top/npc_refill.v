@@ -27,6 +27,7 @@ module npc_refill (
 
     integer index;
     genvar engine;
+    genvar entry;
 
     // REQUEST BUFFERS
     reg  [7:0]   buffer_valid;
@@ -99,7 +100,7 @@ module npc_refill (
 
     // RETURN ORDER
     // At most one line per engine is outstanding, so eight entries never overflow.
-    reg  [23:0] order_flat;
+    wire [23:0] order_flat;
     reg  [2:0]  write_pointer;
     reg  [2:0]  read_pointer;
     reg  [3:0]  line_count;       // lines taken by the store and not yet returned
@@ -108,10 +109,22 @@ module npc_refill (
     wire        beat_accept = store_rsp_valid && window_done && (line_count != 4'd0);
     wire        line_end = beat_accept && (beat_count == 2'd3);
 
-    always @(posedge clk) begin
-        if (grant_taken)
-            order_flat[3*write_pointer +: 3] <= selected_engine;
-    end
+    // Entries are written through a decoded enable. A part-select at a variable offset on the left-hand side
+    // becomes a select at a negative offset when Yosys writes the design back, and Verilator misreads that.
+    wire [7:0] order_write = {7'd0, grant_taken} << write_pointer;
+
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_order
+            reg [2:0] number;
+
+            always @(posedge clk) begin
+                if (order_write[entry])
+                    number <= selected_engine;
+            end
+
+            assign order_flat[3*entry +: 3] = number;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
