@@ -58,7 +58,9 @@ module npc_apb (
     reg         slverr_reg;
     reg  [31:0] rdata_reg;
 
+    // A transfer starts in its setup cycle and ends in the access-phase cycle that sees apb_ready
     wire        start = (apb_state == STATE_IDLE) && apb_sel && !ready_reg;
+    wire        complete = apb_sel && apb_enable && ready_reg;
     wire        answer = (apb_state == STATE_WAIT_ACK) && core_up_seen && ack_seen;
 
     npc_reset_sync u_apb_reset_sync (
@@ -88,8 +90,10 @@ module npc_apb (
             ready_reg <= 1'b0;
             slverr_reg <= 1'b0;
         end else begin
-            ready_reg <= 1'b0;
-            slverr_reg <= 1'b0;
+            if (complete) begin
+                ready_reg <= 1'b0;
+                slverr_reg <= 1'b0;
+            end
             if (apb_state == STATE_IDLE) begin
                 if (start && !core_up_seen) begin
                     ready_reg <= 1'b1;
@@ -120,9 +124,9 @@ module npc_apb (
         end
     end
 
-    // Read data holding register, deliberately without reset
+    // Read data holding register, deliberately without reset. A write leaves it as it was.
     always @(posedge pclk) begin
-        if (answer)
+        if (answer && !access_write)
             rdata_reg <= core_rdata;
     end
 
