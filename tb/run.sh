@@ -1,5 +1,4 @@
 #!/bin/sh
-# Extra arguments go to every run, for example +cases=DIR.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
@@ -17,6 +16,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
 fi
 
 # RUNS
+# Extra arguments, such as +cases=DIR, go to every run.
 passed=0
 failed=0
 start=$(date +%s.%N)
