@@ -7,6 +7,7 @@ export SYNTH_EXE PNR_EXE SIM_EXE EQUIV_EXE
 
 SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
 PNR_CMD = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+PNR_ROUTE_CMD = $(PNR_EXE) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 EQUIV_CMD = tools/equiv.sh
 SIM_CMD = $(SIM_EXE) sim
 SYNTH_INPUTS = tools/synth.tcl
