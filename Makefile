@@ -8,8 +8,8 @@ ifeq ($(DESIGN),)
 
 # LEVEL TARGETS
 LEVEL_STAGES := synth floorplan pdn scan-swap global-place scan-stitch \
-                detail-place place abstract cts global-route detail-route final \
-                picture ci check-floorplan early equiv clean
+                detail-place place abstract cts global-route detail-route final route \
+                gds picture congestion-picture layout-picture ci check-floorplan early equiv signoff clean
 
 .PHONY: all model ci-engine $(foreach s,$(LEVEL_STAGES),$(s)-engine $(s)-cluster)
 
@@ -69,13 +69,18 @@ SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 GLOBAL_PLACE_TCL ?= flow/global_place.tcl
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 DETAIL_PLACE_TCL ?= flow/detail_place.tcl
+CTS_TCL ?= flow/cts.tcl
+GLOBAL_ROUTE_TCL ?= flow/global_route.tcl
+DETAIL_ROUTE_TCL ?= flow/detail_route.tcl
+FINAL_TCL ?= flow/final.tcl
 CI_CHECKS_TCL ?= flow/ci_checks.tcl
 COMMON_INPUTS := Makefile tools/tools.mk flow/$(DESIGN).mk flow/common.tcl flow/stamp.sh
 stage = flow/stamp.sh $(STAMPS)/$(1) "$(2)" "$(COMMON_INPUTS) $(3)" $(LOGS)/$(1).log
 
 # STAGES
 .PHONY: synth floorplan pdn scan-swap global-place scan-stitch detail-place place \
-        abstract picture ci check-floorplan early equiv clean
+        cts global-route detail-route final route gds abstract picture congestion-picture \
+        layout-picture ci check-floorplan early equiv signoff clean
 
 synth:
 	@$(call stage,1_synth,$(RESULTS)/1_synth.v,$(VERILOG_FILES) $(SDC_FUNC) $(SYNTH_INPUTS)) $(SYNTH_CMD)
@@ -105,15 +110,53 @@ detail-place: scan-stitch
 
 place: detail-place
 
+# ROUTING
+# The stages from the clock tree on run at a thread count of their own, so
+# that their results repeat whatever THREADS the caller gives.
+ROUTE_THREADS ?= 8
+export ROUTE_THREADS
+
+cts: detail-place
+	@$(call stage,8_cts,$(RESULTS)/8_cts.odb $(RESULTS)/8_cts.def,$(RESULTS)/7_detail_place.odb $(SDC_FUNC) $(CTS_TCL)) \
+	    $(PNR_ROUTE_CMD) $(CTS_TCL)
+
+global-route: cts
+	@$(call stage,9_global_route,$(RESULTS)/9_global_route.odb $(RESULTS)/9_global_route.def,$(RESULTS)/8_cts.odb $(SDC_FUNC) $(GLOBAL_ROUTE_TCL)) \
+	    $(PNR_ROUTE_CMD) $(GLOBAL_ROUTE_TCL)
+
+detail-route: global-route
+	@$(call stage,10_detail_route,$(RESULTS)/10_detail_route.odb,$(RESULTS)/9_global_route.odb $(SDC_FUNC) $(DETAIL_ROUTE_TCL)) \
+	    $(PNR_ROUTE_CMD) $(DETAIL_ROUTE_TCL)
+
+final: detail-route
+	@$(call stage,11_final,$(RESULTS)/11_final.odb $(RESULTS)/11_final.def $(RESULTS)/11_final.v,$(RESULTS)/10_detail_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_TCL)) \
+	    $(PNR_ROUTE_CMD) $(FINAL_TCL)
+
+route: final
+
+# GDS
+# KLayout streams the final DEF with the cells' own layouts. Cells without
+# a layout (the SRAM models) stay empty.
+GDS_CELLS := $(SC_GDS) $(EXTRA_GDS)
+export GDS_CELLS
+gds: final
+	@$(call stage,11_gds,$(RESULTS)/11_final.gds,$(RESULTS)/11_final.def flow/gds_merge.py) \
+	    env GDS_DEF=$(RESULTS)/11_final.def GDS_OUT=$(RESULTS)/11_final.gds \
+	    klayout -zz -r flow/gds_merge.py
+
 # The abstract is written from one corner per session, so that no view takes
 # another corner's clock-to-output.
 ABSTRACT_CORNERS ?= ss ff tt
-ABSTRACT_SOURCE ?= 7_detail_place
+ABSTRACT_SOURCE ?= 11_final
 STAGE_TARGET_2_floorplan := floorplan
 STAGE_TARGET_3_pdn := pdn
 STAGE_TARGET_5_global_place := global-place
 STAGE_TARGET_6_scan_stitch := scan-stitch
 STAGE_TARGET_7_detail_place := detail-place
+STAGE_TARGET_8_cts := cts
+STAGE_TARGET_9_global_route := global-route
+STAGE_TARGET_10_detail_route := detail-route
+STAGE_TARGET_11_final := gds
 abstract: $(STAGE_TARGET_$(ABSTRACT_SOURCE))
 	@$(foreach c,$(ABSTRACT_CORNERS),$(call stage,abstract_$(c),$(RESULTS)/$(DESIGN)_$(c).lib $(if $(filter ss,$(c)),$(RESULTS)/$(DESIGN).lef),$(RESULTS)/$(ABSTRACT_SOURCE).odb $(SDC_FUNC) $(ABSTRACT_TCL)) \
 	    env ABSTRACT_CORNER=$(c) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(PNR_CMD) $(ABSTRACT_TCL) &&) true
@@ -121,9 +164,22 @@ abstract: $(STAGE_TARGET_$(ABSTRACT_SOURCE))
 # PICTURE
 # Drawn by OpenROAD from the stage's DEF, since the router draws none.
 PICTURE_STAGE ?= 7_detail_place
+PICTURE_PNG ?= $(REPORTS)/$(PICTURE_STAGE).png
+PICTURE_HEATMAP ?=
+PICTURE_RESOLUTION ?= 0.1
 picture:
-	env PICTURE_DEF=$(RESULTS)/$(PICTURE_STAGE).def PICTURE_PNG=$(REPORTS)/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	env PICTURE_DEF=$(RESULTS)/$(PICTURE_STAGE).def PICTURE_PNG=$(PICTURE_PNG) PICTURE_HEATMAP="$(PICTURE_HEATMAP)" \
+	    PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl
+
+# Congestion at global routing, and the small picture of the final layout
+# that the documents show.
+congestion-picture:
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=9_global_route PICTURE_HEATMAP="Estimated Congestion (RUDY)" \
+	    PICTURE_PNG=$(REPORTS)/9_global_route_congestion.png
+
+layout-picture:
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=11_final PICTURE_RESOLUTION=0.2 PICTURE_PNG=doc/$(DESIGN)_layout.png
 
 # CHECKS
 ci: scan-stitch
@@ -145,6 +201,14 @@ equiv: scan-stitch
 EARLY_DEF ?= $(RESULTS)/7_detail_place.def
 early:
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
+
+# SIGN-OFF
+# A whole run of the level's configuration. Partial runs go to folders of
+# their own, named by SIGNOFF_OUT.
+SIGNOFF_ONLY ?=
+SIGNOFF_OUT ?=
+signoff: gds
+	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
 clean:
 	rm -rf $(RESULTS)

@@ -22,14 +22,28 @@ proc read_physical_views {} {
     }
 }
 
-proc read_timing_views {{corner ss}} {
-    foreach lib [corner_libs $corner] {
-        read_liberty $lib
+# With several corners each gets its own scene, so that repair and reports
+# see setup at the slow corner and hold at the fast one in one session.
+proc read_timing_views {{corners ss}} {
+    if {[llength $corners] == 1} {
+        foreach lib [corner_libs $corners] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
+# Clock wires are estimated on the layer that carries the tree, since the
+# platform's clock value is far more resistive than M5.
 proc set_wire_values {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER M5]
 }
 
 # CONSTRAINTS
@@ -48,8 +62,8 @@ proc read_constraints {{sdc ""}} {
 }
 
 # CHECKPOINTS
-proc load_checkpoint {name {corner ss}} {
-    read_timing_views $corner
+proc load_checkpoint {name {corners ss}} {
+    read_timing_views $corners
     read_db $::results/$name.odb
     read_constraints
     set_wire_values
@@ -68,19 +82,61 @@ proc save_checkpoint {name args} {
 # REPORTS
 proc report_timing_summary {stage} {
     set file $::reports/${stage}_timing.rpt
-    report_wns > $file
+    set handle [open $file w]
+    foreach scene [sta::scenes] {
+        puts $handle [format "%-8s setup %7.1f ps  hold %7.1f ps" [$scene name] \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    }
+    close $handle
+    report_wns >> $file
     report_tns >> $file
     report_worst_slack -max >> $file
     report_worst_slack -min >> $file
     report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $file
     report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
-    puts "$stage: WNS [format %.1f [sta::worst_slack_cmd max]] ps, TNS [format %.1f [sta::total_negative_slack_cmd max]] ps"
+    puts "$stage: WNS [format %.1f [sta::worst_slack_cmd max]] ps, TNS [format %.1f [sta::total_negative_slack_cmd max]] ps,\
+ hold [format %.1f [sta::worst_slack_cmd min]] ps"
+}
+
+# Latency and skew of the tree, and the arrival at every macro clock pin.
+proc report_clock_tree {stage} {
+    set file $::reports/${stage}_clock.rpt
+    report_clock_latency -digits 1 > $file
+    report_clock_skew -digits 1 >> $file
+    report_clock_skew -hold -digits 1 >> $file
+    set handle [open $file a]
+    foreach scene [sta::scenes] {
+        foreach inst [block_macros] {
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+                if {[sta::is_clock $pin]} {
+                    with_output_to_variable text [list report_arrival -scene [$scene name] -digits 1 $pin]
+                    puts $handle "[$scene name] [get_full_name $pin]: [string trim $text]"
+                }
+            }
+        }
+    }
+    close $handle
 }
 
 proc report_design_size {stage} {
     set file $::reports/${stage}_area.rpt
     report_design_area > $file
     report_cell_usage >> $file
+}
+
+# Markers in a report of the router's checker.
+proc count_router_violations {file} {
+    set count 0
+    if {[file exists $file]} {
+        set handle [open $file]
+        foreach line [split [read $handle] "\n"] {
+            if {[string match "violation type:*" $line]} {
+                incr count
+            }
+        }
+        close $handle
+    }
+    return $count
 }
 
 # SYNCHRONIZERS

@@ -120,11 +120,13 @@ put_macro $tag_sram $tag_x $core_ly MY
 
 # Scratchpad halves stacked on the east edge, pins facing west. The upper half
 # is mirrored so that both address groups meet at the middle of the stack.
+# The halves stand a small gap apart, because abutted they join the supply
+# stripes of their M4 edges.
 set scratch_width [dbu [[[lindex $scratchpads 0] getMaster] getWidth]]
 set scratch_x [expr {$core_ux - $scratch_width}]
 put_macro [lindex $scratchpads 0] $scratch_x $core_ly R0
 set lower_box [macro_box [lindex $scratchpads 0]]
-put_macro [lindex $scratchpads 1] $scratch_x [lindex $lower_box 3] MX
+put_macro [lindex $scratchpads 1] $scratch_x [expr {[lindex $lower_box 3] + [setting SCRATCHPAD_GAP 0.2]}] MX
 
 # KEEP-OUTS
 # Rows stop a halo short of every macro. In front of each pin face a soft

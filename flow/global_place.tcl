@@ -9,7 +9,7 @@ set_layer_range
 # scan_en is left unbuffered here. Its tree is built by location once the
 # chains are stitched.
 [[ord::get_db_block] findNet scan_en] setDoNotTouch 1
-global_placement -timing_driven -density [setting PLACE_DENSITY 0.62]
+global_placement -timing_driven -density [setting PLACE_DENSITY 0.62] -overflow [setting GPL_OVERFLOW 0.1]
 
 # SPARE CELLS
 # Spares for later functional changes are spread over the core in small

@@ -1,0 +1,307 @@
+source flow/common.tcl
+load_checkpoint 7_detail_place {ss ff}
+set block [ord::get_db_block]
+set db [ord::get_db]
+apply_dont_use
+set_layer_range
+
+# MACRO CLOCK PINS
+# The tree builder gives macros a tree of their own, clocked well before the
+# registers, which costs hold buffers on every SRAM input. Their clock pins
+# leave the net while the tree is built and join the register tree after it.
+set hung {}
+foreach pattern [setting CLOCK_HUNG_MACROS] {
+    foreach inst [block_macros] {
+        if {![string match $pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || ![$term isInputSignal]} {
+                continue
+            }
+            if {[sta::is_clock [get_pins [$inst getName]/[[$term getMTerm] getName]]]} {
+                lappend hung [list $inst $term $net]
+                $term disconnect
+            }
+        }
+    }
+}
+
+# TREE
+# The builder sizes its cells among every buffer of the libraries, whatever
+# its list says, so the others are barred while it runs.
+set tree_options {}
+set barred {}
+if {[setting CTS_BUFFERS] ne ""} {
+    lappend tree_options -buf_list [setting CTS_BUFFERS]
+    foreach cell [get_lib_cells {*/BUF* */INV* */CKINV* */HB*}] {
+        if {[get_name $cell] ni [setting CTS_BUFFERS]} {
+            lappend barred $cell
+        }
+    }
+    set_dont_use $barred
+}
+if {[setting CTS_ROOT_BUFFER] ne ""} {
+    lappend tree_options -root_buf [setting CTS_ROOT_BUFFER]
+}
+if {[setting CTS_MAX_SLEW_PS] ne ""} {
+    lappend tree_options -max_slew [setting CTS_MAX_SLEW_PS]
+}
+clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW_PS 25] {*}$tree_options
+if {[llength $barred]} {
+    unset_dont_use $barred
+    apply_dont_use
+}
+
+# HANG THE MACROS
+# Each macro clock pin gets a buffer of its own beside the pin, a twin of
+# the nearest leaf buffer of the tree that its net fed, driven from the same
+# net. The macro is then clocked like the registers of that leaf.
+proc leaf_buffers {net} {
+    set leaves {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[$net getName] in $seen} {
+            continue
+        }
+        lappend seen [$net getName]
+        set driver NULL
+        set register 0
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$term isOutputSignal]} {
+                set driver $inst
+            } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                set register 1
+            } elseif {![$master isSequential] && ![$master isBlock] && [llength [$inst getITerms]] <= 4} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+        if {$register && $driver ne "NULL"} {
+            lappend leaves $driver
+        }
+    }
+    return $leaves
+}
+
+proc term_location {term} {
+    set box [$term getBBox]
+    return [list [expr {([dbu [$box xMin]] + [dbu [$box xMax]]) / 2.0}] \
+        [expr {([dbu [$box yMin]] + [dbu [$box yMax]]) / 2.0}]]
+}
+
+set report [open $reports/8_cts_macros.rpt w]
+foreach entry $hung {
+    lassign $entry macro term net
+    lassign [term_location $term] pin_x pin_y
+    set nearest NULL
+    set best 1e9
+    foreach leaf [leaf_buffers $net] {
+        lassign [instance_location $leaf] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    if {$nearest eq "NULL"} {
+        error "no leaf of the tree on [$net getName] for [$macro getName]"
+    }
+    set input NULL
+    set output NULL
+    foreach leaf_term [$nearest getITerms] {
+        if {[$leaf_term isInputSignal]} {
+            set input $leaf_term
+        } elseif {[$leaf_term isOutputSignal]} {
+            set output $leaf_term
+        }
+    }
+    set name clock_macro_[string map {. _ / _} [$macro getName]]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set macro_net [odb::dbNet_create $block ${name}_net]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$buffer findITerm [[$output getMTerm] getName]] connect $macro_net
+    $term connect $macro_net
+
+    # Out from the macro's pin face by the halo and half a buffer.
+    set macro_box [$macro getBBox]
+    set step [expr {[setting MACRO_HALO 1.0] + [dbu [[$nearest getMaster] getWidth]]}]
+    if {$pin_x > ([dbu [$macro_box xMin]] + [dbu [$macro_box xMax]]) / 2.0} {
+        set x [expr {[dbu [$macro_box xMax]] + $step / 2.0}]
+    } else {
+        set x [expr {[dbu [$macro_box xMin]] - $step * 1.5}]
+    }
+    $buffer setLocation [um $x] [um $pin_y]
+    $buffer setPlacementStatus PLACED
+    puts $report [format "%-32s beside %-28s %6.1f um from the pin, fed by %s" [$macro getName] \
+        [$nearest getName] $best [[$input getNet] getName]]
+}
+close $report
+global_connect
+detailed_placement
+
+# SCAN ORDER BY CLOCK LEAF
+# A chain stitched by place hops between leaves of the tree at almost every
+# flop, and each such hop from QN straight into SI fails hold by the skew at
+# the fast corner. Each chain keeps its flops and ports, but is walked leaf
+# by leaf, so that only the hops between leaves are exposed to skew.
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isSequential] && ![$master isBlock] && [llength [$inst getITerms]] <= 4}]
+}
+
+proc chain_flops {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set flops {}
+    while {$net ne "NULL"} {
+        set next NULL
+        set through NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            if {[[$term getMTerm] getName] eq "SI"} {
+                set next [$term getInst]
+            } elseif {[is_buffer [$term getInst]]} {
+                set through [$term getInst]
+            }
+        }
+        if {$next ne "NULL"} {
+            lappend flops [list $next $net]
+            set net [[$next findITerm QN] getNet]
+        } elseif {$through ne "NULL" && [llength $flops] == 0} {
+            set net [[$through findITerm Y] getNet]
+        } else {
+            break
+        }
+    }
+    return $flops
+}
+
+proc drives_scan_out {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match "scan_out*" [$bterm getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc nearest_walk {members x y} {
+    set order {}
+    while {[llength $members]} {
+        set best 0
+        set best_distance 1e9
+        set index 0
+        foreach member $members {
+            set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $index
+            }
+            incr index
+        }
+        set member [lindex $members $best]
+        set members [lreplace $members $best $best]
+        lappend order $member
+        lassign $member - x y
+    }
+    return $order
+}
+
+set report [open $reports/8_cts_scan.rpt w]
+for {set chain 0} {$chain < [setting SCAN_CHAINS 0]} {incr chain} {
+    set flops [chain_flops "scan_in\[$chain\]"]
+    if {[llength $flops] == 0} {
+        continue
+    }
+    set first_net [lindex $flops 0 1]
+    set last_net [[[lindex $flops end 0] findITerm QN] getNet]
+    set outputs {}
+    foreach term [$last_net getITerms] {
+        set inst [$term getInst]
+        if {![$term isOutputSignal] && [is_buffer $inst] && [drives_scan_out [[$inst findITerm Y] getNet]]} {
+            lappend outputs $term
+        }
+    }
+    foreach bterm [$last_net getBTerms] {
+        if {[string match "scan_out*" [$bterm getName]]} {
+            lappend outputs $bterm
+        }
+    }
+
+    # Leaves in walking order from the scan input, then flops within each.
+    set leaves {}
+    foreach flop $flops {
+        set inst [lindex $flop 0]
+        lassign [instance_location $inst] x y
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+    }
+    set centres {}
+    dict for {leaf members} $leaves {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            set sum_x [expr {$sum_x + [lindex $member 1]}]
+            set sum_y [expr {$sum_y + [lindex $member 2]}]
+        }
+        lappend centres [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    }
+    set port_box [[lindex [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set x [dbu [$port_box xMin]]
+    set y [dbu [$port_box yMin]]
+    set order {}
+    foreach centre [nearest_walk $centres $x $y] {
+        set walk [nearest_walk [dict get $leaves [lindex $centre 0]] $x $y]
+        lappend order {*}$walk
+        lassign [lindex $walk end] - x y
+    }
+
+    # Rewire SI pins and the chain's output.
+    set previous $first_net
+    foreach member $order {
+        set si [[lindex $member 0] findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[[lindex $member 0] findITerm QN] getNet]
+    }
+    foreach term $outputs {
+        $term disconnect
+        $term connect $previous
+    }
+    puts $report "chain $chain: [llength $order] flops under [dict size $leaves] leaves"
+}
+close $report
+
+# TIMING AFTER THE TREE
+# The constraints are read again with the tree built, so that port delays
+# count from the registers' mean arrival and the clock is propagated.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_tree 8_cts_tree
+repair_design
+repair_timing -setup_margin [setting SETUP_MARGIN_PS 20] -hold_margin [setting HOLD_MARGIN_PS 15]
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_timing_summary 8_cts
+report_clock_tree 8_cts
+report_design_size 8_cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_cts_drv.rpt
+
+save_checkpoint 8_cts -def
