@@ -16,14 +16,16 @@ shared units and the wiring between them. The process is ASAP7 with the
 platform's fakeram macros, closed at 900 MHz in the SS corner (0.63 V,
 100 C).
 
-========== ============= =================================== ========== =====================
-Level      RTL top       Contents                            Planned    First synthesis
-========== ============= =================================== ========== =====================
-partition  npc_engine    RV32I pipeline, cache, scratchpad,  26,000     10,614 cells, 4 SRAMs
-                         lookup port, placed 8 times
-top        npc_cluster   distributor, completion, lookup,    17,000
-                         refill, APB, wiring
-========== ============= =================================== ========== =====================
+========== ============= ============================= ======= =========== =======
+Level      RTL top       Contents                      Planned First       Routed
+                                                               synthesis
+========== ============= ============================= ======= =========== =======
+partition  npc_engine    RV32I pipeline, cache,        26,000  10,614      13,498
+                         scratchpad, lookup port,
+                         4 SRAMs, placed 8 times
+top        npc_cluster   distributor, completion,      17,000
+                         lookup, refill, APB, wiring
+========== ============= ============================= ======= =========== =======
 
 The planned counts were estimates. The engine's first synthesis came to
 about 40% of its plan, which sets its outline by the height of its tallest
@@ -548,25 +550,28 @@ edges, where the pins and the supply edge lie. The 84 um data SRAM with 1 um
 halos above and below sets a floor of 319 rows (86.1 um) on the core
 height, which the even row count of the die raises to 320 rows (86.4 um).
 
-The engine's floorplan stage found much less logic than planned, so this
-floor sets the outline:
+The engine has much less logic than planned, so this floor sets the
+outline. The floorplan stage's sizing report and the routed engine's area
+report give:
 
-=============================== ==================
-Item                            Floorplan run
-=============================== ==================
-synthesized cell area           1,509.5 um2
-scan swap growth                228.6 um2
-routed cell estimate (+15%)     1,998.8 um2
-macro area                      2,870.7 um2
-core for 54%                    9,017.6 um2
-core at the height floor        134.35 x 86.40 um, 11,608 um2
-die                             136.08 x 90.72 um
-utilization, routed estimate    41.9%
-=============================== ==================
+=============================== ================================ =================
+Item                            Floorplan stage                  Routed engine
+=============================== ================================ =================
+standard cell area              1,721.0 um2 synthesized          2,406.4 um2
+scan swap growth                266.2 um2
+routed cell estimate (+15%)     2,285.3 um2
+macro area                      2,870.7 um2                      2,870.7 um2
+core for 54%                    9,548.1 um2
+core at the height floor        134.35 x 86.40 um, 11,608 um2    same
+die                             136.08 x 90.72 um                same
+utilization                     44.4% (estimate)                 46%
+=============================== ================================ =================
 
 At 1.5:1 no core lower than 86.4 um exists, so the engine cannot reach 54%
 unless its cells grow to 0.54 x 11,608 - 2,871 = 3,397 um2. The outline
 above is the smallest that holds the macros, and it is fixed at RTL freeze.
+The routed engine has 13,498 standard cells (taps and fill aside), of which
+3,662 are flops, 505 clock buffers and 3,059 repair buffers and inverters.
 
 Across the core, the data SRAM (16.72 um), the 6 um keep-out at its pin
 face, the tag SRAM (5.51 um) and a scratchpad column (16.72 um) take 45 um,
@@ -576,8 +581,9 @@ which leaves about 89 um of the width to the pipeline.
 - The tag SRAM sits east of it, at least 6 um from the data SRAM's pin face,
   with its pins facing the fetch logic. The keep-out leaves room for the
   pin escape and hold buffers (DR-11).
-- The two scratchpad SRAMs are stacked on the east edge (84 um) with their
-  pins facing west.
+- The two scratchpad SRAMs are stacked on the east edge with their pins
+  facing west, 0.2 um apart, because abutted they would join the supply
+  stripes of their M4 edges.
 - The pipeline runs between them with fetch in the west, the register file
   and execute in the middle, and memory and the lookup port in the east.
 - The macros are never turned by 90 degrees, because their pins are M4
@@ -749,7 +755,11 @@ skew across every register of the cluster       100 ps
 =============================================== ==========
 
 The top's registers are balanced to the engines' mean arrival of 500 ps,
-and 50 ps of margin is left under the limit. Before the tree is built, the
+and 50 ps of margin is left under the limit. The engine's tree is built
+from LVT buffers of x4 and up with a 25 ps skew bound, and the SRAM clock
+pins hang on the register tree. In the routed engine it reaches the
+registers and SRAM clock pins between 95 ps (early) and 232 ps (late) at
+SS, inside the engine's 250 ps. Before the tree is built, the
 engine is timed with 250 ps of ideal clock latency and the top with 500 ps.
 ``make check-clock`` takes the latest arrival and the spread over every
 register of the routed cluster, engines included, from a flat timing
@@ -839,25 +849,25 @@ sign-off power check on the workload's activity replaces it.
 Part                                    Power      Basis
 ======================================= ========== ==============================================
 SRAMs, 8 x (4.0 + 2 x 2.5 + 0.8) mW     78.4 mW    the stated per-macro figures
-clock, gated flops                      17 mW      31,000 flops, at most half clocked in a cycle
-data switching                          4 mW       102,000 cells, 0.1 toggle a cycle, 1 fF each
-leakage, SS 100 C                       2.5 mW     LVT 8 to 21 nW a cell, SLVT at 6 times that
-total                                   102 mW     about 0.16 A at 0.63 V
+clock, gated flops                      19 mW      35,300 flops, at most half clocked in a cycle
+data switching                          4.5 mW     125,000 cells, 0.1 toggle a cycle, 1 fF each
+leakage, SS 100 C                       3 mW       LVT 8 to 21 nW a cell, SLVT at 6 times that
+total                                   105 mW     about 0.17 A at 0.63 V
 ======================================= ========== ==============================================
 
-The counts take the engine's first synthesis (10,614 cells, 3,138 flops,
-eight times) and the top's planned 17,000 cells with about 6,000 flops,
-most of them in the lookup contexts and the header buffers. A clocked flop
-costs about 1.2 fJ a cycle, from the library's clock pin capacitance
-(0.46 fF) and internal energy (about 0.4 fJ an edge) of an LVT flop at SS,
-with a share of the tree. The leakage allows a quarter of the cells to be
-SLVT, the most the targets permit.
+The counts take the routed engine (13,498 cells, 3,662 flops, eight times)
+and the top's planned 17,000 cells with about 6,000 flops, most of them in
+the lookup contexts and the header buffers. A clocked flop costs about
+1.2 fJ a cycle, from the library's clock pin capacitance (0.46 fF) and
+internal energy (about 0.4 fJ an edge) of an LVT flop at SS, with a share
+of the tree. The leakage allows a quarter of the cells to be SLVT, the most
+the targets permit.
 
-Over the 625.05 x 250.02 um die this is about 0.65 W/mm2. The kit's own
+Over the 625.05 x 250.02 um die this is about 0.67 W/mm2. The kit's own
 measurement of a similar grid gave 2.7% at 1.6 W/mm2 with single-point
 bumps, so we expect about 1.1% at the top with single points and less with
-pad-sized feeds, inside the 2.5%. One engine draws about 12 mW, 80% of it
-in its SRAMs, on 0.012 mm2 of its own M2 to M6 grid.
+pad-sized feeds, inside the 2.5%. One engine draws about 12.6 mW, 78% of
+it in its SRAMs, on 0.012 mm2 of its own M2 to M6 grid.
 
 
 Scan
