@@ -719,8 +719,10 @@ module npc_cluster_tb;
         end
         cycles_per_packet = real'(out_first_cycle[final_header] - out_first_cycle[first]) / real'(final_header - first);
 
+        // Every engine is enabled, so every engine must take its share of loads.
         for (int engine = 0; engine < 8; engine++) begin
             int previous = -1;
+            int handed_back = 0;
             for (int header = first; header <= final_header; header++) begin
                 if (out_engine[header] != engine)
                     continue;
@@ -729,7 +731,10 @@ module npc_cluster_tb;
                     engine_intervals++;
                 end
                 previous = out_first_cycle[header];
+                handed_back++;
             end
+            if (handed_back == 0)
+                fail($sformatf("engine %0d handed back no header in the steady-state window", engine));
         end
         if (engine_intervals == 0) begin
             fail("no engine handed back two headers in the steady-state window");
