@@ -8,6 +8,7 @@
         .equ    SCRATCH, 0x100              # free part of the work half
         .equ    POINTER, SCRATCH + 0x40     # holds the address SCRATCH + 0x80
         .equ    TARGET, SCRATCH + 0x44      # holds a jump target
+        .equ    SCRATCH_END, SCRATCH + 0xA0 # past the last scratch word used
 
 # SIGNATURE
         # s11 = rotate_left(s11, 5) ^ value
@@ -200,6 +201,17 @@ wait_packet:
         lw      t0, STATUS(s2)
         andi    t0, t0, 1
         beqz    t0, wait_packet
+
+# CLEAR SCRATCH
+        # The halves are not cleared by reset, and the narrow stores below leave
+        # bytes of the words they share unwritten, so the words read back whole
+        # must start from zero.
+        addi    t0, s0, SCRATCH
+        addi    t1, s0, SCRATCH_END
+clear_scratch:
+        sw      zero, 0(t0)
+        addi    t0, t0, 4
+        bne     t0, t1, clear_scratch
 
 # OPERANDS FROM THE HEADER
         lw      a0, OUT + 0(s0)

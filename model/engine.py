@@ -22,6 +22,7 @@ CYCLE = 0x3000_0010
 HALF_WORDS = 256
 PACKET_WORDS = 9
 ERROR_BIT = 1 << 63
+WATCHDOG_INSTRUCTIONS = 200_000     # stands in for the cycle limit, far above any program
 MASK64 = (1 << 64) - 1
 
 
@@ -70,7 +71,7 @@ class Engine:
     registers. Packets are handed in as a list and handed back through `outputs`."""
 
     def __init__(self, number, firmware, accelerator, result_slots=8, next_policy="always",
-                 seed=0, watchdog_instructions=200_000, timing=None):
+                 seed=0, watchdog_instructions=WATCHDOG_INSTRUCTIONS, timing=None):
         self.number = number
         self.firmware = firmware
         self.accelerator = accelerator
@@ -279,7 +280,8 @@ class Engine:
                 if taken:
                     timing.add("taken", 2)
             previous = ins
-            if self.work is not None and self.packet_instructions > self.watchdog_instructions:
+            if self.watchdog_instructions and self.work is not None \
+                    and self.packet_instructions > self.watchdog_instructions:
                 self.errors.append(("watchdog", self.hart.pc, None,
                                     self.halves[self.work].packet[0]))
                 self.hand_back(True)

@@ -7,7 +7,7 @@ sys.dont_write_bytecode = True
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from engine import Engine, PACKET_WORDS  # noqa: E402
+from engine import Engine, PACKET_WORDS, WATCHDOG_INSTRUCTIONS  # noqa: E402
 from lookup import Accelerator, LookupConfig, LookupMemory  # noqa: E402
 
 ENGINES = 8
@@ -82,16 +82,18 @@ class ClusterResult:
 
 
 def run_cluster(firmware, memory, config, packets, result_slots=8, next_policy="always",
-                seed=0, engines=ENGINES):
+                seed=0, engines=ENGINES, watchdog=True):
     """Runs every header through the engine that the distributor gives it under saturated
-    input (header k to engine k mod 8) and returns the headers in arrival order."""
+    input (header k to engine k mod 8) and returns the headers in arrival order. With
+    watchdog False no packet is ever handed back for running too long."""
     accelerator = Accelerator(memory, config)
     models = []
     for number in range(engines):
         own = [(index, index % SEQUENCE_NUMBERS, packets[index])
                for index in range(number, len(packets), engines)]
         engine = Engine(number, firmware, accelerator, result_slots=result_slots,
-                        next_policy=next_policy, seed=seed * 131 + number)
+                        next_policy=next_policy, seed=seed * 131 + number,
+                        watchdog_instructions=WATCHDOG_INSTRUCTIONS if watchdog else None)
         engine.run(own)
         models.append(engine)
     outputs = {}

@@ -389,12 +389,12 @@ def check_windows(engines):
 
 
 def run_checked(name, program, tables, headers, result_slots, reference=None,
-                expect_errors=None):
+                expect_errors=None, watchdog=True):
     packets = [words_from_header(descriptor, data) for descriptor, data in headers]
     results = []
     for policy, seed in (("always", 0), ("never", 0), ("random", 1), ("random", 2)):
         results.append(run_cluster(program, tables.memory, tables.config, packets,
-                                   result_slots, policy, seed))
+                                   result_slots, policy, seed, watchdog=watchdog))
     first = results[0]
     for other in results[1:]:
         assert [strip(p) for p in other.packets] == [strip(p) for p in first.packets], \
@@ -510,9 +510,11 @@ def main():
     write_set(folder, "mixed", packets, result)
     summary.append(("mixed", len(packets), result.requests))
 
+    # The bench runs the ISA program with WATCHDOG_LIMIT at 0, because on cold lines it
+    # runs far past the reset limit, so no header of this set may come back with an error.
     headers = isa_headers(maker, 8)
     packets, result = run_checked("isa", programs["firmware_isa"], tables, headers,
-                                  arguments.slots)
+                                  arguments.slots, watchdog=False)
     write_set(folder, "isa", packets, result)
     summary.append(("isa", len(packets), result.requests))
 
