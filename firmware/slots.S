@@ -9,6 +9,7 @@
         .equ    KEY2, 0x08
         .equ    KEY3, 0x0C
         .equ    LAUNCH, 0x10
+        .equ    PENDING, 0x14
         .equ    RESULT, 0x100
         .equ    LAST_SLOT, RESULT_SLOTS - 1
         .equ    LAST_RESULT, RESULT + 16 * LAST_SLOT
@@ -26,6 +27,19 @@
         .equ    ADDRESS6, 8 + 16            # IPv6 bits 127:64 as a little-endian doubleword
         .equ    HASH_KEY, 8 + 24            # 16 key bytes in key order
         .equ    OUT, 8                      # results overwrite the header from byte 0
+        .equ    SIGNATURE, OUT + 60
+
+        # 2001:db8:1:2345::/64 of the test tables, a walk over all seven levels
+        .equ    DEEP_ROUTE6_LOW, 0x00012345
+        .equ    DEEP_ROUTE6_HIGH, 0x20010db8
+
+        # s11 = rotate_left(s11, 5) ^ value
+        .macro  FOLD value
+        slli    t6, s11, 5
+        srli    s11, s11, 27
+        or      s11, s11, t6
+        xor     s11, s11, \value
+        .endm
 
         # Direct read of table word (\index & 63) into slot \slot.
         .macro  DIRECT slot, index
@@ -75,8 +89,13 @@ first_launched:
         lw      s8, LAST_RESULT + 12(s1)
 
 # SECOND LAUNCH TO A PENDING SLOT
+        # The second launch waits for the first result and is released by it, so the
+        # two meet on slot 0. Slot 0 must read pending until the second result is in.
+        li      s11, 0
         DIRECT  0, a0
         DIRECT  0, a1
+        lw      t0, PENDING(s1)
+        FOLD    t0
         lw      t1, RESULT + 0(s1)
         lw      t2, RESULT + 4(s1)
         lw      t3, RESULT + 8(s1)
@@ -85,6 +104,8 @@ first_launched:
         sw      t2, OUT + 4(s0)
         sw      t3, OUT + 8(s0)
         sw      t4, OUT + 12(s0)
+        lw      t0, PENDING(s1)
+        FOLD    t0
 
 # EVERY SLOT PENDING, READ BACK IN REVERSE
         li      t2, 0
@@ -150,6 +171,36 @@ read_all:
         sw      t4, OUT + 48(s0)
         sw      s7, OUT + 52(s0)
         sw      s8, OUT + 56(s0)
+
+# HELD LOAD PASSED BY ANOTHER SLOT'S RETURN
+        # Slot 5's direct read returns long before slot 4's seven-level walk, while
+        # the load from slot 4 waits, and must not release it.
+        li      t0, DEEP_ROUTE6_LOW
+        sw      t0, KEY0(s1)
+        li      t0, DEEP_ROUTE6_HIGH
+        sw      t0, KEY1(s1)
+        li      t0, OP_IPV6 + 4
+        sw      t0, LAUNCH(s1)
+        DIRECT  5, a2
+        lw      t1, RESULT + 64 + 0(s1)
+        lw      t2, RESULT + 64 + 8(s1)
+        lw      t3, RESULT + 80 + 4(s1)
+        FOLD    t1
+        FOLD    t2
+        FOLD    t3
+
+# KEY READ-BACK
+        lw      t1, KEY0(s1)
+        lw      t2, KEY1(s1)
+        lw      t3, KEY2(s1)
+        lw      t4, KEY3(s1)
+        FOLD    t1
+        FOLD    t2
+        FOLD    t3
+        FOLD    t4
+        lw      t0, PENDING(s1)
+        FOLD    t0
+        sw      s11, SIGNATURE(s0)
 
 # NEXT PACKET'S FIRST READ BEFORE DONE
         lw      t0, STATUS(s2)

@@ -23,6 +23,7 @@ HALF_WORDS = 256
 PACKET_WORDS = 9
 ERROR_BIT = 1 << 63
 WATCHDOG_INSTRUCTIONS = 200_000     # stands in for the cycle limit, far above any program
+SURELY_PENDING = 3                  # instructions after a launch, far less than a lookup's round trip
 MASK64 = (1 << 64) - 1
 
 
@@ -89,6 +90,8 @@ class Engine:
         self.keys = [0, 0, 0, 0]
         self.slots = [0] * result_slots
         self.slot_ready = [0] * result_slots
+        self.launched_at = [0] * result_slots
+        self.collected = [True] * result_slots
         self.credit_ready = 0
         self.outputs = []
         self.errors = []
@@ -174,6 +177,7 @@ class Engine:
             return self.pending_mask()
         if RESULT_BASE <= address < RESULT_BASE + 16 * self.result_slots:
             slot = (address - RESULT_BASE) >> 4
+            self.collected[slot] = True
             if self.timing and self.slot_ready[slot] > self.timing.cycle:
                 self.timing.add("slot_wait", self.slot_ready[slot] - self.timing.cycle)
             return (self.slots[slot] >> (32 * ((address >> 2) & 3))) & MASK32
@@ -218,12 +222,21 @@ class Engine:
     # LOOKUP PORT
 
     def pending_mask(self):
-        if not self.timing:
-            return 0
+        """Without timing a slot is known to be pending just after its launch and known to
+        be idle once a load has waited for its result. In between its bit is drawn at
+        random, so that a program whose output depends on it fails the comparison
+        between the runs of different seeds."""
         mask = 0
-        for slot, ready in enumerate(self.slot_ready):
-            if ready > self.timing.cycle:
-                mask |= 1 << slot
+        for slot in range(self.result_slots):
+            if self.timing:
+                pending = self.slot_ready[slot] > self.timing.cycle
+            elif self.collected[slot]:
+                pending = False
+            elif self.instructions - self.launched_at[slot] <= SURELY_PENDING:
+                pending = True
+            else:
+                pending = self.random.random() < 0.5
+            mask |= int(pending) << slot
         return mask
 
     def launch(self, slot, op, pc):
@@ -233,6 +246,8 @@ class Engine:
         data, addresses = self.accelerator.run(op, key)
         self.lookups.append((op, key, len(addresses)))
         self.slots[slot] = data
+        self.launched_at[slot] = self.instructions
+        self.collected[slot] = False
         if self.timing:
             timing = self.timing
             start = max(timing.cycle, self.slot_ready[slot], self.credit_ready)

@@ -366,6 +366,8 @@ def slot_headers(maker, tables, count):
     for index in range(count):
         data = bytearray(rng.randrange(256) for _ in range(64))
         data[0:8] = bytes(rng.randrange(64) for _ in range(8))
+        if data[1] == data[0]:
+            data[1] ^= 1                    # the two launches to slot 0 must read different words
         address4 = maker.ipv4_destination(miss=index == 5)
         data[8:12] = int(ipaddress.IPv4Address(address4)).to_bytes(4, "little")
         address6 = int(ipaddress.IPv6Address(maker.ipv6_destination(miss=index == 6))) >> 64
