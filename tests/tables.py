@@ -23,6 +23,7 @@ IPV4_WINDOW = (0x0A00, 0x0B00)      # 10.0.0.0/8
 IPV6_WINDOW = (0x2000, 0x2010)      # 2000::/12
 
 WATCHDOG_LIMIT_ERRORS = 0x400
+PAST_LAST_LEVEL = action(99, FORWARD)   # result of a walk that goes on past its last level
 
 # Every result holds the egress port in bits 15:0 and the descriptor's action flags (bits
 # 55:48) in bits 23:16. A label result also holds the outgoing label in bits 51:32. Hash keys
@@ -115,6 +116,18 @@ class Tables:
         for prefix, length, result in sorted(self.routes6, key=lambda route: route[1]):
             self.check_window(prefix >> 48, length, 16, IPV6_WINDOW)
             trie6.insert(prefix, length, result)
+
+        # Every last-level entry also has a child, whose entries all hold PAST_LAST_LEVEL,
+        # so a walk that goes on past its last level returns a route that no list holds.
+        past = allocator.take(16)
+        entry = PAST_LAST_LEVEL | (1 << 62)
+        self.memory.write_word(past, entry | (entry << 64))
+        for trie in (trie4, trie6):
+            deepest = sum(trie.strides[:-1])
+            for address, length in trie.lengths.items():
+                if length > deepest:
+                    entry = self.memory.read_lane(address) | (1 << 63) | ((past >> 4) << 32)
+                    self.memory.write_lane(address, entry)
         self.allocated_end = allocator.next
 
     @staticmethod
