@@ -13,7 +13,15 @@
         .equ    STATUS, 0x04
         .equ    ENGINE_ID, 0x08
         .equ    FORWARD, 0x10               # upper immediate of flag bit 48
-        .equ    CASES, 16
+        .equ    CASES, 33
+
+        # x6 = x11 op x11 with an encoding whose funct7 no RV32I instruction has
+        .macro  BAD_FUNCTION7 opcode, function7, function3
+        .word   (\function7 << 25) | (11 << 20) | (11 << 15) | (\function3 << 12) | (6 << 7) | \opcode
+        j       not_taken
+        .endm
+        .equ    OP, 0x33
+        .equ    OP_IMMEDIATE, 0x13
 
         .text
         .globl  _start
@@ -66,6 +74,33 @@ cases:
         j       instruction_load
         j       result_beyond_last
         j       status_store
+        .set    variant, 0
+        .rept   CASES - 16
+        j       function7_cases + 8 * variant
+        .set    variant, variant + 1
+        .endr
+
+# ILLEGAL FUNCT7 OF EVERY BIT
+        # Each bit set alone against both legal values, and the alternate value on
+        # functions and shifts that have no alternate form.
+function7_cases:
+        BAD_FUNCTION7 OP, 0x01, 0
+        BAD_FUNCTION7 OP, 0x02, 0
+        BAD_FUNCTION7 OP, 0x04, 0
+        BAD_FUNCTION7 OP, 0x08, 0
+        BAD_FUNCTION7 OP, 0x10, 0
+        BAD_FUNCTION7 OP, 0x40, 0
+        BAD_FUNCTION7 OP, 0x21, 0
+        BAD_FUNCTION7 OP, 0x22, 5
+        BAD_FUNCTION7 OP, 0x24, 0
+        BAD_FUNCTION7 OP, 0x28, 5
+        BAD_FUNCTION7 OP, 0x30, 0
+        BAD_FUNCTION7 OP, 0x60, 5
+        BAD_FUNCTION7 OP, 0x20, 1
+        BAD_FUNCTION7 OP, 0x20, 7
+        BAD_FUNCTION7 OP_IMMEDIATE, 0x20, 1
+        BAD_FUNCTION7 OP_IMMEDIATE, 0x22, 5
+        BAD_FUNCTION7 OP_IMMEDIATE, 0x01, 5
 
 normal:
         j       hand_back

@@ -335,7 +335,8 @@ def isa_headers(maker, count):
 
 # Selector in header byte 0x30 of the error program. The two endless loops come last, so no
 # header ever waits in an engine behind one, and every result stays independent of timing.
-ERROR_SELECTORS = (0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 7, 7)
+# Selectors 16 to 32 are R-type and shift encodings with a funct7 that RV32I does not have.
+ERROR_SELECTORS = (0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15) + tuple(range(16, 33)) + (7, 7)
 ERROR_CAUSES = {
     1: "ecall", 2: "ebreak", 3: "illegal instruction", 4: "misaligned load",
     5: "store to an unmapped or read-only address", 6: "load from an unmapped address",
@@ -344,13 +345,17 @@ ERROR_CAUSES = {
     12: "misaligned fetch", 13: "load from an unmapped address",
     14: "load from an unmapped address", 15: "store to an unmapped or read-only address",
 }
+ERROR_CAUSES.update({selector: "illegal instruction" for selector in range(16, 33)})
 ERROR_SELECTOR_BYTE = 0x30
 
 
 def error_headers(maker):
+    # Headers past the first 16 draw from a generator of their own, which leaves the sets
+    # made after this one as they were before the set grew.
+    extra = HeaderMaker(random.Random(SEED + len(ERROR_SELECTORS)), maker.tables)
     headers = []
-    for selector in ERROR_SELECTORS:
-        descriptor, data = maker.ipv4()
+    for position, selector in enumerate(ERROR_SELECTORS):
+        descriptor, data = (maker if position < 16 else extra).ipv4()
         data = bytearray(data)
         data[ERROR_SELECTOR_BYTE] = selector
         headers.append((descriptor, bytes(data)))
