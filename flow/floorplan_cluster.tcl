@@ -108,11 +108,28 @@ set spine_top $north_y
 set middle [expr {$die_width / 2.0}]
 
 # ROWS AND TAPS
-# Tap cells also close every row piece, so the short rows in the channels get taps.
+# A cell in a channel or a margin reaches the spine only through the
+# channel's vertical tracks or over an engine on M7. So the channels carry
+# wires alone, and the margins keep rows only at the middle, under the north
+# and south pins. Tap cells also close every row piece.
 set halo [setting MACRO_HALO 1.0]
-cut_rows -halo_width_x $halo -halo_width_y $halo
+set margin_reach [setting MARGIN_ROW_REACH 70]
+set row_start [expr {$core_margin_x + max(0, round(($middle - $margin_reach - $core_margin_x) / $site_width)) * $site_width}]
+set row_sites [expr {int(floor((min($middle + $margin_reach, $die_width - $core_margin_x) - $row_start) / $site_width + 1e-6))}]
+foreach row [$block getRows] {
+    set low [dbu [[$row getBBox] yMin]]
+    if {$low > $south_y - $halo - $row_height && $low < $north_y + $engine_height + $halo} {
+        continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [um $row_start] [um $low] $orient HORIZONTAL $row_sites [um $site_width]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $channel
 tapcell -distance [setting TAPCELL_DISTANCE 25] -tapcell_master TAPCELL_ASAP7_75t_L \
-    -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
+    -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo -row_min_width $channel
 
 # ROUTING OVER THE ENGINES
 # The top crosses an engine only on M7. M1 to M6 are blocked over each engine,
@@ -137,85 +154,7 @@ foreach inst $engines {
     }
 }
 
-# UNIT REGIONS
-# Each top unit is held to the part of the die that its ports and engine pins
-# pull it to. Other cells may share the regions, and buffers join none.
-proc region_members {patterns} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set name [$inst getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend found $inst
-                break
-            }
-        }
-    }
-    return $found
-}
-
-proc unit_region {name patterns boxes} {
-    set members [region_members $patterns]
-    if {![llength $members]} {
-        error "floorplan: no cell matches the $name patterns $patterns"
-    }
-    set region [odb::dbRegion_create [ord::get_db_block] $name]
-    $region setRegionType INCLUSIVE
-    foreach box $boxes {
-        lassign $box lx ly ux uy
-        odb::dbBox_create $region [um $lx] [um $ly] [um $ux] [um $uy]
-    }
-    foreach inst $members {
-        $region addInst $inst
-    }
-    puts $::sizing [format "region %-12s %5d cells in %s" $name [llength $members] $boxes]
-}
-
-set sizing [open $reports/2_floorplan_sizing.rpt w]
-set core_lx $core_margin_x
-set core_ly $core_margin_y
-set core_ux [expr {$die_width - $core_margin_x}]
-set core_uy [expr {$die_height - $core_margin_y}]
-set west_edge [lindex $columns 0]
-set east_edge [expr {[lindex $columns 3] + $engine_width}]
-set reach [setting END_UNIT_REACH 0.5]
-
-# Distributor in the west end region and the first half column of the spine, by header_in.
-unit_region distributor [setting DISTRIBUTOR_CELLS {u_distributor[./]*}] [list \
-    [list $core_lx $core_ly [expr {$west_edge - $halo}] $core_uy] \
-    [list $core_lx $spine_bottom [expr {$west_edge + $reach * $engine_width}] $spine_top]]
-
-# Completion unit in the east end region and the last half column, by header_out.
-unit_region completion [setting COMPLETION_CELLS {u_completion[./]*}] [list \
-    [list [expr {$east_edge + $halo}] $core_ly $core_ux $core_uy] \
-    [list [expr {$east_edge - $reach * $engine_width}] $spine_bottom $core_ux $spine_top]]
-
-# Mid-spine registers of the load and unload buses at the middle of the spine,
-# halfway between the distributor and the completion unit.
-set spine_reach [setting SPINE_UNIT_REACH 25]
-unit_region spine [setting SPINE_CELLS {u_spine[./]*}] [list \
-    [list [expr {$middle - $spine_reach}] $spine_bottom [expr {$middle + $spine_reach}] $spine_top]]
-
-# Lookup accelerator and refill arbiter along the middle of the spine, under
-# the north pins and within reach of every engine's return pins.
-set middle_reach [setting MIDDLE_UNIT_REACH 100]
-unit_region middle [setting MIDDLE_CELLS {u_lookup[./]* u_refill[./]*}] [list \
-    [list [expr {$middle - $middle_reach}] $spine_bottom [expr {$middle + $middle_reach}] $spine_top]]
-
-# APB block and reset synchronizer in the middle channel of the south row and
-# the south margin beside it, where the clock and the APB pins are. The APB
-# block's core side may also take the lower half of the spine's middle, next
-# to the units whose events it counts.
-set middle_channel [list [expr {[lindex $columns 1] + $engine_width + $halo}] [expr {[lindex $columns 2] - $halo}]]
-set south_reach [setting SOUTH_UNIT_REACH 40]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
-unit_region south [setting SOUTH_CELLS {u_apb[./]* u_reset_sync[./]*}] [list \
-    [list [lindex $middle_channel 0] $core_ly [lindex $middle_channel 1] $spine_bottom] \
-    [list [expr {$middle - $south_reach}] $core_ly [expr {$middle + $south_reach}] [expr {$south_y - $halo}]] \
-    [list [expr {$middle - $south_reach}] $spine_bottom [expr {$middle + $south_reach}] $spine_middle]]
 
 # PINS
 # Header in on the west edge and header out on the east edge, both across the
@@ -327,7 +266,7 @@ if {[llength $unplaced]} {
 }
 
 # OUTLINE REPORT
-set_layer_range
+set sizing [open $reports/2_floorplan_sizing.rpt w]
 puts $sizing [format "engine                %8.3f x %7.3f um" $engine_width $engine_height]
 puts $sizing [format "least die             %8.3f x %7.3f um" $least_width $least_height]
 puts $sizing [format "die                   %8.3f x %7.3f um, ratio %.4f" $die_width $die_height [expr {$die_width / $die_height}]]

@@ -46,21 +46,12 @@ PIN_LAYER_VERTICAL := M5
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 TAPCELL_DISTANCE := 25
-
-# Cells of each top unit, by instance name, for its placement region, and
-# how far each middle region reaches either way from the die's middle.
-DISTRIBUTOR_CELLS := u_header_in_slice[./]* u_distributor[./]*
-COMPLETION_CELLS := u_completion[./]* u_header_out_slice[./]*
-SPINE_CELLS := u_spine[./]*
-MIDDLE_CELLS := u_lookup[./]* u_refill[./]*
-SOUTH_CELLS := u_apb[./]* u_reset_sync[./]*
-SPINE_UNIT_REACH := 25
-MIDDLE_UNIT_REACH := 100
-SOUTH_UNIT_REACH := 40
+# Rows in the north and south margins reach this far either side of the middle.
+MARGIN_ROW_REACH := 70
 
 # POWER GRID
-# M7 straps at a pitch below the channels' row width, M8 and M9 at an eighth
-# of the bump pitch.
+# M7 straps at the engine's own M6 pitch, M8 and M9 at an eighth of the bump
+# pitch.
 PDN_TCL := flow/pdn_cluster.tcl
 PDN_M7_PITCH := 5.4
 PDN_M7_WIDTH := 0.544
@@ -86,8 +77,7 @@ SCAN_EXCLUDE_MODULES := npc_sync npc_reset_sync
 FLOW_SETTINGS := VERILOG_FILES MACROS EXTRA_LEFS EXTRA_LIBS_SS SYNTH_PARAMETERS CLOCK_GATE_CELL DONT_USE_CELLS \
     CORE_ASPECT_RATIO END_REGION CHANNEL_WIDTH CHANNEL_LIMIT EDGE_MARGIN SPINE_HEIGHT MACRO_HALO \
     SOUTH_ENGINES NORTH_ENGINES PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-    TAPCELL_DISTANCE DISTRIBUTOR_CELLS COMPLETION_CELLS SPINE_CELLS MIDDLE_CELLS SOUTH_CELLS SPINE_UNIT_REACH \
-    MIDDLE_UNIT_REACH SOUTH_UNIT_REACH PDN_M7_PITCH PDN_M7_WIDTH PDN_MESH_WIDTH BUMP_PITCH BUMP_PAD \
+    TAPCELL_DISTANCE MARGIN_ROW_REACH PDN_M7_PITCH PDN_M7_WIDTH PDN_MESH_WIDTH BUMP_PITCH BUMP_PAD \
     PLACE_DENSITY CLOCK_LATENCY_PS SPARE_FRACTION PORT_BUFFER_CELL SCAN_CHAINS SCAN_CLOCK_CHAINS \
     SCAN_EXCLUDE_MODULES
 export $(FLOW_SETTINGS)

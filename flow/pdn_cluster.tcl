@@ -33,12 +33,12 @@ for {set column 0} {$column <= $bump_columns} {incr column} {
 }
 
 # CORE GRID
-# M1 and M2 rails along the rows of the spine, channels, margins and end
-# regions are tied straight up to M7 straps, which also cross every engine.
-# The M7 pitch is below the width of a channel's rows, so every row piece
-# meets straps of both nets. M8 and M9 form the mesh under the bumps. Their
-# pitch is an eighth of the bump pitch, placed so that three straps of a
-# bump's own net run under every pad.
+# M1 and M2 rails along the rows of the spine, the end regions and the middle
+# of the margins are tied straight up to M7 straps, which also cross every
+# engine. The M7 pitch is below the narrowest row piece, so every piece meets
+# straps of both nets. M8 and M9 form the mesh under the bumps. Their pitch is
+# an eighth of the bump pitch, placed so that three straps of a bump's own net
+# run under every pad.
 set m7_pitch [setting PDN_M7_PITCH 5.4]
 set m7_width [setting PDN_M7_WIDTH 0.544]
 set mesh_pitch [expr {$bump_pitch / 8.0}]

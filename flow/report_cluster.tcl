@@ -55,6 +55,32 @@ puts $report "nets across the cut with a pin in the spine's rows  $crossing"
 puts $report "nets across the cut outside them                    $beside"
 close $report
 
+# UNIT PLACES
+# Where the registers of each top unit came to stand. The pins and the engines
+# draw the distributor to the west end, the completion unit to the east end,
+# the mid-spine registers, lookup accelerator and refill arbiter to the middle
+# and the APB block to the south middle.
+set units {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || ![regexp {^(u_[a-z_]+)[./]} [$inst getName] -> unit]} {
+        continue
+    }
+    lassign [instance_location $inst] x y
+    dict lappend units $unit [list $x $y]
+}
+set report [open $reports/7_detail_place_units.rpt w]
+puts $report [format "%-20s %9s %9s %9s %19s" unit registers "x mean" "y mean" "x from 10% to 90%"]
+foreach unit [lsort [dict keys $units]] {
+    set places [dict get $units $unit]
+    set xs [lsort -real [lmap place $places { lindex $place 0 }]]
+    set count [llength $places]
+    set mean_x [expr {[tcl::mathop::+ {*}$xs] / $count}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / $count}]
+    puts $report [format "%-20s %9d %9.1f %9.1f %9.1f %9.1f" $unit $count $mean_x $mean_y \
+        [lindex $xs [expr {$count / 10}]] [lindex $xs [expr {$count * 9 / 10}]]]
+}
+puts $report ""
+
 # WORST SLACK BETWEEN UNITS
 # Failing endpoints grouped by the top-level instance or port at each end.
 set pairs {}
@@ -69,7 +95,6 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
         dict set pairs "$from $to" [list $slack 1]
     }
 }
-set report [open $reports/7_detail_place_units.rpt w]
 puts $report [format "%-22s %-22s %10s %9s" from to "worst ps" endpoints]
 foreach {key value} [lsort -stride 2 -real -index {1 0} $pairs] {
     puts $report [format "%-22s %-22s %10.1f %9d" {*}$key {*}$value]
