@@ -153,8 +153,8 @@ the specification, and each row names the test or run that covers it.
      - 16 contexts (4-bit tag), sized from about 9 in flight at 16 cycles.
        A context keeps only the key bits its operation uses. The RTL's
        contexts are 169 bits, 2,704 flops in all.
-     - The cluster's first synthesis against its estimate, in the run
-       records.
+     - The cluster's first synthesis: 17,610 cells of its own against
+       17,000 planned, with 7,983 registers.
    * - DR-15
      - minor
      - One key per bucket left about 11.5% of keys uninstallable at 25% load,

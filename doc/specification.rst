@@ -16,20 +16,22 @@ shared units and the wiring between them. The process is ASAP7 with the
 platform's fakeram macros, closed at 900 MHz in the SS corner (0.63 V,
 100 C).
 
-========== ============= ============================= ======= =========== =======
-Level      RTL top       Contents                      Planned First       Routed
+========== ============= ============================= ======= =========== ================
+Level      RTL top       Contents                      Planned First       Laid out
                                                                synthesis
-========== ============= ============================= ======= =========== =======
-partition  npc_engine    RV32I pipeline, cache,        26,000  10,614      13,498
+========== ============= ============================= ======= =========== ================
+partition  npc_engine    RV32I pipeline, cache,        26,000  10,614      13,498 (routed)
                          scratchpad, lookup port,
                          4 SRAMs, placed 8 times
-top        npc_cluster   distributor, completion,      17,000
+top        npc_cluster   distributor, completion,      17,000  17,610      31,089 (placed)
                          lookup, refill, APB, wiring
-========== ============= ============================= ======= =========== =======
+========== ============= ============================= ======= =========== ================
 
 The planned counts were estimates. The engine's first synthesis came to
 about 40% of its plan, which sets its outline by the height of its tallest
-SRAM rather than by utilization (see Floorplan). The ports, registers and
+SRAM rather than by utilization (see Floorplan). The top came to its plan,
+and its placement then added about 12,700 repair buffers, most of them on
+the long wires of the spine. Counts exclude taps and fill. The ports, registers and
 formats are specified in *Suleja-NPC interfaces*, and what chip integration
 must provide is in *Suleja-NPC integration notes*.
 
@@ -650,7 +652,11 @@ spine                            52             52.38
 ================================ ============== =========================
 
 The engines take 63% of the die. The south row is placed R0 and the north
-row MX, so every engine's pin edge faces the spine.
+row MX, so every engine's pin edge faces the spine. A cell in a channel or
+a margin could reach the spine only through the channel's vertical tracks
+or over an engine on M7, so the channels carry wires alone and the margins
+have rows only within 70 um of the middle, under the north and south pins.
+The top's units are placed by their pins, not fenced into regions.
 
 - The distributor sits at the west end of the spine next to header_in and
   the completion unit at the east end next to header_out.
@@ -707,12 +713,17 @@ scan chains of four engines                         32
 total                                               about 1,450
 =================================================== ======
 
-The horizontal layers across the 52.38 um spine give 1,455 tracks on M2,
-1,091 on M4 and 818 on M6, 3,364 in all. The crossing uses 43% of them, or
-76% of M4 and M6 alone if M2 is left to the cells. Because the top's cells
-fill only a few percent of the spine, M2 is largely free. At the 36 um
-spine that an earlier outline gave there would have been 2,322 tracks
-(DR-10). Global route overflow at this cut is checked on the placed top.
+The horizontal layers across the 52.38 um spine give 1,359 tracks on M2
+(seven a row), 1,091 on M4 and 819 on M6, 3,269 in all, as the floorplan
+stage reports them. The estimate uses 44% of them, or 76% of M4 and M6
+alone. At the 36 um spine that an earlier outline gave there would have
+been about 2,300 tracks (DR-10).
+
+The placed top's spine report counts 1,753 nets across the cut at the
+middle, 1,675 of them with a pin in the spine's rows. That is more than the
+estimate, because placement spreads the lookup accelerator and the refill
+arbiter over 130 to 160 um around the middle. It is 54% of the
+tracks, and the top's global route showed no overflow.
 
 
 Clocks and timing budgets
@@ -849,21 +860,21 @@ sign-off power check on the workload's activity replaces it.
 Part                                    Power      Basis
 ======================================= ========== ==============================================
 SRAMs, 8 x (4.0 + 2 x 2.5 + 0.8) mW     78.4 mW    the stated per-macro figures
-clock, gated flops                      19 mW      35,300 flops, at most half clocked in a cycle
-data switching                          4.5 mW     125,000 cells, 0.1 toggle a cycle, 1 fF each
+clock, gated flops                      20 mW      37,300 flops, at most half clocked in a cycle
+data switching                          5 mW       139,000 cells, 0.1 toggle a cycle, 1 fF each
 leakage, SS 100 C                       3 mW       LVT 8 to 21 nW a cell, SLVT at 6 times that
-total                                   105 mW     about 0.17 A at 0.63 V
+total                                   106 mW     about 0.17 A at 0.63 V
 ======================================= ========== ==============================================
 
 The counts take the routed engine (13,498 cells, 3,662 flops, eight times)
-and the top's planned 17,000 cells with about 6,000 flops, most of them in
-the lookup contexts and the header buffers. A clocked flop costs about
-1.2 fJ a cycle, from the library's clock pin capacitance (0.46 fF) and
-internal energy (about 0.4 fJ an edge) of an LVT flop at SS, with a share
-of the tree. The leakage allows a quarter of the cells to be SLVT, the most
-the targets permit.
+and the placed top (31,089 cells, 8,005 flops, most of them in the lookup
+contexts and the header buffers). A clocked flop costs about 1.2 fJ a
+cycle, from the library's clock pin capacitance (0.46 fF) and internal
+energy (about 0.4 fJ an edge) of an LVT flop at SS, with a share of the
+tree. The leakage allows a quarter of the cells to be SLVT, the most the
+targets permit.
 
-Over the 625.05 x 250.02 um die this is about 0.67 W/mm2. The kit's own
+Over the 625.05 x 250.02 um die this is about 0.68 W/mm2. The kit's own
 measurement of a similar grid gave 2.7% at 1.6 W/mm2 with single-point
 bumps, so we expect about 1.1% at the top with single points and less with
 pad-sized feeds, inside the 2.5%. One engine draws about 12.6 mW, 78% of
