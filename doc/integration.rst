@@ -16,13 +16,13 @@ Memories
 Both memories must keep to this contract, which the cluster relies on to
 drop stale responses after a core reset:
 
-- every response (lookup word or refill beat) arrives within 64 cycles of
-  the cycle its request was taken;
-- exactly one lookup response arrives per request taken, with its tag;
-- lookup responses with the same tag arrive in request order, and those
-  with different tags may arrive in any order;
-- refill lines arrive in request order as four beats, beat 0 first;
-- neither response has a ready, so the memory must never hold a response
+- Every response (lookup word or refill beat) arrives within 64 cycles of
+  the cycle its request was taken.
+- Exactly one lookup response arrives per request taken, with its tag.
+- Lookup responses with the same tag arrive in request order. Those with
+  different tags may arrive in any order.
+- Refill lines arrive in request order as four beats, beat 0 first.
+- Neither response has a ready, so the memory must never hold a response
   back for the cluster.
 
 Both memories keep running through a core reset of the cluster. The cluster

@@ -85,10 +85,10 @@ response. A request transfers when lookup_req_valid and lookup_req_ready
 are both 1, and the cluster then holds address and tag steady while valid
 is 1. The memory must:
 
-- return exactly one response for every request taken, with the tag of the
-  request;
-- return every response within 64 cycles of taking its request;
-- return responses with the same tag in the order of their requests.
+- Return exactly one response for every request taken, with the tag of
+  the request.
+- Return every response within 64 cycles of taking its request.
+- Return responses with the same tag in the order of their requests.
   Responses with different tags may return in any order.
 
 There is no response ready, because a context is held for every tag in

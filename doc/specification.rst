@@ -628,13 +628,13 @@ The top is a 2.5:1 rectangle with two rows of four engines about a spine
 that runs west to east. The plan sized it for an engine of 138 x 92 um as
 630 x 252 um. The floorplan script builds it from the engine's outline:
 
-- the least width is two 24 um end regions, four engines and three 10 um
-  channels, and the least height two 8 um margins, two engines and a 52 um
-  spine, each margin and the spine rounded up to whole rows;
-- the die then grows in steps of two rows (0.54 um) by 25 sites (1.35 um),
-  which keep both sides on the grid at exactly 2.5:1, until it holds both;
-- extra width goes to the end regions and extra height to the spine;
-- the engine columns stand on a 0.432 um step, which holds both the site
+- The least width is two 24 um end regions, four engines and three 10 um
+  channels. The least height is two 8 um margins, two engines and a 52 um
+  spine, with each margin and the spine rounded up to whole rows.
+- The die then grows in steps of two rows (0.54 um) by 25 sites (1.35 um),
+  which keep both sides on the grid at exactly 2.5:1, until it holds both.
+- Extra width goes to the end regions and extra height to the spine.
+- The engine columns stand on a 0.432 um step, which holds both the site
   grid and the M5 pitch, so every engine's pins land on the top's M5
   tracks.
 
@@ -837,21 +837,23 @@ top      2.5%    15.8 mV
 total    3.0%    18.9 mV
 ======== ======= ========
 
-The grids are:
+The grids are built as follows.
 
-- engine: M1 and M2 rails along the rows, M5 straps and M6 straps above
-  them, which are the block's supply pins. The SRAMs' supply pins are M4
-  stripes across each macro, which denser M5 straps over the macro pick up;
-- top: M1 and M2 rails in the spine, channels, margins and end regions,
-  tied straight up to M7 straps at a 5.4 um pitch. The pitch is below the
-  width of a channel's rows, so every row piece meets straps of both nets.
-  The same M7 straps cross every engine and join its M6 pins;
-- top mesh: M8 and M9 straps 1.6 um wide at a 6.25 um pitch, an eighth of
-  the bump pitch, placed so that three straps of a bump's own net run under
-  its 16 um pad;
-- feeds: VDD and VSS bumps each on a 50 um grid, the VSS grid offset by
-  half a pitch both ways. Each bump feeds its net at a group of points on
-  the M9 straps under its pad.
+- The engine has M1 and M2 rails along the rows, with M5 straps and M6
+  straps above them. The M6 straps are the block's supply pins. The SRAMs'
+  supply pins are M4 stripes across each macro, which denser M5 straps over
+  the macro pick up.
+- The top has M1 and M2 rails along the rows of the spine, the end
+  regions and the middle of the margins, tied straight up to M7 straps at a
+  5.4 um pitch. The pitch is below the narrowest row piece, so every piece
+  meets straps of both nets. The same M7 straps cross every engine and join
+  its M6 pins.
+- The top's mesh is M8 and M9 straps 1.6 um wide at a 6.25 um pitch, an
+  eighth of the bump pitch, placed so that three straps of a bump's own net
+  run under its 16 um pad.
+- VDD and VSS bumps each stand on a 50 um grid, the VSS grid offset by half
+  a pitch both ways. Each bump feeds its net at a group of points on the M9
+  straps under its pad.
 
 The power estimate below sets the current. It is an estimate, and the
 sign-off power check on the workload's activity replaces it.
@@ -907,11 +909,11 @@ because each holds a latch.
 
 A script derives the update from the installed platform:
 
-- the wire capacitance in the layer values, the extraction rules and the
-  technology LEF, where the raised value is added as area capacitance so
-  that a reader of the LEF alone sees it;
-- the banned list of 62 cells, 26 flip-flops, 6 latches and 10 clock gates
-  in SLVT and 12 buffers and 8 inverters over the four flavours. Every
+- The wire capacitance is raised in the layer values, the extraction rules
+  and the technology LEF. In the LEF it is added as area capacitance, so
+  that a reader of the LEF alone sees it.
+- The banned list holds 62 cells, 26 flip-flops, 6 latches and 10 clock
+  gates in SLVT and 12 buffers and 8 inverters over the four flavours. Every
   SLVT flop, latch and clock gate is replaced by the LVT cell of the same
   name and footprint. Each buffer or inverter family (letter stem, function
   and any letter after the drive, in one flavour) loses its member with the
@@ -919,8 +921,8 @@ A script derives the update from the installed platform:
   within 2% of the weakest count as equal and the smallest is taken,
   because the hold buffers HB1 to HB4 share one output stage. In every
   flavour this bans BUFx2, BUFx4f, HB1xp67, INVxp33 and CKINVDCx5p33, which
-  are replaced by BUFx3, BUFx6f, HB2xp67, INVxp67 and CKINVDCx6p67;
-- the dont_use patterns for the list.
+  are replaced by BUFx3, BUFx6f, HB2xp67, INVxp67 and CKINVDCx6p67.
+- The dont_use patterns cover exactly the banned cells.
 
 A check holds the derived files to the update as stated.
 
@@ -934,14 +936,15 @@ removes BUFx2, the flow's hold buffer (DR-18).
 
 The ECO runs on the frozen engine and top databases:
 
-- swap every banned cell one for one, which costs nothing against the
-  change limit;
-- repair slew, capacitance, setup and hold on global routes of the updated
-  wires by sizing and buffering, removing no cell of the start;
-- legalize with every unchanged cell locked, reroute only the nets of
-  changed or moved cells, and fill;
-- fail on a moved SRAM, pin or partition, a banned cell left at any level,
-  or changes to 5% of a level's instances beyond the swaps.
+- Every banned cell is swapped one for one, which costs nothing against
+  the change limit.
+- Slew, capacitance, setup and hold are repaired on global routes of the
+  updated wires by sizing and buffering, and no cell of the start is
+  removed.
+- Cells are legalized with every unchanged cell locked, only the nets of
+  changed or moved cells are rerouted, and the gaps are filled.
+- The run fails on a moved SRAM, pin or partition, a banned cell left at
+  any level, or changes to 5% of a level's instances beyond the swaps.
 
 Spare cells, about 0.5% of the instances, are spread in each level after
 global placement for later functional changes. The ECO has its own sign-off
