@@ -13,8 +13,8 @@ rows in *Suleja-NPC packet-engine cluster*, section Floorplan.
 Memories
 --------
 
-Both memories must keep to this contract, which the cluster relies on to
-drop stale responses after a core reset:
+Both memories must keep to these rules, which the cluster relies on to
+drop stale responses after a core reset.
 
 - Every response (lookup word or refill beat) arrives within 64 cycles of
   the cycle its request was taken.
