@@ -61,8 +61,20 @@ ECO_MAX_CHANGE_PERCENT ?= 5
 ECO_SETTINGS := ECO_START=$(ECO_START) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
     ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_MAX_CHANGE_PERCENT=$(ECO_MAX_CHANGE_PERCENT)
 
-eco: kit-update
-	@$(call stage,12_eco,$(RESULTS)/12_eco.odb $(RESULTS)/12_eco.def $(RESULTS)/12_eco.v,$(RESULTS)/$(ECO_START).odb $(SDC_FUNC) eco/eco.tcl $(KIT_UPDATE_OUTPUTS)) \
+# At the top the engines are timed by the views of their own ECO.
+ifeq ($(DESIGN),npc_cluster)
+ECO_ENGINE_VIEWS := $(BUILD)/npc_engine/eco_views
+eco_engine_views = $(subst $(BUILD)/npc_engine/npc_engine,$(ECO_ENGINE_VIEWS)/npc_engine,$(1))
+ECO_SETTINGS += LIB_FILES_SS="$(call eco_engine_views,$(LIB_FILES_SS))" \
+    LIB_FILES_FF="$(call eco_engine_views,$(LIB_FILES_FF))" LIB_FILES_TT="$(call eco_engine_views,$(LIB_FILES_TT))"
+ECO_INPUTS := $(ECO_ENGINE_VIEWS)/npc_engine_ss.lib $(ECO_ENGINE_VIEWS)/npc_engine_ff.lib
+
+$(ECO_INPUTS):
+	$(MAKE) --no-print-directory DESIGN=npc_engine eco-abstract eco-gds
+endif
+
+eco: kit-update final $(ECO_INPUTS)
+	@$(call stage,12_eco,$(RESULTS)/12_eco.odb $(RESULTS)/12_eco.def $(RESULTS)/12_eco.v,$(RESULTS)/$(ECO_START).odb $(SDC_FUNC) eco/eco.tcl $(KIT_UPDATE_OUTPUTS) $(ECO_INPUTS)) \
 	    env $(ECO_SETTINGS) $(PNR_CMD) eco/eco.tcl
 
 eco-gds: eco
