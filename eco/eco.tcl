@@ -9,11 +9,8 @@ set db [ord::get_db]
 # UPDATED KIT
 # Every step from here on times with the raised capacitance and keeps to the
 # banned list as well as the flow's own.
-proc use_updated_wires {} {
-    source $::kit_update/setRC.tcl
-    set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER M5]
-}
-use_updated_wires
+source $kit_update/setRC.tcl
+set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER M5]
 set rules $kit_update/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 

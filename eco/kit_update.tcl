@@ -113,13 +113,6 @@ foreach liberty [glob $kit/lib/NLDM/*_SS_*.lib*] {
     close $handle
 }
 
-proc flavour_of {cell} {
-    if {![regexp {_ASAP7_75t_([A-Z]+)$} $cell -> flavour]} {
-        error "cell $cell has no flavour suffix"
-    }
-    return $flavour
-}
-
 # BANNED SEQUENTIAL CELLS
 # Each SLVT flop, latch and clock gate is replaced by the LVT cell of the same
 # name, which has the same footprint and pins.
@@ -132,7 +125,7 @@ foreach cell [get_lib_cells */*] {
     dict set all_cells [get_name $cell] 1
 }
 foreach cell [lsort [dict keys $kinds]] {
-    if {[flavour_of $cell] ne "SL"} {
+    if {![string match *_ASAP7_75t_SL $cell]} {
         continue
     }
     set replacement [regsub {_SL$} $cell _L]
