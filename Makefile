@@ -214,3 +214,4 @@ clean:
 	rm -rf $(RESULTS)
 
 endif
+include eco/eco.mk
