@@ -89,8 +89,8 @@ first_launched:
         lw      s8, LAST_RESULT + 12(s1)
 
 # SECOND LAUNCH TO A PENDING SLOT
-        # The second launch waits for the first result and is released by it, so the
-        # two meet on slot 0. Slot 0 must read pending until the second result is in.
+        # Case "launch meets return": the second launch waits for the first result and
+        # is released by it on slot 0, which must read pending until the second result is in.
         li      s11, 0
         DIRECT  0, a0
         DIRECT  0, a1
@@ -141,6 +141,7 @@ read_all:
         sw      t1, OUT + 20(s0)
 
 # LOADS RIGHT BEHIND THEIR LAUNCH
+        # Case "return releases a held load", with an older result in each slot
         sw      a6, KEY0(s1)
         sw      a7, KEY1(s1)
         sw      s5, KEY2(s1)
@@ -173,8 +174,9 @@ read_all:
         sw      s8, OUT + 56(s0)
 
 # HELD LOAD PASSED BY ANOTHER SLOT'S RETURN
-        # Slot 5's direct read returns long before slot 4's seven-level walk, while
-        # the load from slot 4 waits, and must not release it.
+        # Case "return releases a held load", second part: slot 5's direct read returns
+        # long before slot 4's seven-level walk, while the load from slot 4 waits, and
+        # must not release it.
         li      t0, DEEP_ROUTE6_LOW
         sw      t0, KEY0(s1)
         li      t0, DEEP_ROUTE6_HIGH

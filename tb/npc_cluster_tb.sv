@@ -3,6 +3,7 @@
 module npc_cluster_tb;
 
     localparam int MAX_HEADERS = 256;
+    localparam int MAX_ITEMS = 512;
     localparam logic [63:0] DESC_MASK = ~(64'h7 << 56);     // engine number, written by the firmware
 
     // APB REGISTERS
@@ -143,7 +144,9 @@ module npc_cluster_tb;
 
     logic source_enable = 1'b0;
     logic source_hold = 1'b0;
+    int   source_item_limit = MAX_ITEMS;
     logic sink_hold = 1'b0;
+    logic sink_stop = 1'b0;
     logic core_reset_acted = 1'b0;     // a clock edge has passed with rst_n asserted
 
     // TESTBENCH COMPONENTS
@@ -156,7 +159,7 @@ module npc_cluster_tb;
     int          source_taken_first_cycle;
     int          source_pending;
 
-    npc_tb_header_source #(.MAX_HEADERS(MAX_HEADERS)) source (
+    npc_tb_header_source #(.MAX_HEADERS(MAX_HEADERS), .MAX_ITEMS(MAX_ITEMS)) source (
         .clk               (clk),
         .valid             (header_in_valid),
         .ready             (header_in_ready),
@@ -165,6 +168,7 @@ module npc_cluster_tb;
         .last              (header_in_last),
         .enable            (source_enable),
         .hold_mid          (source_hold),
+        .item_limit        (source_item_limit),
         .gap_min           (gap_min),
         .gap_max           (gap_max),
         .held              (source_held),
@@ -195,6 +199,7 @@ module npc_cluster_tb;
         .checking         (core_reset_acted),
         .ready_mode       (sink_mode),
         .hold_mid         (sink_hold),
+        .stop             (sink_stop),
         .held             (sink_held),
         .done             (sink_done),
         .done_desc        (sink_done_desc),
@@ -748,12 +753,18 @@ module npc_cluster_tb;
 
     // BEFORE TRAFFIC
 
+    // Headers kept back for the directed cases after the main traffic are queued there.
     task automatic queue_headers();
         int lengths [0:4] = '{2, 1, 6, 3, 5};
-        int places [0:4] = '{3, 10, 17, 25, 40};
+        int places [0:4] = '{3, 10, 17, 25, 33};
         int fragment = 0;
+        int count = expected_count;
 
-        for (int header = 0; header < expected_count; header++) begin
+        if (test == "reset_core")
+            count = expected_count - BOUND_HEADERS;
+        if (test == "malformed")
+            count = expected_count - SPACED_HEADERS - CREDIT_HEADERS;
+        for (int header = 0; header < count; header++) begin
             if (test == "malformed" && fragment < 5 && header == places[fragment]) begin
                 source.push_fragment(lengths[fragment]);
                 fragment++;
@@ -817,16 +828,42 @@ module npc_cluster_tb;
     // DURING TRAFFIC
 
     // Only engine 0 takes new load credits at first, so every lookup of the
-    // early headers comes from one requester. Engines 1 to 7 hold one credit each from reset.
+    // early headers comes from one requester. Engines 1 to 7 hold one credit each
+    // from reset, which the first headers use up, so the headers of the two
+    // directed cases that follow all run on engine 0.
     localparam int SINGLE_REQUESTER_HEADERS = 12;
+    localparam int BOTH_HALVES_HEADERS = 3;
+    localparam int ONE_ENGINE_HEADERS = SINGLE_REQUESTER_HEADERS + BOTH_HALVES_HEADERS + 1;
+    localparam int UNLOAD_WAIT_CYCLES = 1500;      // far longer than three headers take on one engine
 
     task automatic single_requester_phase();
-        while (headers_taken < SINGLE_REQUESTER_HEADERS)
-            @(posedge clk);
-        source_enable = 1'b0;
+        int held = SINGLE_REQUESTER_HEADERS + BOTH_HALVES_HEADERS;
+
         wait_for_outputs(SINGLE_REQUESTER_HEADERS);
+
+        // Case "both halves unloading": the first header waits in the completion
+        // unit, so the other two are handed back into both halves and wait there.
+        sink_stop = 1'b1;
+        source_item_limit = held;
+        while (headers_taken < held)
+            @(posedge clk);
+        wait_cycles(UNLOAD_WAIT_CYCLES);
+        if (out_count != SINGLE_REQUESTER_HEADERS)
+            fail($sformatf("%0d headers out while header_out_ready was held low", out_count - SINGLE_REQUESTER_HEADERS));
+        sink_stop = 1'b0;
+        wait_for_outputs(held);
+
+        // Case "grant before done": with the output empty and every lookup at 64
+        // cycles, the grant reaches the engine long before its program is done.
+        lookup_latency_min = 64;
+        lookup_latency_max = 64;
+        source_item_limit = ONE_ENGINE_HEADERS;
+        wait_for_outputs(ONE_ENGINE_HEADERS);
+        lookup_latency_min = 16;
+        lookup_latency_max = 16;
+
         register_write(REG_ENGINE_ENABLE, 32'h0000_00FF);
-        source_enable = 1'b1;
+        source_item_limit = MAX_ITEMS;
     endtask
 
     task automatic check_single_requester();
@@ -838,6 +875,38 @@ module npc_cluster_tb;
         for (int engine = 1; engine < 8; engine++)
             if (taken[engine] > 1)
                 fail($sformatf("engine %0d took %0d headers while disabled, at most 1 allowed", engine, taken[engine]));
+        for (int header = SINGLE_REQUESTER_HEADERS; header < ONE_ENGINE_HEADERS; header++)
+            if (out_engine[header] != 0)
+                fail($sformatf("header %0d ran on engine %0d while only engine 0 was enabled", header, out_engine[header]));
+    endtask
+
+    // SPACED HEADERS ON ONE ENGINE
+    // The credits that engines 1 to 7 gave before the enable write go to the
+    // first CREDIT_HEADERS headers after it, so the spaced ones run on engine 0.
+
+    localparam int SPACED_HEADERS = 3;
+    localparam int CREDIT_HEADERS = 8;
+
+    task automatic spaced_headers_on_one_engine();
+        int first = expected_count - SPACED_HEADERS;
+
+        wait_for_outputs(first - CREDIT_HEADERS);
+        register_write(REG_ENGINE_ENABLE, 32'h0000_0001);
+        for (int header = first - CREDIT_HEADERS; header < first; header++)
+            source.push_header(header);
+        wait_for_outputs(first);
+
+        // Case "spaced headers on one engine": the second header's load begins
+        // after the first has left, so it must go to the half the engine switches to next.
+        source.push_header(first);
+        wait_for_outputs(first + 1);
+        source.push_header(first + 1);
+        source.push_header(first + 2);
+        wait_for_outputs(expected_count);
+        for (int header = first; header < expected_count; header++)
+            if (out_engine[header] != 0)
+                fail($sformatf("spaced header %0d ran on engine %0d while only engine 0 was enabled", header, out_engine[header]));
+        register_write(REG_ENGINE_ENABLE, 32'h0000_00FF);
     endtask
 
     // CORE RESET IN MID-TRAFFIC
@@ -878,14 +947,7 @@ module npc_cluster_tb;
 
         source_enable = 1'b0;
         assert_core_reset();
-        stale_lookup_in_reset = 0;
-        stale_lookup_early = 0;
-        stale_lookup_window = 0;
-        stale_lookup_late = 0;
-        stale_refill_in_reset = 0;
-        stale_refill_early = 0;
-        stale_refill_window = 0;
-        stale_refill_late = 0;
+        clear_stale_counts();
         source_hold = 1'b0;
         sink_hold = 1'b0;
         wait_cycles(length);
@@ -897,7 +959,7 @@ module npc_cluster_tb;
 
     // First access in the first pclk cycle after the release. The APB side can
     // still see the core in reset, which ends the access with apb_slverr.
-    task automatic recover_from_core_reset(logic need_refill);
+    task automatic reconfigure_after_core_reset();
         logic [31:0] value;
         logic slverr;
         logic aborted;
@@ -910,6 +972,10 @@ module npc_cluster_tb;
             fail($sformatf("the first APB access after the core reset read ID as 0x%08h", value));
         configure(1'b1);
         register_expect(REG_HASH_BASE, config_words[0], "HASH_BASE after reconfiguration");
+    endtask
+
+    task automatic recover_from_core_reset(logic need_refill);
+        reconfigure_after_core_reset();
 
         // The cut header's last two beats must reach the distributor and be dropped.
         while (source_busy || since_release < 80)
@@ -920,6 +986,17 @@ module npc_cluster_tb;
         register_expect(REG_HEADERS_DROPPED, 1, "HEADERS_DROPPED after the cut input header");
         check_stale_responses(need_refill);
         source_enable = 1'b1;
+    endtask
+
+    task automatic clear_stale_counts();
+        stale_lookup_in_reset = 0;
+        stale_lookup_early = 0;
+        stale_lookup_window = 0;
+        stale_lookup_late = 0;
+        stale_refill_in_reset = 0;
+        stale_refill_early = 0;
+        stale_refill_window = 0;
+        stale_refill_late = 0;
     endtask
 
     task automatic check_stale_responses(logic need_refill);
@@ -953,13 +1030,113 @@ module npc_cluster_tb;
             fail("the second core reset did not cut an output header");
     endtask
 
-    task automatic wait_for_surviving_headers();
-        while (source_pending != 0 || source_busy || !matched[expected_count - 1])
+    task automatic wait_for_surviving_headers(int count);
+        while (source_pending != 0 || source_busy || !matched[count - 1])
             @(posedge clk);
         wait_cycles(300);
-        for (int header = 0; header < expected_count; header++)
+        for (int header = 0; header < count; header++)
             if (header_taken_cycle[header] >= release_cycle && !matched[header])
                 fail($sformatf("header %0d went in after the last core reset but never came out", header));
+    endtask
+
+    // STALE RESPONSES AT THE BOUND
+    // The last BOUND_HEADERS headers of the set are kept for these cases. They run
+    // on an idle cluster, so the cut lookups take the lowest tags and the first
+    // lookup after the reset takes tag 0 again as soon as the drop window allows.
+
+    localparam int BOUND_HEADERS = 5;
+    localparam int BOUND_RESET_CYCLES = 8;
+
+    task automatic stale_responses_at_bound();
+        int first = expected_count - BOUND_HEADERS;
+
+        // Case "stale response at the bound" with one tag, then "first lookup after reset"
+        cut_lookups_at_bound(first, 1);
+        first_lookup_after_reset(first + 1);
+
+        // Case "stale response at the bound" with two tags, answered in reverse order
+        cut_lookups_at_bound(first + 2, 2);
+        first_lookup_after_reset(first + 4);
+    endtask
+
+    // The first request of the cut headers is answered exactly 64 cycles after
+    // it is taken, and every later one a cycle before that. rst_n falls right
+    // after the edge that takes the first request on the last tag needed.
+    int bound_stale_lookups = 0;
+
+    task automatic cut_lookups_at_bound(int first_header, int tags);
+        int start = cycle;
+        int first_tag = -1;
+        int first_cycle = 0;
+        int tags_taken = 0;
+
+        while (lookup_outstanding != 0 || refill_outstanding != 0 || source_busy)
+            @(posedge clk);
+        for (int header = first_header; header < first_header + tags; header++)
+            source.push_header(header);
+
+        while (tags_taken < tags) begin
+            @(negedge clk);
+            if (cycle - start > 4000) begin
+                fail($sformatf("headers %0d on: %0d of %0d tags requested after 4000 cycles",
+                               first_header, tags_taken, tags));
+                finish_run();
+            end
+            if (lookup_req_valid === 1'b1 && lookup_req_ready) begin
+                if (first_tag < 0) begin
+                    first_tag = int'(lookup_req_tag);
+                    first_cycle = cycle;
+                    lookup_latency_min = 64;
+                    tags_taken = 1;
+                end else begin
+                    if (cycle - first_cycle > 60) begin
+                        fail($sformatf("a second tag was requested %0d cycles after the first, too late to answer first",
+                                       cycle - first_cycle));
+                        finish_run();
+                    end
+                    lookup_latency_min = 63 - (cycle - first_cycle);
+                    if (int'(lookup_req_tag) != first_tag)
+                        tags_taken = 2;
+                end
+                lookup_latency_max = lookup_latency_min;
+            end
+        end
+
+        assert_core_reset();
+        bound_stale_lookups = lookup_outstanding;
+        clear_stale_counts();
+        source_enable = 1'b0;
+        $display("core reset at cycle %0d: %0d lookup requests on %0d tags in flight, the first answered at the bound",
+                 cycle, bound_stale_lookups, tags);
+        lookup_latency_min = 40;
+        lookup_latency_max = 40;
+        wait_cycles(BOUND_RESET_CYCLES);
+        release_core_reset();
+    endtask
+
+    // The program holds its first load on the slot of its first launch, so the
+    // return releases a held load on a tag that a stale response was due on.
+    task automatic first_lookup_after_reset(int header);
+        logic [31:0] value;
+        int low;
+        int high;
+
+        reconfigure_after_core_reset();
+        source.push_header(header);
+        source_enable = 1'b1;
+        while (!matched[header])
+            @(posedge clk);
+
+        if (stale_lookup_in_reset + stale_lookup_early + stale_lookup_late != 0
+            || stale_lookup_window != bound_stale_lookups)
+            fail($sformatf("of %0d cut lookups, %0d were answered in the reset and %0d, %0d and %0d in the three parts of the window",
+                           bound_stale_lookups, stale_lookup_in_reset, stale_lookup_early, stale_lookup_window, stale_lookup_late));
+        low = bound_stale_lookups + stale_refill_window;
+        high = bound_stale_lookups + stale_refill_early + stale_refill_window + stale_refill_late;
+        register_read(REG_RESPONSES_DROPPED, value);
+        if (value < low || value > high)
+            fail($sformatf("RESPONSES_DROPPED reads %0d after %0d cut lookups, expected %0d to %0d",
+                           value, bound_stale_lookups, low, high));
     endtask
 
     // APB RESET ALONE
@@ -1013,6 +1190,7 @@ module npc_cluster_tb;
             "backpressure": single_requester_phase();
             "reset_core":   core_resets_in_traffic();
             "reset_apb":    apb_resets_in_traffic();
+            "malformed":    spaced_headers_on_one_engine();
             "latency_max": begin
                 while (headers_taken < expected_count / 2)
                     @(posedge clk);
@@ -1195,6 +1373,8 @@ module npc_cluster_tb;
                 gap_min = 40;
                 gap_max = 200;
             end
+            // The program itself sets up the cases "launch meets return" and "return
+            // releases a held load", and its output holds what they read.
             "slots": begin
                 traffic = "slots";
                 firmware = "firmware_slots";
@@ -1220,15 +1400,18 @@ module npc_cluster_tb;
         if (test == "apb")
             check_register_map();
         configure(1'b0);
-        if (test == "backpressure")
+        if (test == "backpressure") begin
             register_write(REG_ENGINE_ENABLE, 32'h0000_0001);
+            source_item_limit = SINGLE_REQUESTER_HEADERS;
+        end
         queue_headers();
         source_enable = 1'b1;
 
         during_traffic();
 
         if (test == "reset_core") begin
-            wait_for_surviving_headers();
+            wait_for_surviving_headers(expected_count - BOUND_HEADERS);
+            stale_responses_at_bound();
         end else begin
             drain(300);
             check_all_out();

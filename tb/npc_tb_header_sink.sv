@@ -11,6 +11,7 @@ module npc_tb_header_sink (
     input  logic         checking,         // the first reset has acted
     input  int           ready_mode,       // see READY PATTERNS
     input  logic         hold_mid,         // stop after two beats of a header
+    input  logic         stop,             // ready low whatever the pattern
     output logic         held,
     output logic         done,             // pulse: a whole header arrived
     output logic [63:0]  done_desc,
@@ -124,7 +125,7 @@ module npc_tb_header_sink (
         end
 
         next_beat = beat;
-        ready <= pattern(cycle) && !(hold_mid && next_beat == 2);
+        ready <= pattern(cycle) && !(hold_mid && next_beat == 2) && !stop;
         held <= hold_mid && next_beat == 2;
     end
 

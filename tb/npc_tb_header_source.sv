@@ -11,6 +11,7 @@ module npc_tb_header_source #(
     output logic [63:0]  desc,
     output logic         last,
     input  logic         enable,           // may start the next item
+    input  int           item_limit,       // items with a lower queue position may start
     input  logic         hold_mid,         // stop after two beats of a header
     input  int           gap_min,          // idle cycles after each item
     input  int           gap_max,
@@ -105,7 +106,7 @@ module npc_tb_header_source #(
         if (!active) begin
             if (gap > 0) begin
                 gap--;
-            end else if (enable && item_next < item_total) begin
+            end else if (enable && item_next < item_total && item_next < item_limit) begin
                 current = items[item_next];
                 item_next++;
                 active = 1'b1;

@@ -317,7 +317,11 @@ def mixed(maker, tables):
         maker.unknown(),
         maker.unknown(type_hint=7),
     ]
-    return headers
+    # The directed cases after the main traffic take the last headers in this order: an
+    # IPv6 seven-level walk, an IPv4 flow hit on the deepest chain, two more IPv6 walks
+    # and a tagged IPv4 flow hit.
+    tail = [headers[index] for index in (28, 5, 29, 31, 6)]
+    return [header for header in headers if header not in tail] + tail
 
 
 def isa_headers(maker, count):
