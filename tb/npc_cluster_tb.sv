@@ -2,7 +2,7 @@
 // Self-checking testbench of the packet-engine cluster.
 module npc_cluster_tb;
 
-    localparam int MAX_HEADERS = 256;
+    localparam int MAX_HEADERS = 512;
     localparam int MAX_ITEMS = 512;
     localparam logic [63:0] DESC_MASK = ~(64'h7 << 56);     // engine number, written by the firmware
 
@@ -132,6 +132,8 @@ module npc_cluster_tb;
     int   lookup_latency_max = 16;
     logic lookup_sweep = 1'b0;
     int   lookup_ready_percent = 100;
+    int   lookup_stall_period = 0;
+    int   lookup_stall_length = 0;
     int   store_latency = 24;
     int   store_ready_percent = 100;
     int   store_gap_percent = 0;
@@ -228,6 +230,8 @@ module npc_cluster_tb;
         .latency_min   (lookup_latency_min),
         .latency_max   (lookup_latency_max),
         .ready_percent (lookup_ready_percent),
+        .stall_period  (lookup_stall_period),
+        .stall_length  (lookup_stall_length),
         .latency_sweep (lookup_sweep),
         .requests      (lookup_requests),
         .responses     (lookup_responses),
@@ -880,6 +884,17 @@ module npc_cluster_tb;
                 fail($sformatf("header %0d ran on engine %0d while only engine 0 was enabled", header, out_engine[header]));
     endtask
 
+    // Every engine holds a header without an error in one half and one with an
+    // error in the other, both handed back and waiting to unload, and then takes
+    // a third header while the second still waits. Each must keep its own error bit.
+    task automatic errors_in_both_halves();
+        sink_stop = 1'b1;
+        while (headers_taken < 16)
+            @(posedge clk);
+        wait_cycles(UNLOAD_WAIT_CYCLES);
+        sink_stop = 1'b0;
+    endtask
+
     // SPACED HEADERS ON ONE ENGINE
     // The credits that engines 1 to 7 gave before the enable write go to the
     // first CREDIT_HEADERS headers after it, so the spaced ones run on engine 0.
@@ -1191,6 +1206,7 @@ module npc_cluster_tb;
             "reset_core":   core_resets_in_traffic();
             "reset_apb":    apb_resets_in_traffic();
             "malformed":    spaced_headers_on_one_engine();
+            "errors":       errors_in_both_halves();
             "latency_max": begin
                 while (headers_taken < expected_count / 2)
                     @(posedge clk);
@@ -1334,12 +1350,16 @@ module npc_cluster_tb;
                 lookup_latency_max = 4;
                 store_latency = 4;
             end
+            // Lookup memory stalls of 120 cycles in every 200 leave most contexts
+            // waiting to issue at once, which works the issue arbiter over all 16.
             "latency_max": begin
                 traffic = "mixed";
                 lookup_latency_min = 64;
                 lookup_latency_max = 64;
                 store_latency = 64;
                 lookup_ready_percent = 80;
+                lookup_stall_period = 200;
+                lookup_stall_length = 120;
             end
             // The ISA program is larger than the cache and runs far past the
             // default watchdog limit on cold lines, so the watchdog is switched off.

@@ -17,6 +17,8 @@ module npc_tb_lookup_memory #(
     input  int           latency_min,      // request edge to response edge, in cycles
     input  int           latency_max,
     input  int           ready_percent,
+    input  int           stall_period,     // ready is also low for the first stall_length
+    input  int           stall_length,     // cycles of every stall_period, if that is not 0
     input  logic         latency_sweep,    // latency steps through the range request by request
     output int           requests,
     output int           responses,
@@ -157,7 +159,8 @@ module npc_tb_lookup_memory #(
         end
         outstanding <= outstanding + ((checking && req_valid === 1'b1 && req_ready) ? 1 : 0) - ((chosen >= 0) ? 1 : 0);
 
-        req_ready <= ($urandom_range(99, 0) < ready_percent);
+        req_ready <= ($urandom_range(99, 0) < ready_percent)
+                     && !(stall_period > 0 && (cycle + 1) % stall_period < stall_length);
     end
 
 endmodule

@@ -337,10 +337,13 @@ def isa_headers(maker, count):
     return headers
 
 
-# Selector in header byte 0x30 of the error program. The two endless loops come last, so no
-# header ever waits in an engine behind one, and every result stays independent of timing.
-# Selectors 16 to 32 are R-type and shift encodings with a funct7 that RV32I does not have.
-ERROR_SELECTORS = (0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15) + tuple(range(16, 33)) + (7, 7)
+# Selector in header byte 0x30 of the error program. Selectors 16 to 32 are R-type and shift
+# encodings with a funct7 that RV32I does not have. Each selector is sent 8 times in a row, so
+# every engine runs it. The first three runs of 8 put a header without an error and one with an
+# error in the two halves of every engine. The two endless loops come last, so no header ever
+# waits in an engine behind one, and every result stays independent of timing.
+ERROR_SELECTORS = tuple(selector for selector in (0, 1, 0, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15)
+                        + tuple(range(16, 33)) for _ in range(8)) + (7, 7)
 ERROR_CAUSES = {
     1: "ecall", 2: "ebreak", 3: "illegal instruction", 4: "misaligned load",
     5: "store to an unmapped or read-only address", 6: "load from an unmapped address",
