@@ -55,6 +55,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["refill_req_addr[0]", "refill_req_addr[1]", "refill_req_addr[2]",
+         "refill_req_addr[3]", "refill_req_addr[4]", "refill_req_addr[5]"]
+reason = "the refill request carries a 64-byte aligned byte address, so its six low bits are tied to zero"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
