@@ -342,6 +342,22 @@ clear_scratch:
         add     a7, x0, x0
         FOLD    a7
         fence
+
+        # A load followed at once by a store waits in writeback while the store
+        # reads its word, and must keep the word it loaded.
+        lw      a7, SCRATCH + 0x34(s0)
+        sw      a1, SCRATCH + 0x98(s0)
+        FOLD    a7
+        lbu     a7, SCRATCH + 0x39(s0)
+        sh      a2, SCRATCH + 0x9A(s0)
+        FOLD    a7
+        lh      a7, SCRATCH + 0x3A(s0)
+        sb      a3, SCRATCH + 0x9C(s0)
+        FOLD    a7
+        lw      a7, SCRATCH + 0x98(s0)
+        FOLD    a7
+        lw      a7, SCRATCH + 0x9C(s0)
+        FOLD    a7
         CHECKPOINT 2
 
 # BRANCHES AND JUMPS
