@@ -11,3 +11,5 @@ PNR_ROUTE_CMD = $(PNR_EXE) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 EQUIV_CMD = tools/equiv.sh
 SIM_CMD = $(SIM_EXE) sim
 SYNTH_INPUTS = tools/synth.tcl
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+export LAYOUT_HOOKS
