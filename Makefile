@@ -74,7 +74,7 @@ GLOBAL_ROUTE_TCL ?= flow/global_route.tcl
 DETAIL_ROUTE_TCL ?= flow/detail_route.tcl
 FINAL_TCL ?= flow/final.tcl
 CI_CHECKS_TCL ?= flow/ci_checks.tcl
-COMMON_INPUTS := Makefile tools/tools.mk flow/$(DESIGN).mk flow/common.tcl flow/stamp.sh
+COMMON_INPUTS := Makefile tools/tools.mk $(LAYOUT_HOOKS) flow/$(DESIGN).mk flow/common.tcl flow/stamp.sh
 stage = flow/stamp.sh $(STAMPS)/$(1) "$(2)" "$(COMMON_INPUTS) $(3)" $(LOGS)/$(1).log
 
 # STAGES
@@ -179,7 +179,7 @@ congestion-picture:
 	    PICTURE_PNG=$(REPORTS)/9_global_route_congestion.png
 
 layout-picture:
-	$(MAKE) --no-print-directory picture PICTURE_STAGE=11_final PICTURE_RESOLUTION=0.2 PICTURE_PNG=doc/$(DESIGN)_layout.png
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=11_final PICTURE_RESOLUTION=0.25 PICTURE_PNG=doc/$(DESIGN)_layout.png
 
 # CHECKS
 ci: scan-stitch

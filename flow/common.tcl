@@ -2,6 +2,11 @@ set results $env(RESULTS)
 set reports $env(REPORTS)
 file mkdir $results $reports
 
+# Steps that go beyond OpenROAD's own commands come from the tool's hooks.
+if {[info exists env(LAYOUT_HOOKS)]} {
+    source $env(LAYOUT_HOOKS)
+}
+
 # SETTINGS
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -122,21 +127,6 @@ proc report_design_size {stage} {
     set file $::reports/${stage}_area.rpt
     report_design_area > $file
     report_cell_usage >> $file
-}
-
-# Markers in a report of the router's checker.
-proc count_router_violations {file} {
-    set count 0
-    if {[file exists $file]} {
-        set handle [open $file]
-        foreach line [split [read $handle] "\n"] {
-            if {[string match "violation type:*" $line]} {
-                incr count
-            }
-        }
-        close $handle
-    }
-    return $count
 }
 
 # SYNCHRONIZERS

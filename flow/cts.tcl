@@ -29,12 +29,10 @@ foreach pattern [setting CLOCK_HUNG_MACROS] {
 }
 
 # TREE
-# The builder sizes its cells among every buffer of the libraries, whatever
-# its list says, so the others are barred while it runs.
-set tree_options {}
+# The builder may size its cells among every buffer of the libraries, so
+# all but the listed ones are barred while it runs.
 set barred {}
 if {[setting CTS_BUFFERS] ne ""} {
-    lappend tree_options -buf_list [setting CTS_BUFFERS]
     foreach cell [get_lib_cells {*/BUF* */INV* */CKINV* */HB*}] {
         if {[get_name $cell] ni [setting CTS_BUFFERS]} {
             lappend barred $cell
@@ -42,13 +40,7 @@ if {[setting CTS_BUFFERS] ne ""} {
     }
     set_dont_use $barred
 }
-if {[setting CTS_ROOT_BUFFER] ne ""} {
-    lappend tree_options -root_buf [setting CTS_ROOT_BUFFER]
-}
-if {[setting CTS_MAX_SLEW_PS] ne ""} {
-    lappend tree_options -max_slew [setting CTS_MAX_SLEW_PS]
-}
-clock_tree_synthesis -max_skew [setting CTS_MAX_SKEW_PS 25] {*}$tree_options
+build_clock_tree [setting CTS_MAX_SKEW_PS 25] [setting CTS_MAX_SLEW_PS] [setting CTS_BUFFERS] [setting CTS_ROOT_BUFFER]
 if {[llength $barred]} {
     unset_dont_use $barred
     apply_dont_use

@@ -11,11 +11,10 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $reports/11_final_drc.rpt
+lassign [check_routed_design $reports/11_final_drc.rpt] markers faults
 set report [open $reports/11_final_checks.rpt w]
-puts $report "wiring faults      $wiring_faults"
-puts $report "router violations  [count_router_violations $reports/11_final_drc.rpt]"
+puts $report "router violations  $markers"
+puts $report "wiring faults      $faults"
 puts $report "antenna nets       [check_antennas -report_file $reports/11_final_antennas.rpt]"
 close $report
 
@@ -24,7 +23,7 @@ save_checkpoint 11_final -def -verilog
 
 # TIMING ON EXTRACTED WIRES
 # The timer takes the parasitics from the SPEF, as sign-off reads them.
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules -exact
+extract_for_spef $env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/11_final.spef
 read_spef $results/11_final.spef
 report_timing_summary 11_final

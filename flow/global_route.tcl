@@ -12,6 +12,11 @@ if {$adjustment ne ""} {
     set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER M2]-[setting MAX_ROUTING_LAYER M6] $adjustment
 }
 global_route -congestion_report_file $reports/9_congestion.rpt -verbose
+if {![file exists $reports/9_congestion.rpt]} {
+    set handle [open $reports/9_congestion.rpt w]
+    puts $handle "no gcell edge over its capacity after global routing"
+    close $handle
+}
 estimate_parasitics -global_routing
 report_timing_summary 9_global_route_unrepaired
 
