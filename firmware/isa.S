@@ -202,6 +202,27 @@ wait_packet:
         andi    t0, t0, 1
         beqz    t0, wait_packet
 
+# REGISTER FILE
+        # Every register but s11 is written with its own pattern, read back from the
+        # flops long after, complemented and read back again, so each of its bits is
+        # seen at 0 and 1. s0, s2 and s3 are set up again afterwards.
+        li      s11, 0
+        .irp    register, 1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,26,28,29,30,31
+        li      x\register, (0x9E3779B9 * \register) & 0xFFFFFFFF
+        .endr
+        .irp    register, 1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,26,28,29,30,31
+        xor     s11, s11, x\register
+        not     x\register, x\register
+        .endr
+        .irp    register, 1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,26,28,29,30,31
+        add     s11, s11, x\register
+        .endr
+        li      s0, WORK_HALF
+        li      s2, CONTROL
+        lw      s3, ENGINE_ID(s2)
+        andi    s3, s3, 7
+        slli    s3, s3, 24
+
 # CLEAR SCRATCH
         # The halves are not cleared by reset, and the narrow stores below leave
         # bytes of the words they share unwritten, so the words read back whole
@@ -226,7 +247,6 @@ clear_scratch:
         lbu     s7, OUT + 33(s0)
         li      s8, 0x80000000
         li      s9, -1
-        li      s11, 0
         sw      a0, SCRATCH(s0)
         sw      s4, SCRATCH + 4(s0)
         addi    t0, s0, SCRATCH + 0x80

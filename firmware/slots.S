@@ -202,6 +202,10 @@ read_all:
         FOLD    t4
         lw      t0, PENDING(s1)
         FOLD    t0
+
+# LINES FAR APART
+        jal     ra, far_calls
+        FOLD    t1
         sw      s11, SIGNATURE(s0)
 
 # NEXT PACKET'S FIRST READ BEFORE DONE
@@ -218,3 +222,34 @@ hand_back:
         sw      t0, 4(s0)
         sw      zero, DONE(s2)
         j       wait_packet
+
+# FAR ROUTINES
+        # Each routine lies 512, 1024 or 2048 bytes past the line that calls it, so the
+        # two lines are in the cache at once, in words of the data SRAM that differ in
+        # one address bit, and the call returns into the first line after the second
+        # was filled. The gaps are never executed.
+        .balign 64
+far_calls:
+        li      t1, 0
+        jal     t2, far_512
+        addi    t1, t1, 1
+        jal     t2, far_1024
+        addi    t1, t1, 2
+        jal     t2, far_2048
+        addi    t1, t1, 4
+        ret
+
+        .org    far_calls + 512
+far_512:
+        addi    t1, t1, 0x10
+        jr      t2
+
+        .org    far_calls + 1024
+far_1024:
+        addi    t1, t1, 0x20
+        jr      t2
+
+        .org    far_calls + 2048
+far_2048:
+        addi    t1, t1, 0x40
+        jr      t2
