@@ -7,13 +7,18 @@
         .equ    SELECTOR, 8 + 0x30          # header byte 0x30
         .equ    BEFORE_MARK, 8 + 0x34       # written before the faulting instruction
         .equ    AFTER_MARK, 8 + 0x38        # written only if the fault is not taken
+        .equ    COUNTER_MARK, 8 + 0x3C      # cycle counter step and high half
         .equ    LAUNCH, 0x10
         .equ    RESULT, 0x100
         .equ    DONE, 0x00
         .equ    STATUS, 0x04
         .equ    ENGINE_ID, 0x08
+        .equ    SEQUENCE, 0x0C
+        .equ    CYCLE, 0x10
         .equ    FORWARD, 0x10               # upper immediate of flag bit 48
-        .equ    CASES, 33
+        .equ    FUNCTION7_CASES, 17
+        .equ    OPCODE_CASES, 42
+        .equ    CASES, 16 + FUNCTION7_CASES + OPCODE_CASES
 
         # x6 = x11 op x11 with an encoding whose funct7 no RV32I instruction has
         .macro  BAD_FUNCTION7 opcode, function7, function3
@@ -22,6 +27,23 @@
         .endm
         .equ    OP, 0x33
         .equ    OP_IMMEDIATE, 0x13
+
+        # An opcode one bit away from a legal one, in an encoding that would not trap
+        # if it were taken for that one: x6 and s0 in the fields of LOAD, STORE,
+        # OP-IMM, OP, BRANCH, FENCE, LUI and AUIPC, a JAL to the next word, or a JALR
+        # to a2, which holds not_taken.
+        .macro  BAD_OPCODE opcode
+        .word   (8 << 15) | (6 << 7) | \opcode
+        j       not_taken
+        .endm
+        .macro  BAD_OPCODE_JAL opcode
+        .word   (4 << 20) | (6 << 7) | \opcode
+        j       not_taken
+        .endm
+        .macro  BAD_OPCODE_JALR opcode
+        .word   (12 << 15) | (6 << 7) | \opcode
+        j       not_taken
+        .endm
 
         .text
         .globl  _start
@@ -43,9 +65,23 @@ wait_packet:
         or      t0, t0, s3
         sw      t0, 4(s0)
         lbu     a0, SELECTOR(s0)
+        lw      t0, SEQUENCE(s2)
         lui     t1, 0xA5A50
         or      t1, t1, a0
+        slli    t0, t0, 8
+        or      t1, t1, t0
         sw      t1, BEFORE_MARK(s0)
+
+        # Two reads in one cycle after the other, which no stall can separate, differ
+        # by 1. The run ends long before the counter reaches bit 20.
+        .balign 8
+        lw      t0, CYCLE(s2)
+        lw      t1, CYCLE(s2)
+        sub     t1, t1, t0
+        srli    t0, t0, 20
+        slli    t0, t0, 20
+        or      t1, t1, t0
+        sw      t1, COUNTER_MARK(s0)
         sltiu   t0, a0, CASES
         bnez    t0, dispatch
         li      a0, 0
@@ -54,6 +90,7 @@ dispatch:
         slli    a0, a0, 2
         add     t2, t2, a0
         lui     a1, 0x5A5A5
+        la      a2, not_taken
         jr      t2
 
 # ONE JUMP PER SELECTOR
@@ -75,8 +112,13 @@ cases:
         j       result_beyond_last
         j       status_store
         .set    variant, 0
-        .rept   CASES - 16
+        .rept   FUNCTION7_CASES
         j       function7_cases + 8 * variant
+        .set    variant, variant + 1
+        .endr
+        .set    variant, 0
+        .rept   OPCODE_CASES
+        j       opcode_cases + 8 * variant
         .set    variant, variant + 1
         .endr
 
@@ -101,6 +143,21 @@ function7_cases:
         BAD_FUNCTION7 OP_IMMEDIATE, 0x20, 1
         BAD_FUNCTION7 OP_IMMEDIATE, 0x22, 5
         BAD_FUNCTION7 OP_IMMEDIATE, 0x01, 5
+
+# ILLEGAL OPCODE ONE BIT FROM A LEGAL ONE
+opcode_cases:
+        .irp    opcode, 0x01,0x02,0x07,0x0B,0x0D,0x0E,0x11,0x12,0x15,0x16,0x1B,0x1F,0x21,0x22,0x27,0x2B
+        BAD_OPCODE \opcode
+        .endr
+        .irp    opcode, 0x2F,0x31,0x32,0x35,0x36,0x3B,0x3F,0x43,0x4F,0x53,0x57,0x61,0x62,0x6B,0x77
+        BAD_OPCODE \opcode
+        .endr
+        .irp    opcode, 0x2F,0x4F,0x6B,0x6D,0x6E,0x7F
+        BAD_OPCODE_JAL \opcode
+        .endr
+        .irp    opcode, 0x27,0x47,0x65,0x66,0x77
+        BAD_OPCODE_JALR \opcode
+        .endr
 
 normal:
         j       hand_back

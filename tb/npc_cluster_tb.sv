@@ -127,6 +127,7 @@ module npc_cluster_tb;
     string cases = "tests/cases";
     string traffic = "workload";
     string firmware = "firmware";
+    string first_firmware = "";        // held by the store until a core reset, if set
 
     int   lookup_latency_min = 16;
     int   lookup_latency_max = 16;
@@ -521,7 +522,7 @@ module npc_cluster_tb;
     task automatic load_files(logic count_lookups);
         string path;
 
-        path = {cases, "/", firmware, ".hex"};
+        path = {cases, "/", (first_firmware != "") ? first_firmware : firmware, ".hex"};
         if (need_file(path))
             instruction_store.load(path);
         path = {cases, "/lookup_memory.hex"};
@@ -1216,7 +1217,48 @@ module npc_cluster_tb;
         endcase
     endtask
 
+    // NEW PROGRAM
+    // The engines first run another, long program on the first headers of the
+    // set, so their caches hold many of its lines when the store takes the real
+    // one during a core reset, which also drops those headers. Every tag must be
+    // cleared after the reset, or the engines go on with lines of the old program.
+
+    localparam int OLD_PROGRAM_CYCLES = 600;        // well inside the first program and the watchdog
+
+    task automatic new_program_in_core_reset();
+        for (int header = 0; header < 8; header++)
+            source.push_header(header);
+        source_enable = 1'b1;
+        while (headers_taken < 8)
+            @(posedge clk);
+        source_enable = 1'b0;
+        wait_cycles(OLD_PROGRAM_CYCLES);
+        if (out_count != 0)
+            fail("a header of the first program came out before the core reset");
+        assert_core_reset();
+        instruction_store.load({cases, "/", firmware, ".hex"});
+        wait_cycles(16);
+        release_core_reset();
+        first_access_after_core_reset();
+    endtask
+
     // AFTER TRAFFIC
+
+    // The errors set ends with endless programs at 16, 9, 8 and 1 headers from
+    // its end. The last two wait in the next half of the engine that runs the one
+    // 8 headers before, one in each half. The watchdog counts from the end of the
+    // load, so each is handed back well within half a limit of the one before,
+    // not a whole limit after its switch.
+    task automatic check_watchdog_from_load();
+        int limit = int'(config_words[4][15:0]);
+        int waiting [0:1] = '{expected_count - 8, expected_count - 1};
+        for (int index = 0; index < 2; index++) begin
+            int gap = out_first_cycle[waiting[index]] - out_first_cycle[waiting[index] - 8];
+            if (gap > limit / 2)
+                fail($sformatf("header %0d, which waited behind an endless program, left %0d cycles after it, more than half the watchdog limit of %0d",
+                               waiting[index], gap, limit));
+        end
+    endtask
 
     // Sticky error flags, cleared by writing ones
     task automatic check_error_flags();
@@ -1311,8 +1353,12 @@ module npc_cluster_tb;
     task automatic after_traffic();
         case (test)
             "backpressure": check_single_requester();
-            "errors":       check_error_flags();
+            "errors": begin
+                check_watchdog_from_load();
+                check_error_flags();
+            end
             "apb": begin
+                check_watchdog_from_load();
                 check_error_flags();
                 apb_during_core_reset();
             end
@@ -1386,6 +1432,7 @@ module npc_cluster_tb;
             "apb": begin
                 traffic = "errors";
                 firmware = "firmware_errors";
+                first_firmware = "firmware_isa";
                 use_watchdog_limit = 1'b1;
             end
             "malformed": begin
@@ -1417,6 +1464,8 @@ module npc_cluster_tb;
                  test, expected_count, traffic, firmware, lookup_latency_min, lookup_latency_max, store_latency);
 
         start_up();
+        if (first_firmware != "")
+            new_program_in_core_reset();
         if (test == "apb")
             check_register_map();
         configure(1'b0);

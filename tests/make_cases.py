@@ -338,12 +338,21 @@ def isa_headers(maker, count):
 
 
 # Selector in header byte 0x30 of the error program. Selectors 16 to 32 are R-type and shift
-# encodings with a funct7 that RV32I does not have. Each selector is sent 8 times in a row, so
-# every engine runs it. The first three runs of 8 put a header without an error and one with an
-# error in the two halves of every engine. The two endless loops come last, so no header ever
-# waits in an engine behind one, and every result stays independent of timing.
+# encodings with a funct7 that RV32I does not have, and 33 to 74 opcodes one bit away from a
+# legal one. Each selector up to 32 is sent 8 times in a row, so every engine runs it (header k
+# goes to engine k mod 8). The first three runs of 8 put a header without an error and one
+# with an error in the two halves of every engine.
+#
+# The endless loops come last, at positions n, n+7, n+8 and n+15 of the set. The ones at n+8
+# and n+15 wait in the next half of the engine that runs the one 8 before, the first in half 1
+# and the second in half 0, and the watchdog, which counts from the end of the load, hands
+# each back soon after the one before. All 16 fit in the order queue while the first waits
+# for the watchdog. No other header waits behind one, so every result stays independent of
+# timing.
 ERROR_SELECTORS = tuple(selector for selector in (0, 1, 0, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15)
-                        + tuple(range(16, 33)) for _ in range(8)) + (7, 7)
+                        + tuple(range(16, 33)) for _ in range(8)) + tuple(range(33, 75))
+ERROR_SELECTORS += (0,) * ((2 - len(ERROR_SELECTORS)) % 16)
+ERROR_SELECTORS += (7,) + (0,) * 6 + (7, 7) + (0,) * 6 + (7,)
 ERROR_CAUSES = {
     1: "ecall", 2: "ebreak", 3: "illegal instruction", 4: "misaligned load",
     5: "store to an unmapped or read-only address", 6: "load from an unmapped address",
@@ -352,7 +361,7 @@ ERROR_CAUSES = {
     12: "misaligned fetch", 13: "load from an unmapped address",
     14: "load from an unmapped address", 15: "store to an unmapped or read-only address",
 }
-ERROR_CAUSES.update({selector: "illegal instruction" for selector in range(16, 33)})
+ERROR_CAUSES.update({selector: "illegal instruction" for selector in range(16, 75)})
 ERROR_SELECTOR_BYTE = 0x30
 
 

@@ -83,6 +83,12 @@ BASE_NAMES = {
 
 class DecodeTest(unittest.TestCase):
     def check_words(self, words):
+        # A word whose low bits give another instruction length (the compressed or the
+        # 48-bit and longer encodings) would make the disassembler lose step.
+        for word in words:
+            if word & 3 != 3 or word & 0x1C == 0x1C:
+                self.assertIsNone(decode(word), hex(word))
+        words = [word for word in words if word & 3 == 3 and word & 0x1C != 0x1C]
         reference = disassembly(words)
         for index, word in enumerate(words):
             pc = 4 * index
