@@ -33,7 +33,12 @@ read_rtl -top $env(DESIGN) {*}$parameters {*}$boxes {*}$env(VERILOG_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_reset_inputs rst_n
+# Each level names its own reset ports (the top also has presetn).
+if {[info exists env(RESET_INPUTS)] && $env(RESET_INPUTS) ne ""} {
+    set_reset_inputs $env(RESET_INPUTS)
+} else {
+    set_reset_inputs rst_n
+}
 set_clock_gating -cells $env(CLOCK_GATE_CELL)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
