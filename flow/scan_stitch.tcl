@@ -18,10 +18,10 @@ if {$total < $chains} {
 }
 
 # CHAIN ORDER
-# The core is cut into as many vertical strips as there are chains, each
-# holding the same number of flops, give or take one. A chain starts at its
-# scan_in pin on the north edge, runs down the west half of its strip in
-# rows and back up the east half to its scan_out pin beside the input.
+# The flops of each clock group are cut into as many vertical strips as the
+# group has chains, each holding the same number of flops, give or take one.
+# A chain runs down the west half of its strip in rows and back up the east
+# half.
 proc serpentine {flops band downward} {
     set ordered {}
     set rows {}
@@ -44,17 +44,75 @@ proc serpentine {flops band downward} {
     return $ordered
 }
 
-set band [setting SCAN_BAND 5.4]
-set by_x [lsort -real -index 1 $flops]
-set order {}
+# CLOCK GROUPS
+# Flops of a clock named in SCAN_CLOCK_CHAINS (clock:chain) fill that chain
+# alone and the other chains share the rest, so that no chain changes clock.
+# A flop's clock is the port found by walking back from its clock pin
+# through buffers and clock gates.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set input NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+                set input [$driver findITerm CLK]
+                if {$input eq "NULL"} {
+                    set input [$driver findITerm A]
+                }
+            }
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set own_chains {}
+foreach pair [setting SCAN_CLOCK_CHAINS] {
+    lassign [split $pair :] clock chain
+    dict set own_chains $clock $chain
+}
+set shared_chains {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
-    set strip [lrange $by_x $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set west [lrange $strip 0 [expr {$half - 1}]]
-    set east [lrange $strip $half end]
-    lappend order [concat [serpentine $west $band 1] [serpentine $east $band 0]]
+    if {$chain ni [dict values $own_chains]} {
+        lappend shared_chains $chain
+    }
+}
+set groups [dict create shared {}]
+foreach flop $flops {
+    set clock [clock_port [[[lindex $flop 0] findITerm CLK] getNet]]
+    if {[dict exists $own_chains $clock]} {
+        dict lappend groups [dict get $own_chains $clock] $flop
+    } else {
+        dict lappend groups shared $flop
+    }
+}
+
+set band [setting SCAN_BAND 5.4]
+set order [lrepeat $chains {}]
+dict for {group members} $groups {
+    set targets [expr {$group eq "shared" ? $shared_chains : [list $group]}]
+    set by_x [lsort -real -index 1 $members]
+    set count [llength $targets]
+    set size [llength $members]
+    if {$size < $count} {
+        error "only $size scan flops for chains $targets"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * $size / $count}]
+        set last [expr {($index + 1) * $size / $count - 1}]
+        set strip [lrange $by_x $first $last]
+        set half [expr {[llength $strip] / 2}]
+        set west [lrange $strip 0 [expr {$half - 1}]]
+        set east [lrange $strip $half end]
+        lset order [lindex $targets $index] [concat [serpentine $west $band 1] [serpentine $east $band 0]]
+    }
 }
 
 # STITCH
