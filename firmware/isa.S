@@ -3,6 +3,7 @@
         .equ    DONE, 0x00
         .equ    STATUS, 0x04
         .equ    ENGINE_ID, 0x08
+        .equ    CYCLE, 0x10
 
         .equ    OUT, 8                      # signatures overwrite the header from byte 0
         .equ    SCRATCH, 0x100              # free part of the work half
@@ -223,6 +224,8 @@ wait_packet:
         andi    s3, s3, 7
         slli    s3, s3, 24
 
+        lw      s10, CYCLE(s2)
+
 # CLEAR SCRATCH
         # The halves are not cleared by reset, and the narrow stores below leave
         # bytes of the words they share unwritten, so the words read back whole
@@ -422,6 +425,14 @@ count_down:
         FOLD    a7
 3:      CHECKPOINT 3
 
+# FLUSHED DONE
+        # Both stores follow a taken jump and are flushed, so neither may hand the
+        # packet back.
+        j       4f
+        sw      zero, DONE(s2)
+        sw      zero, DONE(s2)
+4:
+
 # BYPASS PRIORITY
         addi    a6, a0, 1
         addi    a6, a6, 2
@@ -450,6 +461,18 @@ count_down:
         DISTANCE 2, 7
         DISTANCE 3, 9
         DISTANCE 4, 11
+
+# CYCLE COUNTER
+        # More than 1024 instructions lie between the two reads, so at least as many
+        # cycles, and far fewer than 2^20.
+        lw      t0, CYCLE(s2)
+        sub     t0, t0, s10
+        srli    t1, t0, 10
+        snez    t1, t1
+        srli    t0, t0, 20
+        seqz    t0, t0
+        and     t1, t1, t0
+        FOLD    t1
 
 # MIXED WIDTH STORES INTO THE HEADER
         sw      a0, OUT + 52(s0)

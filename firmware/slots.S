@@ -191,6 +191,15 @@ read_all:
         FOLD    t2
         FOLD    t3
 
+# FLUSHED STORES
+        # Both stores follow a taken jump and are flushed, so no request may leave,
+        # slot 6 must stay idle and KEY2 must keep its value.
+        li      t0, OP_DIRECT + 6
+        j       1f
+        sw      t0, LAUNCH(s1)
+        sw      zero, KEY2(s1)
+1:
+
 # KEY READ-BACK
         lw      t1, KEY0(s1)
         lw      t2, KEY1(s1)

@@ -760,8 +760,8 @@ module npc_cluster_tb;
 
     // Headers kept back for the directed cases after the main traffic are queued there.
     task automatic queue_headers();
-        int lengths [0:4] = '{2, 1, 6, 3, 5};
-        int places [0:4] = '{3, 10, 17, 25, 33};
+        int lengths [0:5] = '{2, 1, 6, 3, 5, 8};       // 8 looks like a whole header after its fourth beat
+        int places [0:5] = '{3, 10, 17, 25, 30, 34};
         int fragment = 0;
         int count = expected_count;
 
@@ -770,7 +770,7 @@ module npc_cluster_tb;
         if (test == "malformed")
             count = expected_count - SPACED_HEADERS - CREDIT_HEADERS;
         for (int header = 0; header < count; header++) begin
-            if (test == "malformed" && fragment < 5 && header == places[fragment]) begin
+            if (test == "malformed" && fragment < 6 && header == places[fragment]) begin
                 source.push_fragment(lengths[fragment]);
                 fragment++;
             end
