@@ -31,6 +31,8 @@ ci-step-cluster-function:
 ci-step-engine-flow:
 	$(MAKE) --no-print-directory ci-engine
 
+# The top's synthesis reads the routed engine's timing view.
 ci-step-cluster-early:
+	$(MAKE) --no-print-directory abstract-engine
 	$(MAKE) --no-print-directory synth-cluster
 	signoff run signoff/npc_cluster.toml --early build/npc_cluster/1_synth.v --out $(CI_OUT)/signoff-cluster-early

@@ -1,0 +1,16 @@
+name,figure,value
+npc_engine,bench_cycles_per_packet,20.62
+npc_engine,bench_engine_cycles_per_packet,159.88
+npc_engine,cell_area_um2,2408.98
+npc_engine,core_area_um2,11608
+npc_engine,die_area_um2,12345.2
+npc_engine,excepted_endpoints,8
+npc_engine,exceptions,6
+npc_engine,hold_slack_ns,0.009947
+npc_engine,max_delays_ns,1.111
+npc_engine,period_ns,1.111
+npc_engine,power_mw,22.7532
+npc_engine,setup_slack_ns,0.041042
+npc_engine,synth_cells,9632
+npc_engine,timed_endpoints,15862
+npc_engine,wire_length_um,115427
