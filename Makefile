@@ -21,6 +21,11 @@ $(addsuffix -engine,$(LEVEL_STAGES)):
 $(addsuffix -cluster,$(LEVEL_STAGES)):
 	$(MAKE) --no-print-directory DESIGN=npc_cluster $(@:-cluster=)
 
+# The top's bump feed points, kept beside its sign-off configuration.
+.PHONY: power-sources-cluster
+power-sources-cluster:
+	$(MAKE) --no-print-directory DESIGN=npc_cluster power-sources
+
 model:
 	$(MAKE) -C model/murphi
 
@@ -135,12 +140,12 @@ final: detail-route
 route: final
 
 # GDS
-# KLayout streams the final DEF with the cells' own layouts. Cells without
-# a layout (the SRAM models) stay empty.
+# KLayout streams the final DEF with the cells' own layouts and those of the
+# hardened blocks. Cells without a layout (the SRAM models) stay empty.
 GDS_CELLS := $(SC_GDS) $(EXTRA_GDS)
 export GDS_CELLS
 gds: final
-	@$(call stage,11_gds,$(RESULTS)/11_final.gds,$(RESULTS)/11_final.def flow/gds_merge.py) \
+	@$(call stage,11_gds,$(RESULTS)/11_final.gds,$(RESULTS)/11_final.def flow/gds_merge.py $(EXTRA_GDS)) \
 	    env GDS_DEF=$(RESULTS)/11_final.def GDS_OUT=$(RESULTS)/11_final.gds \
 	    klayout -zz -r flow/gds_merge.py
 

@@ -28,6 +28,73 @@ foreach pattern [setting CLOCK_HUNG_MACROS] {
     }
 }
 
+proc term_location {term} {
+    set box [$term getBBox]
+    return [list [expr {([dbu [$box xMin]] + [dbu [$box xMax]]) / 2.0}] \
+        [expr {([dbu [$box yMin]] + [dbu [$box yMax]]) / 2.0}]]
+}
+
+# CLOCK TRUNK
+# Where a level names a trunk buffer, the clock runs from its pin straight
+# to a root buffer at the middle of the hardened blocks' clock pins, and the
+# tree is built from there. At the top this takes clk north from the south
+# edge through the middle channel of the south row to the middle of the
+# spine. Both buffers, the port's net and the trunk are kept as they are
+# while the tree is built.
+set trunk_cell [setting CLOCK_TRUNK_BUFFER]
+if {$trunk_cell ne ""} {
+    set clock_port [$block findBTerm [setting CLOCK_TRUNK_PORT clk]]
+    set port_net [$clock_port getNet]
+    set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+    set port_x [expr {([dbu [$port_box xMin]] + [dbu [$port_box xMax]]) / 2.0}]
+    set port_y [expr {([dbu [$port_box yMin]] + [dbu [$port_box yMax]]) / 2.0}]
+
+    set pins {}
+    foreach inst [block_macros] {
+        foreach term [$inst getITerms] {
+            if {[$term getNet] eq $port_net} {
+                lappend pins [term_location $term]
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "cts: no hardened block on [$clock_port getName] for the trunk to reach"
+    }
+    set root_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}]
+    set root_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+
+    set master [$db findMaster $trunk_cell]
+    set sinks [$port_net getITerms]
+    set port_buffer [odb::dbInst_create $block $master clock_trunk_port]
+    set trunk_net [odb::dbNet_create $block clock_trunk]
+    set root_buffer [odb::dbInst_create $block $master clock_trunk_root]
+    set root_net [odb::dbNet_create $block clock_root]
+    [$port_buffer findITerm A] connect $port_net
+    [$port_buffer findITerm Y] connect $trunk_net
+    [$root_buffer findITerm A] connect $trunk_net
+    [$root_buffer findITerm Y] connect $root_net
+    foreach term $sinks {
+        $term disconnect
+        $term connect $root_net
+    }
+    $port_buffer setLocation [um $port_x] [um [expr {$port_y + 1.0}]]
+    $root_buffer setLocation [um $root_x] [um $root_y]
+    foreach buffer [list $port_buffer $root_buffer] {
+        $buffer setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach buffer [list $port_buffer $root_buffer] {
+        $buffer setPlacementStatus FIRM
+        $buffer setDoNotTouch 1
+    }
+    foreach net [list $port_net $trunk_net] {
+        $net setSigType CLOCK
+        $net setDoNotTouch 1
+    }
+    $root_net setSigType CLOCK
+    puts [format "clock trunk from (%.2f, %.2f) to the root at (%.2f, %.2f) um" $port_x $port_y $root_x $root_y]
+}
+
 # TREE
 # The builder may size its cells among every buffer of the libraries, so
 # all but the listed ones are barred while it runs.
@@ -82,12 +149,6 @@ proc leaf_buffers {net} {
         }
     }
     return $leaves
-}
-
-proc term_location {term} {
-    set box [$term getBBox]
-    return [list [expr {([dbu [$box xMin]] + [dbu [$box xMax]]) / 2.0}] \
-        [expr {([dbu [$box yMin]] + [dbu [$box yMax]]) / 2.0}]]
 }
 
 set report [open $reports/8_cts_macros.rpt w]
@@ -151,44 +212,67 @@ proc is_buffer {inst} {
     return [expr {![$master isSequential] && ![$master isBlock] && [llength [$inst getITerms]] <= 4}]
 }
 
+# Loads of a net, seen through the buffers that repair put on it.
+proc buffered_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {[is_buffer $inst]} {
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend loads {*}[buffered_loads [$output getNet]]
+                continue
+            }
+        }
+        lappend loads $term
+    }
+    return $loads
+}
+
+# The flops of a chain in order from its scan input, each with the net that
+# reaches its SI pin.
 proc chain_flops {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     set flops {}
     while {$net ne "NULL"} {
         set next NULL
-        set through NULL
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                continue
-            }
+        foreach term [buffered_loads $net] {
             if {[[$term getMTerm] getName] eq "SI"} {
                 set next [$term getInst]
-            } elseif {[is_buffer [$term getInst]]} {
-                set through [$term getInst]
+                break
             }
         }
-        if {$next ne "NULL"} {
-            lappend flops [list $next $net]
-            set net [[$next findITerm QN] getNet]
-        } elseif {$through ne "NULL" && [llength $flops] == 0} {
-            set net [[$through findITerm Y] getNet]
-        } else {
+        if {$next eq "NULL"} {
             break
         }
+        lappend flops [list $next [[$next findITerm SI] getNet]]
+        set net [[$next findITerm QN] getNet]
     }
     return $flops
 }
 
-proc drives_scan_out {net} {
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach bterm [$net getBTerms] {
-        if {[string match "scan_out*" [$bterm getName]]} {
-            return 1
+# Where the path to a scan output leaves the last flop's net: the input of
+# the first buffer that serves the port alone, or the port itself.
+proc scan_out_attachment {port} {
+    set attachment [[ord::get_db_block] findBTerm $port]
+    set net [$attachment getNet]
+    while {1} {
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
         }
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {$driver eq "NULL" || ![is_buffer $driver] || $loads != 1} {
+            return $attachment
+        }
+        set attachment [$driver findITerm A]
+        set net [$attachment getNet]
     }
-    return 0
 }
 
 proc nearest_walk {members x y} {
@@ -220,19 +304,7 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS 0]} {incr chain} {
         continue
     }
     set first_net [lindex $flops 0 1]
-    set last_net [[[lindex $flops end 0] findITerm QN] getNet]
-    set outputs {}
-    foreach term [$last_net getITerms] {
-        set inst [$term getInst]
-        if {![$term isOutputSignal] && [is_buffer $inst] && [drives_scan_out [[$inst findITerm Y] getNet]]} {
-            lappend outputs $term
-        }
-    }
-    foreach bterm [$last_net getBTerms] {
-        if {[string match "scan_out*" [$bterm getName]]} {
-            lappend outputs $bterm
-        }
-    }
+    set output [scan_out_attachment "scan_out\[$chain\]"]
 
     # Leaves in walking order from the scan input, then flops within each.
     set leaves {}
@@ -269,13 +341,36 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS 0]} {incr chain} {
         $si connect $previous
         set previous [[[lindex $member 0] findITerm QN] getNet]
     }
-    foreach term $outputs {
-        $term disconnect
-        $term connect $previous
-    }
+    $output disconnect
+    $output connect $previous
     puts $report "chain $chain: [llength $order] flops under [dict size $leaves] leaves"
 }
 close $report
+
+# Repair buffers that served only a scan input before the reorder now
+# drive nothing, and go.
+set removed 1
+set dead 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![is_buffer $inst] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            incr dead
+        }
+    }
+}
+puts "scan reorder: $dead repair buffers left without a load removed"
 
 # TIMING AFTER THE TREE
 # The constraints are read again with the tree built, so that port delays

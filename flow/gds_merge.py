@@ -30,8 +30,12 @@ top = layout.top_cell()
 # CELL LAYOUTS
 # Every standard cell is left empty by the DEF reader and filled from the
 # kit's GDS. Cells without a layout are allowed only where the pattern says.
+# A hardened block's GDS holds the standard cells again, which are read
+# only once.
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in cell_layouts:
-    layout.read(path)
+    layout.read(path, cell_options)
 missing = []
 for cell in layout.each_cell():
     if cell.is_ghost_cell():

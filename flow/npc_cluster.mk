@@ -13,11 +13,12 @@ EXTRA_LEFS := $(ENGINE_VIEWS)/npc_engine.lef
 EXTRA_LIBS_SS := $(ENGINE_VIEWS)/npc_engine_ss.lib
 EXTRA_LIBS_FF := $(ENGINE_VIEWS)/npc_engine_ff.lib
 EXTRA_LIBS_TT := $(ENGINE_VIEWS)/npc_engine_tt.lib
+EXTRA_GDS := $(ENGINE_VIEWS)/11_final.gds
 SYNTH_INPUTS += $(EXTRA_LIBS_SS)
 
-synth: | $(EXTRA_LEFS) $(EXTRA_LIBS_SS)
+synth: | $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_GDS)
 
-$(EXTRA_LEFS) $(EXTRA_LIBS_SS):
+$(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(EXTRA_GDS):
 	$(MAKE) --no-print-directory DESIGN=npc_engine abstract
 
 # SYNTHESIS
@@ -75,15 +76,56 @@ SCAN_CHAINS := 8
 SCAN_CLOCK_CHAINS := pclk:7
 SCAN_EXCLUDE_MODULES := npc_sync npc_reset_sync
 
+# CLOCK TREE
+# clk runs as a trunk from its pin to a root buffer at the middle of the
+# engines' clock pins, in the middle of the spine, and the tree is built
+# from there. The builder takes each engine's own tree delay from its view,
+# so the engine pins are clocked earlier than the top's registers by about
+# that much. LVT buffers from x4 up.
+CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+CTS_MAX_SKEW_PS := 25
+CTS_MAX_SLEW_PS := 45
+CLOCK_WIRE_LAYER := M5
+CLOCK_HUNG_MACROS :=
+
+# TIMING REPAIR
+SETUP_MARGIN_PS := 20
+HOLD_MARGIN_PS := 10
+
+# ROUTING AND FILL
+ROUTING_ADJUSTMENT :=
+FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
+    $(cell)_ASAP7_75t_$(vt)))
+
 FLOW_SETTINGS := VERILOG_FILES MACROS EXTRA_LEFS EXTRA_LIBS_SS SYNTH_PARAMETERS RESET_INPUTS CLOCK_GATE_CELL DONT_USE_CELLS \
     CORE_ASPECT_RATIO END_REGION CHANNEL_WIDTH CHANNEL_LIMIT EDGE_MARGIN SPINE_HEIGHT MACRO_HALO \
     SOUTH_ENGINES NORTH_ENGINES PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     TAPCELL_DISTANCE MARGIN_ROW_REACH PDN_M7_PITCH PDN_M7_WIDTH PDN_MESH_WIDTH BUMP_PITCH BUMP_PAD \
     PLACE_DENSITY CLOCK_LATENCY_PS SPARE_FRACTION PORT_BUFFER_CELL SCAN_CHAINS SCAN_CLOCK_CHAINS \
-    SCAN_EXCLUDE_MODULES
+    SCAN_EXCLUDE_MODULES CLOCK_TRUNK_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW_PS CTS_MAX_SLEW_PS \
+    CLOCK_WIRE_LAYER CLOCK_HUNG_MACROS SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTING_ADJUSTMENT FILL_CELLS EXTRA_GDS
 export $(FLOW_SETTINGS)
 
 # REPORTS
 .PHONY: report
 report: detail-place
 	$(PNR_CMD) flow/report_cluster.tcl
+
+# SIGN-OFF FEED POINTS
+# Sign-off feeds the grid at the bump feed points that the grid stage
+# finds. They are kept beside the configuration, which includes them, and
+# this target writes them anew. A sign-off run stops if they differ from
+# the grid's.
+POWER_SOURCES := signoff/npc_cluster_sources.toml
+.PHONY: power-sources check-power-sources
+power-sources: pdn
+	cp $(RESULTS)/power_sources.toml $(POWER_SOURCES)
+
+check-power-sources: pdn
+	@cmp -s $(RESULTS)/power_sources.toml $(POWER_SOURCES) || \
+	    { echo "$(POWER_SOURCES) differs from the grid's feed points: run make power-sources-cluster" >&2; exit 1; }
+
+signoff: check-power-sources

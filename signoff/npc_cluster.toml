@@ -1,4 +1,4 @@
-include = "signoff/npc_cluster.limits.toml"
+include = ["signoff/npc_cluster.limits.toml", "signoff/npc_cluster_sources.toml"]
 design = "designs/npc_cluster.json"
 
 [files]
