@@ -427,11 +427,14 @@ count_down:
 
 # FLUSHED DONE
         # Both stores follow a taken jump and are flushed, so neither may hand the
-        # packet back.
+        # packet back. STATUS shows it, because stores after a hand-back still land
+        # in the half until it is unloaded.
         j       4f
         sw      zero, DONE(s2)
         sw      zero, DONE(s2)
-4:
+4:      lw      t0, STATUS(s2)
+        andi    t0, t0, 1
+        FOLD    t0
 
 # BYPASS PRIORITY
         addi    a6, a0, 1
