@@ -465,6 +465,11 @@ count_down:
         DISTANCE 3, 9
         DISTANCE 4, 11
 
+# FETCH ACROSS 64 KB
+        li      t1, 0
+        jal     t2, across_64k
+        FOLD    t1
+
 # CYCLE COUNTER
         # More than 1024 instructions lie between the two reads, so at least as many
         # cycles, and far fewer than 2^20.
@@ -497,3 +502,13 @@ count_down:
         sw      t0, 4(s0)
         sw      zero, DONE(s2)
         j       wait_packet
+
+# CODE AT 64 KB
+        # Sequential fetch from the last words below 64 KB into the first above it,
+        # which carries through every fetch address bit from 2 to 16.
+        .org    0x10000 - 8
+across_64k:
+        addi    t1, t1, 1
+        addi    t1, t1, 2
+        addi    t1, t1, 4
+        jr      t2
