@@ -1,0 +1,16 @@
+# ECO REPAIR
+# Setup repair on a frozen layout by sizing, buffering and swaps of like
+# pins only. laypnr would otherwise move cells along late paths, take out
+# buffers and change the clock tree to close near misses, and the frozen
+# base allows none of these.
+proc eco_repair_setup {margin} {
+    repair_timing -setup -setup_margin $margin -sequence size,buffer,swap -skip_cell_moves \
+        -skip_buffer_removal -skip_last_gasp -skip_gate_cloning -skip_remap
+}
+
+# Hold repair mends only the ends that miss the margin. By default laypnr
+# also pads ends that meet it narrowly (RSZ-9495), which on the engine
+# resized 365 cells and added 97 buffers where no end missed.
+proc eco_repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_last_gasp
+}
