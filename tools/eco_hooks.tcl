@@ -14,3 +14,17 @@ proc eco_repair_setup {margin} {
 proc eco_repair_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_last_gasp
 }
+
+# ROUTED REPAIR
+# The same moves on extracted wires once the swapped cells' nets are
+# rerouted, routed and extracted anew after each round. A round that loses
+# is taken back. Its legalization may shift a few unchanged neighbours,
+# which the ECO's change count includes.
+proc eco_repair_routed {setup_margin hold_margin rules bottom_layer top_layer} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules -exact] \
+        -repair_args {-sequence size,buffer,swap -skip_cell_moves -skip_buffer_removal -skip_last_gasp
+            -skip_gate_cloning -skip_remap} \
+        -hold_args {-hold_missed_only -skip_cell_moves -skip_last_gasp} \
+        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
