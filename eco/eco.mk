@@ -13,8 +13,10 @@ export KIT_PLATFORM KIT_UPDATE_DIR
 
 .PHONY: kit-update check-kit-update
 
+# The stamp leaves out the level's settings, which the derived kit does not
+# depend on.
 kit-update:
-	@flow/stamp.sh $(KIT_UPDATE_DIR)/kit_update "$(KIT_UPDATE_OUTPUTS)" "$(KIT_UPDATE_INPUTS)" $(KIT_UPDATE_DIR)/kit_update.log \
+	@STAMP_SETTINGS= flow/stamp.sh $(KIT_UPDATE_DIR)/kit_update "$(KIT_UPDATE_OUTPUTS)" "$(KIT_UPDATE_INPUTS)" $(KIT_UPDATE_DIR)/kit_update.log \
 	    env CAP_SCALE_LOWER=$(CAP_SCALE_LOWER) CAP_SCALE_UPPER=$(CAP_SCALE_UPPER) $(PNR_CMD) eco/kit_update.tcl
 
 check-kit-update: kit-update
@@ -23,7 +25,7 @@ check-kit-update: kit-update
 ifeq ($(DESIGN),)
 
 # LEVEL TARGETS
-ECO_STAGES := margin-trial eco eco-gds eco-abstract
+ECO_STAGES := margin-trial eco eco-gds eco-abstract eco-signoff
 
 .PHONY: $(foreach s,$(ECO_STAGES),$(s)-engine $(s)-cluster)
 
@@ -41,7 +43,7 @@ TRIAL_STAGE ?= $(lastword $(foreach s,7_detail_place 8_cts 9_global_route 10_det
 TRIAL_CORNERS ?= ss ff
 TRIAL_DIR := $(RESULTS)/eco_trial
 
-.PHONY: margin-trial eco eco-gds eco-abstract
+.PHONY: margin-trial eco eco-gds eco-abstract eco-signoff
 
 margin-trial: kit-update
 	@test -n "$(TRIAL_STAGE)" || { echo "margin trial: no placed database in $(RESULTS)" >&2; exit 1; }
@@ -58,37 +60,65 @@ ECO_START ?= 11_final
 ECO_SETUP_MARGIN_PS ?= 5
 ECO_HOLD_MARGIN_PS ?= 3
 ECO_MAX_CHANGE_PERCENT ?= 5
-ECO_SETTINGS := ECO_START=$(ECO_START) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
-    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_MAX_CHANGE_PERCENT=$(ECO_MAX_CHANGE_PERCENT)
+ECO_HOOKS ?= tools/eco_hooks.tcl
+export ECO_HOOKS
+ECO_SETTINGS := ECO_START=$(ECO_START) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
 
-# At the top the engines are timed by the views of their own ECO.
+# At the top the engines are timed by the views of their own ECO, and the
+# top's GDS takes the engine's ECO layout.
 ifeq ($(DESIGN),npc_cluster)
-ECO_ENGINE_VIEWS := $(BUILD)/npc_engine/eco_views
-eco_engine_views = $(subst $(BUILD)/npc_engine/npc_engine,$(ECO_ENGINE_VIEWS)/npc_engine,$(1))
+ECO_ENGINE := $(BUILD)/npc_engine
+ECO_ENGINE_VIEWS := $(ECO_ENGINE)/eco_views
+eco_engine_views = $(subst $(ECO_ENGINE)/npc_engine,$(ECO_ENGINE_VIEWS)/npc_engine,$(1))
 ECO_SETTINGS += LIB_FILES_SS="$(call eco_engine_views,$(LIB_FILES_SS))" \
     LIB_FILES_FF="$(call eco_engine_views,$(LIB_FILES_FF))" LIB_FILES_TT="$(call eco_engine_views,$(LIB_FILES_TT))"
-ECO_INPUTS := $(ECO_ENGINE_VIEWS)/npc_engine_ss.lib $(ECO_ENGINE_VIEWS)/npc_engine_ff.lib
+ECO_INPUTS := $(addprefix $(ECO_ENGINE_VIEWS)/npc_engine,_ss.lib _ff.lib _tt.lib .lef) $(ECO_ENGINE)/12_eco.gds
+ECO_GDS_SETTINGS := MACRO_LEFS="$(call eco_engine_views,$(MACRO_LEFS))" \
+    GDS_CELLS="$(subst $(ECO_ENGINE)/11_final.gds,$(ECO_ENGINE)/12_eco.gds,$(GDS_CELLS))"
 
 $(ECO_INPUTS):
 	$(MAKE) --no-print-directory DESIGN=npc_engine eco-abstract eco-gds
 endif
 
+# The frozen parts are compared on the databases as written: the outline,
+# every pin shape and macro place, the banned cells left, and the instances
+# changed beyond the swaps.
+ECO_STATE_TCL := eco/frozen_state.tcl
+ECO_CHECK_TCL := eco/check_eco.tcl
 eco: kit-update final $(ECO_INPUTS)
-	@$(call stage,12_eco,$(RESULTS)/12_eco.odb $(RESULTS)/12_eco.def $(RESULTS)/12_eco.v,$(RESULTS)/$(ECO_START).odb $(SDC_FUNC) eco/eco.tcl $(KIT_UPDATE_OUTPUTS) $(ECO_INPUTS)) \
-	    env $(ECO_SETTINGS) $(PNR_CMD) eco/eco.tcl
+	@$(call stage,12_eco,$(RESULTS)/12_eco.odb $(RESULTS)/12_eco.def $(RESULTS)/12_eco.v $(RESULTS)/12_eco.spef,$(RESULTS)/$(ECO_START).odb $(SDC_FUNC) eco/eco.tcl $(ECO_HOOKS) $(KIT_UPDATE_OUTPUTS) $(ECO_INPUTS)) \
+	    env $(ECO_SETTINGS) $(PNR_ROUTE_CMD) eco/eco.tcl
+	@$(foreach s,$(ECO_START) 12_eco,$(call stage,12_eco_state_$(s),$(RESULTS)/12_eco_state_$(s).txt,$(RESULTS)/$(s).odb $(ECO_STATE_TCL)) \
+	    env FROZEN_DB=$(RESULTS)/$(s).odb FROZEN_STATE=$(RESULTS)/12_eco_state_$(s).txt $(PNR_CMD) $(ECO_STATE_TCL) &&) true
+	@$(call stage,12_eco_check,$(REPORTS)/12_eco_changes.rpt,$(RESULTS)/12_eco_state_$(ECO_START).txt $(RESULTS)/12_eco_state_12_eco.txt $(KIT_UPDATE_DIR)/banned_cells.tsv $(ECO_CHECK_TCL)) \
+	    tclsh $(ECO_CHECK_TCL) $(RESULTS)/12_eco_state_$(ECO_START).txt $(RESULTS)/12_eco_state_12_eco.txt \
+	    $(KIT_UPDATE_DIR)/banned_cells.tsv $(ECO_MAX_CHANGE_PERCENT) $(REPORTS)/12_eco_changes.rpt
+	@cat $(REPORTS)/12_eco_changes.rpt
 
 eco-gds: eco
-	@$(call stage,12_eco_gds,$(RESULTS)/12_eco.gds,$(RESULTS)/12_eco.def flow/gds_merge.py) \
-	    env GDS_DEF=$(RESULTS)/12_eco.def GDS_OUT=$(RESULTS)/12_eco.gds \
+	@$(call stage,12_eco_gds,$(RESULTS)/12_eco.gds,$(RESULTS)/12_eco.def flow/gds_merge.py $(ECO_INPUTS)) \
+	    env GDS_DEF=$(RESULTS)/12_eco.def GDS_OUT=$(RESULTS)/12_eco.gds $(ECO_GDS_SETTINGS) \
 	    klayout -zz -r flow/gds_merge.py
 
 # The partition's views for the top's ECO are written by the flow's own
 # abstract script into a folder of their own, with the updated wire values.
+# The script takes the clock tree as built only for a source named by its
+# stage number, so the folder links the ECO's database and parasitics under
+# their own names. A source given as a path outside the folder left the
+# clock ideal, and put 143 ps more hold on every input of the engine.
 ECO_VIEWS := $(RESULTS)/eco_views
 eco-abstract: eco
 	@mkdir -p $(ECO_VIEWS)
-	@$(foreach c,$(ABSTRACT_CORNERS),$(call stage,eco_abstract_$(c),$(ECO_VIEWS)/$(DESIGN)_$(c).lib $(if $(filter ss,$(c)),$(ECO_VIEWS)/$(DESIGN).lef),$(RESULTS)/12_eco.odb $(SDC_FUNC) $(ABSTRACT_TCL) $(KIT_UPDATE_OUTPUTS)) \
-	    env RESULTS=$(ECO_VIEWS) REPORTS=$(ECO_VIEWS) PLATFORM_DIR=$(KIT_UPDATE_DIR) ABSTRACT_CORNER=$(c) ABSTRACT_SOURCE=../12_eco \
+	@ln -sf ../12_eco.odb $(ECO_VIEWS)/12_eco.odb
+	@ln -sf ../12_eco.spef $(ECO_VIEWS)/12_eco.spef
+	@$(foreach c,$(ABSTRACT_CORNERS),$(call stage,eco_abstract_$(c),$(ECO_VIEWS)/$(DESIGN)_$(c).lib $(if $(filter ss,$(c)),$(ECO_VIEWS)/$(DESIGN).lef),$(RESULTS)/12_eco.odb $(RESULTS)/12_eco.spef $(SDC_FUNC) $(ABSTRACT_TCL) $(KIT_UPDATE_OUTPUTS)) \
+	    env RESULTS=$(ECO_VIEWS) REPORTS=$(ECO_VIEWS) PLATFORM_DIR=$(KIT_UPDATE_DIR) ABSTRACT_CORNER=$(c) ABSTRACT_SOURCE=12_eco \
 	    $(PNR_CMD) $(ABSTRACT_TCL) &&) true
+
+# SIGN-OFF
+# The ECO's own configuration, whole. At the top the engine's ECO run must
+# have passed on the same layout first.
+eco-signoff: eco-gds
+	signoff run signoff/$(DESIGN)_eco.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
 endif

@@ -1,4 +1,4 @@
-include = "signoff/npc_cluster.limits.toml"
+include = ["signoff/npc_cluster.limits.toml", "signoff/npc_cluster_sources.toml"]
 design = "designs/npc_cluster.json"
 
 [files]
@@ -35,6 +35,9 @@ rcx = "build/kit_update/rcx_patterns.rules"
 name = "FF"
 rcx = "build/kit_update/rcx_patterns.rules"
 
+# AS THE BASE
+# From here on the file repeats the base configuration, and a change there
+# must be made here too. Only the engine's views differ.
 [[mode]]
 name = "func"
 sdc = ["constraints/npc_cluster_func.sdc"]

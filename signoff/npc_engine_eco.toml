@@ -35,6 +35,9 @@ rcx = "build/kit_update/rcx_patterns.rules"
 name = "FF"
 rcx = "build/kit_update/rcx_patterns.rules"
 
+# AS THE BASE
+# From here on the file repeats the base configuration, and a change there
+# must be made here too.
 [[mode]]
 name = "func"
 sdc = ["constraints/npc_engine_func.sdc"]
@@ -83,6 +86,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["refill_req_addr[0]", "refill_req_addr[1]", "refill_req_addr[2]",
+         "refill_req_addr[3]", "refill_req_addr[4]", "refill_req_addr[5]"]
+reason = "the refill request carries a 64-byte aligned byte address, so its six low bits are tied to zero"
 
 [[crossing]]
 scheme = "reset"
