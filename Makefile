@@ -183,8 +183,10 @@ congestion-picture:
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=9_global_route PICTURE_HEATMAP="Estimated Congestion (RUDY)" \
 	    PICTURE_PNG=$(REPORTS)/9_global_route_congestion.png
 
+LAYOUT_PICTURE_RESOLUTION ?= 0.25
 layout-picture:
-	$(MAKE) --no-print-directory picture PICTURE_STAGE=11_final PICTURE_RESOLUTION=0.25 PICTURE_PNG=doc/$(DESIGN)_layout.png
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=11_final PICTURE_RESOLUTION=$(LAYOUT_PICTURE_RESOLUTION) \
+	    PICTURE_PNG=doc/$(DESIGN)_layout.png
 
 # CHECKS
 ci: scan-stitch

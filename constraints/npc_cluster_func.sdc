@@ -51,7 +51,9 @@ set_output_delay {*}$apb -max 4000 [get_ports {apb_rdata[*] apb_ready apb_slverr
 set_output_delay {*}$apb -min 0 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 
 # SCAN PORTS
-# Chain 7 holds the APB flops and is timed on pclk like the APB ports.
+# Chain 7 holds the APB flops and is timed on pclk like the APB ports. The
+# scan ports keep their budgets in this mode too, because the flow repairs
+# hold in this mode only, and the first flop behind each scan input needs it.
 set apb_chain 7
 set core_scan_in {}
 set core_scan_out {}
@@ -68,12 +70,6 @@ set_input_delay {*}$apb -max 450 [get_ports "scan_in\[$apb_chain\]"]
 set_input_delay {*}$apb -min 0 [get_ports "scan_in\[$apb_chain\]"]
 set_output_delay {*}$apb -max 450 [get_ports "scan_out\[$apb_chain\]"]
 set_output_delay {*}$apb -min 0 [get_ports "scan_out\[$apb_chain\]"]
-
-# Scan data moves only while scan_en is high, which the shift mode times. Here
-# scan_in reaches only deselected scan inputs and scan_out is never sampled,
-# so the scan ports are not timed in this mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
 
 # RESETS
 # Both resets are asynchronous at the pins and go only to reset synchronizers (the top's,
