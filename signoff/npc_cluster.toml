@@ -38,6 +38,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["lookup_req_addr[0]", "lookup_req_addr[1]", "lookup_req_addr[2]", "lookup_req_addr[3]",
+         "refill_req_addr[0]", "refill_req_addr[1]", "refill_req_addr[2]",
+         "refill_req_addr[3]", "refill_req_addr[4]", "refill_req_addr[5]"]
+reason = "the lookup request carries a 16-byte aligned and the refill request a 64-byte aligned byte address, so their low bits are tied to zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the APB registers are 32-bit words on word addresses, so the two low address bits select nothing"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
