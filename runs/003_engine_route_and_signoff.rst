@@ -47,3 +47,19 @@ Verdict             FAIL         OPEN (record)
 Not checked: the SRAMs have typical timing views only, so paths through them
 are estimates, and they have no layout, so DRC and LVS treat them as black
 boxes. ASAP7 has no antenna rules.
+
+Second whole run
+----------------
+
+With the record written and its pending row removed, the whole run on the
+same layout (b896db7) passed::
+
+    PASS  slack        42 of 42 items passed, 95 s
+    PASS  coverage     3 of 3 items passed, 138 s
+    PASS  lvs          7 of 7 items passed, 180 s
+    PASS  clocks       10 of 10 items passed, 324 s
+    PASS  gatesim      24 of 24 items passed, 539 s
+    PASS  mutants      2 of 2 items passed, 572 s
+    PASS  drc          3 of 3 items passed, 581 s
+    PASS  ir           2 of 2 items passed, 716 s
+    SIGNOFF PASS npc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
