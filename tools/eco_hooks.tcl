@@ -28,3 +28,10 @@ proc eco_repair_routed {setup_margin hold_margin rules bottom_layer top_layer} {
         -hold_args {-hold_missed_only -skip_cell_moves -skip_last_gasp} \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# RINGS OF WIRE
+# finish_route opens rings of wire that check_wiring counts as faults and
+# mends any marker left.
+proc eco_open_rings {} {
+    finish_route
+}
