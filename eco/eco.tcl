@@ -117,8 +117,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # REROUTE
-# Every net on a new, changed or moved cell loses its wires, and the router
-# takes it up again from its new guide.
+# The incremental global route takes up every net whose pins changed or
+# moved and takes off the parts of its wires that no longer reach them, and
+# the router mends those nets from what is left. Destroying their whole
+# wires instead routed 26,000 nets of the top afresh and left two rings of
+# wire.
 set nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -130,16 +133,11 @@ foreach inst [$block getInsts] {
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set nets [$net getName] $net
+            dict set nets [$net getName] 1
         }
     }
 }
-foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [dict size $nets] nets rerouted"
+puts "eco: [dict size $nets] nets on changed cells"
 global_route -end_incremental
 detailed_route -output_drc $reports/12_eco_drc.rpt \
     -bottom_routing_layer [setting MIN_ROUTING_LAYER M2] -top_routing_layer [setting MAX_ROUTING_LAYER M6] \
@@ -166,12 +164,17 @@ global_connect
 check_placement -verbose
 
 # CHECKS
+# A ring of wire that the router leaves on a mended net is opened.
 lassign [check_routed_design $reports/12_eco_drc.rpt] markers faults
+if {$faults > 0} {
+    eco_open_rings
+    lassign [check_routed_design $reports/12_eco_drc.rpt] markers faults
+}
 set report [open $reports/12_eco_checks.rpt w]
 puts $report "router violations  $markers"
 puts $report "wiring faults      $faults"
 puts $report "antenna nets       [check_antennas -report_file $reports/12_eco_antennas.rpt]"
-puts $report "nets rerouted      [dict size $nets]"
+puts $report "nets on changes    [dict size $nets]"
 close $report
 
 # RESULTS

@@ -134,15 +134,47 @@ of them on the ECO's changes:
 With the change limit set to 0.1%, the stage failed as it should
 (``eco: FAILED, 0.24% of instances changed``).
 
+This ECO ran on an engine base that was later routed again (the scratchpad
+gap, the strap pitch and the whole back end changed), so its figures hold
+for that base only. The record of the ECO of both levels covers the
+current bases.
+
+Trial on the current routed bases
+---------------------------------
+
+We ran the trial again on the final databases of both levels as they now
+stand, with the engine's base views at the top. Slack in ps, worst of the
+functional mode:
+
+================ ======== ======== ======== ======== ======== ======== ======== ========
+State            Engine                              Top
+---------------- ----------------------------------- -----------------------------------
+\                SS setup SS hold  FF setup FF hold  SS setup SS hold  FF setup FF hold
+================ ======== ======== ======== ======== ======== ======== ======== ========
+Kit as released  36.8     29.9     320.7    10.2     24.8     30.1     280.2    10.2
+Capacitance      33.0     29.2     316.9    10.3     -12.7    31.9     275.8    10.4
+Both             31.9     29.2     319.4    9.7      53.2     31.9     281.9    8.2
+Swaps alone      35.8     29.9     323.2    9.3      68.4     30.1     286.0    8.1
+================ ======== ======== ======== ======== ======== ======== ======== ========
+
+The engine has 1,391 banned instances (``BUFx2`` 12 LVT and 1,378 RVT,
+one RVT ``BUFx4f``) and the top 16,842, all of them weakest buffers. The
+raised capacitance alone takes 37 ps of setup from the top, which then
+misses by 12.7 ps. The ECO stage's timing of the same state puts the worst
+paths on the unload bus from the engines to the mid-spine registers. The
+swaps give that back and more, because the faster ``BUFx3``
+drive the repeater chains of those long wires. Hold at FF loses 2 ps at the
+top, where the swapped hold buffers are faster. Every margin holds once
+both parts of the update are applied, so the base needs no more margin
+than the flow already keeps.
+
 Not checked
 -----------
 
 - The trial times the functional mode only, and SS and FF only.
 - Swaps in the trial are not legalized, so wires to grown cells are those
   of the old cells.
-- The top has no placed database yet, so neither the trial nor the ECO ran
-  at the cluster, and ``npc_cluster_eco.toml`` has only been validated.
-- The checks of the ECO stage for a moved macro or pin and for banned cells
-  left have not been seen to fail.
+- The first ECO above ran only on the engine, and its checks for a moved
+  macro or pin and for banned cells left were not seen to fail then.
 - The figures above rest on the SRAMs' typical-only views with a 10% derate,
   so paths through the SRAMs are estimates.

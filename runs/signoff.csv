@@ -21,11 +21,11 @@ npc_engine_eco,core_area_um2,11608
 npc_engine_eco,die_area_um2,12345.2
 npc_engine_eco,excepted_endpoints,8
 npc_engine_eco,exceptions,6
-npc_engine_eco,hold_slack_ns,0.007519
+npc_engine_eco,hold_slack_ns,0.007475
 npc_engine_eco,max_delays_ns,1.111
 npc_engine_eco,period_ns,1.111
-npc_engine_eco,power_mw,22.7923
-npc_engine_eco,setup_slack_ns,0.037111
+npc_engine_eco,power_mw,22.7927
+npc_engine_eco,setup_slack_ns,0.036705
 npc_engine_eco,synth_cells,9632
 npc_engine_eco,timed_endpoints,15862
-npc_engine_eco,wire_length_um,115771
+npc_engine_eco,wire_length_um,115790
