@@ -1,5 +1,8 @@
 include = ["signoff/npc_cluster.limits.toml", "signoff/npc_cluster_sources.toml"]
 design = "designs/npc_cluster.json"
+# The top holds eight engines' layouts, so its decks and tools get three
+# times the usual time.
+patience = 3
 
 [files]
 synth = "build/npc_cluster/1_synth.v"
@@ -72,6 +75,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["lookup_req_addr[0]", "lookup_req_addr[1]", "lookup_req_addr[2]", "lookup_req_addr[3]",
+         "refill_req_addr[0]", "refill_req_addr[1]", "refill_req_addr[2]",
+         "refill_req_addr[3]", "refill_req_addr[4]", "refill_req_addr[5]"]
+reason = "the lookup request carries a 16-byte aligned and the refill request a 64-byte aligned byte address, so their low bits are tied to zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the APB registers are 32-bit words on word addresses, so the two low address bits select nothing"
 
 [[crossing]]
 scheme = "reset"
