@@ -57,11 +57,13 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file
 
 # CLOCK ARRIVALS
-# Latest and earliest arrival of the rising edge at every flop's clock pin,
-# the engines' included. Clock gates and macros are no registers here.
+# Latest and earliest arrival of the rising edge at every flop's clock pin
+# on clk, the engines' included. The pclk registers are left out, because
+# pclk is asynchronous to clk and its tree is balanced on its own. Clock
+# gates and macros are no registers here.
 if {[info exists env(FLAT_ARRIVALS)] && $env(FLAT_ARRIVALS) ne ""} {
     set arrivals {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_macro]} {
             continue
