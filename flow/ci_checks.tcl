@@ -20,32 +20,46 @@ if {[file size $reports/ci_check_setup.rpt] > 0} {
 }
 
 # CONSTRAINTS THAT MATCH NOTHING
-# Each object query of the constraints is run again on the design.
-foreach sdc [list $env(SDC_FUNC) $env(SDC_SHIFT)] {
-    set handle [open $sdc]
-    set text [read $handle]
-    close $handle
-    foreach query [regexp -all -inline {\[get_(?:ports|pins|cells|lib_cells|nets|clocks)[^\]]*\]} $text] {
-        set words [string range $query 1 end-1]
-        set command [lindex $words 0]
-        set options {}
-        set patterns {}
-        for {set index 1} {$index < [llength $words]} {incr index} {
-            set word [lindex $words $index]
-            if {$word eq "-filter"} {
-                lappend options $word [lindex $words [incr index]]
-            } elseif {[string match -* $word]} {
-                lappend options $word
-            } else {
-                lappend patterns {*}$word
-            }
-        }
-        foreach pattern $patterns {
-            if {[llength [$command -quiet {*}$options $pattern]] == 0} {
-                fail "[file tail $sdc]: $command $pattern matches nothing"
-            }
+# The query commands are wrapped while both modes' constraints run again, so
+# that every pattern is tried on the design exactly as the file builds it,
+# loops and variables included.
+set empty_queries {}
+proc checked_query {command args} {
+    set options {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-filter -of_objects}} {
+            lappend options $word [lindex $args [incr index]]
+        } elseif {[string match -* $word]} {
+            lappend options $word
+        } else {
+            lappend patterns {*}$word
         }
     }
+    foreach pattern $patterns {
+        if {[llength [::real_$command -quiet {*}$options $pattern]] == 0} {
+            lappend ::empty_queries "$::current_sdc: $command $pattern matches nothing"
+        }
+    }
+    return [::real_$command {*}$args]
+}
+
+set queries {get_ports get_pins get_cells get_lib_cells get_nets get_clocks}
+foreach command $queries {
+    rename ::$command ::real_$command
+    proc ::$command {args} "checked_query $command {*}\$args"
+}
+foreach sdc [list $env(SDC_FUNC) $env(SDC_SHIFT)] {
+    set current_sdc [file tail $sdc]
+    source $sdc
+}
+foreach command $queries {
+    rename ::$command {}
+    rename ::real_$command ::$command
+}
+foreach query [lsort -unique $empty_queries] {
+    fail $query
 }
 
 # MACROS
