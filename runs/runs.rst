@@ -7,18 +7,22 @@ report at that stage (ideal clock up to detailed placement, propagated
 after). Area is standard cells plus macros. A record of each decision run
 stands beside this table.
 
-===== ======= ========== ================ ======== ===== ======== ======== ====== ========= ==========================================
-Run   Commit  Level      Stage reached    WNS ps   TNS   Hold ps  Overflow DRC    Area um2  Record
-===== ======= ========== ================ ======== ===== ======== ======== ====== ========= ==========================================
-E1    3d0321b npc_engine synthesis        met      0     n/a      n/a      n/a    4,260     ``001_engine_first_synthesis.rst``
-E2    b90da01 npc_engine synthesis        met      0     n/a      n/a      n/a    n/a       ``001_engine_first_synthesis.rst``
-E3    c308e20 npc_engine detail placement +57.2    0     +5.2     n/a      n/a    n/a       ``002_engine_placement.rst``
-E4    0b22188 npc_engine final (GDS)      +36.8    0     +10.2    0        0      5,313     ``003_engine_route_and_signoff.rst``
-E5    5e637dc npc_engine sign-off         +41.0    0     +9.9     0        0      5,280     ``003_engine_route_and_signoff.rst``
-C1    f97c747 npc_cluster placement       -711     n/a   n/a      16% die  n/a    n/a       ``004_cluster_placement.rst``
-C2    f97c747 npc_cluster detail placement +18.2   0     +7.3     0        n/a    n/a       ``004_cluster_placement.rst``
-T1    d6e22ab npc_engine ECO margin trial +26.4    0     +8.7     0        n/a    n/a       ``eco_margin_trial.rst``
-===== ======= ========== ================ ======== ===== ======== ======== ====== ========= ==========================================
+=== ======= =========== =================== ====== === ======= ========== === ======== ====================================
+Run Commit  Level       Stage reached       WNS ps TNS Hold ps Overflow   DRC Area um2 Record
+=== ======= =========== =================== ====== === ======= ========== === ======== ====================================
+E1  3d0321b npc_engine  synthesis           met    0   n/a     n/a        n/a 4,260    ``001_engine_first_synthesis.rst``
+E2  b90da01 npc_engine  synthesis           met    0   n/a     n/a        n/a n/a      ``001_engine_first_synthesis.rst``
+E3  c308e20 npc_engine  detail placement    +57.2  0   +5.2    n/a        n/a n/a      ``002_engine_placement.rst``
+E4  0b22188 npc_engine  final (GDS)         +36.8  0   +10.2   0          0   5,313    ``003_engine_route_and_signoff.rst``
+E5  5e637dc npc_engine  sign-off (FAIL)     +41.0  0   +9.9    0          0   5,280    ``003_engine_route_and_signoff.rst``
+C1  f97c747 npc_cluster placement           -711   n/a n/a     16% of die n/a n/a      ``004_cluster_placement.rst``
+C2  f97c747 npc_cluster detail placement    +18.2  0   +7.3    0          n/a n/a      ``004_cluster_placement.rst``
+T1  d6e22ab npc_engine  ECO margin trial    +26.4  0   +8.7    0          n/a n/a      ``eco_margin_trial.rst``
+E6  b896db7 npc_engine  sign-off (PASS)     +41.0  0   +9.9    0          0   5,280    ``003_engine_route_and_signoff.rst``
+C3  7fc886b npc_cluster sign-off, no decks  +51.4  0   +9.9    0          n/a 105,710  this table
+X1  ff7c3eb npc_engine  ECO sign-off (PASS) +36.7  0   +7.5    0          0   5,280    ``005_eco.rst``
+X2  ff7c3eb npc_cluster ECO, no decks       +66.0  0   +8.1    0          n/a n/a      ``005_eco.rst``
+=== ======= =========== =================== ====== === ======= ========== === ======== ====================================
 
 Row E5 is the sign-off command's own figure on extracted wires (area is
 cell area plus macro area as the command counts it). Row T1 is the engine at

@@ -10,44 +10,78 @@ a refill arbiter from the chip's instruction store. The engine is hardened
 once and placed eight times under a top that holds the shared units. The
 design is closed in ASAP7 at 900 MHz (SS, 0.63 V, 100 C).
 
-![Routed engine partition](doc/npc_engine_layout.png)
+![Routed cluster: eight engines in two rows about the spine](doc/npc_cluster_layout.png)
+
+The routed engine partition is in `doc/npc_engine_layout.png`.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`, at the commit given.
+Each figure names its run in `runs/runs.rst` and the commit it came from.
+Slacks and clock figures are the sign-off command's, on extracted wires.
 
 | Target | Limit | npc_engine | npc_cluster | Run, commit |
 |---|---|---|---|---|
-| Setup slack, SS, func | >= 0 at 1.111 ns | +41.0 ps | open | E5, 5e637dc |
-| Hold slack, FF | >= 0 | +9.9 ps | open | E5, 5e637dc |
-| Clock insertion (SS, late) | <= 600 ps over the cluster | 181 ps mean in the engine | open | E5, 5e637dc |
-| Clock skew | <= 100 ps over the cluster | 18 ps in the engine | open | E5, 5e637dc |
-| Header interval at header_out | <= 24 cycles | 20.62 cycles (workload run) | | E5, 5e637dc |
-| Engine cycles per packet | <= 192 cycles | 159.88 cycles (workload run) | | E5, 5e637dc |
-| Static IR drop | 0.5% engine, 2.5% top | 0.36% | open | E5, 5e637dc |
-| SLVT share | <= 25% of cells | 2.8% | open | make checks, 7729b3f |
-| Utilization | 54% | 45.8% (missed, listed) | | E5, 5e637dc |
-| Outline | 1.5:1 and 2.5:1 | 136.08 x 90.72 um | 625.05 x 250.02 um | E5; C2, f97c747 |
-| Refill loop, own part | <= 12 cycles + store latency | 10 cycles + store latency | | make checks, 7729b3f |
-| Cells | about 26,000 and 17,000 | 13,530 placed (9,632 synthesized) | 17,610 synthesized | E5; C2 |
-| Sign-off | SIGNOFF PASS | record written; pending row for utilization | not run | E5, 7729b3f |
+| Setup slack, SS, func | >= 0 at 1.111 ns | +41.0 ps | +51.4 ps (top, engines by their view); +25.9 ps flat | E6, C3, C4 |
+| Hold slack, FF | >= 0 | +9.9 ps | +9.9 ps; +10.2 ps flat | E6, C3, C4 |
+| Shift mode, 10 ns | setup and hold >= 0 | met | met | E6, C3 |
+| Clock insertion (SS, late) | <= 600 ps at every register | 181 ps mean (engine alone) | 428.1 ps latest, 401.5 ps mean over all 37,247 clk registers, engines included | E6, C4 |
+| Clock skew | <= 100 ps | 18 ps (engine alone) | 41.7 ps over all clk registers, engines included | E6, C4 |
+| Header interval at header_out | <= 24 cycles | 20.62 cycles | 20.62 cycles | workload run, E6 |
+| Engine cycles per packet | <= 192 cycles | 159.88 cycles | 159.88 cycles | workload run, E6 |
+| Static IR drop | 0.5% engine, 2.5% top | 0.36% | 0.40% | E6, C3 |
+| SLVT share | <= 25% of cells | 2.1% | 4.5% (engines included) | C4 |
+| Utilization | 54% (engine) | 45.8%, missed and listed | 68.1% | E6, C3 |
+| Outline | 1.5:1 and 2.5:1 | 136.08 x 90.72 um | 625.05 x 250.02 um | C4 |
+| Channels between partitions | <= 12 um | | 9.94 um | C4 |
+| Refill loop, own part | <= 12 cycles + store latency | 10 cycles + store latency | | C4 |
+| Cells | about 26,000 and 17,000 | 13,530 placed, 9,632 synthesized | 17,642 synthesized | E6, C3 |
+| Power, workload | estimate only in the plan | 22.75 mW (20.0 mW SRAMs) | 187 mW | E6, C3 |
+| Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 1,391 swaps, 0 beyond, 0 left, +36.7 / +7.5 ps | 16,842 swaps, 0 beyond, 0 left, +66.0 / +8.1 ps; +42.9 / +8.2 ps flat | X1, X2 |
+| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | not signed off: whole run not finished at this commit (see Open) | E6, X1, C3, X2 |
+
+Runs: E6 is the engine's whole sign-off at b896db7; C3 the cluster's sign-off
+run on its routed database at 7fc886b and b896db7; C4 `make checks` on the
+same databases at d3eaa24 (14 of 15 scripts pass; utilization is the miss); X1 and X2 the ECOs at ff7c3eb. The throughput figures come
+from the bench's workload run, which the sign-off command repeats.
 
 ## Status
 
+RTL freeze: the RTL is frozen at 99f31ff. Both outlines are fixed at the
+figures above: the flow derives them from the frozen netlists, and
+`make checks` holds them to their ratios. Later RTL changes need a reason
+from a report, a review finding or a failing test.
+
 Closed:
-- RTL of both levels, the cluster testbench (12 runs, all passing), the
-  reference model and firmware, and the protocol models (`make model`).
-- The engine from synthesis to GDS. Its whole sign-off run passed every
-  check of the sign-off command. The project's utilization target is missed
-  and stands in `signoff/pending`.
+- RTL of both levels, the cluster testbench (12 runs, all passing, 99.8% of
+  lines and branches, mutants above both bars at both levels), the reference
+  model and firmware, and the protocol models (`make model`).
+- The engine from synthesis to GDS, signed off (SIGNOFF PASS). A clean
+  rebuild of the engine from the committed scripts gives a byte-identical
+  final DEF and netlist.
+- The engine's ECO for the late kit update, signed off (SIGNOFF PASS).
+- The cluster from synthesis to GDS, with the engine's GDS merged in.
 
 Open:
-- The top's clock tree, routing, GDS and sign-off, and the project's own
-  flat timing and clock checks over the whole cluster.
-- The ECO for the late kit update on both levels (the engine's first trial
-  is recorded in `runs/eco_margin_trial.rst`).
-- RTL freeze is not declared yet.
+- The top is not signed off. Its sign-off run without the decks (C3, at
+  7fc886b) passed every group but three: structure (the aligned low address
+  bits and `apb_addr[1:0]`, listed since at b896db7), levels (the engine's run
+  then ended on its unwritten record; the engine now passes) and record (the
+  top has no row in `runs/signoff.csv` yet). The whole run with DRC and LVS
+  had not finished when this README was written, so no verdict is claimed.
+- The top's ECO is built (X2: 0 banned cells left, 0 changes beyond the
+  swaps, +66.0 ps setup and +8.1 ps hold on the updated wires) and its run
+  without the decks failed only on the same structure and record items. Its
+  whole run has not been made.
+- The engine's utilization is 45.8% against 54%, listed in `signoff/pending`
+  with its cause.
+- The outlines are derived by the floorplan scripts from the frozen netlists.
+  They are not yet written into the flow settings as fixed figures, which
+  would rerun every stage.
+- The freshness test of the project's own scripts compares file dates, not
+  content, so a stage rerun with identical results marks its later stages
+  stale until they are rerun.
 
+## Layout of the repository
 ## Layout of the repository
 
 | Folder | Contents |
