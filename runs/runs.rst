@@ -19,7 +19,8 @@ C1  f97c747 npc_cluster placement           -711   n/a n/a     16% of die n/a n/
 C2  f97c747 npc_cluster detail placement    +18.2  0   +7.3    0          n/a n/a      ``004_cluster_placement.rst``
 T1  d6e22ab npc_engine  ECO margin trial    +26.4  0   +8.7    0          n/a n/a      ``eco_margin_trial.rst``
 E6  b896db7 npc_engine  sign-off (PASS)     +41.0  0   +9.9    0          0   5,280    ``003_engine_route_and_signoff.rst``
-C3  7fc886b npc_cluster sign-off, no decks  +51.4  0   +9.9    0          n/a 105,710  this table
+C3  7fc886b npc_cluster sign-off, no decks  +51.4  0   +9.9    0          n/a 105,710  ``006_cluster_signoff.rst``
+C5  ff7c3eb npc_cluster sign-off (FAIL)     +51.4  0   +9.9    0          0   105,710  ``006_cluster_signoff.rst``
 X1  ff7c3eb npc_engine  ECO sign-off (PASS) +36.7  0   +7.5    0          0   5,280    ``005_eco.rst``
 X2  ff7c3eb npc_cluster ECO, no decks       +66.0  0   +8.1    0          n/a n/a      ``005_eco.rst``
 === ======= =========== =================== ====== === ======= ========== === ======== ====================================

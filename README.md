@@ -37,10 +37,10 @@ Slacks and clock figures are the sign-off command's, on extracted wires.
 | Cells | about 26,000 and 17,000 | 13,530 placed, 9,632 synthesized | 17,642 synthesized | E6, C3 |
 | Power, workload | estimate only in the plan | 22.75 mW (20.0 mW SRAMs) | 187 mW | E6, C3 |
 | Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 1,391 swaps, 0 beyond, 0 left, +36.7 / +7.5 ps | 16,842 swaps, 0 beyond, 0 left, +66.0 / +8.1 ps; +42.9 / +8.2 ps flat | X1, X2 |
-| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | not signed off: whole run not finished at this commit (see Open) | E6, X1, C3, X2 |
+| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | not signed off: 29 checks pass, DRC and LVS included; `record` has no row yet (pending) | E6, X1, C5 |
 
 Runs: E6 is the engine's whole sign-off at b896db7; C3 the cluster's sign-off
-run on its routed database at 7fc886b and b896db7; C4 `make checks` on the
+run without the decks at 7fc886b and C5 its whole run at ff7c3eb; C4 `make checks` on the
 same databases at d3eaa24 (14 of 15 scripts pass; utilization is the miss); X1 and X2 the ECOs at ff7c3eb. The throughput figures come
 from the bench's workload run, which the sign-off command repeats.
 
@@ -62,12 +62,12 @@ Closed:
 - The cluster from synthesis to GDS, with the engine's GDS merged in.
 
 Open:
-- The top is not signed off. Its sign-off run without the decks (C3, at
-  7fc886b) passed every group but three: structure (the aligned low address
-  bits and `apb_addr[1:0]`, listed since at b896db7), levels (the engine's run
-  then ended on its unwritten record; the engine now passes) and record (the
-  top has no row in `runs/signoff.csv` yet). The whole run with DRC and LVS
-  had not finished when this README was written, so no verdict is claimed.
+- The top is not signed off. Its whole sign-off run (C5) passed every
+  check, DRC, LVS, gate-level simulation, mutants, IR and both modes at
+  every corner included, but ended SIGNOFF FAIL on `record`, because
+  `runs/signoff.csv` has no row for the top yet. That row is written by a
+  whole run with `--record`, which takes about an hour and was not made.
+  The item stands in `signoff/pending`.
 - The top's ECO is built (X2: 0 banned cells left, 0 changes beyond the
   swaps, +66.0 ps setup and +8.1 ps hold on the updated wires) and its run
   without the decks failed only on the same structure and record items. Its
