@@ -1,5 +1,8 @@
 include = ["signoff/npc_cluster.limits.toml", "signoff/npc_cluster_sources.toml"]
 design = "designs/npc_cluster.json"
+# The top holds eight engines' layouts, so its decks and tools get three
+# times the usual time.
+patience = 3
 
 [files]
 synth = "build/npc_cluster/1_synth.v"
