@@ -23,10 +23,10 @@ ci-step-model-tests:
 	python3 tests/test_model.py
 
 ci-step-engine-function:
-	signoff run signoff/npc_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-engine
+	signoff run signoff/npc_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-engine
 
 ci-step-cluster-function:
-	signoff run signoff/npc_cluster.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-cluster
+	signoff run signoff/npc_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-cluster
 
 ci-step-engine-flow:
 	$(MAKE) --no-print-directory ci-engine
@@ -36,3 +36,15 @@ ci-step-cluster-early:
 	$(MAKE) --no-print-directory abstract-engine
 	$(MAKE) --no-print-directory synth-cluster
 	signoff run signoff/npc_cluster.toml --early build/npc_cluster/1_synth.v --out $(CI_OUT)/signoff-cluster-early
+
+# SIGN-OFF OF EVERY LEVEL
+# Base and ECO of both levels from the committed files, then the project's
+# own scripts. Outside CI: the top's whole run takes about an hour.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory signoff-engine
+	$(MAKE) --no-print-directory signoff-cluster
+	$(MAKE) --no-print-directory eco-signoff-engine
+	$(MAKE) --no-print-directory eco-signoff-cluster
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-eco

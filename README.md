@@ -108,11 +108,14 @@ must be installed, and the PDK must be at `$FLOW_HOME/platforms/asap7`.
 Sign-off is the installed `signoff` command.
 
 - `make test` runs what CI runs: the model tests, the function checks of both
-  levels with mutants, the engine flow through placement with its checks and
+  levels with coverage and mutants, the engine flow through placement with its checks and
   the equivalence proof, and the early constraint run of the top.
 - `make place-engine`, `make route-engine`, `make gds-engine` and the same
   with `-cluster` build a level's stages into `build/`.
-- `make checks` runs the project's own scripts.
+- `make checks` runs the project's own scripts, and `make checks-eco` the
+  same on the ECO databases.
+- `make signoff` rebuilds both levels and their ECOs and runs the sign-off
+  command and the project's own scripts on each (about two hours).
 - `make model` runs the Murphi models.
 - `signoff run signoff/npc_engine.toml` and `signoff run signoff/npc_cluster.toml`
   sign off each level.
