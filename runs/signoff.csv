@@ -1,4 +1,19 @@
 name,figure,value
+npc_cluster_eco,bench_cycles_per_packet,20.62
+npc_cluster_eco,bench_engine_cycles_per_packet,159.88
+npc_cluster_eco,cell_area_um2,7208.19
+npc_cluster_eco,core_area_um2,155385
+npc_cluster_eco,die_area_um2,156275
+npc_cluster_eco,excepted_endpoints,848
+npc_cluster_eco,exceptions,14
+npc_cluster_eco,hold_slack_ns,0.00812
+npc_cluster_eco,max_delays_ns,1.111
+npc_cluster_eco,period_ns,1.111
+npc_cluster_eco,power_mw,187.865
+npc_cluster_eco,setup_slack_ns,0.065985
+npc_cluster_eco,synth_cells,17642
+npc_cluster_eco,timed_endpoints,38544
+npc_cluster_eco,wire_length_um,816709
 npc_engine,bench_cycles_per_packet,20.62
 npc_engine,bench_engine_cycles_per_packet,159.88
 npc_engine,cell_area_um2,2408.98
