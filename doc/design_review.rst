@@ -99,7 +99,8 @@ the specification, and each row names the test or run that covers it.
      - Headers are delimited by ``last``, and a header whose ``last`` is not
        on its fourth beat is dropped and counted. The traffic manager
        applies the same rule. Every valid and ready output is gated by the
-       asynchronously asserted synchronizer output.
+       reset, retimed to the clock since DR-23, with a filler after the
+       release since DR-24.
      - ``+test=reset_core`` in the middle of an input and of an output
        header. ``+test=malformed``.
    * - DR-09
@@ -209,3 +210,80 @@ the specification, and each row names the test or run that covers it.
      - Still under 24. The RTL takes 18 cycles from one grant to the next,
        which the specification states.
      - ``+test=workload``.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more
+cases. Each held for the plan as written, each now has a directed run, and
+each needed a change to the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - DR-22
+     - serious
+     - Both words of a hash entry carried the context number as their tag.
+       A memory that returned the result word first had it compared with
+       the key as if it were the stored key, and the chain was followed
+       from the wrong word. A memory model with in-order returns per tag
+       never showed it.
+     - The tag is five bits, with the word in bit 4. A result word that
+       arrives first waits in the context's early-result register.
+     - ``+test=reorder``, with every hash entry's result word returned
+       ahead of its key word and with free ordering.
+   * - DR-23
+     - serious
+     - The valid and ready outputs were ANDed with a reset that fell with
+       the pin (DR-08), so they could fall inside a running neighbour's
+       setup and hold window. A memory that keeps running through our reset
+       could take a request in some of its flops and not in others. The
+       same held for apb_ready and presetn.
+     - The reset synchronizer catches the pin asynchronously and retimes
+       its assertion as well as its release. The port gate falls at the
+       same edge as the internal reset.
+     - An edge checker in every bench run, which fails on any change of a
+       valid, ready or APB output away from its clock's rising edge.
+       ``+test=reset_edges`` with both resets at several phases.
+   * - DR-24
+     - serious
+     - A header cut after one to three beats on header_out ran into the
+       next good header at the traffic manager, which dropped both as one
+       frame of five to seven beats. A bench that checked only the
+       cluster's own port passed.
+     - Five filler beats with ``last`` on the fifth follow every core
+       reset, so a cut header and the filler make a frame of six to eight
+       beats, and the next header is kept.
+     - ``+test=reset_cut`` with cuts after one, two and three beats, and a
+       traffic-manager model in the header sink that frames by ``last``
+       only.
+   * - DR-25
+     - serious
+     - The watchdog counted from the end of the load (DR-04). A healthy
+       packet loaded about 104 cycles after a stuck one in the other half
+       had only that gap left when it started, and came back with the error
+       bit.
+     - The count starts when the half becomes the work half. The single
+       next-half pointer of DR-04 still guarantees the switch, so the
+       order queue waits at most two limits on one engine.
+     - ``+test=errors``, with a healthy header queued behind an endless
+       program on the same engine.
+   * - DR-26
+     - moderate
+     - A core reset shorter than a ``pclk`` period could go unseen on the
+       APB side, and a longer one could let a cut write land after the
+       access had ended with apb_slverr. The core side already waited for
+       the request to fall, which held while a request was up. A write
+       queued behind a read, with no request up at the reset, was still
+       carried out after a reset of 1 to 7 ns.
+     - The ``pclk`` side returns its sight of the core's down state, and
+       the core side comes up only once that has arrived and the request
+       is low.
+     - ``+test=apb_reset_short``, with the pulses of the case and a sweep
+       of pulse start and width across a ``pclk`` period.

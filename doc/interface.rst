@@ -26,9 +26,9 @@ header_out_last    out   1     east   0     marks the fourth beat
 lookup_req_valid   out   1     north  0     a lookup memory read is offered
 lookup_req_ready   in    1     north        the memory takes the read
 lookup_req_addr    out   32    north  X     byte address, 16-byte aligned
-lookup_req_tag     out   4     north  X     tag (the accelerator's context)
+lookup_req_tag     out   5     north  X     tag, context in 3:0 and word in 4
 lookup_rsp_valid   in    1     north        a response word
-lookup_rsp_tag     in    4     north        tag of the request it answers
+lookup_rsp_tag     in    5     north        tag of the request it answers
 lookup_rsp_data    in    128   north        the 16 bytes at the address, byte 0 in 7:0
 refill_req_valid   out   1     north  0     a line read is offered
 refill_req_ready   in    1     north        the store takes the read
@@ -54,8 +54,12 @@ scan_out           out   40    south  X     chain outputs
 
 The reset column gives the value while the logic behind the port is in
 reset (rst_n for the core ports, presetn for apb_ready and apb_slverr). X
-marks data that is undefined until its first transfer. Valid and ready
-outputs are 0 from the assertion itself.
+marks data that is undefined until its first transfer. Both resets are
+asynchronous at the pins, and the cluster retimes their assertion as well
+as their release, so every output changes only on a rising edge of its own
+clock. Valid and ready outputs are 0 from the second rising edge after the
+assertion (the third if the reset falls inside the first edge's setup and
+hold window). Reset at the ports, below, gives the release.
 
 Header streams
 ~~~~~~~~~~~~~~
@@ -71,8 +75,17 @@ valid and header_out_valid never depends on header_out_ready.
 Headers are delimited by ``last``. A run of beats that ends in ``last`` and
 is not exactly four beats long is a malformed header. On header_in the
 cluster takes every beat of it, drops it and counts it in
-``HEADERS_DROPPED``. On header_out the cluster sends a malformed header only
-when a core reset cuts a header short, and the receiver must discard it.
+``HEADERS_DROPPED``. The receiver on header_out must discard a malformed
+header in the same way.
+
+After every core reset the cluster sends five filler beats on header_out
+before any header. Their data and descriptor are 0 and ``last`` is 1 on the
+fifth beat only, so the receiver drops them as one malformed header. A
+header that the reset cut short after one, two or three beats runs into the
+filler, and the receiver drops the cut beats and the filler together as one
+frame of six to eight beats. The next header is then kept, whatever the
+cut. The receiver therefore counts exactly one dropped frame for each core
+reset, and ``PACKETS_OUT`` counts no filler.
 
 Headers leave in the order they arrived, less those dropped. Each leaves
 with the descriptor that the forwarding program wrote.
@@ -88,13 +101,15 @@ is 1. The memory must:
 - Return exactly one response for every request taken, with the tag of
   the request.
 - Return every response within 64 cycles of taking its request.
-- Return responses with the same tag in the order of their requests.
-  Responses with different tags may return in any order.
 
-There is no response ready, because a context is held for every tag in
-flight. The accelerator sends the two words of a hash entry back to back
-with one tag and takes the first response with that tag as word 0, so at
-most 32 requests are outstanding, two per tag.
+Responses may return in any order. The tag's bits 3:0 name the
+accelerator's context, and bit 4 names the word: 0 for the stored key of a
+hash entry and for the single word of a trie or direct read, 1 for the
+result word of a hash entry (the entry address plus 16). The two words of a
+hash entry are requested back to back and may return in either order, and
+the one that returns first is held until the other arrives. There is no
+response ready, because a context is held for every tag in flight. At most
+32 requests are outstanding, two per context.
 
 Instruction store
 ~~~~~~~~~~~~~~~~~
@@ -136,7 +151,7 @@ Address      Name              Access Reset         Bits    Meaning
 ============ ================= ====== ============= ======= ============================================
 0x000        ID                R      0x4E50_0100   31:0    identification
 0x004        ENGINE_ENABLE     RW     0x0000_00FF   7:0     bit e enables load credits of engine e
-0x008        WATCHDOG_LIMIT    RW     0x0000_0800   15:0    cycles from load to forced hand-back, 0 off
+0x008        WATCHDOG_LIMIT    RW     0x0000_0800   15:0    cycles of work to forced hand-back, 0 off
 0x00C        ENGINE_ERROR      R/W1C  0             7:0     bit e set by engine e's error pulse
 0x010        HASH_BASE         RW     0             31:5    hash table byte address, 32-byte aligned
 0x014        HASH_MASK         RW     0             23:0    index mask, entries less 1
@@ -179,7 +194,7 @@ clk              in    1           core clock
 rst_n            in    1           core reset, asynchronous, synchronized inside
 engine_id        in    3           engine number, tied at the top
 engine_enable    in    1           0 stops new load credits, all else goes on
-watchdog_limit   in    16          cycles from the end of a load, 0 disables the watchdog
+watchdog_limit   in    16          cycles of work on a packet, 0 disables the watchdog
 engine_error     out   1     0     one-cycle pulse per error or watchdog hand-back
 load_valid       in    1           one word of a packet
 load_ready       out   1     0     load credit pulse
@@ -364,13 +379,20 @@ Where requests meet
      - The bit stays set.
    * - An APB access during a core reset
      - Ends in its first access cycle with apb_slverr, and a write is
-       dropped. This holds for about two ``pclk`` cycles after the release
+       dropped. This holds for two or three ``pclk`` cycles after the release
        too.
-   * - A core reset during an APB access
-     - The access ends with apb_slverr once the reset is seen in ``pclk``. A
-       write in it may or may not have been done, and is never done late.
+   * - A core reset during an APB access, of any width
+     - The core side stays down after the reset until the ``pclk`` side has
+       seen it down, ended the open access and dropped its request, so a
+       reset too short for ``pclk`` to sample is still seen there. The access ends within
+       16 ``pclk`` cycles of its setup cycle, with apb_slverr unless the
+       acknowledge of a write done before the reset had already crossed. A
+       write open at the reset, or raised behind it before ``pclk`` saw it,
+       is never done after the reset, so once the core is up the register
+       reads its reset value.
    * - presetn during an APB access or its handshake
-     - apb_ready falls at once and the access gets no answer. A write whose
+     - apb_ready falls on the second ``pclk`` edge after the assertion and
+       the access gets no answer. A write whose
        setup cycle had ended before the assertion is done in the core. The
        first access after the release waits until the core has dropped the
        old acknowledge.
@@ -382,9 +404,9 @@ Where requests meet
      - Dropped and counted.
    * - A refill beat with no line outstanding
      - Dropped and counted.
-   * - Lookup responses with the same tag
-     - Must return in request order. The first response of a hash entry's
-       tag is taken as its key word.
+   * - The two words of a hash entry returning in either order
+     - The first one is held in the context until the other arrives, and
+       the step's outcome is the same.
    * - A header whose ``last`` comes before its fourth beat
      - Every beat is taken, the header is dropped and counted, and the next
        beat starts a new header.
@@ -403,16 +425,17 @@ Reset at the ports
 ======================== =========================================== ====================================
 Port group               While rst_n is asserted                     While presetn is asserted
 ======================== =========================================== ====================================
-header_in                ready 0 from the assertion                  no effect
-header_out               valid 0 from the assertion, a header in     no effect
-                         progress is cut short
+header_in                ready 0 from the second edge                no effect
+header_out               valid 0 from the second edge, a header in   no effect
+                         progress is cut short, five filler beats
+                         follow the release
 lookup_req, refill_req   valid 0, and for 64 cycles after release    no effect
 lookup_rsp, refill_rsp   dropped, and for 64 cycles after release    no effect
-APB                      an access ends at once with apb_slverr      apb_ready 0
+APB                      an access ends at once with apb_slverr      apb_ready 0 from the second edge
 ======================== =========================================== ====================================
 
-The top's logic leaves reset 2 cycles after rst_n is released, and the
-engines 4 cycles after that. header_in_ready rises 2 cycles after the top's
+The top's logic leaves reset 4 cycles after rst_n is released, and the
+engines 6 cycles after that. header_in_ready rises 2 cycles after the top's
 logic, and the input register then takes two beats before it waits for the
 engines' first load credits. The engines clear their tag SRAMs for 64
 cycles before their first fetch, which does not delay the first header's

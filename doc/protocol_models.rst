@@ -318,8 +318,9 @@ specification should state the second, third and last.
   The queue's head is popped when the packet's last word reaches the
   completion unit.
 - The watchdog hands back only the work packet. A packet waiting in the
-  next half is handed back only after it becomes the work packet, which may
-  be at once because its count runs from its load.
+  next half starts its count when it becomes the work packet, so it is
+  handed back at most one limit after the packet ahead of it. The model
+  lets the watchdog fire at any time on a work packet, which covers both.
 - ``engine_enable`` at 0 stops new credits only, and a credit the
   distributor already holds may still be used.
 - The order queue can be full while the distributor holds a credit,

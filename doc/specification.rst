@@ -170,11 +170,14 @@ there is one, flushes the pipeline and restarts the program at address 0.
 The registers keep their values. A store to ``DONE`` without a work
 packet is ignored.
 
-Each half counts cycles from the end of its load. When the work packet's
-count reaches ``watchdog_limit`` (0 disables it), the packet is handed back
-in the same way. Counting from the load rather than the switch means a
-packet that waits in the next half is still bounded, so the order queue
-never waits on a stuck program (DR-04, DR-12).
+The watchdog counts the cycles since the work half was switched in. When
+the count reaches ``watchdog_limit`` (0 disables it), the packet is handed
+back in the same way. A packet that waits in the next half behind a stuck
+one starts its count only when it becomes the work packet, so it gets the
+whole limit. A count from its load would give it only the gap between the
+two loads, about 104 cycles in a burst, which is less than its budget of
+192. The order queue still never waits longer than two limits on one
+engine (DR-04, DR-12).
 
 Memory map
 ~~~~~~~~~~
@@ -247,11 +250,13 @@ Lookup accelerator
 
 The lookup accelerator (``npc_lookup``) holds each engine's request in a
 one-entry buffer and serves the buffers round-robin into 16 contexts. The
-tag on the lookup memory interface is the context number. A request waits
+tag on the lookup memory interface is the context number in bits 3:0 and
+the word in bit 4, 1 for the result word of a hash entry. A request waits
 in its buffer while every context is busy, and at most one lookup memory
 request leaves per cycle. A context is 169 bits (a 128-bit payload that
 holds the key and then the result so far, the next address, level, slot,
-engine and operation), so the 16 contexts take 2,704 flops (DR-14).
+engine and operation), so the 16 contexts take 2,704 flops (DR-14), and
+their early-result registers 1,488 more.
 
 A response is registered at the port and worked on in the next cycle. A
 trie step or a chain step writes the context back and queues its next read,
@@ -279,7 +284,11 @@ the wire is the most significant byte of the key.
 Ethernet polynomial 0xEDB88320, initial value and final XOR 0xFFFFFFFF,
 byte j = key[8j+7:8j], byte 0 first), ANDed with ``HASH_MASK``. Entry k is
 32 bytes at ``HASH_BASE + 32k`` and both its words are requested back to
-back.
+back. The memory may return them in either order, so each carries its own
+tag. When the result word returns first, its hit flag, chain flag, chain
+pointer and result (93 bits) are held in the context's early-result
+register, and the step is taken when the key word arrives. Both words in
+one tag would leave the accelerator unable to tell them apart.
 
 ========= ========== ======================================
 Word      Bits       Field
@@ -338,7 +347,9 @@ domain and are reached through a four-phase request and acknowledge
 handshake with a two-flop synchronizer each way, and apb_ready stays low
 until the core side answers. The core's reset state is synchronized into
 ``pclk`` too, so an access that meets a core reset ends at once with an
-error instead of waiting for it (DR-07).
+error instead of waiting for it (DR-07). The ``pclk`` side returns its
+sight of that state, and the core side comes up only once it has arrived
+(DR-26).
 
 
 Throughput
@@ -455,20 +466,31 @@ Resets
 ------
 
 ``rst_n`` (core) and ``presetn`` (APB) are asynchronous and active low at
-the pins. The top synchronizes ``rst_n`` (asserted asynchronously, released
-on ``clk``), and a second synchronizer behind the first falls with it and
-rises 2 cycles after the top's logic leaves reset. The second one drives
-every engine's ``rst_n`` pin and gates the cluster's valid and ready ports.
-Each engine synchronizes its pin again, so the engines leave reset 4 cycles
-after the top's logic, and the top is running when they give their first
-credits. The APB block synchronizes ``presetn`` on ``pclk``. All other
-flops take a synchronous reset from their level's synchronizer.
+the pins. Each level synchronizes its own reset in four flops. The first
+two are cleared asynchronously, so a pulse of any width is caught and held
+until two edges after its release. The last two retime that state to the
+clock, so that both the assertion and the release reach the logic on a
+clock edge. The top's logic enters reset on the second ``clk`` edge after
+``rst_n`` falls and leaves it 4 cycles after ``rst_n`` rises.
 
-Every valid and ready output of both levels is ANDed at the port with an
-asynchronously asserted synchronizer output. No port therefore offers or
-accepts a transfer while the logic behind it is in reset, from the edge of
-the reset onward rather than one clock later (DR-08). The lightly loaded
-second synchronizer keeps these gates off the top's reset tree.
+A port gate behind the top's synchronizer falls at the same edge and rises
+2 cycles after the top's logic leaves reset. It drives every engine's
+``rst_n`` pin and holds the cluster's valid and ready outputs low. Each
+engine synchronizes its pin again, so the engines leave reset 6 cycles
+after the top's logic, and the top is running when they give their first
+credits. The APB block synchronizes ``presetn`` on ``pclk`` in the same
+way. All other flops take a synchronous reset from their level's
+synchronizer.
+
+Every valid and ready output of both levels is ANDed at the port with a
+retimed reset. A reset pin can fall at any moment, and a neighbour that
+keeps running through our reset samples these outputs on its own flops. If
+the pin cleared them directly, they would fall inside the neighbour's setup
+and hold window, where a shared memory could take a request in some flops
+and not in others. Retimed, they change only on a clock edge, like any
+other registered output, and the clock-to-output budgets cover them. No
+port offers or accepts a transfer from the second edge after the assertion
+(DR-08).
 
 **rst_n alone** resets the engines, the distributor, the completion unit,
 the lookup accelerator, the refill arbiter, the counters and the
@@ -476,9 +498,17 @@ configuration registers, which return to their reset values. Headers in the
 cluster are lost.
 
 - header_in_ready, header_out_valid, lookup_req_valid and refill_req_valid
-  fall at the assertion. A header cut short on header_in is completed by the
-  parser after the release and dropped as malformed. A header cut short on
-  header_out is discarded by the traffic manager.
+  fall on the second edge after the assertion. A header cut short on
+  header_in is completed by the parser after the release and dropped as
+  malformed.
+- After the release the completion side sends five filler beats on
+  header_out, with data and descriptor 0 and ``last`` on the fifth, ahead
+  of any header. A header cut short on header_out after k beats (k from 1
+  to 3) and the filler then make one frame of k + 5 beats, which the
+  traffic manager drops by the framing rule, and the next header is kept.
+  Without a cut, the filler alone is dropped. A single beat with ``last``
+  would not do, because after a cut of three beats it would complete a
+  frame of exactly four. ``PACKETS_OUT`` counts no filler.
 - header_in_ready rises 2 cycles after the top's logic leaves reset. The
   input register takes two beats, and further beats wait until the engines
   have offered their first credits.
@@ -498,19 +528,25 @@ cluster are lost.
   against a memory outside its bound.
 - An APB access during the reset ends at once with apb_slverr, and a write
   is dropped. The core's state reaches ``pclk`` through a synchronizer, so
-  accesses keep ending this way for about two ``pclk`` cycles after the
-  release. An access that the reset cuts short ends the same way, and a
-  write in it may or may not have been done. The core side comes up only
-  once the APB side has dropped its request, so a cut request is never
-  carried out late.
+  accesses keep ending this way for two or three ``pclk`` cycles after the
+  release. After the reset the core side stays down until the ``pclk``
+  side has seen it down, which ends any open access with apb_slverr, and
+  until the request is low. A reset shorter than a ``pclk`` period is
+  therefore still seen there, and no access can hang. No write that was
+  open when the reset began, or raised behind it before ``pclk`` saw it, is
+  carried out after the reset. One done before it is undone by it, so the
+  register reads its reset value whatever the response. An access that a
+  reset meets ends within 16 ``pclk`` cycles of its setup cycle. While
+  ``presetn`` is asserted the ``pclk`` side has no access open, and the
+  core side may come up without it.
 
 **presetn alone** resets the ``pclk`` side of the APB block. The
 configuration, the counters and all packet traffic are unaffected.
 
-- apb_ready falls at the assertion and an access in progress gets no
-  answer. A write whose setup cycle had ended before the assertion is done
+- apb_ready falls on the second ``pclk`` edge after the assertion and an
+  access in progress gets no answer. A write whose setup cycle had ended before the assertion is done
   in the core all the same.
-- apb_ready stays low until 2 ``pclk`` cycles after the release. The first
+- apb_ready stays low until 4 ``pclk`` cycles after the release. The first
   access after that waits until the core side has dropped the old
   acknowledge, then proceeds normally.
 
@@ -677,7 +713,7 @@ Edge         Pins  Layer Placement
 ============ ===== ===== ======================================================
 west         195   M4    header_in, across the spine, 0.144 um apart
 east         195   M4    header_out, across the spine, 0.144 um apart
-north        334   M5    lookup memory west of the middle and instruction store
+north        336   M5    lookup memory west of the middle and instruction store
                          east of it, 0.192 um apart
 south        166   M5    clk at the middle, APB to the west, rst_n, scan_en and
                          the top's chains to the east, each engine's chains

@@ -138,14 +138,10 @@ module npc_engine_scratchpad (
         end
     end
 
-    reg [15:0] count0;
-    reg [15:0] count1;
     reg [4:0] sequence0;
     reg [4:0] sequence1;
     reg error0;
     reg error1;
-
-    wire [15:0] work_count = work_half ? count1 : count0;
 
     assign work_sequence = work_half ? sequence1 : sequence0;
 
@@ -212,25 +208,20 @@ module npc_engine_scratchpad (
     end
 
     // WATCHDOG
-    // Each half counts from the end of its load, so a packet that waited in the next half has used its time
-    wire counting0 = (state0 == HALF_LOADED) | (state0 == HALF_WORK);
-    wire counting1 = (state1 == HALF_LOADED) | (state1 == HALF_WORK);
+    // The count starts when a half becomes the work half, so a packet that
+    // waited behind a stuck one still gets the whole limit.
+    reg [15:0] work_count;
     reg watchdog_expired;
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
-            count0 <= 16'd0;
-            count1 <= 16'd0;
+            work_count <= 16'd0;
             watchdog_expired <= 1'b0;
         end else begin
-            if (load_done & ~next_half)
-                count0 <= 16'd0;
-            else if (counting0 & (count0 != 16'hffff))
-                count0 <= count0 + 16'd1;
-            if (load_done & next_half)
-                count1 <= 16'd0;
-            else if (counting1 & (count1 != 16'hffff))
-                count1 <= count1 + 16'd1;
+            if (switch)
+                work_count <= 16'd0;
+            else if (work_present & (work_count != 16'hffff))
+                work_count <= work_count + 16'd1;
             watchdog_expired <= work_present & (watchdog_limit != 16'd0) & (work_count >= watchdog_limit);
         end
     end

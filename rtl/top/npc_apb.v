@@ -48,6 +48,7 @@ module npc_apb (
     reg         core_up;
     reg         core_error;
     reg  [31:0] core_rdata;
+    reg         down_seen;
 
     reg  [1:0]  apb_state;
     reg         request;
@@ -115,6 +116,16 @@ module npc_apb (
         end
     end
 
+    // The core side waits for this before it comes up after a reset, so
+    // that a reset too short for pclk to sample still ends the open access.
+    // In its own reset the pclk side has no access open and lets it come up.
+    always @(posedge pclk) begin
+        if (!apb_rst_sync_n)
+            down_seen <= 1'b1;
+        else
+            down_seen <= !core_up_seen;
+    end
+
     // Address, direction and write data stay still while the request is up.
     always @(posedge pclk) begin
         if (start) begin
@@ -135,9 +146,11 @@ module npc_apb (
     assign apb_rdata = rdata_reg;
 
     // CORE CLOCK DOMAIN HANDSHAKE
-    // After a core reset the core side comes up only once the request is low,
-    // so a request cut short by the reset is never carried out late.
+    // After a core reset the core side comes up only once the pclk side has
+    // seen it down and the request is low. A request cut short by the reset,
+    // or raised behind it before pclk could see it, is never carried out.
     wire request_seen;
+    wire down_acknowledged;
     wire access = request_seen && !core_ack && core_up;
 
     npc_sync u_request_sync (
@@ -146,12 +159,18 @@ module npc_apb (
         .q   (request_seen)
     );
 
+    npc_sync u_down_sync (
+        .clk (clk),
+        .d   (down_seen),
+        .q   (down_acknowledged)
+    );
+
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             core_ack <= 1'b0;
             core_up <= 1'b0;
         end else begin
-            if (!request_seen)
+            if (down_acknowledged && !request_seen)
                 core_up <= 1'b1;
             if (access)
                 core_ack <= 1'b1;

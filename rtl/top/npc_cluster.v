@@ -25,9 +25,9 @@ module npc_cluster (
     output wire         lookup_req_valid,
     input  wire         lookup_req_ready,
     output wire [31:0]  lookup_req_addr,
-    output wire [3:0]   lookup_req_tag,
+    output wire [4:0]   lookup_req_tag,
     input  wire         lookup_rsp_valid,
-    input  wire [3:0]   lookup_rsp_tag,
+    input  wire [4:0]   lookup_rsp_tag,
     input  wire [127:0] lookup_rsp_data,
 
     // INSTRUCTION STORE
@@ -60,15 +60,20 @@ module npc_cluster (
         .rst_sync_n (rst_sync_n)
     );
 
-    // A second synchronizer behind the first gates the valid and ready
-    // outputs and resets the engines. It falls with rst_n and rises two
-    // cycles after the top's logic, so the top is running when the engines
-    // give their first credits, and its light load keeps these paths short.
-    npc_reset_sync u_port_reset_sync (
-        .clk        (clk),
-        .rst_n      (rst_sync_n),
-        .rst_sync_n (port_rst_sync_n)
-    );
+    // The port gate holds the valid and ready outputs low and resets the
+    // engines. It falls at the same edge as the top's reset and rises two
+    // cycles after it, so the top is running when the engines give their
+    // first credits.
+    reg [1:0] port_release;
+
+    always @(posedge clk) begin
+        if (!rst_sync_n)
+            port_release <= 2'b00;
+        else
+            port_release <= {port_release[0], 1'b1};
+    end
+
+    assign port_rst_sync_n = rst_sync_n && port_release[1];
 
     // Lookup and refill responses are dropped for 64 cycles after the
     // release, because the memories may still answer requests made before it.
@@ -244,23 +249,42 @@ module npc_cluster (
         .sequence_error (sequence_error)
     );
 
+    // FILLER
+    // After every core reset five beats with last on the fifth go out ahead
+    // of any header. A header that the reset cut short after one to three
+    // beats runs into them, so the traffic manager drops both as one frame
+    // and keeps the next header.
+    reg  [2:0] filler_left;
+    wire       filler_active = filler_left != 3'd0;
+    wire       slice_ready;
+
+    always @(posedge clk) begin
+        if (!rst_sync_n)
+            filler_left <= 3'd5;
+        else if (filler_active && slice_ready)
+            filler_left <= filler_left - 3'd1;
+    end
+
+    assign packed_ready = slice_ready && !filler_active;
+
     // HEADER OUTPUT SLICE
     wire output_valid;
     wire output_last;
+    wire output_filler;
     reg  packet_sent;
 
     npc_skid_buffer #(
-        .WIDTH (193)
+        .WIDTH (194)
     ) u_header_out_slice (
         .clk        (clk),
         .rst_sync_n (rst_sync_n),
         .scan_en    (scan_en),
-        .in_valid   (packed_valid),
-        .in_ready   (packed_ready),
-        .in_data    ({packed_last, packed_desc, packed_data}),
+        .in_valid   (packed_valid || filler_active),
+        .in_ready   (slice_ready),
+        .in_data    (filler_active ? {1'b1, filler_left == 3'd1, 192'd0} : {1'b0, packed_last, packed_desc, packed_data}),
         .out_valid  (output_valid),
         .out_ready  (header_out_ready && port_rst_sync_n),
-        .out_data   ({output_last, header_out_desc, header_out_data})
+        .out_data   ({output_filler, output_last, header_out_desc, header_out_data})
     );
 
     // The slice's data is not reset, so last is qualified to be known after reset
@@ -271,7 +295,7 @@ module npc_cluster (
         if (!rst_sync_n)
             packet_sent <= 1'b0;
         else
-            packet_sent <= header_out_valid && header_out_ready && output_last;
+            packet_sent <= header_out_valid && header_out_ready && output_last && !output_filler;
     end
 
     // LOOKUP ACCELERATOR

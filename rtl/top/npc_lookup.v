@@ -27,9 +27,9 @@ module npc_lookup (
     output wire          mem_req_valid,
     input  wire          mem_req_ready,
     output wire [31:0]   mem_req_addr,
-    output wire [3:0]    mem_req_tag,
+    output wire [4:0]    mem_req_tag,
     input  wire          mem_rsp_valid,
-    input  wire [3:0]    mem_rsp_tag,
+    input  wire [4:0]    mem_rsp_tag,
     input  wire [127:0]  mem_rsp_data,
 
     // EVENTS
@@ -364,15 +364,17 @@ module npc_lookup (
         end
     end
 
+    // Tag bit 4 marks the result word of a hash entry, so the two words of
+    // an entry can return in either order.
     npc_skid_buffer #(
-        .WIDTH (32)
+        .WIDTH (33)
     ) u_request_slice (
         .clk        (clk),
         .rst_sync_n (rst_sync_n),
         .scan_en    (scan_en),
         .in_valid   (issue_push),
         .in_ready   (issue_ready),
-        .in_data    ({issue_number, issue_address}),
+        .in_data    ({second_valid, issue_number, issue_address}),
         .out_valid  (mem_req_valid),
         .out_ready  (mem_req_ready),
         .out_data   ({mem_req_tag, mem_req_addr[31:4]})
@@ -384,8 +386,9 @@ module npc_lookup (
     reg  [127:0] response_data;
     reg  [15:0]  response_onehot;
     reg  [140:0] response_entry;    // level, lane, slot, engine, op, payload
+    reg          response_word;     // result word of a hash entry
     reg  [15:0]  parity;            // next response is the second word of an entry
-    reg  [15:0]  match;             // first word of the entry equals the key
+    reg  [15:0]  match;             // key word arrived first and equals the key
     reg  [1:0]   response_outstanding;
 
     always @(posedge clk) begin
@@ -396,8 +399,9 @@ module npc_lookup (
     end
 
     always @(posedge clk) begin
-        response_number <= mem_rsp_tag;
-        response_onehot <= 16'd1 << mem_rsp_tag;
+        response_word <= mem_rsp_tag[4];
+        response_number <= mem_rsp_tag[3:0];
+        response_onehot <= 16'd1 << mem_rsp_tag[3:0];
         response_data <= mem_rsp_data;
     end
 
@@ -420,6 +424,43 @@ module npc_lookup (
         end
     end
 
+    // EARLY RESULT WORDS
+    // A result word that returns ahead of its key word waits here. Only the
+    // fields that the chain step reads are kept: hit, chain valid, chain
+    // pointer and result.
+    wire [92:0]  early_flat [0:15];
+    wire         store_early;
+    reg  [92:0]  early_result;
+
+    generate
+        for (number = 0; number < 16; number = number + 1) begin : g_early
+            reg  [92:0] stored;
+            wire        early_clock;
+
+            npc_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (store_early && (response_number == number)),
+                .scan_en   (scan_en),
+                .gated_clk (early_clock)
+            );
+
+            always @(posedge early_clock) begin
+                stored <= {response_data[127], response_data[96:69], response_data[63:0]};
+            end
+
+            assign early_flat[number] = stored;
+        end
+    endgenerate
+
+    always @(*) begin : early_mux
+        integer index;
+
+        early_result = 93'd0;
+        for (index = 0; index < 16; index = index + 1) begin
+            early_result = early_result | (early_flat[index] & {93{response_onehot[index]}});
+        end
+    end
+
     // WALK STEP
     // The response is worked on in the cycle after the port register, and the
     // match flag of a first word is written in time for a second word that
@@ -433,11 +474,19 @@ module npc_lookup (
     wire         walk_lane = response_entry[ADDRESS_LSB];
     wire [2:0]   walk_level = response_entry[140:138];
     wire         walk_second = parity[response_number];
-    wire         walk_match = match[response_number];
     wire         is_hash = walk_op == OP_HASH;
     wire         is_trie = walk_op[1] ^ walk_op[0];
     wire         is_direct = walk_op == OP_DIRECT;
     wire         match_now = walk_data == walk_payload;
+    wire         walk_match = response_word ? match[response_number] : match_now;
+
+    assign store_early = walk_valid && is_hash && !walk_second && response_word;
+
+    // Result word fields, from this response or from the early store
+    wire         result_hit = response_word ? walk_data[127] : early_result[92];
+    wire         result_chained = response_word ? walk_data[96] : early_result[91];
+    wire [26:0]  result_chain = response_word ? walk_data[95:69] : early_result[90:64];
+    wire [63:0]  result_value = response_word ? walk_data[63:0] : early_result[63:0];
 
     always @(posedge clk) begin : response_state
         integer index;
@@ -450,19 +499,19 @@ module npc_lookup (
         end else begin
             for (index = 0; index < 16; index = index + 1) begin
                 outstanding[2*index +: 2] <= outstanding[2*index +: 2]
-                                             + {1'b0, mem_req_valid && mem_req_ready && (mem_req_tag == index[3:0])}
+                                             + {1'b0, mem_req_valid && mem_req_ready && (mem_req_tag[3:0] == index[3:0])}
                                              - {1'b0, walk_valid && (response_number == index[3:0])};
             end
             parity <= parity ^ ((walk_valid && is_hash) ? (16'd1 << response_number) : 16'd0);
-            if (walk_valid && is_hash && !walk_second)
+            if (walk_valid && is_hash && !walk_second && !response_word)
                 match[response_number] <= match_now;
             response_dropped <= response_valid && !walk_valid;
         end
     end
 
     // Hash chain step
-    wire hash_hit = walk_match && walk_data[127];
-    wire hash_follow = !hash_hit && walk_data[96] && (walk_level != 3'd7);
+    wire hash_hit = walk_match && result_hit;
+    wire hash_follow = !hash_hit && result_chained && (walk_level != 3'd7);
 
     // Trie step
     wire [31:0] entry_result = walk_lane ? walk_data[95:64] : walk_data[31:0];
@@ -480,13 +529,13 @@ module npc_lookup (
 
     wire [127:0] next_payload = is_hash ? walk_payload :
                                 {walk_payload[127:97], trie_found, trie_result, walk_payload[55:0], 8'd0};
-    wire [28:0]  next_address = is_hash ? {walk_data[95:69], 2'b00} : trie_address;
+    wire [28:0]  next_address = is_hash ? {result_chain, 2'b00} : trie_address;
 
     assign walk_next_entry = {walk_level + 3'd1, next_address, walk_slot, walk_engine, walk_op, next_payload};
 
     // RESULT RETURN
     wire [127:0] result_data = is_direct ? walk_data :
-                               is_hash ? {63'd0, hash_hit, walk_data[63:0] & {64{hash_hit}}} :
+                               is_hash ? {63'd0, hash_hit, result_value & {64{hash_hit}}} :
                                {63'd0, trie_found, 32'd0, trie_result};
     wire         return_clock;
 
