@@ -236,8 +236,9 @@ each needed a change to the design.
        never showed it.
      - The tag is five bits, with the word in bit 4. A result word that
        arrives first waits in the context's early-result register.
-     - ``+test=reorder``, with every hash entry's result word returned
-       ahead of its key word and with free ordering.
+     - ``+test=latency_max``, whose second part returns responses in any
+       order and then holds every key word back until its result word has
+       returned.
    * - DR-23
      - serious
      - The valid and ready outputs were ANDed with a reset that fell with
@@ -250,7 +251,8 @@ each needed a change to the design.
        same edge as the internal reset.
      - An edge checker in every bench run, which fails on any change of a
        valid, ready or APB output away from its clock's rising edge.
-       ``+test=reset_edges`` with both resets at several phases.
+       ``+test=reset_core`` and ``+test=reset_apb`` with their resets at
+       four phases of the period.
    * - DR-24
      - serious
      - A header cut after one to three beats on header_out ran into the
@@ -260,8 +262,8 @@ each needed a change to the design.
      - Five filler beats with ``last`` on the fifth follow every core
        reset, so a cut header and the filler make a frame of six to eight
        beats, and the next header is kept.
-     - ``+test=reset_cut`` with cuts after one, two and three beats, and a
-       traffic-manager model in the header sink that frames by ``last``
+     - ``+test=reset_core`` with cuts after one, two and three beats, and
+       a traffic-manager model in the header sink that frames by ``last``
        only.
    * - DR-25
      - serious
@@ -285,5 +287,6 @@ each needed a change to the design.
      - The ``pclk`` side returns its sight of the core's down state, and
        the core side comes up only once that has arrived and the request
        is low.
-     - ``+test=apb_reset_short``, with the pulses of the case and a sweep
-       of pulse start and width across a ``pclk`` period.
+     - ``+test=apb``, with the pulses of the case and a sweep of pulse
+       start and width across a ``pclk`` period, on an idle bus and behind
+       a read.

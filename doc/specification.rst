@@ -170,7 +170,8 @@ there is one, flushes the pipeline and restarts the program at address 0.
 The registers keep their values. A store to ``DONE`` without a work
 packet is ignored.
 
-The watchdog counts the cycles since the work half was switched in. When
+The watchdog counts the cycles since the work half was switched in, and the
+count stops at 65,535. When
 the count reaches ``watchdog_limit`` (0 disables it), the packet is handed
 back in the same way. A packet that waits in the next half behind a stuck
 one starts its count only when it becomes the work packet, so it gets the
@@ -555,6 +556,44 @@ The bench tests each reset alone in mid-traffic, followed by an access in
 the first cycle after its release (``+test=reset_core``,
 ``+test=reset_apb``).
 
+
+Testbench
+---------
+
+The cluster testbench checks every header at the traffic manager's side of
+header_out against the reference model, with a header sink that frames by
+``last`` alone and drops any frame that is not four beats, as the traffic
+manager does. A checker in every run fails on any change of a valid, ready
+or APB output away from a rising edge of its clock. The twelve runs are:
+
+============== ===================================================================
+Run            Scenario
+============== ===================================================================
+workload       sustained workload, throughput figures and the activity for power
+mixed          IPv4, IPv6, MPLS, VLAN, TCP and UDP headers
+backpressure   long and toggling header_out_ready stalls
+latency_min    lookup and store at their shortest latency
+latency_max    both at 64 cycles, then responses in any order with key words
+               held back behind their result words
+isa            the instruction-set program
+errors         every error cause, endless programs, a healthy header behind a
+               stuck one, and the watchdog's count at its top
+reset_core     rst_n in mid-traffic, at four phases of the period, and after one,
+               two and three beats of an output header
+reset_apb      presetn during accesses and at four phases of the period
+apb            the register map, and short core resets around writes
+malformed      headers whose ``last`` is early or missing
+slots          result slots, launches and returns on one slot
+============== ===================================================================
+
+Three mutants of the sign-off draw survive. One keeps the fetch's redirect
+flag set, so an engine refills the line of a word that a taken branch has
+already flushed, which costs a few cycles on a cold line and changes no
+result. One inverts the clock of register x7's gate, which writes x7 half a
+cycle early, where any read in that cycle takes the bypass. One lets a
+scratchpad store finish in the cycle the watchdog fires, which equals the
+store finishing a cycle earlier. None can be told apart at the ports
+without a cycle-exact model.
 
 Floorplan
 ---------

@@ -18,7 +18,8 @@
         .equ    FORWARD, 0x10               # upper immediate of flag bit 48
         .equ    FUNCTION7_CASES, 17
         .equ    OPCODE_CASES, 42
-        .equ    CASES, 16 + FUNCTION7_CASES + OPCODE_CASES
+        .equ    CASES, 16 + FUNCTION7_CASES + OPCODE_CASES + 1
+        .equ    SLOW_ROUNDS, 100            # about 400 cycles
 
         # x6 = x11 op x11 with an encoding whose funct7 no RV32I instruction has
         .macro  BAD_FUNCTION7 opcode, function7, function3
@@ -121,6 +122,7 @@ cases:
         j       opcode_cases + 8 * variant
         .set    variant, variant + 1
         .endr
+        j       slow
 
 # ILLEGAL FUNCT7 OF EVERY BIT
         # Each bit set alone against both legal values, and the alternate value on
@@ -160,6 +162,14 @@ opcode_cases:
         .endr
 
 normal:
+        j       hand_back
+
+# A healthy program, longer than the gap between two loads into one engine
+slow:
+        li      t1, SLOW_ROUNDS
+slow_round:
+        addi    t1, t1, -1
+        bnez    t1, slow_round
         j       hand_back
 
 environment_call:

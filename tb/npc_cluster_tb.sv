@@ -60,9 +60,9 @@ module npc_cluster_tb;
     logic         lookup_req_valid;
     logic         lookup_req_ready;
     logic [31:0]  lookup_req_addr;
-    logic [3:0]   lookup_req_tag;
+    logic [4:0]   lookup_req_tag;
     logic         lookup_rsp_valid;
-    logic [3:0]   lookup_rsp_tag;
+    logic [4:0]   lookup_rsp_tag;
     logic [127:0] lookup_rsp_data;
     logic         refill_req_valid;
     logic         refill_req_ready;
@@ -124,14 +124,18 @@ module npc_cluster_tb;
     // RUN SETTINGS
 
     string test = "workload";
+    logic  cuts_traffic = 1'b0;        // core resets drop headers in flight
     string cases = "tests/cases";
     string traffic = "workload";
+    string second_traffic = "";        // run after the first set, from the index behind it
     string firmware = "firmware";
     string first_firmware = "";        // held by the store until a core reset, if set
 
     int   lookup_latency_min = 16;
     int   lookup_latency_max = 16;
     logic lookup_sweep = 1'b0;
+    logic lookup_any_order = 1'b0;
+    logic lookup_result_first = 1'b0;
     int   lookup_ready_percent = 100;
     int   lookup_stall_period = 0;
     int   lookup_stall_length = 0;
@@ -148,7 +152,7 @@ module npc_cluster_tb;
     logic source_enable = 1'b0;
     logic source_hold = 1'b0;
     int   source_item_limit = MAX_ITEMS;
-    logic sink_hold = 1'b0;
+    int   sink_hold_after = 0;
     logic sink_stop = 1'b0;
     logic core_reset_acted = 1'b0;     // a clock edge has passed with rst_n asserted
 
@@ -188,12 +192,14 @@ module npc_cluster_tb;
     logic [63:0]  sink_done_desc;
     logic [511:0] sink_done_data;
     int           sink_done_first_cycle;
-    int           sink_partial_dropped;
+    logic         sink_dropped;
+    int           sink_dropped_length;
+    int           sink_frames_dropped;
     int           sink_errors;
 
     npc_tb_header_sink sink (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .sender_reset     (!rst_n),
         .valid            (header_out_valid),
         .ready            (header_out_ready),
         .data             (header_out_data),
@@ -201,20 +207,24 @@ module npc_cluster_tb;
         .last             (header_out_last),
         .checking         (core_reset_acted),
         .ready_mode       (sink_mode),
-        .hold_mid         (sink_hold),
+        .hold_after       (sink_hold_after),
         .stop             (sink_stop),
         .held             (sink_held),
         .done             (sink_done),
         .done_desc        (sink_done_desc),
         .done_data        (sink_done_data),
         .done_first_cycle (sink_done_first_cycle),
-        .partial_dropped  (sink_partial_dropped),
+        .dropped          (sink_dropped),
+        .dropped_length   (sink_dropped_length),
+        .frames_dropped   (sink_frames_dropped),
         .error_count      (sink_errors)
     );
 
     int lookup_requests;
     int lookup_responses;
     int lookup_outstanding;
+    int lookup_pairs;
+    int lookup_pairs_reversed;
     int lookup_errors;
 
     npc_tb_lookup_memory lookup_memory (
@@ -234,9 +244,13 @@ module npc_cluster_tb;
         .stall_period  (lookup_stall_period),
         .stall_length  (lookup_stall_length),
         .latency_sweep (lookup_sweep),
+        .any_order     (lookup_any_order),
+        .result_first  (lookup_result_first),
         .requests      (lookup_requests),
         .responses     (lookup_responses),
         .outstanding   (lookup_outstanding),
+        .pairs         (lookup_pairs),
+        .pairs_reversed (lookup_pairs_reversed),
         .error_count   (lookup_errors)
     );
 
@@ -288,6 +302,7 @@ module npc_cluster_tb;
     logic [31:0]  count_word [0:0];
     logic [31:0]  lookups_word [0:0];
     int expected_count = 0;
+    int first_count = 0;               // headers of the first set
     int expected_lookups = -1;
     logic expected_errors = 1'b0;
 
@@ -314,8 +329,8 @@ module npc_cluster_tb;
 
     // Responses seen during a core reset and in the edges after it, for the drop counter.
     int stale_lookup_in_reset = 0;
-    int stale_lookup_early = 0;        // edges 1 to 3 after release
-    int stale_lookup_window = 0;       // edges 4 to 60
+    int stale_lookup_early = 0;        // edges 1 to 6 after release, the top still in reset
+    int stale_lookup_window = 0;       // edges 7 to 60
     int stale_lookup_late = 0;         // edges 61 to 72
     int stale_refill_in_reset = 0;
     int stale_refill_early = 0;
@@ -373,11 +388,23 @@ module npc_cluster_tb;
     end
 
     // RESET AND PORT CHECKS
+    // The cluster retimes the assertion of rst_n, and the valid and ready
+    // outputs fall on the second edge after it. A fall at the very time of an
+    // edge counts from the next one, as the pins' setup and hold window would.
+
+    localparam int RESET_ENTRY_EDGES = 2;
+
+    int      edges_in_reset = 0;
+    realtime reset_fall = -1.0;
+
+    always @(negedge rst_n)
+        reset_fall = $realtime;
 
     always @(posedge clk) begin
+        edges_in_reset <= (rst_n || reset_fall == $realtime) ? 0 : edges_in_reset + 1;
         if (!rst_n) begin
             since_release <= 0;
-            if (core_reset_acted) begin
+            if (core_reset_acted && edges_in_reset >= RESET_ENTRY_EDGES) begin
                 if (header_in_ready !== 1'b0) fail("header_in_ready is not low while rst_n is asserted");
                 if (header_out_valid !== 1'b0) fail("header_out_valid is not low while rst_n is asserted");
                 if (lookup_req_valid !== 1'b0) fail("lookup_req_valid is not low while rst_n is asserted");
@@ -399,7 +426,7 @@ module npc_cluster_tb;
                 if (refill_req_valid !== 1'b0)
                     fail($sformatf("refill_req_valid high %0d cycles after rst_n release", since_release + 1));
             end
-            if (since_release < 3) begin
+            if (since_release < 6) begin
                 stale_lookup_early <= stale_lookup_early + int'(lookup_rsp_valid);
                 stale_refill_early <= stale_refill_early + int'(refill_rsp_valid);
             end else if (since_release < 60) begin
@@ -417,6 +444,65 @@ module npc_cluster_tb;
     always @(posedge clk)
         if (!rst_n)
             core_reset_acted <= 1'b1;
+
+    logic apb_reset_acted = 1'b0;
+
+    always @(posedge pclk)
+        if (!presetn)
+            apb_reset_acted <= 1'b1;
+
+    // OUTPUTS ONLY AT THEIR CLOCK EDGES
+    // Valid and ready outputs change only at a rising edge of their own
+    // clock, even when a reset is asserted or released between edges.
+
+    realtime     clk_edge = 0.0;
+    realtime     pclk_edge = 0.0;
+    int          off_edge_changes = 0;
+    logic [4:0]  core_outputs = '0;
+    logic [33:0] apb_outputs = '0;
+
+    always @(posedge clk)
+        clk_edge = $realtime;
+
+    always @(posedge pclk)
+        pclk_edge = $realtime;
+
+    function automatic void off_edge(string names, string clock, realtime last_edge);
+        off_edge_changes++;
+        if (off_edge_changes <= 10)
+            fail($sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising edge of %s (rst_n %b, presetn %b)",
+                           names, $realtime, $realtime - last_edge, clock, rst_n, presetn));
+    endfunction
+
+    always @(header_in_ready or header_out_valid or header_out_last or lookup_req_valid or refill_req_valid) begin
+        logic [4:0] now;
+        string names;
+        now = {header_in_ready, header_out_valid, header_out_last, lookup_req_valid, refill_req_valid};
+        names = "";
+        if (core_reset_acted && $realtime != clk_edge && now !== core_outputs) begin
+            if (now[4] !== core_outputs[4]) names = {names, " header_in_ready"};
+            if (now[3] !== core_outputs[3]) names = {names, " header_out_valid"};
+            if (now[2] !== core_outputs[2]) names = {names, " header_out_last"};
+            if (now[1] !== core_outputs[1]) names = {names, " lookup_req_valid"};
+            if (now[0] !== core_outputs[0]) names = {names, " refill_req_valid"};
+            off_edge(names.substr(1, names.len() - 1), "clk", clk_edge);
+        end
+        core_outputs = now;
+    end
+
+    always @(apb_ready or apb_slverr or apb_rdata) begin
+        logic [33:0] now;
+        string names;
+        now = {apb_ready, apb_slverr, apb_rdata};
+        names = "";
+        if (apb_reset_acted && $realtime != pclk_edge && now !== apb_outputs) begin
+            if (now[33] !== apb_outputs[33]) names = {names, " apb_ready"};
+            if (now[32] !== apb_outputs[32]) names = {names, " apb_slverr"};
+            if (now[31:0] !== apb_outputs[31:0]) names = {names, " apb_rdata"};
+            off_edge(names.substr(1, names.len() - 1), "pclk", pclk_edge);
+        end
+        apb_outputs = now;
+    end
 
     // INPUT BOOKKEEPING
     // A header whose first beat went in before the last core reset reaches the
@@ -502,6 +588,45 @@ module npc_cluster_tb;
             outputs_since_reset <= 0;
     end
 
+    // FILLER AFTER EVERY CORE RESET
+    // The sink drops the filler, alone or run together with the beats of a cut
+    // header, so every core reset, the first one included, costs one dropped
+    // frame, and no header may come out between a reset and its filler.
+
+    int   core_reset_pulses = 0;
+    logic filler_due = 1'b0;
+
+    always @(negedge rst_n)
+        core_reset_pulses++;
+
+    always @(posedge rst_n)
+        filler_due = 1'b1;
+
+    always @(posedge clk) begin
+        if (sink_done && filler_due) begin
+            fail($sformatf("header (descriptor 0x%016h) delivered after a core reset ahead of its filler", sink_done_desc));
+            filler_due = 1'b0;
+        end
+        if (sink_dropped)
+            filler_due = 1'b0;
+    end
+
+    task automatic wait_for_filler();
+        wait (rst_n === 1'b1);
+        @(posedge clk);
+        for (int wait_cycle = 0; wait_cycle < 400 && filler_due; wait_cycle++)
+            @(posedge clk);
+        if (filler_due)
+            fail("no dropped frame on header_out within 400 cycles of a core reset");
+    endtask
+
+    task automatic check_fillers();
+        wait_for_filler();
+        if (sink_frames_dropped != core_reset_pulses)
+            fail($sformatf("the traffic manager dropped %0d frames after %0d core resets, expected one per reset",
+                           sink_frames_dropped, core_reset_pulses));
+    endtask
+
     // FILES
 
     function automatic logic file_exists(string path);
@@ -519,6 +644,35 @@ module npc_cluster_tb;
         return 1'b0;
     endfunction
 
+    task automatic load_set(string name, int first, logic count_lookups);
+        string path;
+        int count;
+
+        path = {cases, "/", name, "_in.hex"};
+        if (need_file(path))
+            source.load(path, first);
+        path = {cases, "/", name, "_out.hex"};
+        if (need_file(path))
+            $readmemh(path, expected_lines, 5 * first);
+        count_word[0] = '0;
+        path = {cases, "/", name, "_count.hex"};
+        if (need_file(path))
+            $readmemh(path, count_word);
+        count = int'(count_word[0]);
+        if (count <= 0 || first + count > MAX_HEADERS) begin
+            fail($sformatf("%s holds %0d headers, outside 1 to %0d", path, count, MAX_HEADERS - first));
+            count = 0;
+        end
+        expected_count = first + count;
+        if (count_lookups) begin
+            path = {cases, "/", name, "_lookups.hex"};
+            if (need_file(path)) begin
+                $readmemh(path, lookups_word);
+                expected_lookups = (first == 0) ? int'(lookups_word[0]) : expected_lookups + int'(lookups_word[0]);
+            end
+        end
+    endtask
+
     task automatic load_files(logic count_lookups);
         string path;
 
@@ -531,27 +685,11 @@ module npc_cluster_tb;
         path = {cases, "/config.hex"};
         if (need_file(path))
             $readmemh(path, config_words);
-        path = {cases, "/", traffic, "_in.hex"};
-        if (need_file(path))
-            source.load(path);
-        path = {cases, "/", traffic, "_out.hex"};
-        if (need_file(path))
-            $readmemh(path, expected_lines);
-        path = {cases, "/", traffic, "_count.hex"};
-        if (need_file(path))
-            $readmemh(path, count_word);
-        expected_count = int'(count_word[0]);
-        if (expected_count <= 0 || expected_count > MAX_HEADERS) begin
-            fail($sformatf("%s holds %0d headers, outside 1 to %0d", path, expected_count, MAX_HEADERS));
-            expected_count = 0;
-        end
-        if (count_lookups) begin
-            path = {cases, "/", traffic, "_lookups.hex"};
-            if (need_file(path)) begin
-                $readmemh(path, lookups_word);
-                expected_lookups = int'(lookups_word[0]);
-            end
-        end
+
+        load_set(traffic, 0, count_lookups);
+        first_count = expected_count;
+        if (second_traffic != "")
+            load_set(second_traffic, first_count, count_lookups);
         for (int header = 0; header < expected_count; header++)
             if (expected_desc(header)[63])
                 expected_errors = 1'b1;
@@ -697,8 +835,9 @@ module npc_cluster_tb;
 
         if (check_lookups) begin
             if (lookup_requests != expected_lookups)
-                fail($sformatf("%0d lookup-memory requests, expected %0d for the %s set (one request set per launch)",
-                               lookup_requests, expected_lookups, traffic));
+                fail($sformatf("%0d lookup-memory requests, expected %0d for the %s%s set (one request set per launch)",
+                               lookup_requests, expected_lookups, traffic,
+                               (second_traffic != "") ? {" and ", second_traffic} : ""));
             register_read(REG_LOOKUPS, value);
             if (value > lookup_requests || value * 16 < lookup_requests)
                 fail($sformatf("LOOKUPS reads %0d against %0d memory requests", value, lookup_requests));
@@ -765,10 +904,14 @@ module npc_cluster_tb;
         int fragment = 0;
         int count = expected_count;
 
+        if (test == "latency_max")
+            count = first_count;
         if (test == "reset_core")
-            count = expected_count - BOUND_HEADERS;
+            count = first_count - BOUND_HEADERS;
         if (test == "malformed")
             count = expected_count - SPACED_HEADERS - CREDIT_HEADERS;
+        if (test == "errors")
+            count = expected_count - 1;
         for (int header = 0; header < count; header++) begin
             if (test == "malformed" && fragment < 6 && header == places[fragment]) begin
                 source.push_fragment(lengths[fragment]);
@@ -896,6 +1039,39 @@ module npc_cluster_tb;
         sink_stop = 1'b0;
     endtask
 
+    // WATCHDOG COUNT PAST 16 BITS
+    // The last header of the errors set is an endless program, kept back for
+    // this case. It runs alone with the watchdog off for longer than the 16-bit
+    // count can hold, so the count must stay at its top. A limit written then
+    // hands the packet back at once, where a count that had wrapped would make
+    // it wait for most of the limit again.
+
+    localparam int LONG_WORK_CYCLES = 66000;
+    localparam logic [31:0] LATE_LIMIT = 32'h0000_4000;
+    localparam int PROMPT_CYCLES = 400;
+
+    task automatic watchdog_past_count_range();
+        int header = expected_count - 1;
+        int written;
+
+        wait_for_outputs(header);
+        register_write(REG_WATCHDOG_LIMIT, 32'h0);
+        source.push_header(header);
+        while (headers_taken < expected_count)
+            @(posedge clk);
+        wait_cycles(LONG_WORK_CYCLES);
+        if (out_count != header)
+            fail("the endless header came back while the watchdog was off");
+
+        register_write(REG_WATCHDOG_LIMIT, LATE_LIMIT);
+        written = cycle;
+        while (out_count == header && cycle - written < PROMPT_CYCLES)
+            @(posedge clk);
+        if (out_count == header)
+            fail($sformatf("the endless header was not back %0d cycles after WATCHDOG_LIMIT was set to 0x%0h below its %0d cycles of work",
+                           PROMPT_CYCLES, LATE_LIMIT, LONG_WORK_CYCLES));
+    endtask
+
     // SPACED HEADERS ON ONE ENGINE
     // The credits that engines 1 to 7 gave before the enable write go to the
     // first CREDIT_HEADERS headers after it, so the spaced ones run on engine 0.
@@ -940,7 +1116,7 @@ module npc_cluster_tb;
             while (!(lookup_outstanding > 0 && (!need_refill || refill_outstanding > 0)) && cycle - start < 8000)
                 @(posedge clk);
             source_hold = 1'b1;
-            sink_hold = hold_output;
+            sink_hold_after = hold_output ? 2 : 0;
             for (int wait_hold = 0; wait_hold < 400 && !(source_held && (!hold_output || sink_held)); wait_hold++)
                 @(posedge clk);
             for (int wait_flight = 0; wait_flight < 300 && source_held && (!hold_output || sink_held)
@@ -955,7 +1131,7 @@ module npc_cluster_tb;
                     finish_run();
                 end
                 source_hold = 1'b0;
-                sink_hold = 1'b0;
+                sink_hold_after = 0;
                 wait_cycles(7);
             end
         end
@@ -965,7 +1141,7 @@ module npc_cluster_tb;
         assert_core_reset();
         clear_stale_counts();
         source_hold = 1'b0;
-        sink_hold = 1'b0;
+        sink_hold_after = 0;
         wait_cycles(length);
         release_core_reset();
         subsequence = 1'b1;
@@ -1039,10 +1215,11 @@ module npc_cluster_tb;
         core_reset_mid_traffic(1'b0, 1'b1, 12);
 
         // Warm: output also cut after two beats
-        while (source_items_done < expected_count / 2)
+        while (source_items_done < first_count / 2)
             @(posedge clk);
         core_reset_mid_traffic(1'b1, 1'b0, 9);
-        if (sink_partial_dropped == 0)
+        wait_for_filler();
+        if (sink_dropped_length <= 5)
             fail("the second core reset did not cut an output header");
     endtask
 
@@ -1064,7 +1241,7 @@ module npc_cluster_tb;
     localparam int BOUND_RESET_CYCLES = 8;
 
     task automatic stale_responses_at_bound();
-        int first = expected_count - BOUND_HEADERS;
+        int first = first_count - BOUND_HEADERS;
 
         // Case "stale response at the bound" with one tag, then "first lookup after reset"
         cut_lookups_at_bound(first, 1);
@@ -1100,7 +1277,7 @@ module npc_cluster_tb;
             end
             if (lookup_req_valid === 1'b1 && lookup_req_ready) begin
                 if (first_tag < 0) begin
-                    first_tag = int'(lookup_req_tag);
+                    first_tag = int'(lookup_req_tag[3:0]);
                     first_cycle = cycle;
                     lookup_latency_min = 64;
                     tags_taken = 1;
@@ -1111,7 +1288,7 @@ module npc_cluster_tb;
                         finish_run();
                     end
                     lookup_latency_min = 63 - (cycle - first_cycle);
-                    if (int'(lookup_req_tag) != first_tag)
+                    if (int'(lookup_req_tag[3:0]) != first_tag)
                         tags_taken = 2;
                 end
                 lookup_latency_max = lookup_latency_min;
@@ -1201,17 +1378,302 @@ module npc_cluster_tb;
         end
     endtask
 
+    // LOOKUP RESPONSES IN ANY ORDER
+    // The second set starts once the first is out and the memory is idle. Its
+    // first half runs with every response free to pass any other, its second
+    // half also with each hash key word held back until the result word of its
+    // entry has returned. Latencies are 4 to 40 cycles and the memory never
+    // stalls, because a key word held back must still meet the 64-cycle bound.
+
+    int pairs_before = 0;
+    int reversed_before = 0;
+    int reversed_free = 0;
+
+    task automatic reorder_responses();
+        int half = first_count + (expected_count - first_count) / 2;
+
+        wait_for_outputs(first_count);
+        while (lookup_outstanding != 0)
+            @(posedge clk);
+        lookup_latency_min = 4;
+        lookup_latency_max = 40;
+        lookup_ready_percent = 100;
+        lookup_stall_period = 0;
+        lookup_any_order = 1'b1;
+        store_latency = 24;
+        pairs_before = lookup_pairs;
+        reversed_before = lookup_pairs_reversed;
+        for (int header = first_count; header < expected_count; header++)
+            source.push_header(header);
+
+        while (headers_taken < half)
+            @(posedge clk);
+        reversed_free = lookup_pairs_reversed - reversed_before;
+        lookup_result_first = 1'b1;
+    endtask
+
+    task automatic check_reordered_pairs();
+        int reversed_held = lookup_pairs_reversed - reversed_before - reversed_free;
+        $display("%s: %0d hash entries, the result word first in %0d while the order was free and in %0d once key words were held back",
+                 second_traffic, lookup_pairs - pairs_before, reversed_free, reversed_held);
+        if (reversed_free == 0 || reversed_held == 0)
+            fail("no hash entry had its result word returned first in one of the two halves of the reordered set");
+    endtask
+
+    // CUT TRAFFIC, COMMON STEPS
+    // After a reset at any point the cut input header, if any, reaches the
+    // distributor as one fragment.
+
+    task automatic recover_from_cut(logic check_stale);
+        reconfigure_after_core_reset();
+        while (source_busy || since_release < 80)
+            @(posedge clk);
+        register_expect(REG_HEADERS_DROPPED, fragments_since_reset, "HEADERS_DROPPED after the cut input header");
+        if (check_stale)
+            check_stale_responses(1'b0);
+        source_enable = 1'b1;
+    endtask
+
+    // The first headers taken whole after the release must all reach the scoreboard.
+    task automatic check_headers_after_release(int count);
+        int start = cycle;
+        int waiting [$];
+
+        while (headers_since_reset < count && cycle - start < 8000)
+            @(posedge clk);
+        for (int header = 0; header < expected_count; header++)
+            if (header_taken_cycle[header] >= release_cycle)
+                waiting.push_back(header);
+        if (waiting.size() < count)
+            fail($sformatf("only %0d headers went in within 8000 cycles of the core reset", waiting.size()));
+        start = cycle;
+        foreach (waiting[index])
+            while (!matched[waiting[index]] && cycle - start < 3000)
+                @(posedge clk);
+        foreach (waiting[index])
+            if (!matched[waiting[index]])
+                fail($sformatf("header %0d went in after the core reset but never reached the scoreboard", waiting[index]));
+    endtask
+
+    // RESETS BETWEEN CLOCK EDGES
+    // rst_n and presetn fall at fractions of their clock period after an edge
+    // at which a beat moved on header_out or header_in, or apb_ready was high.
+    // The off-edge check and the usual cut-traffic rules do the judging.
+
+    localparam int EDGE_OFFSETS = 4;
+    localparam int EDGE_RESET_CYCLES = 8;
+
+    real edge_fractions [0:EDGE_OFFSETS-1] = '{0.1, 0.3, 0.5, 0.8};
+
+    task automatic wait_for_busy_port(logic input_side);
+        int start = cycle;
+        string port = input_side ? "header_in" : "header_out";
+        do begin
+            @(posedge clk);
+            if (cycle - start > 8000) begin
+                fail($sformatf("no beat on %s with lookups in flight within 8000 cycles", port));
+                finish_run();
+            end
+        end while (!(lookup_outstanding > 0 && (input_side ? header_in_valid && header_in_ready
+                                                            : header_out_valid && header_out_ready && header_in_valid)));
+    endtask
+
+    task automatic apb_resets_between_edges();
+        logic [31:0] value;
+        logic slverr;
+        logic aborted;
+        int waits;
+
+        for (int index = 0; index < EDGE_OFFSETS; index++) begin
+            wait_pclk(3);
+            fork
+                begin
+                    apb.access(1'b0, REG_HASH_MASK, '0, value, slverr, aborted, waits);
+                    if (!aborted && (slverr || value !== config_words[1]))
+                        fail($sformatf("read ending as presetn falls: slverr %b, data 0x%08h", slverr, value));
+                end
+                begin
+                    @(posedge apb_ready);
+                    #(edge_fractions[index] * 10.0);
+                    presetn = 1'b0;
+                end
+            join
+            $display("presetn asserted %0.1f of a pclk period after an edge, with apb_ready high and %0d of %0d headers out",
+                     edge_fractions[index], out_count, expected_count);
+            wait_pclk(3);
+            release_apb_reset();
+            apb.access(1'b0, REG_TRIE4_BASE, '0, value, slverr, aborted, waits, 1'b1);
+            if (aborted || slverr || value !== config_words[2])
+                fail($sformatf("first access after presetn: slverr %b, aborted %b, data 0x%08h, expected 0x%08h",
+                               slverr, aborted, value, config_words[2]));
+        end
+    endtask
+
+    task automatic core_resets_between_edges();
+        for (int index = 0; index < EDGE_OFFSETS; index++) begin
+            real offset = edge_fractions[index] * period_ns;
+            string port = index[0] ? "header_in" : "header_out";
+
+            wait_for_busy_port(index[0]);
+            source_enable = 1'b0;
+            #(offset);
+            rst_n = 1'b0;
+            core_resets++;
+            clear_stale_counts();
+            $display("core reset %0.1f of a period after a beat on %s at cycle %0d: %0d lookups in flight",
+                     edge_fractions[index], port, cycle, lookup_outstanding);
+            wait_cycles(EDGE_RESET_CYCLES);
+            #(offset);
+            rst_n = 1'b1;
+            subsequence = 1'b1;
+
+            recover_from_cut(1'b1);
+            check_headers_after_release(6);
+        end
+    endtask
+
+    // OUTPUT HEADER CUT AFTER ONE TO THREE BEATS
+    // The sink stops after k beats of a header and the core is reset. The cut
+    // beats and the filler make one frame of k + 5 beats, which the sink drops.
+
+    task automatic cut_output_headers();
+        for (int beats = 1; beats <= 3; beats++) begin
+            int start = cycle;
+            int dropped_before;
+
+            sink_hold_after = beats;
+            while (!(sink_held && header_out_valid) && cycle - start < 4000)
+                @(posedge clk);
+            if (!(sink_held && header_out_valid)) begin
+                fail($sformatf("header_out never waited after %0d beats of a header within 4000 cycles", beats));
+                finish_run();
+            end
+            source_enable = 1'b0;
+            dropped_before = sink_frames_dropped;
+            assert_core_reset();
+            clear_stale_counts();
+            $display("core reset at cycle %0d with %0d beats of a header taken on header_out", cycle, beats);
+            wait_cycles(4);
+            sink_hold_after = 0;
+            wait_cycles(6);
+            release_core_reset();
+            subsequence = 1'b1;
+
+            wait_for_filler();
+            if (sink_frames_dropped != dropped_before + 1 || sink_dropped_length != beats + 5)
+                fail($sformatf("after a header cut at %0d beats the sink dropped %0d frames, the last of %0d beats, expected one of %0d",
+                               beats, sink_frames_dropped - dropped_before, sink_dropped_length, beats + 5));
+            recover_from_cut(1'b0);
+            check_headers_after_release(6);
+        end
+    endtask
+
+    // The second set runs after the cases at the bound, first with core resets
+    // between clock edges and then with output headers cut after one to three beats.
+    task automatic core_resets_in_second_set();
+        lookup_latency_min = 40;
+        lookup_latency_max = 40;
+        store_latency = 24;
+        for (int header = first_count; header < expected_count; header++)
+            source.push_header(header);
+        source_enable = 1'b1;
+        core_resets_between_edges();
+
+        lookup_latency_min = 24;
+        lookup_latency_max = 24;
+        cut_output_headers();
+    endtask
+
+    // SHORT CORE RESETS DURING A WRITE
+    // The write's setup phase is at the pclk edge t0. rst_n is low from t0 + 3
+    // to t0 + 14 ns, then from t0 + 3 to t0 + 6 ns, then for 1 to 12 ns from
+    // every whole ns of the first pclk period. Every access must end within
+    // 16 pclk cycles of its setup phase, and the register must read its reset
+    // value once the core is up. The sweep is made twice, first with the bus
+    // idle before the write and then with the write right behind a read, while
+    // the block still waits for the read's acknowledge to fall.
+
+    localparam int APB_BOUND = 16;
+
+    int short_writes_slverr = 0;
+    int short_writes_okay = 0;
+
+    task automatic short_core_reset_during_write(real start, real width, int index, logic behind_read);
+        logic [11:0] address = index[0] ? REG_WATCHDOG_LIMIT : REG_HASH_BASE;
+        logic [31:0] written = index[0] ? 32'h0000_0100 + 32'(index) : 32'h0001_0000 + 32'(32 * index);
+        logic [31:0] reset_value = index[0] ? 32'h0000_0800 : 32'h0000_0000;
+        string place = behind_read ? ", behind a read" : "";
+        string setting = $sformatf("rst_n low for %0.0f ns from t0 + %0.0f ns%s", width, start, place);
+        logic [31:0] unused;
+        logic slverr;
+        logic aborted;
+        int waits;
+
+        wait_pclk(3);
+        if (behind_read)
+            register_read(REG_ID, unused);
+        fork
+            apb.access(1'b1, address, written, unused, slverr, aborted, waits);
+            begin
+                do
+                    @(posedge pclk);
+                while (!(apb_sel === 1'b1 && apb_enable === 1'b0));
+                #(start);
+                rst_n = 1'b0;
+                core_resets++;
+                #(width);
+                rst_n = 1'b1;
+            end
+        join
+
+        if (aborted)
+            fail($sformatf("write with %s got no answer", setting));
+        else if (waits + 1 > APB_BOUND)
+            fail($sformatf("write with %s ended %0d pclk cycles after its setup phase, more than %0d",
+                           setting, waits + 1, APB_BOUND));
+        if (slverr)
+            short_writes_slverr++;
+        else
+            short_writes_okay++;
+
+        first_access_after_core_reset();
+        wait_for_filler();
+        register_expect(address, reset_value, $sformatf("register after a write with %s", setting));
+    endtask
+
+    task automatic short_core_resets_during_writes();
+        int index = 0;
+
+        first_access_after_core_reset();
+        for (int behind_read = 0; behind_read < 2; behind_read++) begin
+            short_core_reset_during_write(3.0, 11.0, index++, behind_read[0]);
+            short_core_reset_during_write(3.0, 3.0, index++, behind_read[0]);
+            for (int width = 1; width <= 12; width++)
+                for (int start = 0; start < 10; start++)
+                    short_core_reset_during_write(real'(start), real'(width), index++, behind_read[0]);
+        end
+        $display("%0d writes met a short core reset: %0d ended with apb_slverr, %0d without",
+                 index, short_writes_slverr, short_writes_okay);
+    endtask
+
     task automatic during_traffic();
         case (test)
             "backpressure": single_requester_phase();
             "reset_core":   core_resets_in_traffic();
-            "reset_apb":    apb_resets_in_traffic();
+            "reset_apb": begin
+                apb_resets_in_traffic();
+                apb_resets_between_edges();
+            end
             "malformed":    spaced_headers_on_one_engine();
-            "errors":       errors_in_both_halves();
+            "errors": begin
+                errors_in_both_halves();
+                watchdog_past_count_range();
+            end
             "latency_max": begin
-                while (headers_taken < expected_count / 2)
+                while (headers_taken < first_count / 2)
                     @(posedge clk);
                 lookup_latency_min = 4;
+                reorder_responses();
             end
             default: ;
         endcase
@@ -1244,20 +1706,50 @@ module npc_cluster_tb;
 
     // AFTER TRAFFIC
 
-    // The errors set ends with endless programs at 16, 9, 8 and 1 headers from
-    // its end. The last two wait in the next half of the engine that runs the one
-    // 8 headers before, one in each half. The watchdog counts from the end of the
-    // load, so each is handed back well within half a limit of the one before,
-    // not a whole limit after its switch.
-    task automatic check_watchdog_from_load();
+    // WATCHDOG FROM THE START OF WORK
+    // An endless program (selector 7 in header byte 0x30) holds its engine for
+    // one limit. The header 8 places behind it runs on the same engine and
+    // waits in its other half, where the count must not run yet. When that one
+    // is endless too it leaves about a whole limit after the first. When it is
+    // healthy it must leave without the error bit, which the scoreboard checks,
+    // and it must have gone in before the first came out, or the case was not met.
+
+    localparam logic [7:0] ENDLESS_SELECTOR = 8'd7;
+
+    function automatic logic endless(int header);
+        return expected_desc(header)[63] && expected_beat(header, 3)[7:0] == ENDLESS_SELECTOR;
+    endfunction
+
+    task automatic check_watchdog_from_start();
         int limit = int'(config_words[4][15:0]);
-        int waiting [0:1] = '{expected_count - 8, expected_count - 1};
-        for (int index = 0; index < 2; index++) begin
-            int gap = out_first_cycle[waiting[index]] - out_first_cycle[waiting[index] - 8];
-            if (gap > limit / 2)
-                fail($sformatf("header %0d, which waited behind an endless program, left %0d cycles after it, more than half the watchdog limit of %0d",
-                               waiting[index], gap, limit));
+        int endless_pairs = 0;
+        int healthy_pairs = 0;
+
+        for (int header = 0; header + 8 < expected_count; header++) begin
+            int behind = header + 8;
+            int gap = out_first_cycle[behind] - out_first_cycle[header];
+            if (!endless(header))
+                continue;
+            if (out_engine[behind] != out_engine[header])
+                fail($sformatf("header %0d ran on engine %0d, not on engine %0d behind the endless header %0d",
+                               behind, out_engine[behind], out_engine[header], header));
+            $display("endless header %0d and header %0d behind it on engine %0d left %0d cycles apart",
+                     header, behind, out_engine[header], gap);
+            if (endless(behind)) begin
+                endless_pairs++;
+                if (gap < limit - 64 || gap > limit + limit / 4)
+                    fail($sformatf("endless header %0d left %0d cycles after the endless header %0d ahead of it on its engine, expected about the watchdog limit of %0d",
+                                   behind, gap, header, limit));
+            end else if (!expected_desc(behind)[63]) begin
+                healthy_pairs++;
+                if (header_taken_cycle[behind] < 0 || header_taken_cycle[behind] >= out_first_cycle[header])
+                    fail($sformatf("header %0d went in at cycle %0d, not before the endless header %0d came out at %0d",
+                                   behind, header_taken_cycle[behind], header, out_first_cycle[header]));
+            end
         end
+        if (endless_pairs == 0 || healthy_pairs == 0)
+            fail($sformatf("the %s set holds %0d endless headers behind endless ones and %0d healthy ones, at least one of each needed",
+                           traffic, endless_pairs, healthy_pairs));
     endtask
 
     // Sticky error flags, cleared by writing ones
@@ -1354,14 +1846,15 @@ module npc_cluster_tb;
         case (test)
             "backpressure": check_single_requester();
             "errors": begin
-                check_watchdog_from_load();
+                check_watchdog_from_start();
                 check_error_flags();
             end
             "apb": begin
-                check_watchdog_from_load();
+                check_watchdog_from_start();
                 check_error_flags();
                 apb_during_core_reset();
             end
+            "latency_max":  check_reordered_pairs();
             default: ;
         endcase
     endtask
@@ -1400,6 +1893,7 @@ module npc_cluster_tb;
             // waiting to issue at once, which works the issue arbiter over all 16.
             "latency_max": begin
                 traffic = "mixed";
+                second_traffic = "workload";
                 lookup_latency_min = 64;
                 lookup_latency_max = 64;
                 store_latency = 64;
@@ -1419,21 +1913,26 @@ module npc_cluster_tb;
                 firmware = "firmware_errors";
                 use_watchdog_limit = 1'b1;
                 sink_mode = 1;
+                cycle_limit = 120000;
             end
             "reset_core": begin
                 traffic = "mixed";
+                second_traffic = "resets";
                 lookup_latency_min = 40;
                 lookup_latency_max = 40;
                 store_latency = 40;
             end
+            // The second set keeps traffic going through the resets between edges.
             "reset_apb": begin
                 traffic = "mixed";
+                second_traffic = "workload";
             end
             "apb": begin
                 traffic = "errors";
                 firmware = "firmware_errors";
                 first_firmware = "firmware_isa";
                 use_watchdog_limit = 1'b1;
+                cycle_limit = 120000;
             end
             "malformed": begin
                 traffic = "mixed";
@@ -1457,17 +1956,21 @@ module npc_cluster_tb;
 
         // The models clear their memories at time 0, so load after that.
         #0.1;
-        load_files(test != "reset_core");
+        cuts_traffic = test == "reset_core";
+        load_files(!cuts_traffic);
         if (total_errors() != 0)
             finish_run();
-        $display("%s: %0d headers from %s with %s, lookup latency %0d to %0d, store latency %0d",
-                 test, expected_count, traffic, firmware, lookup_latency_min, lookup_latency_max, store_latency);
+        $display("%s: %0d headers from %s%s with %s, lookup latency %0d to %0d, store latency %0d",
+                 test, expected_count, traffic, (second_traffic != "") ? {" and ", second_traffic} : "",
+                 firmware, lookup_latency_min, lookup_latency_max, store_latency);
 
         start_up();
         if (first_firmware != "")
             new_program_in_core_reset();
-        if (test == "apb")
+        if (test == "apb") begin
             check_register_map();
+            short_core_resets_during_writes();
+        end
         configure(1'b0);
         if (test == "backpressure") begin
             register_write(REG_ENGINE_ENABLE, 32'h0000_0001);
@@ -1479,17 +1982,20 @@ module npc_cluster_tb;
         during_traffic();
 
         if (test == "reset_core") begin
-            wait_for_surviving_headers(expected_count - BOUND_HEADERS);
+            wait_for_surviving_headers(first_count - BOUND_HEADERS);
             stale_responses_at_bound();
+            core_resets_in_second_set();
+            wait_for_surviving_headers(expected_count);
         end else begin
             drain(300);
             check_all_out();
         end
         if (test == "workload")
             report_figures();
-        check_counters(test != "reset_core");
+        check_counters(!cuts_traffic);
 
         after_traffic();
+        check_fillers();
         finish_run();
     end
 

@@ -137,6 +137,16 @@ module npc_tb_apb_master (
 
     // PROTOCOL CHECKS
 
+    // apb_ready falls on the second pclk edge after presetn, counted from the
+    // next edge when presetn falls at the very time of one.
+    localparam int RESET_ENTRY_EDGES = 2;
+
+    int      edges_in_reset = 0;
+    realtime reset_fall = -1.0;
+
+    always @(negedge presetn)
+        reset_fall = $realtime;
+
     always @(posedge pclk) begin
         cycle <= cycle + 1;
         if (!presetn)
@@ -146,9 +156,10 @@ module npc_tb_apb_master (
                 report("apb_ready is unknown");
             else if (presetn && $isunknown(apb_slverr))
                 report("apb_slverr is unknown");
-            else if (!presetn && apb_ready)
-                report("apb_ready high while presetn is asserted");
+            else if (!presetn && edges_in_reset >= RESET_ENTRY_EDGES && apb_ready)
+                report($sformatf("apb_ready high %0d pclk edges after presetn was asserted", edges_in_reset + 1));
         end
+        edges_in_reset <= (presetn || reset_fall == $realtime) ? 0 : edges_in_reset + 1;
     end
 
 endmodule

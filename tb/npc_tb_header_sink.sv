@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
-// Traffic-manager sink: ready patterns, framing and valid/ready checks on header_out.
+// Traffic-manager sink: ready patterns, framing by last and valid/ready checks on header_out.
 module npc_tb_header_sink (
     input  logic         clk,
-    input  logic         rst_n,
+    input  logic         sender_reset,     // exempts a withdrawn beat, never used for framing
     input  logic         valid,
     output logic         ready,
     input  logic [127:0] data,
@@ -10,24 +10,28 @@ module npc_tb_header_sink (
     input  logic         last,
     input  logic         checking,         // the first reset has acted
     input  int           ready_mode,       // see READY PATTERNS
-    input  logic         hold_mid,         // stop after two beats of a header
+    input  int           hold_after,       // stop after this many beats of a header, 0 never
     input  logic         stop,             // ready low whatever the pattern
     output logic         held,
-    output logic         done,             // pulse: a whole header arrived
+    output logic         done,             // pulse: a four-beat frame arrived
     output logic [63:0]  done_desc,
     output logic [511:0] done_data,
     output int           done_first_cycle,
-    output int           partial_dropped,  // headers cut by a core reset
+    output logic         dropped,          // pulse: a frame of another length arrived
+    output int           dropped_length,
+    output int           frames_dropped,
     output int           error_count
 );
 
     localparam int ALWAYS = 0;
     localparam int RANDOM = 1;
     localparam int STALLS = 2;
+    localparam int FILLER_BEATS = 5;
+    localparam int KEPT_BEATS = 8;     // longest frame a core reset can make
 
-    int           beat = 0;
-    logic [63:0]  captured_desc = '0;
-    logic [511:0] captured_data = '0;
+    int           beat = 0;            // beats of the current frame so far
+    logic [63:0]  frame_desc [0:KEPT_BEATS-1];
+    logic [127:0] frame_data [0:KEPT_BEATS-1];
     int           first_cycle = 0;
     int           cycle = 0;
 
@@ -44,13 +48,42 @@ module npc_tb_header_sink (
         done_desc = '0;
         done_data = '0;
         done_first_cycle = 0;
-        partial_dropped = 0;
+        dropped = 1'b0;
+        dropped_length = 0;
+        frames_dropped = 0;
         error_count = 0;
+        for (int index = 0; index < KEPT_BEATS; index++) begin
+            frame_desc[index] = '0;
+            frame_data[index] = '0;
+        end
     end
 
     function automatic void report(string message);
         error_count++;
         $display("ERROR cycle %0d: header_out: %s", cycle, message);
+    endfunction
+
+    function automatic logic is_filler(int index);
+        return frame_data[index] === '0 && frame_desc[index] === '0;
+    endfunction
+
+    // FILLER CHECK
+    // The cluster sends a frame of another length than four only after a core
+    // reset, made of the one to three beats of a cut header, if any, and the filler.
+    function automatic void check_dropped_frame(int length);
+        int header_beats = length - FILLER_BEATS;
+        if (length < FILLER_BEATS || length > KEPT_BEATS) begin
+            report($sformatf("frame of %0d beats dropped, but a cut header and the filler make 5 to 8", length));
+            return;
+        end
+        for (int index = 0; index < length; index++) begin
+            if (index < header_beats && is_filler(index))
+                report($sformatf("beat %0d of a dropped %0d-beat frame is zero, but only its last five are filler",
+                                 index + 1, length));
+            if (index >= header_beats && !is_filler(index))
+                report($sformatf("filler beat %0d of a dropped %0d-beat frame has data 0x%032h, descriptor 0x%016h",
+                                 index - header_beats + 1, length, frame_data[index], frame_desc[index]));
+        end
     endfunction
 
     // READY PATTERNS
@@ -75,46 +108,47 @@ module npc_tb_header_sink (
     endfunction
 
     always @(posedge clk) begin
-        int next_beat;
+        logic hold_now;
         cycle <= cycle + 1;
         done <= 1'b0;
+        dropped <= 1'b0;
 
-        if (!rst_n) begin
-            if (beat != 0)
-                partial_dropped <= partial_dropped + 1;
-            beat = 0;
-            stalled = 1'b0;
-        end else if (checking) begin
+        if (checking) begin
 
             // VALID HELD WITH STABLE BEAT UNTIL ACCEPTED
-            if (stalled) begin
+            if (stalled && !sender_reset) begin
                 if (valid !== 1'b1)
                     report($sformatf("valid fell on beat %0d before it was accepted", stalled_beat + 1));
-                else if (data !== stalled_data || last !== stalled_last || (stalled_beat == 0 && desc !== stalled_desc))
+                else if (data !== stalled_data || last !== stalled_last || desc !== stalled_desc)
                     report($sformatf("beat %0d changed while it waited for ready", stalled_beat + 1));
             end
             if ($isunknown(valid))
                 report("header_out_valid is unknown");
 
-            // FRAMING
+            // FRAMING BY LAST
             if (valid === 1'b1 && ready) begin
                 if ($isunknown(data) || $isunknown(last) || (beat == 0 && $isunknown(desc)))
                     report($sformatf("unknown data, desc or last on beat %0d", beat + 1));
-                if (beat == 0) begin
-                    captured_desc = desc;
+                if (beat == 0)
                     first_cycle = cycle;
+                if (beat < KEPT_BEATS) begin
+                    frame_desc[beat] = desc;
+                    frame_data[beat] = data;
                 end
-                captured_data[128*beat +: 128] = data;
-                if (last !== (beat == 3))
-                    report($sformatf("last is %b on beat %0d", last, beat + 1));
-                if (last === 1'b1 || beat == 3) begin
-                    done <= 1'b1;
-                    done_desc <= captured_desc;
-                    done_data <= captured_data;
-                    done_first_cycle <= first_cycle;
+                beat++;
+                if (last === 1'b1) begin
+                    if (beat == 4) begin
+                        done <= 1'b1;
+                        done_desc <= frame_desc[0];
+                        done_data <= {frame_data[3], frame_data[2], frame_data[1], frame_data[0]};
+                        done_first_cycle <= first_cycle;
+                    end else begin
+                        check_dropped_frame(beat);
+                        dropped <= 1'b1;
+                        dropped_length <= beat;
+                        frames_dropped <= frames_dropped + 1;
+                    end
                     beat = 0;
-                end else begin
-                    beat++;
                 end
             end
             stalled = (valid === 1'b1) && !ready;
@@ -124,9 +158,9 @@ module npc_tb_header_sink (
             stalled_beat = beat;
         end
 
-        next_beat = beat;
-        ready <= pattern(cycle) && !(hold_mid && next_beat == 2) && !stop;
-        held <= hold_mid && next_beat == 2;
+        hold_now = hold_after > 0 && beat == hold_after && !is_filler(0);
+        ready <= pattern(cycle) && !hold_now && !stop;
+        held <= hold_now;
     end
 
 endmodule

@@ -55,8 +55,9 @@ module npc_tb_header_source #(
         pending = 0;
     end
 
-    task automatic load(string path);
-        $readmemh(path, lines);
+    // A second set is loaded behind the first, from header index first on.
+    task automatic load(string path, int first = 0);
+        $readmemh(path, lines, 5 * first);
     endtask
 
     function automatic void push_header(int index);

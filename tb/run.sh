@@ -11,7 +11,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
         --top-module npc_cluster_tb -f tb/npc_cluster_tb.f \
         --Mdir "$build/obj" -o bench -j 4 > "$build/build.log" 2>&1; then
     grep -m 5 '%Error' "$build/build.log"
-    echo "0 passed, 12 failed"
+    echo "0 passed, $(echo $tests | wc -w) failed"
     exit 1
 fi
 

@@ -339,20 +339,33 @@ def isa_headers(maker, count):
 
 # Selector in header byte 0x30 of the error program. Selectors 16 to 32 are R-type and shift
 # encodings with a funct7 that RV32I does not have, and 33 to 74 opcodes one bit away from a
-# legal one. Each selector up to 32 is sent 8 times in a row, so every engine runs it (header k
-# goes to engine k mod 8). The first three runs of 8 put a header without an error and one
-# with an error in the two halves of every engine.
+# legal one. Selector 75 is a healthy program that runs about 400 cycles. Each selector up to 32
+# is sent 8 times in a row, so every engine runs it (header k goes to engine k mod 8). The first
+# three runs of 8 put a header without an error and one with an error in the two halves of every
+# engine.
 #
-# The endless loops come last, at positions n, n+7, n+8 and n+15 of the set. The ones at n+8
-# and n+15 wait in the next half of the engine that runs the one 8 before, the first in half 1
-# and the second in half 0, and the watchdog, which counts from the end of the load, hands
-# each back soon after the one before. All 16 fit in the order queue while the first waits
-# for the watchdog. No other header waits behind one, so every result stays independent of
-# timing.
+# The watchdog counts from the cycle a packet's half becomes the work half, so a packet that
+# waits in the other half behind an endless one still gets the whole limit, and every result
+# stays independent of timing. The endless loops come at positions n, n+7, n+8 and n+15 of the
+# set. The ones at n+8 and n+15 wait in the next half of the engine that runs the one 8 before,
+# the first in half 1 and the second in half 0, and each is handed back one limit after the one
+# ahead of it. All 16 fit in the order queue while the first waits for the watchdog.
+#
+# The set ends with an endless loop and, 8 places behind it, the slow healthy program, which
+# is loaded into the other half of the same engine soon after the endless one starts and must
+# come back without the error bit. Counted from the end of its load it would run out of time.
+# The 18 headers before them let the first group leave the order queue, so the endless one
+# starts as soon as it is loaded.
+#
+# One more endless loop closes the set. The errors run keeps it back and runs it alone with the
+# watchdog off for longer than the 16-bit count can hold.
+SLOW_SELECTOR = 75
 ERROR_SELECTORS = tuple(selector for selector in (0, 1, 0, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15)
                         + tuple(range(16, 33)) for _ in range(8)) + tuple(range(33, 75))
 ERROR_SELECTORS += (0,) * ((2 - len(ERROR_SELECTORS)) % 16)
 ERROR_SELECTORS += (7,) + (0,) * 6 + (7, 7) + (0,) * 6 + (7,)
+ERROR_SELECTORS += (0,) * 18 + (7,) + (0,) * 7 + (SLOW_SELECTOR,)
+ERROR_SELECTORS += (7,)
 ERROR_CAUSES = {
     1: "ecall", 2: "ebreak", 3: "illegal instruction", 4: "misaligned load",
     5: "store to an unmapped or read-only address", 6: "load from an unmapped address",
@@ -443,36 +456,99 @@ def strip(words):
 
 
 # OUTPUT FORMATS
-#
-# Every file is hex, one value per line, with no comments and no address markers, so that
-# the testbench reads it with $readmemh.
-#
-# firmware.hex, firmware_isa.hex, firmware_errors.hex, firmware_slots.hex
-#     Instruction store image from address 0, one 128-bit line of 32 hex digits per 16 bytes.
-#     The instruction at byte address 16k + 4j is bits 32j+31:32j of line k.
-# lookup_memory.hex
-#     Lookup memory from byte address 0, one 128-bit word per 16 bytes. Byte 16k+j is bits
-#     8j+7:8j of line k. Words past the last line read as zero.
-# config.hex
-#     32-bit words written over APB before traffic: HASH_BASE, HASH_MASK, TRIE4_BASE,
-#     TRIE6_BASE, then the watchdog limit of the errors run.
-# NAME_in.hex, NAME_out.hex
-#     Five lines per header: the 64-bit descriptor as 32 hex digits, then beats 0 to 3.
-#     Beat b holds header bytes 16b to 16b+15, with byte 16b+j in bits 8j+7:8j, so the first
-#     byte on the wire is the least significant. NAME_out.hex lists the headers in arrival
-#     order as the cluster hands them back. Descriptor bits 58:56 hold the number of the
-#     engine that the model gave the header (header k to engine k mod 8) and must be masked
-#     when comparing.
-# NAME_count.hex
-#     One line, the number of headers (8 hex digits).
-# NAME_lookups.hex
-#     One line, the lookup-memory requests that the set causes (8 hex digits).
-# cycle_budget.txt
-#     Plain-text table of the forwarding program's cycles per packet by protocol.
-#
-# A header starts with the Ethernet destination address. Layer 3 begins at header byte 14,
-# or at byte 18 after an 802.1Q tag, and an MPLS label stack at byte 14. Bytes past the
-# protocol headers are payload.
+# The note written into the folder describes every file, since the files themselves carry no
+# comments.
+
+README = """Test cases
+==========
+
+The testbench and the model tests take their programs, lookup tables and
+traffic from this folder. Every file here, this note included, is written by
+``tests/make_cases.py`` and none is edited by hand. It is run from the
+project's root::
+
+    python3 tests/make_cases.py
+
+The script assembles the programs in ``firmware/`` with the RISC-V binutils,
+builds the lookup tables, draws every traffic set from one fixed seed and runs
+each set through the reference model. It stops if a set's output depends on
+when the model's engines see their next half loaded, or if a header differs
+from the forwarding reference. ``--slots`` gives RESULT_SLOTS (12 by default)
+and ``--output`` another folder. The model tests (``python3
+tests/test_model.py``) run the script into a temporary folder and fail if any
+file differs from the one here, so it must be run again after a change to the
+firmware, the tables or the model.
+
+Files
+-----
+
+=================== ==========================================================
+File                Contents
+=================== ==========================================================
+firmware.hex        forwarding program (``firmware/forwarding.S``)
+firmware_isa.hex    instruction set program, larger than the 4 KB cache
+firmware_errors.hex error and watchdog program
+firmware_slots.hex  result slot program
+lookup_memory.hex   hash table and tries, from lookup memory byte address 0
+config.hex          words written over APB before traffic
+NAME_in.hex         headers of a traffic set, in the order they are sent
+NAME_out.hex        the same headers as the cluster hands them back
+NAME_count.hex      headers in the set
+NAME_lookups.hex    lookup memory requests that the set causes
+cycle_budget.txt    the forwarding program's cycles per packet by protocol
+=================== ==========================================================
+
+Every file but ``cycle_budget.txt`` is hex with one value per line, and has
+no comments or address markers. The testbench loads the files with
+``$readmemh``, and the model's reader takes every nonblank line as one number,
+so a comment would break the model tests and the tools that decode a set (such
+as ``tests/show_case.py``).
+
+- A program image holds one 128-bit line of 32 hex digits per 16 bytes from
+  address 0. The instruction at byte address 16k + 4j is bits 32j+31:32j of
+  line k.
+- ``lookup_memory.hex`` holds one 128-bit word per 16 bytes, with byte 16k + j
+  in bits 8j+7:8j of line k. Words past the last line read as zero.
+- ``config.hex`` holds the 32-bit values of HASH_BASE, HASH_MASK, TRIE4_BASE
+  and TRIE6_BASE, then the watchdog limit of the error program's set.
+- A header takes five lines: the 64-bit descriptor as 32 hex digits, then
+  beats 0 to 3. Beat b holds header bytes 16b to 16b + 15, with byte 16b + j
+  in bits 8j+7:8j, so the first byte on the wire is the least significant.
+- ``NAME_out.hex`` lists the headers in arrival order. Its descriptor bits
+  58:56 hold the engine that the model gave the header (header k to engine
+  k mod 8), which the testbench masks.
+- A header starts with the Ethernet destination address, and the bytes past
+  its protocol headers are payload.
+- ``NAME_count.hex`` and ``NAME_lookups.hex`` hold one value of 8 hex digits.
+
+Traffic sets
+------------
+
+Requests are the lookup memory requests of a set, which the testbench checks
+in every run whose traffic no core reset cuts.
+
+{sets}
+"""
+
+SET_CONTENTS = {
+    "workload": "the sustained mix of IPv4, IPv6, MPLS, VLAN and unknown headers",
+    "mixed": "one header per forwarding case, hits, misses and chains included",
+    "isa": "random bytes for the instruction set program",
+    "errors": "a selector per header for the error program, endless loops among them",
+    "slots": "keys and addresses for the result slot program",
+    "resets": "a longer draw of the workload mix, for the core resets",
+}
+
+
+def set_table(summary):
+    rows = [("Set", "Headers", "Requests", "Program", "Contents")]
+    rows += [(name, str(count), str(requests), program, SET_CONTENTS[name])
+             for name, count, requests, program in summary]
+    widths = [max(len(row[column]) for row in rows) for column in range(5)]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(text.ljust(width) for text, width in zip(rows[0], widths)).rstrip(), rule]
+    lines += [" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows[1:]]
+    return "\n".join(lines + [rule])
 
 
 def write_lines(path, lines):
@@ -524,14 +600,14 @@ def main():
     packets, result = run_checked("workload", programs["firmware"], tables, headers,
                                   arguments.slots, reference)
     write_set(folder, "workload", packets, result)
-    summary.append(("workload", len(packets), result.requests))
+    summary.append(("workload", len(packets), result.requests, "firmware"))
 
     headers = mixed(maker, tables)
     assert len(headers) == 48
     packets, result = run_checked("mixed", programs["firmware"], tables, headers,
                                   arguments.slots, reference)
     write_set(folder, "mixed", packets, result)
-    summary.append(("mixed", len(packets), result.requests))
+    summary.append(("mixed", len(packets), result.requests, "firmware"))
 
     # The bench runs the ISA program with WATCHDOG_LIMIT at 0, because on cold lines it
     # runs far past the reset limit, so no header of this set may come back with an error.
@@ -539,7 +615,7 @@ def main():
     packets, result = run_checked("isa", programs["firmware_isa"], tables, headers,
                                   arguments.slots, watchdog=False)
     write_set(folder, "isa", packets, result)
-    summary.append(("isa", len(packets), result.requests))
+    summary.append(("isa", len(packets), result.requests, "firmware_isa"))
 
     headers = error_headers(maker)
 
@@ -552,20 +628,32 @@ def main():
     packets, result = run_checked("errors", programs["firmware_errors"], tables, headers,
                                   arguments.slots, expect_errors=expect_errors)
     write_set(folder, "errors", packets, result)
-    summary.append(("errors", len(packets), result.requests))
+    summary.append(("errors", len(packets), result.requests, "firmware_errors"))
 
     headers = slot_headers(maker, tables, 8)
     packets, result = run_checked("slots", programs["firmware_slots"], tables, headers,
                                   arguments.slots)
     write_set(folder, "slots", packets, result)
-    summary.append(("slots", len(packets), result.requests))
+    summary.append(("slots", len(packets), result.requests, "firmware_slots"))
 
     budget = cycle_budget.table(programs["firmware"], tables, maker, arguments.slots,
                                 workload_headers)
     with open(os.path.join(folder, "cycle_budget.txt"), "w") as handle:
         handle.write(budget)
 
-    for name, count, requests in summary:
+    # The reset run cuts this set with seven core resets, each of which loses the headers in
+    # flight, so it is twice the size of the workload set. It is drawn last to leave the other
+    # sets as they were.
+    headers = workload(maker, flows, 256)
+    packets, result = run_checked("resets", programs["firmware"], tables, headers,
+                                  arguments.slots, reference)
+    write_set(folder, "resets", packets, result)
+    summary.append(("resets", len(packets), result.requests, "firmware"))
+
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write(README.format(sets=set_table(summary)))
+
+    for name, count, requests, _ in summary:
         print("%-10s %4d headers %5d lookup-memory requests" % (name, count, requests))
     print("lookup memory %d words, hash chains %s" % (size, sorted(chains.values())[-6:]))
     print(budget)
