@@ -99,6 +99,12 @@ mended the 25,998 nets on swapped cells in 455 s with no violation, wiring
 fault or antenna left. The flat row is the project's flat timing check on
 both levels' ECO netlists and parasitics.
 
+A whole run of the ECO configuration with ``--record`` passed all 30 of its
+checks, frozen included, with DRC and LVS clean on the merged GDS and
+0.40% static drop against the top's 2.5%. Its record check failed only on
+the pending row for the record, which the run itself made stale. The row
+was then removed and the figures committed (93afbe6).
+
 Faults met on the way
 ---------------------
 
@@ -137,25 +143,30 @@ The macro was moved by 1.08 um, one box of a pin by 0.216 um, one swapped
 buffer was set back to ``BUFx2``, and 740 buffers were resized. Each run
 exited 1.
 
+Project checks
+--------------
+
+``make checks-eco`` passed 14 of its 15 checks on both levels' ECO
+databases: scan shift of every chain, flat timing, clock insertion
+(436.8 ps) and spread (41.3 ps over the clk registers), the SLVT share
+(2.1% in the engine, 4.5% in the cluster), outlines, rows, channels, pin
+edges, the four-state reset run and the refill loop. The engine's
+utilization reads 46.0% against 54%, where the base reads 45.8%, because
+the swaps add 20 um2 of cells. It stands in the pending list.
+
 Not checked
 -----------
 
-- The top's ECO configuration has not had a whole sign-off run. Its run
-  without the decks failed only on structure (the constant address bits and
-  unread APB address bits, listed since in both top configurations) and on
-  its unwritten record, which stands in the pending list.
-- ``make checks-eco`` passed 14 of its 15 checks on both levels' ECO
-  databases: scan shift of every chain, flat timing, clock insertion
-  (436.8 ps) and spread (41.3 ps over the clk registers), SLVT share (2.1%
-  in the engine, 4.5% in the cluster), outlines, rows, channels, pin edges,
-  the four-state reset run and the refill loop. The engine's utilization
-  reads 46.0% against 54%, where the base reads 45.8%, because the swaps
-  add 20 um2 of cells. Before the dates of the engine's stages 7 to 11 were
-  brought in line with their unchanged content, the checks took its stage 6 as current and found no ECO database,
-  so the first run went through a folder that linked only the final and ECO
+- The change stage's checks were made to fail on engine copies only. The
+  top's stage runs the same scripts.
+- The top is timed in its own sign-off by the engine's ECO views. Paths
+  inside the engines are timed flat only by the project's check.
+- Before the engine's stages 7 to 11 were written again, the project's
+  checks took its stage 6 as current and found no ECO database. Our first
+  run of them went through a folder that linked only the final and ECO
   files, with the same results.
-
 - The ECO ran on the bases without rebuilding them, since their stages are
-  no longer current after later changes to the build files.
+  no longer current after later changes to the build files. The ECO's own
+  stages were current against both bases when the sign-off runs started.
 - Paths through the SRAMs rest on their typical-only views with a 10%
   derate and are estimates.
