@@ -30,9 +30,9 @@ module reset_unknowns_tb;
     wire          lookup_req_valid;
     logic         lookup_req_ready = 1'b1;
     wire  [31:0]  lookup_req_addr;
-    wire  [3:0]   lookup_req_tag;
+    wire  [4:0]   lookup_req_tag;
     logic         lookup_rsp_valid = 1'b0;
-    logic [3:0]   lookup_rsp_tag = '0;
+    logic [4:0]   lookup_rsp_tag = '0;
     logic [127:0] lookup_rsp_data = '0;
     wire          refill_req_valid;
     logic         refill_req_ready = 1'b1;
@@ -131,9 +131,9 @@ module reset_unknowns_tb;
 
     // UNKNOWN MONITOR
     // Core signals are sampled mid-cycle from the first reset's release,
-    // the cluster ports from four cycles into it, since the asynchronous
-    // gate holds them low from the reset's start. APB outputs are sampled
-    // on falling pclk edges once presetn has been asserted.
+    // the cluster ports from four cycles into it, and the APB outputs on
+    // falling pclk edges from three pclk edges into it, since the retimed
+    // resets reach the ports on the second or third edge.
     logic core_checking = 1'b0;
     logic port_checking = 1'b0;
     logic apb_checking = 1'b0;
@@ -204,7 +204,7 @@ module reset_unknowns_tb;
     // request order and never meet.
     logic [127:0] table_words [0:8191];
     int           answer_due [$];
-    logic [3:0]   answer_tag [$];
+    logic [4:0]   answer_tag [$];
     logic [31:0]  answer_address [$];
 
     always @(posedge clk) begin
@@ -349,7 +349,12 @@ module reset_unknowns_tb;
         // Both resets from time zero
         rst_n = 1'b0;
         presetn = 1'b0;
-        apb_checking = 1'b1;
+        fork
+            begin
+                repeat (3) @(posedge pclk);
+                apb_checking = 1'b1;
+            end
+        join_none
         repeat (4) @(posedge clk);
         port_checking = 1'b1;
         repeat (16) @(posedge clk);
