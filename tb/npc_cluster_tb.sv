@@ -154,7 +154,7 @@ module npc_cluster_tb;
     int   source_item_limit = MAX_ITEMS;
     int   sink_hold_after = 0;
     logic sink_stop = 1'b0;
-    logic core_reset_acted = 1'b0;     // a clock edge has passed with rst_n asserted
+    logic core_reset_acted = 1'b0;     // the first rst_n has reached the ports
 
     // TESTBENCH COMPONENTS
 
@@ -279,6 +279,7 @@ module npc_cluster_tb;
 
     int apb_errors;
     logic [31:0] apb_last_read;
+    logic apb_reset_acted;
 
     npc_tb_apb_master apb (
         .pclk        (pclk),
@@ -292,6 +293,7 @@ module npc_cluster_tb;
         .apb_ready   (apb_ready),
         .apb_slverr     (apb_slverr),
         .last_read_data (apb_last_read),
+        .reset_acted    (apb_reset_acted),
         .error_count    (apb_errors)
     );
 
@@ -404,7 +406,7 @@ module npc_cluster_tb;
         edges_in_reset <= (rst_n || reset_fall == $realtime) ? 0 : edges_in_reset + 1;
         if (!rst_n) begin
             since_release <= 0;
-            if (core_reset_acted && edges_in_reset >= RESET_ENTRY_EDGES) begin
+            if (edges_in_reset >= RESET_ENTRY_EDGES) begin
                 if (header_in_ready !== 1'b0) fail("header_in_ready is not low while rst_n is asserted");
                 if (header_out_valid !== 1'b0) fail("header_out_valid is not low while rst_n is asserted");
                 if (lookup_req_valid !== 1'b0) fail("lookup_req_valid is not low while rst_n is asserted");
@@ -439,17 +441,13 @@ module npc_cluster_tb;
         end
     end
 
-    // From a random start the reset reaches the port gates only at the first
-    // clock edge, so the checks wait for that edge.
+    // From a random start the outputs keep their start values until the port
+    // gate falls on the second edge in reset. The models begin one edge after
+    // the port check above, at the fourth edge, which also covers a fall
+    // inside the first edge's setup and hold window.
     always @(posedge clk)
-        if (!rst_n)
+        if (!rst_n && edges_in_reset >= RESET_ENTRY_EDGES)
             core_reset_acted <= 1'b1;
-
-    logic apb_reset_acted = 1'b0;
-
-    always @(posedge pclk)
-        if (!presetn)
-            apb_reset_acted <= 1'b1;
 
     // OUTPUTS ONLY AT THEIR CLOCK EDGES
     // Valid and ready outputs change only at a rising edge of their own

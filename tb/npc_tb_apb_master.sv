@@ -12,13 +12,13 @@ module npc_tb_apb_master (
     input  logic        apb_ready,
     input  logic        apb_slverr,
     output logic [31:0] last_read_data,    // last read that ended without apb_slverr
+    output logic        reset_acted,       // the first presetn has reached apb_ready
     output int          error_count
 );
 
     localparam int TIMEOUT = 300;          // pclk cycles in the access phase
 
-    logic reset_seen = 1'b0;               // a pclk edge has passed with presetn asserted
-    int   cycle = 0;
+    int cycle = 0;
 
     initial begin
         apb_sel = 1'b0;
@@ -27,6 +27,7 @@ module npc_tb_apb_master (
         apb_addr = '0;
         apb_wdata = '0;
         last_read_data = '0;
+        reset_acted = 1'b0;
         error_count = 0;
     end
 
@@ -138,7 +139,9 @@ module npc_tb_apb_master (
     // PROTOCOL CHECKS
 
     // apb_ready falls on the second pclk edge after presetn, counted from the
-    // next edge when presetn falls at the very time of one.
+    // next edge when presetn falls at the very time of one. From a random start
+    // the other checks wait one edge more, which also covers a fall inside the
+    // first edge's setup and hold window.
     localparam int RESET_ENTRY_EDGES = 2;
 
     int      edges_in_reset = 0;
@@ -149,15 +152,15 @@ module npc_tb_apb_master (
 
     always @(posedge pclk) begin
         cycle <= cycle + 1;
-        if (!presetn)
-            reset_seen <= 1'b1;
-        if (reset_seen) begin
+        if (!presetn && edges_in_reset >= RESET_ENTRY_EDGES) begin
+            reset_acted <= 1'b1;
+            if (apb_ready !== 1'b0)
+                report($sformatf("apb_ready is not low %0d pclk edges after presetn was asserted", edges_in_reset + 1));
+        end else if (reset_acted) begin
             if ($isunknown(apb_ready))
                 report("apb_ready is unknown");
             else if (presetn && $isunknown(apb_slverr))
                 report("apb_slverr is unknown");
-            else if (!presetn && edges_in_reset >= RESET_ENTRY_EDGES && apb_ready)
-                report($sformatf("apb_ready high %0d pclk edges after presetn was asserted", edges_in_reset + 1));
         end
         edges_in_reset <= (presetn || reset_fall == $realtime) ? 0 : edges_in_reset + 1;
     end
