@@ -73,6 +73,12 @@ eco_engine_views = $(subst $(ECO_ENGINE)/npc_engine,$(ECO_ENGINE_VIEWS)/npc_engi
 ECO_SETTINGS += LIB_FILES_SS="$(call eco_engine_views,$(LIB_FILES_SS))" \
     LIB_FILES_FF="$(call eco_engine_views,$(LIB_FILES_FF))" LIB_FILES_TT="$(call eco_engine_views,$(LIB_FILES_TT))"
 ECO_INPUTS := $(addprefix $(ECO_ENGINE_VIEWS)/npc_engine,_ss.lib _ff.lib _tt.lib .lef) $(ECO_ENGINE)/12_eco.gds
+# After the swaps the worst input's hold read 11.2 ps in the top's own
+# timing and -2.1 ps in the flat check, an offset of 13.3 ps.
+ECO_INPUT_HOLD_SHIFT_PS := 15
+ECO_INPUT_HOLD_PORTS := header_in_valid header_in_data* header_in_desc* header_in_last header_out_ready \
+    lookup_req_ready lookup_rsp_* refill_req_ready refill_rsp_*
+ECO_SETTINGS += ECO_INPUT_HOLD_SHIFT_PS=$(ECO_INPUT_HOLD_SHIFT_PS) ECO_INPUT_HOLD_PORTS="$(ECO_INPUT_HOLD_PORTS)"
 ECO_GDS_SETTINGS := MACRO_LEFS="$(call eco_engine_views,$(MACRO_LEFS))" \
     GDS_CELLS="$(subst $(ECO_ENGINE)/11_final.gds,$(ECO_ENGINE)/12_eco.gds,$(GDS_CELLS))"
 

@@ -96,6 +96,28 @@ if {$hold_missed} {
     eco_repair_hold $hold_margin
 }
 
+# INPUT HOLD
+# Port budgets count from the mean clock arrival of the registers. The
+# top's own timing takes that mean over the top's registers alone, because
+# the engines are macros here. Over the flat cluster the engines' registers
+# move it earlier at the fast corner, so the inputs have less hold there,
+# and the flat check missed it by 2.1 ps after the swaps. Only the inputs
+# short of hold against a reference moved by that offset are repaired, to
+# no margin, and the budgets are then put back as the constraints give them.
+set input_hold_shift [setting ECO_INPUT_HOLD_SHIFT_PS 0]
+if {$input_hold_shift > 0} {
+    set input_ports [get_ports [setting ECO_INPUT_HOLD_PORTS]]
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_shift}] $input_ports
+    puts [format "eco: inputs with the flat offset, hold %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    if {[sta::worst_slack_cmd min] < 0} {
+        if {!($limits_missed || $setup_missed || $hold_missed)} {
+            estimate_parasitics -global_routing
+        }
+        eco_repair_hold 0
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min 0 $input_ports
+}
+
 # LEGALIZE
 # Cells that kept their master and place are locked, so that only swapped,
 # resized and new cells move.
