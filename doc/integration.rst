@@ -19,8 +19,7 @@ drop stale responses after a core reset.
 - Every response (lookup word or refill beat) arrives within 64 cycles of
   the cycle its request was taken.
 - Exactly one lookup response arrives per request taken, with its tag.
-- Lookup responses with the same tag arrive in request order. Those with
-  different tags may arrive in any order.
+  Lookup responses may arrive in any order.
 - Refill lines arrive in request order as four beats, beat 0 first.
 - Neither response has a ready, so the memory must never hold a response
   back for the cluster.
@@ -30,9 +29,11 @@ drops every response that arrives while its rst_n is asserted and in the 64
 cycles after the release, and keeps both request valids low over the same
 window.
 
-The cluster issues at most one lookup request per cycle, with at most 16
-tags and 32 requests in flight (a hash entry's two words share a tag), and
-at most eight refill lines, one per engine. On the sustained workload a
+The cluster issues at most one lookup request per cycle, with at most 32
+requests in flight on 16 contexts, and at most eight refill lines, one per
+engine. The lookup tag carries the context in bits 3:0 and, in bit 4, the
+word of a hash entry that the request reads, so no two requests in flight
+share a tag. On the sustained workload a
 cluster sends about 0.17 lookup requests a cycle (4.1 per header), and a
 header of the worst kind causes 9.
 
@@ -50,11 +51,12 @@ fourth. Headers are delimited by ``last``.
   can cut a header short on header_out, and that header must be discarded
   there.
 
-Note that the beats of a header cut short on header_out and the beats of
-the next header form one run ending in ``last``, so a traffic manager that
-only counts beats discards both. To keep the first header after the reset,
-the traffic manager must restart its framing when the cluster's rst_n is
-asserted.
+After every core reset the cluster sends five filler beats, with data and
+descriptor 0 and ``last`` on the fifth, ahead of any header. The beats of a
+header cut short and the filler form one run of six to eight beats, which
+the rule discards, and the next header is kept. The traffic manager
+therefore needs no sight of the cluster's reset, and counts one discarded
+run for every core reset.
 
 
 Reset
@@ -67,17 +69,20 @@ rst_n    clk     engines, shared units, registers, counters synchronized on clk
 presetn  pclk    the APB block's pclk side only             synchronized on pclk
 ======== ======= ========================================== ==========================
 
-Both are asynchronous and active low at the pins. Each may be asserted
-alone, and no order is required between them. At power-up, assert both and
+Both are asynchronous and active low at the pins, and the cluster retimes
+both their assertion and their release to its own clocks, so its outputs
+change only on clock edges. Each may be asserted alone, and no order is
+required between them. A pulse of any width is caught. At power-up, assert both and
 keep each asserted for at least 4 cycles of its clock with the clocks
 running, because most flops have a synchronous reset that reaches them
 through held-open clock gates.
 
-After rst_n is released, the top's logic leaves reset 2 cycles later and
-the engines 4 cycles after that. The engines clear their cache tags (64
+The valid and ready outputs fall on the second clk edge after rst_n falls.
+After rst_n is released, the top's logic leaves reset 4 cycles later and
+the engines 6 cycles after that. The engines clear their cache tags (64
 cycles) before their first fetch. The memory request valids stay low, and
 responses are dropped, for the 64 cycles after the top's logic leaves
-reset, which is 66 cycles after the pin. APB accesses end with apb_slverr
+reset, which is 68 cycles after the pin. APB accesses end with apb_slverr
 until the core's state has crossed into ``pclk``, about two ``pclk`` cycles
 after the release. The configuration registers are back at their reset
 values, so the table bases and the mask must be written again before

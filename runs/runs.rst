@@ -23,9 +23,17 @@ C3  7fc886b npc_cluster sign-off, no decks  +51.4  0   +9.9    0          n/a 10
 C5  ff7c3eb npc_cluster sign-off (FAIL)     +51.4  0   +9.9    0          0   105,710  ``006_cluster_signoff.rst``
 X1  ff7c3eb npc_engine  ECO sign-off (PASS) +36.7  0   +7.5    0          0   5,280    ``005_eco.rst``
 X2  ff7c3eb npc_cluster ECO, no decks       +66.0  0   +8.1    0          n/a n/a      ``005_eco.rst``
+E7  c8734fc npc_engine  sign-off (FAIL)     +58.3  0   +6.5    0          0   5,262    ``007_review_fixes.rst``
+E8  131c399 npc_engine  sign-off (PASS)     +58.3  0   +6.5    0          0   5,262    ``007_review_fixes.rst``
+C6  fe82879 npc_cluster sign-off, no decks  +43.8  0   +9.9    0          n/a n/a      ``007_review_fixes.rst``
+C7  131c399 npc_cluster sign-off (PASS)     +43.8  0   +9.9    0          0   106,739  ``007_review_fixes.rst``
+C8  131c399 both        project checks      +17.5  0   +0.7    n/a        n/a n/a      ``007_review_fixes.rst``
+X3  341f732 npc_engine  ECO sign-off (PASS) +50.2  0   +6.1    0          0   n/a      ``007_review_fixes.rst``
+X4  131c399 npc_cluster ECO, flat check     +26.5  0   -2.1    n/a        n/a n/a      ``007_review_fixes.rst``
+X5  131c399 npc_cluster ECO (stopped)       -79.7  n/a n/a     n/a        n/a n/a      ``007_review_fixes.rst``
 === ======= =========== =================== ====== === ======= ========== === ======== ====================================
 
-Row E5 is the sign-off command's own figure on extracted wires (area is
+Rows C8 and X4 are the flat timing of the project's checks. Row E5 is the sign-off command's own figure on extracted wires (area is
 cell area plus macro area as the command counts it). Row T1 is the engine at
 global route with the kit update applied by script and the banned cells
 swapped. ``signoff.csv`` holds the figures that the sign-off command's
