@@ -16,72 +16,71 @@ The routed engine partition is in `doc/npc_engine_layout.png`.
 
 ## Targets and results
 
-Each figure names its run in `runs/runs.rst` and the commit it came from.
-Slacks and clock figures are the sign-off command's, on extracted wires.
+Each figure names its run in `runs/runs.rst`. Slacks and clock figures are
+the sign-off command's, on extracted wires, unless marked flat.
 
-| Target | Limit | npc_engine | npc_cluster | Run, commit |
+| Target | Limit | npc_engine | npc_cluster | Runs |
 |---|---|---|---|---|
-| Setup slack, SS, func | >= 0 at 1.111 ns | +41.0 ps | +51.4 ps (top, engines by their view); +25.9 ps flat | E6, C3, C4 |
-| Hold slack, FF | >= 0 | +9.9 ps | +9.9 ps; +10.2 ps flat | E6, C3, C4 |
-| Shift mode, 10 ns | setup and hold >= 0 | met | met | E6, C3 |
-| Clock insertion (SS, late) | <= 600 ps at every register | 181 ps mean (engine alone) | 428.1 ps latest, 401.5 ps mean over all 37,247 clk registers, engines included | E6, C4 |
-| Clock skew | <= 100 ps | 18 ps (engine alone) | 41.7 ps over all clk registers, engines included | E6, C4 |
-| Header interval at header_out | <= 24 cycles | 20.62 cycles | 20.62 cycles | workload run, E6 |
-| Engine cycles per packet | <= 192 cycles | 159.88 cycles | 159.88 cycles | workload run, E6 |
-| Static IR drop | 0.5% engine, 2.5% top | 0.36% | 0.40% | E6, C3 |
-| SLVT share | <= 25% of cells | 2.1% | 4.5% (engines included) | C4 |
-| Utilization | 54% (engine) | 45.8%, missed and listed | 68.1% | E6, C3 |
-| Outline | 1.5:1 and 2.5:1 | 136.08 x 90.72 um | 625.05 x 250.02 um | C4 |
-| Channels between partitions | <= 12 um | | 9.94 um | C4 |
-| Refill loop, own part | <= 12 cycles + store latency | 10 cycles + store latency | | C4 |
-| Cells | about 26,000 and 17,000 | 13,530 placed, 9,632 synthesized | 17,642 synthesized | E6, C3 |
-| Power, workload | estimate only in the plan | 22.75 mW (20.0 mW SRAMs) | 187 mW | E6, C3 |
-| Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 1,391 swaps, 0 beyond, 0 left, +36.7 / +7.5 ps | 16,842 swaps, 0 beyond, 0 left, +66.0 / +8.1 ps; +42.9 / +8.2 ps flat | X1, X2 |
-| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | not signed off: 29 checks pass, DRC and LVS included; `record` has no row yet (pending) | E6, X1, C5 |
+| Setup slack, SS, func | >= 0 at 1.111 ns | +58.3 ps | +43.8 ps (top, engines by their view); +17.5 ps flat | E8, C7, C8 |
+| Hold slack, FF | >= 0 | +6.5 ps | +9.9 ps; +0.7 ps flat | E8, C7, C8 |
+| Shift mode, 10 ns | setup and hold >= 0 | met | met | E8, C7 |
+| Clock insertion (SS, late) | <= 600 ps at every register | 181 ps mean (engine alone) | 458.3 ps latest, 422.6 ps mean over all 38,636 clk registers, engines included | E8, C8 |
+| Clock skew | <= 100 ps | 17 ps (engine alone) | 62.3 ps over all clk registers, engines included | E8, C8 |
+| Header interval at header_out | <= 24 cycles | 20.65 cycles | 20.65 cycles | workload run, C7 |
+| Engine cycles per packet | <= 192 cycles | 160.15 cycles | 160.15 cycles | workload run, C7 |
+| Static IR drop | 0.5% engine, 2.5% top | 0.43% | 0.39% | E8, C7 |
+| SLVT share | <= 25% of cells | 1.6% | 5.0% (engines included) | C8 |
+| Utilization | 54% (engine) | 45.6%, missed and listed | 68.8% | E8, C7 |
+| Outline | 1.5:1 and 2.5:1 | 136.08 x 90.72 um | 625.05 x 250.02 um | C8 |
+| Channels between partitions | <= 12 um | | 9.94 um | C8 |
+| Refill loop, own part | <= 12 cycles + store latency | 10 cycles + store latency | | C8 |
+| Cells | about 26,000 and 17,000 | 13,222 placed, 9,562 synthesized | 19,854 synthesized | E8, C7 |
+| Power, workload | estimate only in the plan | 22.6 mW (20.0 mW SRAMs) | 186 mW | E8, C7 |
+| Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 1,307 swaps, 0 beyond, 0 left, +50.2 / +6.1 ps | 16,226 swaps, 15 beyond, 0 left; +24.0 / +0.4 ps flat | X3, X6 |
+| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | **PASS** (base); ECO in the table below | E8, X3, C7, X6 |
 
-Runs: E6 is the engine's whole sign-off at b896db7; C3 the cluster's sign-off
-run without the decks at 7fc886b and C5 its whole run at ff7c3eb; C4 `make checks` on the
-same databases at d3eaa24 (14 of 15 scripts pass; utilization is the miss); X1 and X2 the ECOs at ff7c3eb. The throughput figures come
-from the bench's workload run, which the sign-off command repeats.
+Runs: E8 is the engine's whole sign-off run and C7 the cluster's, both at
+131c399, with the RTL of fe82879; C8 is `make checks` on the same
+databases; X3 and X6 are the ECOs, run by the scripts of 341f732. The
+throughput figures come from the bench's workload run, which the sign-off
+command repeats. Figures on SRAM paths rest on their typical-only timing
+views and are estimates.
 
 ## Status
 
-RTL freeze: the RTL is frozen at 99f31ff. Both outlines are fixed at the
-figures above: the flow derives them from the frozen netlists, and
-`make checks` holds them to their ratios. Later RTL changes need a reason
-from a report, a review finding or a failing test.
+The RTL was frozen at 99f31ff and changed since at fe82879 for the five
+cases of the design review's second reading (DR-22 to DR-26): five-bit
+lookup tags, reset assertion retimed to the clock, filler beats after a
+core reset, the watchdog counted from the switch, and the APB block's core
+side held down until `pclk` has seen its reset. Both levels were rebuilt
+from those sources with the same outlines.
 
 Closed:
 - RTL of both levels, the cluster testbench (12 runs, all passing, 99.8% of
-  lines and branches, mutants above both bars at both levels), the reference
-  model and firmware, and the protocol models (`make model`).
-- The engine from synthesis to GDS, signed off (SIGNOFF PASS). A clean
-  rebuild of the engine from the committed scripts gives a byte-identical
-  final DEF and netlist.
-- The engine's ECO for the late kit update, signed off (SIGNOFF PASS).
-- The cluster from synthesis to GDS, with the engine's GDS merged in.
+  the cluster's lines and branches, mutants above both bars at both
+  levels), the reference model and firmware, and the protocol models
+  (`make model`).
+- The engine from synthesis to GDS, signed off (SIGNOFF PASS, E8), and its
+  ECO for the late kit update (SIGNOFF PASS, X3).
+- The cluster from synthesis to GDS with the engine's GDS merged in,
+  signed off (SIGNOFF PASS, C7), DRC and LVS included.
+- The project's own scripts: 14 of 15 pass on the base and on the ECO
+  databases (C8). The miss is the engine's utilization.
 
 Open:
-- The top is not signed off. Its whole sign-off run (C5) passed every
-  check, DRC, LVS, gate-level simulation, mutants, IR and both modes at
-  every corner included, but ended SIGNOFF FAIL on `record`, because
-  `runs/signoff.csv` has no row for the top yet. That row is written by a
-  whole run with `--record`, which takes about an hour and was not made.
-  The item stands in `signoff/pending`.
-- The top's ECO is built (X2: 0 banned cells left, 0 changes beyond the
-  swaps, +66.0 ps setup and +8.1 ps hold on the updated wires) and its run
-  without the decks failed only on the same structure and record items. Its
-  whole run has not been made.
-- The engine's utilization is 45.8% against 54%, listed in `signoff/pending`
+- The engine's utilization is 45.6% against 54%, listed in `signoff/pending`
   with its cause.
-- The outlines are derived by the floorplan scripts from the frozen netlists.
-  They are not yet written into the flow settings as fixed figures, which
-  would rerun every stage.
+- The outlines are derived by the floorplan scripts from the netlists. They
+  are not written into the flow settings as fixed figures.
 - The freshness test of the project's own scripts compares file dates, not
-  content, so a stage rerun with identical results marks its later stages
-  stale until they are rerun.
+  content. A build at another thread count writes early stages again with
+  the same content, and the later stages then read as stale until their
+  dates are set in line.
+- Flat hold at FF is +0.7 ps on the base and +0.4 ps on the ECO, at the
+  top's input ports. The top's own timing counts port budgets from its own
+  registers' mean arrival, and the flat check from all registers', which
+  lies 13 ps earlier at FF.
 
-## Layout of the repository
 ## Layout of the repository
 
 | Folder | Contents |
