@@ -65,7 +65,23 @@ repairs the inputs' hold against a reference moved 15 ps earlier, to no
 margin, and puts the budgets back before rerouting. A first try with a
 35 ps move inserted 873 buffers on 631 endpoints, moved cells up to 24 um
 and left setup at -79.7 ps after the reroute, and was stopped. At 15 ps it
-inserted 14 buffers on 7 endpoints.
+inserted 14 buffers on 7 endpoints. The flat check then read +24.0 ps of setup and
++0.4 ps of hold, and the ECO's whole run (X6) passed all 30 checks::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS npc_cluster_eco: 30 passed
+
+=================== ============ ============
+Figure              X3 engine    X6 cluster
+=================== ============ ============
+Banned cells        1,307 swaps  16,226 swaps
+Beyond the swaps    0            15 (0.02%)
+Setup, SS           +50.2 ps     +49.0 ps
+Hold, FF            +6.1 ps      +8.1 ps
+IR drop             0.43%        0.40%
+Verdict             PASS         PASS
+=================== ============ ============
 
 Figures
 -------

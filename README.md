@@ -36,12 +36,13 @@ the sign-off command's, on extracted wires, unless marked flat.
 | Refill loop, own part | <= 12 cycles + store latency | 10 cycles + store latency | | C8 |
 | Cells | about 26,000 and 17,000 | 13,222 placed, 9,562 synthesized | 19,854 synthesized | E8, C7 |
 | Power, workload | estimate only in the plan | 22.6 mW (20.0 mW SRAMs) | 186 mW | E8, C7 |
-| Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 1,307 swaps, 0 beyond, 0 left, +50.2 / +6.1 ps | 16,226 swaps, 15 beyond, 0 left; +24.0 / +0.4 ps flat | X3, X6 |
-| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | **PASS** (base); ECO in the table below | E8, X3, C7, X6 |
+| Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 1,307 swaps, 0 beyond, 0 left, +50.2 / +6.1 ps | 16,226 swaps, 15 beyond, 0 left, +49.0 / +8.1 ps; +24.0 / +0.4 ps flat | X3, X6 |
+| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | **PASS** (base), **PASS** (ECO) | E8, X3, C7, X6 |
 
 Runs: E8 is the engine's whole sign-off run and C7 the cluster's, both at
 131c399, with the RTL of fe82879; C8 is `make checks` on the same
-databases; X3 and X6 are the ECOs, run by the scripts of 341f732. The
+databases; X3 and X6 are the ECOs' whole runs, with the scripts of
+341f732. A clean clone of 341f732 passed all five steps of `make test`. The
 throughput figures come from the bench's workload run, which the sign-off
 command repeats. Figures on SRAM paths rest on their typical-only timing
 views and are estimates.
@@ -63,7 +64,8 @@ Closed:
 - The engine from synthesis to GDS, signed off (SIGNOFF PASS, E8), and its
   ECO for the late kit update (SIGNOFF PASS, X3).
 - The cluster from synthesis to GDS with the engine's GDS merged in,
-  signed off (SIGNOFF PASS, C7), DRC and LVS included.
+  signed off (SIGNOFF PASS, C7), DRC and LVS included, and its ECO for the
+  kit update (SIGNOFF PASS, X6).
 - The project's own scripts: 14 of 15 pass on the base and on the ECO
   databases (C8). The miss is the engine's utilization.
 
