@@ -56,6 +56,10 @@ core reset, the watchdog counted from the switch, and the APB block's core
 side held down until `pclk` has seen its reset. Both levels were rebuilt
 from those sources with the same outlines.
 
+Every level and both ECOs end SIGNOFF PASS, but one of the project's own
+scripts misses its target (the engine's utilization, below), so the design
+as a whole is not signed off.
+
 Closed:
 - RTL of both levels, the cluster testbench (12 runs, all passing, 99.8% of
   the cluster's lines and branches, mutants above both bars at both
