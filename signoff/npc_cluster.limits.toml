@@ -78,3 +78,8 @@ max = 24
 [[goal]]
 figure = "bench_engine_cycles_per_packet"
 max = 192
+
+# Outline fixed at RTL freeze: 625.05 x 250.02 um, 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 156276

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 20000
 
 [timing]
 max_delay_ns = 1.111
@@ -31,3 +31,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.5, fakeram7_64x21 = 0.8 }
+
+# Outline fixed at RTL freeze: 136.08 x 90.72 um, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 12346
