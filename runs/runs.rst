@@ -32,6 +32,8 @@ X3  341f732 npc_engine  ECO sign-off (PASS) +50.2  0   +6.1    0          0   n/
 X4  131c399 npc_cluster ECO, flat check     +26.5  0   -2.1    n/a        n/a n/a      ``007_review_fixes.rst``
 X5  131c399 npc_cluster ECO (stopped)       -79.7  n/a n/a     n/a        n/a n/a      ``007_review_fixes.rst``
 X6  341f732 npc_cluster ECO sign-off (PASS) +49.0  0   +8.1    0          0   n/a      ``007_review_fixes.rst``
+T2  0082ac1 npc_engine  global route (b)    +33.4  0   +9.2    0          n/a 5,284    ``008_engine_outline.rst``
+T3  0082ac1 npc_engine  global route (c)    +32.5  0   +11.0   0          n/a 5,270    ``008_engine_outline.rst``
 === ======= =========== =================== ====== === ======= ========== === ======== ====================================
 
 Rows C8 and X4 are the flat timing of the project's checks. Row E5 is the sign-off command's own figure on extracted wires (area is
