@@ -6,14 +6,13 @@ key=slvt_$level
 out=$CHECKS_OUT/$level
 mkdir -p "$out"
 
-# A level's cells, read from its latest database.
+# A level's cells, read from its current database.
 mix_of() {
-    latest=$(latest_database "$1")
-    [ -n "$latest" ] || fail "no ${wanted}database in $BUILD/$1"
-    env CHECK_SOURCE="${latest#* }" $PNR_CMD checks/cell_mix.tcl > "$CHECKS_OUT/$1/cell_mix.log" 2>&1
+    database=$(current_database "$1") || fail "$database"
+    env CHECK_SOURCE="$database" $PNR_CMD checks/cell_mix.tcl > "$CHECKS_OUT/$1/cell_mix.log" 2>&1
     line=$(grep '^MIX ' "$CHECKS_OUT/$1/cell_mix.log")
     [ -n "$line" ] || fail "no cell count for $1, see $CHECKS_OUT/$1/cell_mix.log"
-    echo "$(basename "${latest#* }" .odb) $line"
+    echo "$(basename "$database" .odb) $line"
 }
 
 field() {

@@ -3,6 +3,17 @@ set -u
 . checks/common.sh
 out=$CHECKS_OUT/flat
 
+# DATABASES
+# The arrivals of an earlier session stay beside a stale database, so the
+# stamps are asked here as well.
+for level in npc_engine npc_cluster; do
+    if ! database=$(current_database "$level"); then
+        echo "FAIL clock_insertion$key_suffix: $database"
+        echo "FAIL clock_skew$key_suffix: $database"
+        exit 1
+    fi
+done
+
 # ARRIVALS
 # Read from the flat session in functional mode at the slow corner, which
 # the flat timing check runs or reuses.

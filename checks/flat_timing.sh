@@ -21,9 +21,7 @@ for input in "$top_netlist" "$top_spef" "$engine_netlist" "$engine_spef" \
 done
 [ -z "$missing" ] || fail "missing input: $missing"
 for level in npc_engine npc_cluster; do
-    latest=$(latest_database "$level")
-    [ "${latest#* }" = "$BUILD/$level/$final_stage.odb" ] \
-        || fail "the final database of $level is missing or older than $(basename "${latest#* }")"
+    database=$(current_database "$level") || fail "$database"
 done
 mkdir -p "$out"
 start=$(date +%s)
@@ -37,12 +35,11 @@ for session in $sessions; do
     report=$out/${mode}_$corner.rpt
     arrivals=""
     [ "$session" = func:ss ] && arrivals=$out/arrivals.rpt
-    if fresh "$report" "$top_netlist" "$top_spef" "$engine_netlist" "$engine_spef" \
-            "$constraints/npc_cluster_$mode.sdc" checks/flat_timing.tcl \
-            && { [ -z "$arrivals" ] || fresh "$arrivals" "$report"; }; then
+    sources="$top_netlist $top_spef $engine_netlist $engine_spef $constraints/npc_cluster_$mode.sdc checks/flat_timing.tcl"
+    if fresh "$report" $sources && { [ -z "$arrivals" ] || fresh "$arrivals" "$report"; }; then
         continue
     fi
-    rm -f "$report" $arrivals
+    rm -f "$report" "$report.sources" ${arrivals:+"$arrivals" "$arrivals.sources"}
     case $corner in
         ss) libraries=$LIB_FILES_SS ;;
         ff) libraries=$LIB_FILES_FF ;;
@@ -54,6 +51,8 @@ for session in $sessions; do
         FLAT_BLOCK_NETLIST="$engine_netlist" FLAT_BLOCK_SPEF="$engine_spef" \
         FLAT_REPORT="$report" FLAT_ARRIVALS="$arrivals" \
         $PNR_CMD checks/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1
+    grep -q '^RESULT ' "$report" 2>/dev/null && remember "$report" $sources
+    [ -n "$arrivals" ] && grep -q '^ARRIVALS ' "$arrivals" 2>/dev/null && remember "$arrivals" "$report"
 done
 
 # SLACK

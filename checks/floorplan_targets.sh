@@ -6,9 +6,8 @@ set -u
 # OUTLINES, PARTITIONS AND PIN EDGES
 for level in npc_engine npc_cluster; do
     key=outline_$level
-    latest=$(latest_database "$level")
-    if [ -z "$latest" ]; then
-        echo "FAIL $key$key_suffix: no ${wanted}database in $BUILD/$level"
+    if ! database=$(current_database "$level"); then
+        echo "FAIL $key$key_suffix: $database"
         failures=$((failures + 1))
         continue
     fi
@@ -16,7 +15,7 @@ for level in npc_engine npc_cluster; do
     log=$CHECKS_OUT/$level/floorplan_targets.log
     aspect=$ENGINE_ASPECT
     [ "$level" = npc_cluster ] && aspect=$CLUSTER_ASPECT
-    env CHECK_SOURCE="${latest#* }" CHECK_LEVEL="$level" CHECK_ASPECT="$aspect" CHECK_CHANNEL_UM="$CHANNEL_LIMIT_UM" \
+    env CHECK_SOURCE="$database" CHECK_LEVEL="$level" CHECK_ASPECT="$aspect" CHECK_CHANNEL_UM="$CHANNEL_LIMIT_UM" \
         $PNR_CMD checks/floorplan_targets.tcl > "$log" 2>&1
     status=$?
     grep -E '^(PASS|FAIL) ' "$log" | sed "s/^\([A-Z]*\) \([a-z_]*\):/\1 \2$key_suffix:/"
@@ -32,7 +31,7 @@ done
 # four-state run of the cluster RTL.
 key=refill_loop
 log=$CHECKS_OUT/npc_cluster/reset_unknowns.log
-if ! fresh "$log" rtl/*/*.v checks/reset_unknowns_tb.sv; then
+if ! fresh "$log" $unknowns_sources; then
     checks/reset_unknowns.sh > /dev/null
 fi
 figure=$(sed -n 's/^FIGURE refill_loop_own_cycles //p' "$log" 2>/dev/null)

@@ -7,9 +7,11 @@ mkdir -p "$out"
 [ -n "${FOUR_STATE_CMD:-}" ] || fail "run from make, which gives the simulator command"
 
 start=$(date +%s)
+rm -f "$out/reset_unknowns.log.sources"
 $FOUR_STATE_CMD reset_unknowns_tb checks/reset_unknowns.f +cases=tests/cases > "$out/reset_unknowns.log" 2>&1
 seconds=$(( $(date +%s) - start ))
 verdict=$(grep '^UNKNOWNS ' "$out/reset_unknowns.log" | tail -n 1)
+[ -z "$verdict" ] || remember "$out/reset_unknowns.log" $unknowns_sources
 traffic=$(grep '^headers in ' "$out/reset_unknowns.log" | tail -n 1)
 case $verdict in
     "UNKNOWNS PASS: "*)

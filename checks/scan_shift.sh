@@ -7,14 +7,10 @@ out=$CHECKS_OUT/$level
 mkdir -p "$out"
 
 # STITCHED DATABASES
-# The shift test runs on the level's latest database, and at the cluster
+# The shift test runs on the level's current database, and at the cluster
 # also on the engine's, whose netlist each engine copy takes.
 trace() {
-    latest=$(latest_database "$1")
-    [ -n "$latest" ] || fail "no ${wanted}database in $BUILD/$1"
-    stage=${latest%% *}
-    database=${latest#* }
-    [ "$stage" -ge 6 ] || fail "$(basename "$database") of $1 is from before the scan stitch"
+    database=$(current_database "$1") || fail "$database"
     mkdir -p "$CHECKS_OUT/$1"
     env CHECK_SOURCE="$database" CHECK_NETLIST="$CHECKS_OUT/$1/scan_netlist.v" \
         CHECK_CHAINS="$CHECKS_OUT/$1/scan_chains.txt" \
@@ -47,7 +43,9 @@ fi
 # SIMULATION
 cells=$CHECKS_OUT/cell_models.v
 if ! fresh "$cells" checks/cell_models.py; then
+    rm -f "$cells.sources"
     python3 checks/cell_models.py "$PLATFORM_DIR/verilog/stdcell" "$cells" > /dev/null || fail "cell models not written"
+    remember "$cells" checks/cell_models.py
 fi
 start=$(date +%s)
 $SCAN_SIM_CMD scan_shift_tb "$out" "$cells" $netlists tb/macros/*.v checks/scan_shift_tb.sv \

@@ -1,3 +1,15 @@
+# STAMP QUERY
+# With STAMP_QUERY=1 each stage of a goal only says whether its stamp still
+# matches, and nothing runs or is written. The query has a script of its
+# own, because the Makefile and flow/stamp.sh are hashed into every stamp.
+# Its stage must take the same arguments as the Makefile's.
+ifneq ($(STAMP_QUERY),)
+STAMP_SCRIPT := checks/stamp_query.sh
+stage = $(STAMP_SCRIPT) $(STAMPS)/$(1) "$(2)" "$(COMMON_INPUTS) $(3)" $(LOGS)/$(1).log
+else
+STAMP_SCRIPT := flow/stamp.sh
+endif
+
 # KIT UPDATE
 # The update is derived from the installed platform on every build, so no
 # kit file is kept in the repository.
@@ -16,7 +28,7 @@ export KIT_PLATFORM KIT_UPDATE_DIR
 # The stamp leaves out the level's settings, which the derived kit does not
 # depend on.
 kit-update:
-	@STAMP_SETTINGS= flow/stamp.sh $(KIT_UPDATE_DIR)/kit_update "$(KIT_UPDATE_OUTPUTS)" "$(KIT_UPDATE_INPUTS)" $(KIT_UPDATE_DIR)/kit_update.log \
+	@STAMP_SETTINGS= $(STAMP_SCRIPT) $(KIT_UPDATE_DIR)/kit_update "$(KIT_UPDATE_OUTPUTS)" "$(KIT_UPDATE_INPUTS)" $(KIT_UPDATE_DIR)/kit_update.log \
 	    env CAP_SCALE_LOWER=$(CAP_SCALE_LOWER) CAP_SCALE_UPPER=$(CAP_SCALE_UPPER) $(PNR_CMD) eco/kit_update.tcl
 
 check-kit-update: kit-update
@@ -114,9 +126,9 @@ eco-gds: eco
 # clock ideal, and put 143 ps more hold on every input of the engine.
 ECO_VIEWS := $(RESULTS)/eco_views
 eco-abstract: eco
-	@mkdir -p $(ECO_VIEWS)
-	@ln -sf ../12_eco.odb $(ECO_VIEWS)/12_eco.odb
-	@ln -sf ../12_eco.spef $(ECO_VIEWS)/12_eco.spef
+	@$(if $(STAMP_QUERY),,mkdir -p $(ECO_VIEWS))
+	@$(if $(STAMP_QUERY),,ln -sf ../12_eco.odb $(ECO_VIEWS)/12_eco.odb)
+	@$(if $(STAMP_QUERY),,ln -sf ../12_eco.spef $(ECO_VIEWS)/12_eco.spef)
 	@$(foreach c,$(ABSTRACT_CORNERS),$(call stage,eco_abstract_$(c),$(ECO_VIEWS)/$(DESIGN)_$(c).lib $(if $(filter ss,$(c)),$(ECO_VIEWS)/$(DESIGN).lef),$(RESULTS)/12_eco.odb $(RESULTS)/12_eco.spef $(SDC_FUNC) $(ABSTRACT_TCL) $(KIT_UPDATE_OUTPUTS)) \
 	    env RESULTS=$(ECO_VIEWS) REPORTS=$(ECO_VIEWS) PLATFORM_DIR=$(KIT_UPDATE_DIR) ABSTRACT_CORNER=$(c) ABSTRACT_SOURCE=12_eco \
 	    $(PNR_CMD) $(ABSTRACT_TCL) &&) true
@@ -125,6 +137,6 @@ eco-abstract: eco
 # The ECO's own configuration, whole. At the top the engine's ECO run must
 # have passed on the same layout first.
 eco-signoff: eco-gds
-	signoff run signoff/$(DESIGN)_eco.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+	signoff run signoff/$(DESIGN)_eco.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) $(SIGNOFF_FLAGS)
 
 endif
