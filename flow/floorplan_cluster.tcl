@@ -33,12 +33,32 @@ if {abs($width_step / $site_width - round($width_step / $site_width)) > 1e-6} {
     error "floorplan: a ratio of $aspect does not keep the width on the site grid"
 }
 set steps [expr {max(int(ceil($least_height / $height_step - 1e-6)), int(ceil($least_width / $width_step - 1e-6)))}]
-set die_height [expr {$steps * $height_step}]
-set die_width [expr {$steps * $width_step}]
+set derived_height [expr {$steps * $height_step}]
+set derived_width [expr {$steps * $width_step}]
 
 # The rows reach the die edge, less a row at the top and bottom and a few sites at the sides.
 set core_margin_x [setting CORE_MARGIN_X 0.432]
 set core_margin_y [setting CORE_MARGIN_Y 0.540]
+
+# The outline is fixed at RTL freeze. The derived one is a cross-check that
+# stops the flow when an engine view of another size would move the die by
+# more than a row.
+if {[setting DIE_WIDTH] ne ""} {
+    set die_width [setting DIE_WIDTH]
+    set die_height [setting DIE_HEIGHT]
+    set core_width [setting CORE_WIDTH]
+    set core_height [setting CORE_HEIGHT]
+    if {abs($die_width - 2 * $core_margin_x - $core_width) > 1e-3 || abs($die_height - 2 * $core_margin_y - $core_height) > 1e-3} {
+        error "floorplan: the fixed core $core_width x $core_height um does not match the die $die_width x $die_height um less its margins"
+    }
+    if {abs($derived_height - $die_height) > $row_height + 1e-3 || abs($derived_width - $die_width) > $aspect * $row_height + 1e-3} {
+        error [format "floorplan: the engines now ask for a die of %.3f x %.3f um, more than a row from the fixed %.3f x %.3f um" \
+            $derived_width $derived_height $die_width $die_height]
+    }
+} else {
+    set die_width $derived_width
+    set die_height $derived_height
+}
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]] \
     -site asap7sc7p5t
@@ -269,6 +289,7 @@ if {[llength $unplaced]} {
 set sizing [open $reports/2_floorplan_sizing.rpt w]
 puts $sizing [format "engine                %8.3f x %7.3f um" $engine_width $engine_height]
 puts $sizing [format "least die             %8.3f x %7.3f um" $least_width $least_height]
+puts $sizing [format "derived die           %8.3f x %7.3f um" $derived_width $derived_height]
 puts $sizing [format "die                   %8.3f x %7.3f um, ratio %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $sizing [format "end regions           %8.3f um" [lindex $columns 0]]
 puts $sizing [format "channels              %s um" [lmap width $channels { format %.3f $width }]]

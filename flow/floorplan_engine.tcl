@@ -38,18 +38,33 @@ foreach inst [block_macros] {
     set tallest [expr {max($tallest, [dbu [[$inst getMaster] getHeight]])}]
 }
 set least_rows [expr {int(ceil(($tallest + 2 * [setting MACRO_HALO 1.0]) / $row_height))}]
-if {[setting DIE_HEIGHT] ne ""} {
-    set die_height [setting DIE_HEIGHT]
+set core_height [expr {sqrt($core_target / $aspect)}]
+set rows [expr {max($least_rows, int(ceil($core_height / $row_height)))}]
+set die_rows [expr {$rows + int(round(2 * $margin_y / $row_height))}]
+if {$die_rows % 2} {
+    incr die_rows
+}
+set derived_height [expr {$die_rows * $row_height}]
+set derived_width [expr {$derived_height * $aspect}]
+
+# The outline is fixed at RTL freeze, so a netlist that grows or shrinks
+# can't move it. The derived outline is kept as a cross-check, which stops
+# the flow when the two differ by more than a row.
+if {[setting DIE_WIDTH] ne ""} {
     set die_width [setting DIE_WIDTH]
-} else {
-    set core_height [expr {sqrt($core_target / $aspect)}]
-    set rows [expr {max($least_rows, int(ceil($core_height / $row_height)))}]
-    set die_rows [expr {$rows + int(round(2 * $margin_y / $row_height))}]
-    if {$die_rows % 2} {
-        incr die_rows
+    set die_height [setting DIE_HEIGHT]
+    set core_width [setting CORE_WIDTH]
+    set core_height [setting CORE_HEIGHT]
+    if {abs($die_width - 2 * $margin_x - $core_width) > 1e-3 || abs($die_height - 2 * $margin_y - $core_height) > 1e-3} {
+        error "floorplan: the fixed core $core_width x $core_height um does not match the die $die_width x $die_height um less its margins"
     }
-    set die_height [expr {$die_rows * $row_height}]
-    set die_width [expr {$die_height * $aspect}]
+    if {abs($derived_height - $die_height) > $row_height + 1e-3 || abs($derived_width - $die_width) > $aspect * $row_height + 1e-3} {
+        error [format "floorplan: the netlist now asks for a die of %.3f x %.3f um, more than a row from the fixed %.3f x %.3f um" \
+            $derived_width $derived_height $die_width $die_height]
+    }
+} else {
+    set die_width $derived_width
+    set die_height $derived_height
 }
 set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
@@ -68,6 +83,7 @@ puts $sizing [format "scan swap growth        %9.1f um2" $scan_growth]
 puts $sizing [format "routed cell estimate    %9.1f um2" $routed_cell_area]
 puts $sizing [format "macro area              %9.1f um2" $macro_area]
 puts $sizing [format "core target             %9.1f um2" $core_target]
+puts $sizing [format "derived die             %7.3f x %7.3f um" $derived_width $derived_height]
 puts $sizing [format "die                     %7.3f x %7.3f um" $die_width $die_height]
 puts $sizing [format "core                    %7.3f x %7.3f um = %9.1f um2" \
     [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $core_area]
