@@ -215,10 +215,11 @@ early:
 SIGNOFF_ONLY ?=
 SIGNOFF_OUT ?=
 signoff: gds
-	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(RESULTS)
 
 endif
 include eco/eco.mk
+include flow/views.mk

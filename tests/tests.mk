@@ -39,12 +39,50 @@ ci-step-cluster-early:
 
 # SIGN-OFF OF EVERY LEVEL
 # Base and ECO of both levels from the committed files, then the project's
-# own scripts. Outside CI: the top's whole run takes about an hour.
-.PHONY: signoff
+# own scripts and the hand-off views. Two chains run side by side: the
+# engine's runs beside the top's layout, then the top's two runs. Each
+# sign-off run takes SIGNOFF_CORES, so that the two fill the machine without
+# crowding it. RELEASE=1 applies the release bars and RECORD=1 writes the
+# runs' figures to runs/signoff.csv. Each step runs its own make serially.
+# Outside CI: about two and a half hours.
+SIGNOFF_CORES ?= 7
+SIGNOFF_FLAGS := -j $(SIGNOFF_CORES) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+export SIGNOFF_FLAGS
+SIGNOFF_STEPS := flow-engine flow-cluster views-engine-eco flow-cluster-eco \
+    signoff-step-engine signoff-step-engine-eco signoff-step-cluster signoff-step-cluster-eco \
+    signoff-step-checks signoff-step-views
+.PHONY: signoff $(SIGNOFF_STEPS)
+
 signoff:
-	$(MAKE) --no-print-directory signoff-engine
-	$(MAKE) --no-print-directory signoff-cluster
-	$(MAKE) --no-print-directory eco-signoff-engine
-	$(MAKE) --no-print-directory eco-signoff-cluster
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory checks-eco
+	$(MAKE) --no-print-directory -j 2 signoff-step-views
+
+flow-engine:
+	$(MAKE) --no-print-directory -j 1 gds-engine abstract-engine
+
+flow-cluster: flow-engine
+	$(MAKE) --no-print-directory -j 1 gds-cluster
+
+views-engine-eco: flow-engine
+	$(MAKE) --no-print-directory -j 1 eco-gds-engine eco-abstract-engine
+
+flow-cluster-eco: flow-cluster views-engine-eco
+	$(MAKE) --no-print-directory -j 1 eco-gds-cluster
+
+signoff-step-engine: flow-engine
+	$(MAKE) --no-print-directory -j 1 signoff-engine
+
+signoff-step-engine-eco: signoff-step-engine views-engine-eco
+	$(MAKE) --no-print-directory -j 1 eco-signoff-engine
+
+signoff-step-cluster: signoff-step-engine flow-cluster
+	$(MAKE) --no-print-directory -j 1 signoff-cluster
+
+signoff-step-cluster-eco: signoff-step-engine-eco flow-cluster-eco
+	$(MAKE) --no-print-directory -j 1 eco-signoff-cluster
+
+signoff-step-checks: signoff-step-cluster signoff-step-cluster-eco
+	$(MAKE) --no-print-directory -j 1 checks
+	$(MAKE) --no-print-directory -j 1 checks-eco
+
+signoff-step-views: signoff-step-checks
+	$(MAKE) --no-print-directory -j 1 views
