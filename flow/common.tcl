@@ -66,6 +66,26 @@ proc read_constraints {{sdc ""}} {
     }
 }
 
+# INPUT HOLD
+# Port budgets count from the mean clock arrival of the registers. At the
+# top the engines are macros, so the mean is over the top's own registers,
+# while over the flat cluster the engines' registers move it earlier at the
+# fast corner, and the inputs have less hold there. Repair then runs with
+# the inputs' hold budget shifted by the offset, and the budgets are put
+# back as the constraints give them before the database is written.
+proc shift_input_hold {} {
+    set shift [setting INPUT_HOLD_SHIFT_PS 0]
+    if {$shift > 0} {
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$shift}] [get_ports [setting INPUT_HOLD_PORTS]]
+    }
+}
+
+proc restore_input_hold {} {
+    if {[setting INPUT_HOLD_SHIFT_PS 0] > 0} {
+        set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports [setting INPUT_HOLD_PORTS]]
+    }
+}
+
 # CHECKPOINTS
 proc load_checkpoint {name {corners ss}} {
     read_timing_views $corners
