@@ -80,7 +80,9 @@ A stall holds the stage registers through their clock gates, so releasing a
 stall drives a few gate enables rather than every register's enable. Every
 clock gate in front of flops that have a reset is held open while the reset
 is asserted, because the scan flop has no reset pin and the synchronous
-reset must reach those flops through the gated clock (DR-09).
+reset must reach those flops through the gated clock (DR-09). Every gate is
+a latch-based cell clocked by clk itself, so a gated clock is never high
+while clk is low.
 
 Instruction cache
 ~~~~~~~~~~~~~~~~~
@@ -102,6 +104,11 @@ After reset the engine clears the 64 tags in 64 cycles before its first
 fetch. A miss requests the line at ``{pc[31:6], 6'b0}``, writes the four
 returned beats into the data SRAM, writes the tag and restarts the fetch.
 The engine holds at most one miss.
+
+A miss is taken on the word in ID. A word that a taken branch or jump in EX
+flushes in the same cycle never requests its line, so every refill request
+is for the line of a word that reaches EX. A taken branch as the last word
+of a line therefore does not fetch the next line.
 
 Scratchpad
 ~~~~~~~~~~
@@ -173,7 +180,11 @@ packet is ignored.
 The watchdog counts the cycles since the work half was switched in, and the
 count stops at 65,535. When
 the count reaches ``watchdog_limit`` (0 disables it), the packet is handed
-back in the same way. A packet that waits in the next half behind a stuck
+back in the same way. The instruction in MEM in the firing cycle does not
+complete. A store to a half reads its word in the first MEM cycle and
+writes it in the second, and the next instruction enters MEM in the cycle
+after, so a store whose second MEM cycle is the firing cycle does not land,
+and a ``DONE`` store right behind it is not done either. A packet that waits in the next half behind a stuck
 one starts its count only when it becomes the work packet, so it gets the
 whole limit. A count from its load would give it only the gap between the
 two loads, about 104 cycles in a burst, which is less than its budget of
@@ -586,14 +597,30 @@ malformed      headers whose ``last`` is early or missing
 slots          result slots, launches and returns on one slot
 ============== ===================================================================
 
-Three mutants of the sign-off draw survive. One keeps the fetch's redirect
-flag set, so an engine refills the line of a word that a taken branch has
-already flushed, which costs a few cycles on a cold line and changes no
-result. One inverts the clock of register x7's gate, which writes x7 half a
-cycle early, where any read in that cycle takes the bypass. One lets a
-scratchpad store finish in the cycle the watchdog fires, which equals the
-store finishing a cycle earlier. None can be told apart at the ports
-without a cycle-exact model.
+Two runs carry directed checks for rules that results alone do not show.
+
+- The errors and apb runs take every engine through four cold lines after
+  each core reset, with a taken jump ending the first and a taken branch
+  ending the third. A refill of the second or fourth line fails the run,
+  and so does a missing refill of the first or third.
+- The errors run steps ``watchdog_limit`` over ten values around the end
+  of a program whose last store to the half is followed by the store to
+  ``DONE``. On every engine the hand-backs must read error without the
+  store, then exactly one limit with the error bit and the store landed,
+  then no error. The limits are derived from the program's instruction
+  count and stalls by the case generator.
+
+A check on every clock gate fails when a gated clock rises while clk is
+low or is still high after clk falls. It is bound into the kit's gate cell,
+and the sign-off command refuses a bench that reaches inside the design, so
+it runs in ``tb/run.sh`` only.
+
+With these checks the redirect flag held set (cluster draw) and a store
+landing in the watchdog's cycle (engine draw) are caught. The inverted
+clock of register x7's gate (engine draw) is caught by the gate check in
+``tb/run.sh`` and still survives the sign-off draw, since at the ports it
+only writes x7 half a cycle early, where every read in that half cycle
+takes the write-through path.
 
 Floorplan
 ---------

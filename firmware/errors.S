@@ -18,8 +18,9 @@
         .equ    FORWARD, 0x10               # upper immediate of flag bit 48
         .equ    FUNCTION7_CASES, 17
         .equ    OPCODE_CASES, 42
-        .equ    CASES, 16 + FUNCTION7_CASES + OPCODE_CASES + 1
+        .equ    CASES, 16 + FUNCTION7_CASES + OPCODE_CASES + 2
         .equ    SLOW_ROUNDS, 100            # about 400 cycles
+        .equ    SWEEP_ROUNDS, 48            # about 190 cycles
 
         # x6 = x11 op x11 with an encoding whose funct7 no RV32I instruction has
         .macro  BAD_FUNCTION7 opcode, function7, function3
@@ -55,6 +56,15 @@ _start:
         li      s9, OTHER_HALF
         lw      s3, ENGINE_ID(s2)
         andi    s3, s3, 7
+
+        # The jump and the branch in this engine's block each end a line, and the line
+        # behind each is never run, so no refill may ask for it. The lines are cold after
+        # every core reset.
+        la      t2, redirect_blocks + 60
+        slli    t0, s3, 8
+        add     t2, t2, t0
+        jr      t2
+redirect_return:
         slli    s3, s3, 24
 
 wait_packet:
@@ -123,6 +133,7 @@ cases:
         .set    variant, variant + 1
         .endr
         j       slow
+        j       store_against_watchdog
 
 # ILLEGAL FUNCT7 OF EVERY BIT
         # Each bit set alone against both legal values, and the alternate value on
@@ -171,6 +182,15 @@ slow_round:
         addi    t1, t1, -1
         bnez    t1, slow_round
         j       hand_back
+
+# A fixed delay, then the last store to the header right before DONE. The testbench
+# steps the watchdog limit across these two stores.
+store_against_watchdog:
+        li      t1, SWEEP_ROUNDS
+sweep_round:
+        addi    t1, t1, -1
+        bnez    t1, sweep_round
+        j       not_taken
 
 environment_call:
         ecall
@@ -241,3 +261,16 @@ not_taken:
 hand_back:
         sw      zero, DONE(s2)
         j       wait_packet
+
+# REDIRECT BLOCKS
+        # One block of four lines per engine: a jump in the last word of the first line,
+        # a branch in the last word of the third, and nothing run in the second and fourth.
+        .balign 256
+redirect_blocks:
+        .rept   8
+        .skip   60
+        j       . + 128
+        .skip   124
+        beq     zero, zero, redirect_return
+        .skip   64
+        .endr

@@ -10,4 +10,5 @@ tb/npc_tb_header_sink.sv
 tb/npc_tb_lookup_memory.sv
 tb/npc_tb_instruction_store.sv
 tb/npc_tb_apb_master.sv
+tb/clock_gate_check.sv
 tb/npc_cluster_tb.sv

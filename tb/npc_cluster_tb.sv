@@ -308,6 +308,17 @@ module npc_cluster_tb;
     int expected_lookups = -1;
     logic expected_errors = 1'b0;
 
+    logic [31:0] redirect_lines [0:31];     // per engine: jump line, line behind, branch line, line behind
+    logic        redirect_armed = 1'b0;     // the store holds the error program
+
+    localparam int SWEEP_GROUP = 16;        // 8 endless headers, then 8 that run to their last store
+    localparam int SWEEP_MAX_STEPS = 32;
+    localparam logic [7:0] SWEEP_SELECTOR = 8'd76;
+
+    logic [31:0] sweep_limits [0:SWEEP_MAX_STEPS-1];
+    int          sweep_steps = 0;
+    int          sweep_class [0:MAX_HEADERS-1];
+
     // BOOKKEEPING
 
     int cycle = 0;
@@ -352,6 +363,12 @@ module npc_cluster_tb;
             config_words[word] = '0;
         count_word[0] = '0;
         lookups_word[0] = '0;
+        for (int line = 0; line < 32; line++)
+            redirect_lines[line] = 32'hFFFF_FFFF;
+        for (int step = 0; step < SWEEP_MAX_STEPS; step++)
+            sweep_limits[step] = '0;
+        for (int header = 0; header < MAX_HEADERS; header++)
+            sweep_class[header] = -1;
     end
 
     function automatic void fail(string message);
@@ -559,6 +576,8 @@ module npc_cluster_tb;
             end else if (!subsequence) begin
                 if (out_count >= expected_count)
                     fail($sformatf("header %0d out, but the set holds only %0d", out_count, expected_count));
+                else if (sweep_header(out_count))
+                    found = classify_sweep_header(out_count, sink_done_desc, sink_done_data);
                 else if (!same_header(out_count, sink_done_desc, sink_done_data))
                     describe_mismatch(out_count, sink_done_desc, sink_done_data);
                 else
@@ -688,6 +707,14 @@ module npc_cluster_tb;
         first_count = expected_count;
         if (second_traffic != "")
             load_set(second_traffic, first_count, count_lookups);
+        if (second_traffic == "watchdog")
+            load_sweep_limits();
+        if (firmware == "firmware_errors") begin
+            path = {cases, "/redirect_lines.hex"};
+            if (need_file(path))
+                $readmemh(path, redirect_lines);
+            redirect_armed = first_firmware == "";
+        end
         for (int header = 0; header < expected_count; header++)
             if (expected_desc(header)[63])
                 expected_errors = 1'b1;
@@ -909,7 +936,7 @@ module npc_cluster_tb;
         if (test == "malformed")
             count = expected_count - SPACED_HEADERS - CREDIT_HEADERS;
         if (test == "errors")
-            count = expected_count - 1;
+            count = first_count - 1;
         for (int header = 0; header < count; header++) begin
             if (test == "malformed" && fragment < 6 && header == places[fragment]) begin
                 source.push_fragment(lengths[fragment]);
@@ -1049,13 +1076,13 @@ module npc_cluster_tb;
     localparam int PROMPT_CYCLES = 400;
 
     task automatic watchdog_past_count_range();
-        int header = expected_count - 1;
+        int header = first_count - 1;
         int written;
 
         wait_for_outputs(header);
         register_write(REG_WATCHDOG_LIMIT, 32'h0);
         source.push_header(header);
-        while (headers_taken < expected_count)
+        while (headers_taken < first_count)
             @(posedge clk);
         wait_cycles(LONG_WORK_CYCLES);
         if (out_count != header)
@@ -1666,6 +1693,7 @@ module npc_cluster_tb;
             "errors": begin
                 errors_in_both_halves();
                 watchdog_past_count_range();
+                watchdog_sweep();
             end
             "latency_max": begin
                 while (headers_taken < first_count / 2)
@@ -1697,9 +1725,161 @@ module npc_cluster_tb;
             fail("a header of the first program came out before the core reset");
         assert_core_reset();
         instruction_store.load({cases, "/", firmware, ".hex"});
+        redirect_armed = firmware == "firmware_errors";
         wait_cycles(16);
         release_core_reset();
         first_access_after_core_reset();
+    endtask
+
+    // REFILLS AT LINE ENDS
+    // The error program sends every engine after reset through its own four
+    // cold lines: a taken jump ends the first and a taken branch the third.
+    // The word behind each is flushed in decode, so nothing may refill the
+    // second or the fourth line, while the first and third must be refilled.
+
+    int redirect_refills [0:31];
+
+    initial
+        for (int line = 0; line < 32; line++)
+            redirect_refills[line] = 0;
+
+    always @(posedge clk) begin
+        if (redirect_armed && rst_n && core_reset_acted && refill_req_valid === 1'b1 && refill_req_ready) begin
+            for (int line = 0; line < 32; line++) begin
+                if ({refill_req_addr[31:6], 6'd0} == redirect_lines[line]) begin
+                    redirect_refills[line]++;
+                    if (line[0])
+                        fail($sformatf("refill of line 0x%08h, which engine %0d flushed behind its taken %s and never runs",
+                                       redirect_lines[line], line / 4, redirect_kind(line)));
+                end
+            end
+        end
+    end
+
+    function automatic string redirect_kind(int line);
+        if (line % 4 >= 2)
+            return "branch";
+        return "jump";
+    endfunction
+
+    task automatic check_redirect_lines();
+        for (int line = 0; line < 32; line += 2)
+            if (redirect_refills[line] == 0)
+                fail($sformatf("engine %0d never refilled line 0x%08h, which ends in its taken %s",
+                               line / 4, redirect_lines[line], redirect_kind(line)));
+    endtask
+
+    // WATCHDOG AGAINST THE LAST STORE
+    // Each step writes one limit and sends 8 endless headers and then 8 that
+    // wait behind them, one on each engine. When the watchdog hands an endless
+    // one back, the program restarts at 0 and the header behind it starts at
+    // once, so it reaches its last store to the half (AFTER_MARK), then DONE,
+    // at a fixed count. A limit one cycle longer moves the firing cycle one
+    // cycle later through those two stores.
+
+    localparam int MARK_BIT = 448;          // header bytes 0x38 to 0x3B, sent as zero
+    localparam int ERROR_ONLY = 0;
+    localparam int ERROR_AND_STORE = 1;
+    localparam int STORE_ONLY = 2;
+
+    task automatic load_sweep_limits();
+        string path = {cases, "/watchdog_limits.hex"};
+        sweep_steps = (expected_count - first_count) / SWEEP_GROUP;
+        if (sweep_steps * SWEEP_GROUP != expected_count - first_count || sweep_steps < 3 || sweep_steps > SWEEP_MAX_STEPS)
+            fail($sformatf("the watchdog set holds %0d headers, not 3 to %0d steps of %0d",
+                           expected_count - first_count, SWEEP_MAX_STEPS, SWEEP_GROUP));
+        if (need_file(path))
+            $readmemh(path, sweep_limits);
+        for (int step = 0; step < sweep_steps; step++)
+            if (sweep_limits[step] == 0 || sweep_limits[step] > 32'hFFFF)
+                fail($sformatf("%s gives no usable limit for step %0d", path, step));
+    endtask
+
+    function automatic logic sweep_header(int header);
+        return test == "errors" && header >= first_count && expected_beat(header, 3)[7:0] == SWEEP_SELECTOR;
+    endfunction
+
+    // Apart from the error bit and the mark, the header must be exactly as expected.
+    function automatic int classify_sweep_header(int header, logic [63:0] desc, logic [511:0] data);
+        logic [511:0] expected_data;
+        logic [511:0] unmarked = data;
+        logic [31:0] mark = data[MARK_BIT +: 32];
+        logic [63:0] mask = DESC_MASK & ~(64'h1 << 63);
+
+        for (int beat = 0; beat < 4; beat++)
+            expected_data[128*beat +: 128] = expected_beat(header, beat);
+        unmarked[MARK_BIT +: 32] = expected_data[MARK_BIT +: 32];
+        if ((desc & mask) !== (expected_desc(header) & mask) || unmarked !== expected_data
+            || (mark !== expected_data[MARK_BIT +: 32] && mark !== 32'h0)) begin
+            describe_mismatch(header, desc, data);
+            return -1;
+        end
+        if (desc[63])
+            sweep_class[header] = (mark === 32'h0) ? ERROR_ONLY : ERROR_AND_STORE;
+        else if (mark !== 32'h0)
+            sweep_class[header] = STORE_ONLY;
+        else
+            fail($sformatf("header %0d came back without the error bit and without its last store", header));
+        return header;
+    endfunction
+
+    task automatic watchdog_sweep();
+        wait_for_outputs(first_count);
+        for (int step = 0; step < sweep_steps; step++) begin
+            int first = first_count + SWEEP_GROUP * step;
+            register_write(REG_WATCHDOG_LIMIT, sweep_limits[step]);
+            for (int header = first; header < first + SWEEP_GROUP; header++)
+                source.push_header(header);
+            wait_for_outputs(first + SWEEP_GROUP);
+        end
+    endtask
+
+    // Per engine the outcomes must run from error without the store, through
+    // exactly one limit with the error and the store (the watchdog fires with
+    // DONE in MEM), to no error at all.
+    task automatic check_watchdog_sweep();
+        string symbols = "eB.";
+
+        for (int engine = 0; engine < 8; engine++) begin
+            int outcome [0:SWEEP_MAX_STEPS-1];
+            string row = "";
+            string both = "";
+            int both_count = 0;
+            logic ordered = 1'b1;
+
+            for (int step = 0; step < sweep_steps; step++) begin
+                int runs = 0;
+                outcome[step] = -1;
+                for (int header = first_count + SWEEP_GROUP * step; header < first_count + SWEEP_GROUP * (step + 1); header++) begin
+                    if (!sweep_header(header) || out_engine[header] != engine)
+                        continue;
+                    runs++;
+                    outcome[step] = sweep_class[header];
+                    if (out_engine[header - 8] != engine)
+                        fail($sformatf("header %0d ran on engine %0d, not behind the endless header %0d on engine %0d",
+                                       header, engine, header - 8, out_engine[header - 8]));
+                end
+                if (runs != 1)
+                    fail($sformatf("watchdog step %0d ran %0d last-store headers on engine %0d, expected 1", step, runs, engine));
+                row = {row, (outcome[step] >= 0) ? symbols.substr(outcome[step], outcome[step]) : "?"};
+                if (outcome[step] == ERROR_AND_STORE) begin
+                    if (both_count > 0)
+                        both = {both, ", "};
+                    both = {both, $sformatf("%0d", sweep_limits[step])};
+                    both_count++;
+                end
+                if (outcome[step] < 0 || (step > 0 && outcome[step] < outcome[step - 1]))
+                    ordered = 1'b0;
+            end
+            $display("watchdog sweep, engine %0d, limits %0d to %0d: %s (e error, B error and last store, . done)",
+                     engine, sweep_limits[0], sweep_limits[sweep_steps - 1], row);
+            if (both_count != 1)
+                fail($sformatf("engine %0d: %0d limits (%s) gave the error bit with the last store landed, expected exactly one",
+                               engine, both_count, both));
+            if (!ordered || outcome[0] != ERROR_ONLY || outcome[sweep_steps - 1] != STORE_ONLY)
+                fail($sformatf("engine %0d: outcomes %s over the limits, expected errors without the store, one with it, then none",
+                               engine, row));
+        end
     endtask
 
     // AFTER TRAFFIC
@@ -1723,7 +1903,7 @@ module npc_cluster_tb;
         int endless_pairs = 0;
         int healthy_pairs = 0;
 
-        for (int header = 0; header + 8 < expected_count; header++) begin
+        for (int header = 0; header + 8 < first_count; header++) begin
             int behind = header + 8;
             int gap = out_first_cycle[behind] - out_first_cycle[header];
             if (!endless(header))
@@ -1845,12 +2025,15 @@ module npc_cluster_tb;
             "backpressure": check_single_requester();
             "errors": begin
                 check_watchdog_from_start();
+                check_watchdog_sweep();
                 check_error_flags();
+                check_redirect_lines();
             end
             "apb": begin
                 check_watchdog_from_start();
                 check_error_flags();
                 apb_during_core_reset();
+                check_redirect_lines();
             end
             "latency_max":  check_reordered_pairs();
             default: ;
@@ -1908,10 +2091,11 @@ module npc_cluster_tb;
             end
             "errors": begin
                 traffic = "errors";
+                second_traffic = "watchdog";
                 firmware = "firmware_errors";
                 use_watchdog_limit = 1'b1;
                 sink_mode = 1;
-                cycle_limit = 120000;
+                cycle_limit = 140000;
             end
             "reset_core": begin
                 traffic = "mixed";

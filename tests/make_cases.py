@@ -21,7 +21,8 @@ from reference import (Reference, FORWARD, DROP, TO_CONTROL, action,  # noqa: E4
                        flow_key, label_key)
 from tables import (Tables, IPV4_WINDOW, IPV6_WINDOW, HASH_MASK,  # noqa: E402
                     ipv4_routes)
-from lookup import hash_index, OP_IPV4, OP_IPV6  # noqa: E402
+from lookup import Accelerator, hash_index, OP_IPV4, OP_IPV6  # noqa: E402
+from engine import Engine, Timing, WORK_HALF, OTHER_HALF  # noqa: E402
 import traffic as t  # noqa: E402
 import cycle_budget  # noqa: E402
 
@@ -40,25 +41,44 @@ LARGER_THAN_CACHE = ("firmware_isa",)
 ASSEMBLER = "riscv64-unknown-elf-as"
 LINKER = "riscv64-unknown-elf-ld"
 OBJCOPY = "riscv64-unknown-elf-objcopy"
+SYMBOLS = "riscv64-unknown-elf-nm"
 
 
 # FIRMWARE
 
+def link(source, result_slots, folder):
+    objectfile = os.path.join(folder, "program.o")
+    elffile = os.path.join(folder, "program.elf")
+    subprocess.run([ASSEMBLER, "-march=rv32i", "-mabi=ilp32",
+                    "--defsym", "RESULT_SLOTS=%d" % result_slots,
+                    "-o", objectfile, source], check=True)
+    subprocess.run([LINKER, "-m", "elf32lriscv", "-Ttext=0", "-e", "_start",
+                    "--no-warn-rwx-segments", "-o", elffile, objectfile], check=True)
+    return elffile
+
+
 def assemble(source, result_slots):
     with tempfile.TemporaryDirectory() as folder:
-        objectfile = os.path.join(folder, "program.o")
-        elffile = os.path.join(folder, "program.elf")
+        elffile = link(source, result_slots, folder)
         binfile = os.path.join(folder, "program.bin")
-        subprocess.run([ASSEMBLER, "-march=rv32i", "-mabi=ilp32",
-                        "--defsym", "RESULT_SLOTS=%d" % result_slots,
-                        "-o", objectfile, source], check=True)
-        subprocess.run([LINKER, "-m", "elf32lriscv", "-Ttext=0", "-e", "_start",
-                        "--no-warn-rwx-segments", "-o", elffile, objectfile], check=True)
         subprocess.run([OBJCOPY, "-O", "binary", "-j", ".text", elffile, binfile], check=True)
         with open(binfile, "rb") as handle:
             image = handle.read()
     image += bytes(-len(image) % 64)
     return [int.from_bytes(image[k:k + 16], "little") for k in range(0, len(image), 16)]
+
+
+def symbols(source, result_slots):
+    with tempfile.TemporaryDirectory() as folder:
+        elffile = link(source, result_slots, folder)
+        text = subprocess.run([SYMBOLS, elffile], check=True, capture_output=True,
+                              text=True).stdout
+    table = {}
+    for line in text.splitlines():
+        fields = line.split()
+        if len(fields) == 3:
+            table[fields[2]] = int(fields[0], 16)
+    return table
 
 
 # TABLE CONTENTS
@@ -391,6 +411,93 @@ def error_headers(maker):
     return headers
 
 
+# WATCHDOG AGAINST THE LAST STORE
+# Selector 76 runs a fixed delay and then the error program's last header store (AFTER_MARK,
+# header bytes 0x38 to 0x3B) right before DONE. The errors run sends the set below after its
+# own, one step per watchdog limit. A step is 8 endless headers and then 8 of selector 76,
+# each of which waits in the other half of the engine that runs the endless one 8 places
+# ahead of it. That one is handed back when the watchdog fires and the program restarts at 0,
+# so the header behind it starts in the next cycle and runs to its stores in a fixed number of
+# cycles. The mark bytes are sent as zero, so a store that did not land can be told apart.
+SWEEP_SELECTOR = 76
+SWEEP_STEPS = 10
+SWEEP_BEFORE = 5                    # limits below the one that fires in DONE's cycle
+SWEEP_MODEL_WATCHDOG = 4000         # instructions, far above a sweep header and far below the bench's limits in cycles
+MARK_BYTE = 0x38
+ORDINALS = ("first", "second", "third", "fourth", "fifth", "sixth", "seventh", "eighth", "ninth")
+ENGINES = 8
+SEQUENCE_NUMBERS = 32
+
+
+def sweep_headers(tables):
+    maker = HeaderMaker(random.Random(SEED + SWEEP_SELECTOR), tables)
+    headers = []
+    for _ in range(SWEEP_STEPS):
+        for selector in (7,) * ENGINES + (SWEEP_SELECTOR,) * ENGINES:
+            descriptor, data = maker.ipv4()
+            data = bytearray(data)
+            data[ERROR_SELECTOR_BYTE] = selector
+            data[MARK_BYTE:MARK_BYTE + 4] = bytes(4)
+            headers.append((descriptor, bytes(data)))
+    return headers
+
+
+def run_sweep(program, tables, packets, first_sequence, result_slots):
+    """The sweep set as the cluster hands it back with the watchdog far off: header k on engine
+    k mod 8 and sequence numbers counted on from the set before it."""
+    accelerator = Accelerator(tables.memory, tables.config)
+    outputs = {}
+    errors = []
+    for number in range(ENGINES):
+        own = [(index, (first_sequence + index) % SEQUENCE_NUMBERS, packets[index])
+               for index in range(number, len(packets), ENGINES)]
+        engine = Engine(number, program, accelerator, result_slots=result_slots,
+                        watchdog_instructions=SWEEP_MODEL_WATCHDOG)
+        engine.run(own)
+        outputs.update({index: words for index, words, _ in engine.outputs})
+        errors += engine.errors
+    assert accelerator.requests == 0
+    return [outputs[index] for index in range(len(packets))], errors
+
+
+class StoreCounter(Engine):
+    """Notes the pipeline counts when the instruction at final_pc stores."""
+
+    def __init__(self, *arguments, final_pc, **options):
+        super().__init__(*arguments, **options)
+        self.final_pc = final_pc
+        self.scratch_stores = 0
+        self.at_final = None
+
+    def store(self, address, size, value, pc):
+        if pc == self.final_pc and self.at_final is None:
+            self.at_final = dict(self.timing.counts, scratch_stores=self.scratch_stores)
+        if WORK_HALF <= address < OTHER_HALF:
+            self.scratch_stores += 1
+        return super().store(address, size, value, pc)
+
+
+def sweep_limits(program, tables, header, final_pc, result_slots):
+    """Watchdog limits of the sweep, from the pipeline's rules and a warm cache.
+
+    Counted from the program's first instruction in MEM, the final store reaches MEM after
+    one cycle per instruction ahead of it, a bubble per load-use pair, two cycles per taken
+    branch or jump and a second MEM cycle for every store to the half. The trap that restarts
+    the program at 0 puts that first instruction into MEM 4 cycles later, and the switch to
+    the waiting header in the cycle after the trap clears its count. A limit of L then fires
+    L + 3 cycles after the trap, so the watchdog fires in the final store's second MEM cycle
+    at L = P + 2 and in DONE's single MEM cycle at L = P + 3."""
+    counter = StoreCounter(0, program, Accelerator(tables.memory, tables.config),
+                           result_slots=result_slots, timing=Timing(), final_pc=final_pc)
+    counter.run([(0, 0, words_from_header(*header))])
+    counts = counter.at_final
+    assert counts is not None and counter.outputs and not counter.errors
+    ahead = (counts["instructions"] + counts["load_use"] + counts["taken"]
+             + counts["scratch_stores"])
+    in_done = ahead + 3
+    return [in_done - SWEEP_BEFORE + step for step in range(SWEEP_STEPS)]
+
+
 def slot_headers(maker, tables, count):
     rng = maker.rng
     keys = [flow_key(*key) for key in sorted(tables.flows, key=lambda key: -tables.chain_position[key][1])[:3]]
@@ -495,6 +602,8 @@ NAME_in.hex         headers of a traffic set, in the order they are sent
 NAME_out.hex        the same headers as the cluster hands them back
 NAME_count.hex      headers in the set
 NAME_lookups.hex    lookup memory requests that the set causes
+watchdog_limits.hex the watchdog limits that the errors run steps through
+redirect_lines.hex  the error program's lines around its redirects at line ends
 cycle_budget.txt    the forwarding program's cycles per packet by protocol
 =================== ==========================================================
 
@@ -520,6 +629,14 @@ as ``tests/show_case.py``).
 - A header starts with the Ethernet destination address, and the bytes past
   its protocol headers are payload.
 - ``NAME_count.hex`` and ``NAME_lookups.hex`` hold one value of 8 hex digits.
+- ``watchdog_limits.hex`` holds one limit for each step of 16 headers of the
+  watchdog set, one cycle apart. The {done_place} is the limit that fires in the
+  cycle where DONE is in MEM, derived from the program's instruction count
+  and the pipeline's stalls.
+- ``redirect_lines.hex`` holds four 64-byte line addresses for each engine:
+  the line that ends in a taken jump, the line behind it, the line that ends
+  in a taken branch and the line behind that. Engine e runs its own four lines
+  from reset, and no refill may ask for the second or the fourth.
 
 Traffic sets
 ------------
@@ -537,6 +654,7 @@ SET_CONTENTS = {
     "errors": "a selector per header for the error program, endless loops among them",
     "slots": "keys and addresses for the result slot program",
     "resets": "a longer draw of the workload mix, for the core resets",
+    "watchdog": "endless headers and the last-store program, 16 per watchdog limit",
 }
 
 
@@ -630,6 +748,34 @@ def main():
     write_set(folder, "errors", packets, result)
     summary.append(("errors", len(packets), result.requests, "firmware_errors"))
 
+    errors_program = os.path.join(firmware, PROGRAMS["firmware_errors"])
+    labels_at = symbols(errors_program, arguments.slots)
+    first_sequence = len(packets) % SEQUENCE_NUMBERS
+    headers = sweep_headers(tables)
+    packets = [words_from_header(descriptor, data) for descriptor, data in headers]
+    outputs, errors = run_sweep(programs["firmware_errors"], tables, packets, first_sequence,
+                                arguments.slots)
+    assert [cause for cause, _, _, _ in errors] == ["watchdog"] * (ENGINES * SWEEP_STEPS), errors
+    for index, words in enumerate(outputs):
+        landed = header_bytes(words)[MARK_BYTE:MARK_BYTE + 4]
+        assert (landed == bytes(4)) == (index % (2 * ENGINES) < ENGINES), index
+    write_lines(os.path.join(folder, "watchdog_in.hex"), stream_from_packets(packets))
+    write_lines(os.path.join(folder, "watchdog_out.hex"), stream_from_packets(outputs))
+    write_lines(os.path.join(folder, "watchdog_count.hex"), ["%08x" % len(packets)])
+    write_lines(os.path.join(folder, "watchdog_lookups.hex"), ["%08x" % 0])
+    limits = sweep_limits(programs["firmware_errors"], tables, headers[ENGINES],
+                          labels_at["not_taken"], arguments.slots)
+    write_lines(os.path.join(folder, "watchdog_limits.hex"), ["%08x" % limit for limit in limits])
+    summary.append(("watchdog", len(packets), 0, "firmware_errors"))
+
+    # Four lines per engine: the line ending in the jump, the one behind it, the line ending
+    # in the branch and the one behind that.
+    base = labels_at["redirect_blocks"]
+    assert base % 256 == 0
+    write_lines(os.path.join(folder, "redirect_lines.hex"),
+                ["%08x" % (base + 256 * engine + 64 * line)
+                 for engine in range(ENGINES) for line in range(4)])
+
     headers = slot_headers(maker, tables, 8)
     packets, result = run_checked("slots", programs["firmware_slots"], tables, headers,
                                   arguments.slots)
@@ -651,7 +797,8 @@ def main():
     summary.append(("resets", len(packets), result.requests, "firmware"))
 
     with open(os.path.join(folder, "README.rst"), "w") as handle:
-        handle.write(README.format(sets=set_table(summary)))
+        handle.write(README.format(sets=set_table(summary),
+                                   done_place=ORDINALS[SWEEP_BEFORE]))
 
     for name, count, requests, _ in summary:
         print("%-10s %4d headers %5d lookup-memory requests" % (name, count, requests))

@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the closing line counts them.
 CI_OUT := build/ci
-CI_STEPS := model-tests engine-function cluster-function engine-flow cluster-early
+CI_STEPS := model-tests engine-function cluster-function own-bench engine-flow cluster-early
 
 .PHONY: test $(addprefix ci-step-,$(CI_STEPS))
 
@@ -27,6 +27,11 @@ ci-step-engine-function:
 
 ci-step-cluster-function:
 	signoff run signoff/npc_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-cluster
+
+# The same twelve runs with the clock-gate check bound in, which the
+# sign-off bench may not hold.
+ci-step-own-bench:
+	BENCH_BUILD=$(CI_OUT)/bench tb/run.sh
 
 ci-step-engine-flow:
 	$(MAKE) --no-print-directory ci-engine
