@@ -101,3 +101,50 @@ if {[info exists env(FLAT_ARRIVALS)] && $env(FLAT_ARRIVALS) ne ""} {
     }
     close $handle
 }
+
+# PORT REGISTERS
+# Clock arrival at the registers behind each clk interface, which the
+# neighbours' own port registers are balanced to. Only registers count:
+# a path that reaches a port straight from another port is left out.
+set clock_pin_of {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set handle [open $report_file a]
+foreach {interface pattern} {header_in header_in_* header_out header_out_* lookup lookup_* refill refill_*} {
+    set registers {}
+    foreach port [get_ports $pattern -filter "direction == input"] {
+        foreach pin [get_fanout -from $port -flat -endpoints_only] {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $clock_pin_of $cell]} {
+                dict set registers $cell 1
+            }
+        }
+    }
+    foreach port [get_ports $pattern -filter "direction == output"] {
+        foreach pin [get_fanin -to $port -flat -startpoints_only] {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $clock_pin_of $cell]} {
+                dict set registers $cell 1
+            }
+        }
+    }
+    if {[dict size $registers] == 0} {
+        puts $handle "PORT_ARRIVALS $interface registers 0"
+        continue
+    }
+    set earliest 1e30
+    set latest -1e30
+    set sum 0.0
+    foreach cell [dict keys $registers] {
+        set pin [dict get $clock_pin_of $cell]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        set earliest [expr {min($earliest, $early)}]
+        set latest [expr {max($latest, $late)}]
+        set sum [expr {$sum + $late}]
+    }
+    puts $handle [format "PORT_ARRIVALS %s registers %d earliest %.1f mean %.1f latest %.1f" \
+        $interface [dict size $registers] $earliest [expr {$sum / [dict size $registers]}] $latest]
+}
+close $handle

@@ -99,11 +99,26 @@ clk     1.111 ns  middle of the south edge          10 ns
 pclk    10 ns     south edge, asynchronous to clk   10 ns
 ======= ========= ================================= ========================
 
-The cluster's insertion delay from the clk pin to its registers is built to
-500 ps at their mean, with the latest register by 550 ps, at most 600 ps,
-and 100 ps of skew at SS with the late derate. The neighbours' port
-registers must be balanced to the cluster's mean arrival, because the port
-budgets count from it.
+The clk pin feeds a trunk to a root buffer in the middle of the spine, and
+the tree is built from there. Run C8 (flat timing over both netlists, SS,
+functional mode, late derate) measured these arrivals from the clk pin:
+
+============================== ========== ========== ========== =========
+Registers                      Count      Earliest   Mean       Latest
+============================== ========== ========== ========== =========
+every clk register             38,636     340.6 ps   422.6 ps   458.3 ps
+behind header_in               391        362.4 ps   424.0 ps   451.7 ps
+behind header_out              199        369.1 ps   435.3 ps   451.7 ps
+behind the lookup ports        220        379.4 ps   447.6 ps   455.0 ps
+behind the refill ports        185        384.5 ps   447.1 ps   453.3 ps
+============================== ========== ========== ========== =========
+
+The earliest figures are early arrivals with the early derate. The limits
+are 600 ps for the latest arrival and 100 ps of spread between the late
+arrivals. The neighbours' port registers must be balanced to the mean
+arrival over all registers, because the port budgets below count from it.
+The flat check prints the rows again in each mode and corner
+(``PORT_ARRIVALS`` lines of its reports).
 
 ============== ========================= ==========================
 Interface      Outside delay allowed     Neighbour
@@ -114,6 +129,59 @@ lookup memory  550 ps                    lookup memory
 instruction    550 ps                    instruction store
 APB            4.0 ns of pclk            system bus
 ============== ========================= ==========================
+
+Every input has a hold budget of 0 ps from the same mean arrival. The
+cluster's input hold is repaired against a reference 15 ps earlier, which
+covers the engines' registers pulling the flat mean earlier at FF (13.3 ps
+in run C8).
+
+
+Supplies and bumps
+------------------
+
+The cluster has one supply pair, VDD (0.63 V at SS) and VSS. Both are pins on the
+M9 straps of the top's mesh (1.6 um wide, 6.25 um pitch). The chip's bumps
+must sit on a 50 um grid for each net, the VSS grid offset by half a pitch
+in both directions, with a 16 um pad centred over three straps of its own
+net. The feed points that sign-off uses, in the cluster's own coordinates,
+are listed in the sign-off configuration's sources file
+(``signoff/npc_cluster_sources.toml``), which ``make power-sources-cluster``
+writes from the grid.
+
+Static IR drop is held to 3% of VDD over both levels, 0.5% in the engine
+and 2.5% in the top. Run C7 read 0.39% at the top and run E8 0.43% in the
+engine, on the workload's activity. These figures rest on the SRAMs'
+stated power (4.0, 2.5 and 0.8 mW a macro), which has only a typical
+corner, so they are estimates.
+
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels, base and ECO, into
+``build/views/`` with a manifest that names each file's level, variant,
+corner and commit.
+
+=============== ============================================ ===========================
+Variant         Use                                          Engine views inside
+=============== ============================================ ===========================
+base            the design as signed off at the kit it was   base
+                built with
+eco             the design after the kit update, for a chip  the engine's own ECO
+                on the updated kit
+=============== ============================================ ===========================
+
+Each variant has the merged GDS, a LEF abstract, Liberty models at SS, FF
+and TT, the final netlist and one with supply connections, SPEF for each
+extraction corner, and the SDC of both modes. The Liberty models are
+written one corner per session, from constraints without a driving cell,
+so a model carries no other corner's delays and no port driver. The SRAMs
+have a typical view only, so every arc through an SRAM is an estimate at
+SS and FF, derated as the constraints state.
+
+The top's own flow and sign-off read the engine's Liberty and LEF views.
+The flat timing check reads neither: it links both final netlists with
+their SPEF.
 
 
 Scan
@@ -133,3 +201,19 @@ APB map
 The cluster's registers take 4 KB of the APB space (apb_addr[11:0]). The
 register map is in *Suleja-NPC interfaces*, section APB registers. An
 access outside it ends with apb_slverr.
+
+
+Known weaknesses
+----------------
+
+- The SRAMs have typical-only timing and power views and no layout. Their
+  arcs at SS and FF are the typical ones with a wider derate, and DRC and
+  LVS take them as black boxes.
+- Flat hold at FF at the cluster's inputs is the thinnest margin of the
+  design (+0.7 ps in run C8 before the inputs were repaired against the
+  flat reference).
+- The engine fills 45.6% of its core against the 54% of its specification.
+  The outline is set by the 84 um data SRAM at 1.5:1, so the cluster is
+  larger than its logic needs.
+- The Liberty model of the cluster leaves out exceptions to internal pins,
+  so the clk to pclk crossing arcs in it are tighter than the constraints.
