@@ -22,7 +22,7 @@ report_timing_summary 9_global_route_unrepaired
 
 # REPAIR
 global_route -start_incremental
-repair_design
+repair_design_free_scan
 shift_input_hold
 repair_timing -setup_margin [setting SETUP_MARGIN_PS 20] -hold_margin [setting HOLD_MARGIN_PS 15]
 restore_input_hold

@@ -221,6 +221,7 @@ while {[llength $sinks] > 1} {
         [$buffer findITerm A] connect $source_net
         $buffer setLocation [um $x] [um $y]
         $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
         lappend next [list [$buffer findITerm A] $x $y]
         incr created
     }
