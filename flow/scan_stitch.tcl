@@ -221,12 +221,16 @@ while {[llength $sinks] > 1} {
         [$buffer findITerm A] connect $source_net
         $buffer setLocation [um $x] [um $y]
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
         lappend next [list [$buffer findITerm A] $x $y]
         incr created
     }
     set sinks $next
     incr level
+}
+foreach inst [$block getInsts] {
+    if {[string match scan_en_buffer_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
 }
 global_connect
 puts "scan enable tree: $created buffers in $level levels"
