@@ -88,9 +88,7 @@ proc restore_input_hold {} {
 
 # SCAN ENABLE
 # scan_en is held by case analysis in both modes, so the timer gives its
-# tree no slew, and repair left the upper nets at 525 ps and thinned the
-# leaves until 37 pins hung on one buffer. Design repair therefore sees the
-# tree with scan_en free, and the tree's own buffers are kept as built.
+# tree no slew. Design repair sees the tree with scan_en free.
 proc repair_design_free_scan {args} {
     set port [get_ports -quiet scan_en]
     if {$port ne ""} {
