@@ -47,8 +47,10 @@ ci-step-cluster-early:
 # own scripts and the hand-off views. Two chains run side by side: the
 # engine's runs beside the top's layout, then the top's two runs. Each
 # sign-off run takes SIGNOFF_CORES, so that the two fill the machine without
-# crowding it. RELEASE=1 applies the release bars and RECORD=1 writes the
-# runs' figures to runs/signoff.csv. Each step runs its own make serially.
+# crowding it. RECORD=1 writes the runs' figures to runs/signoff.csv, and
+# RELEASE=1 applies the release bars, which compare the figures with that
+# record, so a release follows a recorded run. Each step runs its own make
+# serially.
 # Outside CI: about two and a half hours.
 SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS := -j $(SIGNOFF_CORES) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
