@@ -996,13 +996,11 @@ chains and the top 8. The top's chain 7 holds the ``pclk`` flops and chains
 0 to 6 the core flops by place, so no chain changes clock and no lockup
 latch is needed. Synchronizer and reset
 synchronizer flops stay out of the chains. scan_en reaches every clock gate
-and scan flop through a buffer tree, built when the chains are stitched,
-with at most 16 loads a buffer and a repeater every 80 um (40 um in the
-engine) of distance to a
-load. The tree is kept as built through repair, because scan_en is held by
-case analysis in both modes and the timer sees no slew on it, so repair
-would otherwise thin and shrink it. Its slew is checked by sign-off
-against the 320 ps limit.
+and scan flop through a buffer tree, built when the chains are stitched
+with at most 16 loads a buffer. scan_en is held by case analysis in both
+modes, so the timer sees no slew on the tree. Repair up to the clock tree
+may thin and resize it, and from global routing on it is kept as it
+stands. Its slew is checked by sign-off against the 320 ps limit.
 
 At the cluster's ports, chains 0 to 7 are the top's own, and chain 8 + 4e + c
 is chain c of engine e. A project script flushes every chain in simulation.

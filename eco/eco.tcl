@@ -87,7 +87,7 @@ if {$limits_missed || $setup_missed || $hold_missed} {
     estimate_parasitics -global_routing
 }
 if {$limits_missed} {
-    repair_design_free_scan -slew_margin [setting ECO_SLEW_MARGIN 0] -cap_margin [setting ECO_CAP_MARGIN 0]
+    repair_design -slew_margin [setting ECO_SLEW_MARGIN 0] -cap_margin [setting ECO_CAP_MARGIN 0]
 }
 if {$setup_missed} {
     eco_repair_setup $setup_margin

@@ -88,15 +88,39 @@ proc restore_input_hold {} {
 
 # SCAN ENABLE
 # scan_en is held by case analysis in both modes, so the timer gives its
-# tree no slew. Design repair sees the tree with scan_en free.
-proc repair_design_free_scan {args} {
-    set port [get_ports -quiet scan_en]
-    if {$port ne ""} {
-        unset_case_analysis $port
+# tree no slew, and repair after global routing shrank its buffers until
+# 37 SE pins hung on one BUFx2 at 0.336 ns. From global routing on, repair
+# leaves every buffer between the port and the SE pins as it is.
+proc scan_enable_buffers {} {
+    set port [[ord::get_db_block] findBTerm scan_en]
+    if {$port eq "NULL"} {
+        return {}
     }
-    repair_design {*}$args
-    if {$port ne ""} {
-        set_case_analysis 0 $port
+    set buffers {}
+    set nets [list [$port getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set output [$inst findITerm Y]
+            if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || $output eq "NULL"
+                    || [$output getNet] eq "NULL" || [llength [$inst getITerms]] > 4} {
+                continue
+            }
+            lappend buffers $inst
+            lappend nets [$output getNet]
+        }
+    }
+    return $buffers
+}
+
+proc keep_scan_enable {keep} {
+    foreach inst [scan_enable_buffers] {
+        $inst setDoNotTouch $keep
     }
 }
 

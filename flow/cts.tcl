@@ -379,7 +379,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_tree 8_cts_tree
-repair_design_free_scan
+repair_design
 shift_input_hold
 repair_timing -setup_margin [setting SETUP_MARGIN_PS 20] -hold_margin [setting HOLD_MARGIN_PS 15]
 restore_input_hold

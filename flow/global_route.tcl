@@ -22,10 +22,12 @@ report_timing_summary 9_global_route_unrepaired
 
 # REPAIR
 global_route -start_incremental
-repair_design_free_scan
+keep_scan_enable 1
+repair_design
 shift_input_hold
 repair_timing -setup_margin [setting SETUP_MARGIN_PS 20] -hold_margin [setting HOLD_MARGIN_PS 15]
 restore_input_hold
+keep_scan_enable 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

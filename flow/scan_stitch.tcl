@@ -197,11 +197,6 @@ foreach term [$source_net getITerms] {
     lassign [instance_location [$term getInst]] x y
     lappend sinks [list $term $x $y]
 }
-# Wires in the thin metals are slow, so a sink farther than
-# SCAN_ENABLE_SPAN from its buffer is reached through repeaters, one at each
-# span along the way.
-set span [setting SCAN_ENABLE_SPAN 40]
-set repeaters 0
 set level 0
 while {[llength $sinks] > 1} {
     set next {}
@@ -219,23 +214,9 @@ while {[llength $sinks] > 1} {
         set net [odb::dbNet_create $block ${name}_out]
         [$buffer findITerm Y] connect $net
         foreach sink $group {
-            lassign $sink term sink_x sink_y
+            set term [lindex $sink 0]
             $term disconnect
-            set feed $net
-            set hops [expr {int(ceil((abs($sink_x - $x) + abs($sink_y - $y)) / $span)) - 1}]
-            for {set hop 1} {$hop <= $hops} {incr hop} {
-                set share [expr {double($hop) / ($hops + 1)}]
-                set repeater_name scan_en_repeater_$repeaters
-                set repeater [odb::dbInst_create $block $buffer_master $repeater_name]
-                set repeater_net [odb::dbNet_create $block ${repeater_name}_out]
-                [$repeater findITerm A] connect $feed
-                [$repeater findITerm Y] connect $repeater_net
-                $repeater setLocation [um [expr {$x + ($sink_x - $x) * $share}]] [um [expr {$y + ($sink_y - $y) * $share}]]
-                $repeater setPlacementStatus PLACED
-                set feed $repeater_net
-                incr repeaters
-            }
-            $term connect $feed
+            $term connect $net
         }
         [$buffer findITerm A] connect $source_net
         $buffer setLocation [um $x] [um $y]
@@ -246,15 +227,7 @@ while {[llength $sinks] > 1} {
     set sinks $next
     incr level
 }
-
-# The tree is kept as built. scan_en is held by case analysis in both modes,
-# so the timer gives the tree no slew, and repair would thin and shrink it.
-foreach inst [$block getInsts] {
-    if {[string match scan_en_buffer_* [$inst getName]] || [string match scan_en_repeater_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
 global_connect
-puts "scan enable tree: $created buffers in $level levels, $repeaters repeaters"
+puts "scan enable tree: $created buffers in $level levels"
 
 save_checkpoint 6_scan_stitch -def -verilog
