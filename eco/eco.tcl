@@ -192,6 +192,15 @@ if {$faults > 0} {
     eco_open_rings
     lassign [check_routed_design $reports/12_eco_drc.rpt] markers faults
 }
+
+# A call of the router can end with a few violations that a further call,
+# going on from the same wires, clears. The top's ECO ended with 15.
+for {set call 0} {$call < 3 && $markers > 0} {incr call} {
+    detailed_route -output_drc $reports/12_eco_drc.rpt \
+        -bottom_routing_layer [setting MIN_ROUTING_LAYER M2] -top_routing_layer [setting MAX_ROUTING_LAYER M6] \
+        -verbose 1
+    lassign [check_routed_design $reports/12_eco_drc.rpt] markers faults
+}
 set report [open $reports/12_eco_checks.rpt w]
 puts $report "router violations  $markers"
 puts $report "wiring faults      $faults"
