@@ -100,23 +100,26 @@ pclk    10 ns     south edge, asynchronous to clk   10 ns
 ======= ========= ================================= ========================
 
 The clk pin feeds a trunk to a root buffer in the middle of the spine, and
-the tree is built from there. Run C8 (flat timing over both netlists, SS,
-functional mode, late derate) measured these arrivals from the clk pin:
+the tree is built from there. Run R5 (flat timing over both netlists of
+the release, SS, functional mode, late derate) measured these arrivals
+from the clk pin:
 
 ============================== ========== ========== ========== =========
 Registers                      Count      Earliest   Mean       Latest
 ============================== ========== ========== ========== =========
-every clk register             38,636     340.6 ps   422.6 ps   458.3 ps
-behind header_in               391        362.4 ps   424.0 ps   451.7 ps
-behind header_out              199        369.1 ps   435.3 ps   451.7 ps
-behind the lookup ports        220        379.4 ps   447.6 ps   455.0 ps
-behind the refill ports        185        384.5 ps   447.1 ps   453.3 ps
+every clk register             38,636     340.8 ps   423.3 ps   465.6 ps
+behind header_in               391        363.4 ps   425.1 ps   454.6 ps
+behind header_out              199        369.5 ps   435.5 ps   454.6 ps
+behind the lookup ports        220        379.4 ps   454.4 ps   465.6 ps
+behind the refill ports        185        384.9 ps   449.5 ps   463.5 ps
 ============================== ========== ========== ========== =========
 
 The earliest figures are early arrivals with the early derate. The limits
 are 600 ps for the latest arrival and 100 ps of spread between the late
-arrivals. The neighbours' port registers must be balanced to the mean
-arrival over all registers, because the port budgets below count from it.
+arrivals. At FF the means behind the four interfaces are 266.9, 273.7,
+287.0 and 284.5 ps. The neighbours' port registers must be balanced to the
+mean arrival over all registers, because the port budgets below count from
+it.
 The flat check prints the rows again in each mode and corner
 (``PORT_ARRIVALS`` lines of its reports).
 
@@ -133,7 +136,8 @@ APB            4.0 ns of pclk            system bus
 Every input has a hold budget of 0 ps from the same mean arrival. The
 cluster's input hold is repaired against a reference 15 ps earlier, which
 covers the engines' registers pulling the flat mean earlier at FF (13.3 ps
-in run C8).
+in run C8). The flat hold at FF is +8.5 ps in R5, with the worst path
+inside an engine.
 
 
 Supplies and bumps
@@ -149,7 +153,7 @@ are listed in the sign-off configuration's sources file
 writes from the grid.
 
 Static IR drop is held to 3% of VDD over both levels, 0.5% in the engine
-and 2.5% in the top. Run C7 read 0.39% at the top and run E8 0.43% in the
+and 2.5% in the top. Run R3 read 0.39% at the top and run R1 0.43% in the
 engine, on the workload's activity. These figures rest on the SRAMs'
 stated power (4.0, 2.5 and 0.8 mW a macro), which has only a typical
 corner, so they are estimates.
@@ -179,9 +183,10 @@ so a model carries no other corner's delays and no port driver. The SRAMs
 have a typical view only, so every arc through an SRAM is an estimate at
 SS and FF, derated as the constraints state.
 
-The top's own flow and sign-off read the engine's Liberty and LEF views.
-The flat timing check reads neither: it links both final netlists with
-their SPEF.
+The top's own flow and its sign-off runs (R3, R4) read the engine's
+Liberty and LEF views, base for R3 and the engine's ECO views for R4. The
+flat timing check (R5, R6) reads neither: it links both final netlists
+with their SPEF.
 
 
 Scan
@@ -209,9 +214,12 @@ Known weaknesses
 - The SRAMs have typical-only timing and power views and no layout. Their
   arcs at SS and FF are the typical ones with a wider derate, and DRC and
   LVS take them as black boxes.
-- Flat hold at FF at the cluster's inputs is the thinnest margin of the
-  design (+0.7 ps in run C8 before the inputs were repaired against the
-  flat reference).
+- Flat hold at FF is +8.5 ps (R5), inside the engines. Sign-off of each
+  level alone gives +6.5 ps in the engine (R1) and +9.5 ps at the top
+  (R3).
+- The scan-enable tree is timed by sign-off alone, because scan_en is held
+  by case analysis in both modes. Its worst slew in R3 is under the 320 ps
+  limit.
 - The engine fills 45.6% of its core against the 54% of its specification.
   The outline is set by the 84 um data SRAM at 1.5:1, so the cluster is
   larger than its logic needs.

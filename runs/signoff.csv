@@ -1,19 +1,19 @@
 name,figure,value
 npc_cluster,bench_cycles_per_packet,20.65
 npc_cluster,bench_engine_cycles_per_packet,160.15
-npc_cluster,cell_area_um2,7977.43
+npc_cluster,cell_area_um2,8052.78
 npc_cluster,core_area_um2,155385
 npc_cluster,die_area_um2,156275
 npc_cluster,excepted_endpoints,852
 npc_cluster,exceptions,14
-npc_cluster,hold_slack_ns,0.009947
+npc_cluster,hold_slack_ns,0.009497
 npc_cluster,max_delays_ns,1.111
 npc_cluster,period_ns,1.111
-npc_cluster,power_mw,186.413
-npc_cluster,setup_slack_ns,0.043764
+npc_cluster,power_mw,186.471
+npc_cluster,setup_slack_ns,0.040648
 npc_cluster,synth_cells,19854
 npc_cluster,timed_endpoints,44574
-npc_cluster,wire_length_um,897543
+npc_cluster,wire_length_um,896938
 npc_cluster_eco,bench_cycles_per_packet,20.65
 npc_cluster_eco,bench_engine_cycles_per_packet,160.15
 npc_cluster_eco,cell_area_um2,8229.48
