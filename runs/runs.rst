@@ -34,6 +34,18 @@ X5  131c399 npc_cluster ECO (stopped)       -79.7  n/a n/a     n/a        n/a n/
 X6  341f732 npc_cluster ECO sign-off (PASS) +49.0  0   +8.1    0          0   n/a      ``007_review_fixes.rst``
 T2  0082ac1 npc_engine  global route (b)    +33.4  0   +9.2    0          n/a 5,284    ``008_engine_outline.rst``
 T3  0082ac1 npc_engine  global route (c)    +32.5  0   +11.0   0          n/a 5,270    ``008_engine_outline.rst``
+C9  de3e635 npc_cluster final (GDS)         +23.5  0   +10.3   0          0   n/a      ``009_closure.rst``
+R0  409c33c npc_cluster sign-off (FAIL)     n/a    n/a n/a     0          n/a n/a      ``009_closure.rst``
+T4  9cc3332 npc_cluster detail route (FAIL) +29.9  0   +10.2   0          n/a n/a      ``009_closure.rst``
+T5  fc76105 npc_cluster detail route (FAIL) +1.4   0   +10.3   2 edges    n/a n/a      ``009_closure.rst``
+R1  66aeab9 npc_engine  sign-off (PASS)     +58.3  0   +6.5    0          0   5,262    ``009_closure.rst``
+R2  66aeab9 npc_engine  ECO sign-off (PASS) +50.2  0   +6.1    0          0   n/a      ``009_closure.rst``
+R3  66aeab9 npc_cluster sign-off (PASS)     +40.6  0   +9.5    0          0   n/a      ``009_closure.rst``
+R4  66aeab9 npc_cluster ECO sign-off (PASS) +40.1  0   +9.4    0          0   n/a      ``009_closure.rst``
+R5  66aeab9 both        project checks      +20.6  0   +8.5    n/a        n/a n/a      ``009_closure.rst``
+R6  66aeab9 both        ECO checks, views   +30.7  0   +8.8    n/a        n/a n/a      ``009_closure.rst``
+R7  66aeab9 npc_engine  release bars (PASS) +58.3  0   +6.5    0          0   n/a      ``009_closure.rst``
+R8  66aeab9 npc_engine  ECO release (PASS)  +50.2  0   +6.1    0          0   n/a      ``009_closure.rst``
 === ======= =========== =================== ====== === ======= ========== === ======== ====================================
 
 Rows C8 and X4 are the flat timing of the project's checks. Row E5 is the sign-off command's own figure on extracted wires (area is

@@ -16,19 +16,19 @@ npc_cluster,timed_endpoints,44574
 npc_cluster,wire_length_um,896938
 npc_cluster_eco,bench_cycles_per_packet,20.65
 npc_cluster_eco,bench_engine_cycles_per_packet,160.15
-npc_cluster_eco,cell_area_um2,8229.48
+npc_cluster_eco,cell_area_um2,8295.85
 npc_cluster_eco,core_area_um2,155385
 npc_cluster_eco,die_area_um2,156275
 npc_cluster_eco,excepted_endpoints,852
 npc_cluster_eco,exceptions,14
-npc_cluster_eco,hold_slack_ns,0.008099
+npc_cluster_eco,hold_slack_ns,0.009404
 npc_cluster_eco,max_delays_ns,1.111
 npc_cluster_eco,period_ns,1.111
-npc_cluster_eco,power_mw,186.942
-npc_cluster_eco,setup_slack_ns,0.048965
+npc_cluster_eco,power_mw,187.002
+npc_cluster_eco,setup_slack_ns,0.040081
 npc_cluster_eco,synth_cells,19854
 npc_cluster_eco,timed_endpoints,44574
-npc_cluster_eco,wire_length_um,905663
+npc_cluster_eco,wire_length_um,905983
 npc_engine,bench_cycles_per_packet,20.65
 npc_engine,bench_engine_cycles_per_packet,160.15
 npc_engine,cell_area_um2,2390.93

@@ -16,76 +16,81 @@ The routed engine partition is in `doc/npc_engine_layout.png`.
 
 ## Targets and results
 
-Each figure names its run in `runs/runs.rst`. Slacks and clock figures are
-the sign-off command's, on extracted wires, unless marked flat.
+Every figure below comes from the release run of commit 66aeab9 (tag
+`v1.0`): one `make signoff RECORD=1` from a clean clone into an empty
+build folder, which rebuilt both levels and both ECOs, ran the sign-off
+command on each, then the project's own checks and the hand-off views
+(runs R1 to R6 in `runs/runs.rst`, record `runs/009_closure.rst`). The
+clone started at db766c5, and the ECO stages were run again at 66aeab9,
+whose only change lets the ECO call the router again.
+Slacks and clock figures are the sign-off command's, on extracted wires,
+unless marked flat.
 
 | Target | Limit | npc_engine | npc_cluster | Runs |
 |---|---|---|---|---|
-| Setup slack, SS, func | >= 0 at 1.111 ns | +58.3 ps | +43.8 ps (top, engines by their view); +17.5 ps flat | E8, C7, C8 |
-| Hold slack, FF | >= 0 | +6.5 ps | +9.9 ps; +0.7 ps flat | E8, C7, C8 |
-| Shift mode, 10 ns | setup and hold >= 0 | met | met | E8, C7 |
-| Clock insertion (SS, late) | <= 600 ps at every register | 181 ps mean (engine alone) | 458.3 ps latest, 422.6 ps mean over all 38,636 clk registers, engines included | E8, C8 |
-| Clock skew | <= 100 ps | 17 ps (engine alone) | 62.3 ps over all clk registers, engines included | E8, C8 |
-| Header interval at header_out | <= 24 cycles | 20.65 cycles | 20.65 cycles | workload run, C7 |
-| Engine cycles per packet | <= 192 cycles | 160.15 cycles | 160.15 cycles | workload run, C7 |
-| Static IR drop | 0.5% engine, 2.5% top | 0.43% | 0.39% | E8, C7 |
-| SLVT share | <= 25% of cells | 1.6% | 5.0% (engines included) | C8 |
-| Utilization | 54% (engine) | 45.6%, missed and listed | 68.8% | E8, C7 |
-| Outline | 1.5:1 and 2.5:1 | 136.08 x 90.72 um | 625.05 x 250.02 um | C8 |
-| Channels between partitions | <= 12 um | | 9.94 um | C8 |
-| Refill loop, own part | <= 12 cycles + store latency | 10 cycles + store latency | | C8 |
-| Cells | about 26,000 and 17,000 | 13,222 placed, 9,562 synthesized | 19,854 synthesized | E8, C7 |
-| Power, workload | estimate only in the plan | 22.6 mW (20.0 mW SRAMs) | 186 mW | E8, C7 |
-| Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 1,307 swaps, 0 beyond, 0 left, +50.2 / +6.1 ps | 16,226 swaps, 15 beyond, 0 left, +49.0 / +8.1 ps; +24.0 / +0.4 ps flat | X3, X6 |
-| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | **PASS** (base), **PASS** (ECO) | E8, X3, C7, X6 |
-
-Runs: E8 is the engine's whole sign-off run and C7 the cluster's, both at
-131c399, with the RTL of fe82879; C8 is `make checks` on the same
-databases; X3 and X6 are the ECOs' whole runs, with the scripts of
-341f732. A clean clone of 341f732 passed all five steps of `make test`. The
-throughput figures come from the bench's workload run, which the sign-off
-command repeats. Figures on SRAM paths rest on their typical-only timing
-views and are estimates.
+| Setup slack, SS, func | >= 0 at 1.111 ns | +58.3 ps | +40.6 ps (top, engines by their view); +20.6 ps flat | R1, R3, R5 |
+| Hold slack, FF | >= 0 | +6.5 ps | +9.5 ps; +8.5 ps flat | R1, R3, R5 |
+| Shift mode, 10 ns | setup and hold >= 0 | met | met | R1, R3 |
+| Clock insertion (SS, late) | <= 600 ps at every register | 181 ps mean (engine alone) | 465.6 ps latest, 423.3 ps mean over all 38,636 clk registers, engines included | R1, R5 |
+| Clock skew | <= 100 ps | 17 ps (engine alone) | 69.3 ps over all clk registers, engines included | R1, R5 |
+| Header interval at header_out | <= 24 cycles | 20.65 cycles | 20.65 cycles | R3 |
+| Engine cycles per packet | <= 192 cycles | 160.15 cycles | 160.15 cycles | R3 |
+| Static IR drop | 0.5% engine, 2.5% top | 0.43% | 0.39% | R1, R3 |
+| SLVT share | <= 25% of cells | 1.6% | 5.7% (engines included) | R5 |
+| Utilization | 54% (engine) | 45.6%, missed and listed (best legal outline 48.4%, T2) | 68.8% | R1, R5 |
+| Outline | 1.5:1 and 2.5:1, fixed | 136.08 x 90.72 um | 625.05 x 250.02 um | R5 |
+| Channels between partitions | <= 12 um | | 9.94 um | R5 |
+| Refill loop, own part | <= 12 cycles + store latency | 10 cycles + store latency | | R5 |
+| Cells | at most 20,000 and 34,000 synthesized | 13,222 placed, 9,562 synthesized | 19,854 synthesized | R1, R3 |
+| Power, workload | estimate only in the plan | 22.6 mW (20.0 mW SRAMs) | 186 mW | R1, R3 |
+| Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 1,307 swaps, 0 beyond, 0 left, +50.2 ps / +6.1 ps | 15,746 swaps, 0 beyond, 0 left, +40.1 ps / +9.4 ps; +30.7 / +8.8 ps flat | R2, R4, R6 |
+| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | **PASS** (base), **PASS** (ECO) | R1 to R4 |
+| Release bars | SIGNOFF PASS with --release | PASS (base), PASS (ECO) | not run (base), not run (ECO) | R7, R8 |
 
 ## Status
 
-The RTL was frozen at 99f31ff and changed since at fe82879 for the five
-cases of the design review's second reading (DR-22 to DR-26): five-bit
-lookup tags, reset assertion retimed to the clock, filler beats after a
-core reset, the watchdog counted from the switch, and the APB block's core
-side held down until `pclk` has seen its reset. Both levels were rebuilt
-from those sources with the same outlines.
-
-Every level and both ECOs end SIGNOFF PASS, but one of the project's own
-scripts misses its target (the engine's utilization, below), so the design
-as a whole is not signed off.
+Every level and both ECOs end SIGNOFF PASS in the release run (R1 to R4),
+and the release bars pass on the engine and its ECO (R7, R8). The release
+bars were not applied to the top and its ECO, whose runs take an hour each
+and did not fit after the release run. One of the project's own scripts
+still misses its target (the engine's utilization), so the design as a
+whole is not signed off.
 
 Closed:
-- RTL of both levels, the cluster testbench (12 runs, all passing, 99.8% of
-  the cluster's lines and branches, mutants above both bars at both
-  levels), the reference model and firmware, and the protocol models
-  (`make model`).
-- The engine from synthesis to GDS, signed off (SIGNOFF PASS, E8), and its
-  ECO for the late kit update (SIGNOFF PASS, X3).
-- The cluster from synthesis to GDS with the engine's GDS merged in,
-  signed off (SIGNOFF PASS, C7), DRC and LVS included, and its ECO for the
-  kit update (SIGNOFF PASS, X6).
-- The project's own scripts: 14 of 15 pass on the base and on the ECO
-  databases (C8). The miss is the engine's utilization.
+- RTL of both levels, the cluster testbench (12 runs, all passing, 99.8%
+  of the cluster's lines and 99.8% of its branches), with directed
+  checks for the refill rule after a taken branch, the watchdog against a
+  store, and every clock gate. Mutants are above both bars at both levels
+  (engine 96.7% / 100%, cluster 100.0% / 100% of all and control draws).
+- Both levels from synthesis to GDS with fixed outlines, signed off with
+  DRC and LVS, and their ECOs for the kit update (R1 to R4).
+- Flat hold at the top's inputs, now repaired against the flat reference
+  (+0.7 ps in C8, +8.5 ps overall in R5 with the worst inside an engine).
+- The project's own scripts judge freshness by the flow's stamps, and pass
+  14 of 15 on the base (R5) and 14 of 15 on the ECO (R6).
+- Hand-off views of both levels, base and ECO, built by `make views` (R6),
+  with the integration notes in `doc/integration.rst`.
 
 Open:
-- The engine's utilization is 45.6% against 54%, listed in `signoff/pending`
-  with its cause.
-- The outlines are derived by the floorplan scripts from the netlists. They
-  are not written into the flow settings as fixed figures.
-- The freshness test of the project's own scripts compares file dates, not
-  content. A build at another thread count writes early stages again with
-  the same content, and the later stages then read as stale until their
-  dates are set in line.
-- Flat hold at FF is +0.7 ps on the base and +0.4 ps on the ECO, at the
-  top's input ports. The top's own timing counts port budgets from its own
-  registers' mean arrival, and the flat check from all registers', which
-  lies 13 ps earlier at FF.
+- The engine's utilization is 45.6% against 54%, listed in `signoff/pending`.
+  The least legal landscape outline reaches 48.4% (T2), and a portrait
+  engine that reaches 54.1% (T3) needs a top off 2.5:1. No outline is
+  adopted.
+- The release bars on npc_cluster and npc_cluster_eco were not run.
+- One mutant of the engine's draw survives (register x7's inverted clock
+  gate). The clock-gate check of `tb/run.sh` catches it, but the sign-off
+  bench may not hold that check.
+- `make test` was not timed on the release clone, since the machine was
+  busy with the release run. CI's own run of the previous landing took
+  712 s.
+
+## Release 1.0
+
+Release 1.0 is commit 66aeab9. The deliverables, the make target that
+builds each, and the known misses are listed in `doc/release.rst`. The
+integration notes (`doc/integration.rst`) give clock arrival at the port
+registers, port budgets, supplies and bump feed points, the views for base
+and ECO, and the reset and scan hookup.
 
 ## Layout of the repository
 
@@ -110,17 +115,24 @@ Open:
 The tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys,
 Debian's RISC-V binutils (for the test cases) and rumur (for `make model`)
 must be installed, and the PDK must be at `$FLOW_HOME/platforms/asap7`.
-Sign-off is the installed `signoff` command.
+Sign-off is the installed `signoff` command, which the project needs and
+does not contain.
 
-- `make test` runs what CI runs: the model tests, the function checks of both
-  levels with coverage and mutants, the engine flow through placement with its checks and
-  the equivalence proof, and the early constraint run of the top.
+- `make test` runs what CI runs: the model tests, the function checks of
+  both levels with coverage and mutants, the own bench with the clock-gate
+  check, the engine flow through placement with its checks and the
+  equivalence proof, and the early constraint run of the top.
 - `make place-engine`, `make route-engine`, `make gds-engine` and the same
-  with `-cluster` build a level's stages into `build/`.
+  with `-cluster` build a level's stages into `build/`. A stage runs again
+  only when the content of its inputs, settings or command changes.
 - `make checks` runs the project's own scripts, and `make checks-eco` the
-  same on the ECO databases.
-- `make signoff` rebuilds both levels and their ECOs and runs the sign-off
-  command and the project's own scripts on each (about two hours).
+  same on the ECO databases. They judge a database current by the flow's
+  own stamps.
+- `make views` writes the hand-off views of both levels, base and ECO,
+  into `build/views/` with a manifest.
+- `make signoff RECORD=1` rebuilds both levels and their ECOs, runs the
+  sign-off command on each and records the figures, then the project's own
+  scripts and the views (about two and a half hours on 15 cores).
+  `RELEASE=1` applies the release bars instead, which compare the figures
+  with the record.
 - `make model` runs the Murphi models.
-- `signoff run signoff/npc_engine.toml` and `signoff run signoff/npc_cluster.toml`
-  sign off each level.
