@@ -79,7 +79,7 @@ max = 24
 figure = "bench_engine_cycles_per_packet"
 max = 192
 
-# Outline fixed at RTL freeze: 625.05 x 250.02 um, 2.5:1
+# Outline of release 1.1: 594.00 x 237.60 um, 2.5:1 (1.0 was 625.05 x 250.02 um)
 [[goal]]
 figure = "die_area_um2"
-max = 156276
+max = 141135

@@ -32,7 +32,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.5, fakeram7_64x21 = 0.8 }
 
-# Outline fixed at RTL freeze: 136.08 x 90.72 um, 1.5:1
+# Outline of release 1.1: 128.79 x 85.86 um, 1.5:1 (1.0 was 136.08 x 90.72 um)
 [[goal]]
 figure = "die_area_um2"
-max = 12346
+max = 11059
