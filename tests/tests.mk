@@ -50,46 +50,62 @@ ci-step-cluster-early:
 # crowding it. RECORD=1 writes the runs' figures to runs/signoff.csv, and
 # RELEASE=1 applies the release bars, which compare the figures with that
 # record, so a release follows a recorded run. Each step runs its own make
-# serially.
+# serially, and every step runs whatever an earlier one gave, as in CI: a
+# step only notes its result, and the closing line counts them. A step after
+# a failed layout fails on its own for the missing files.
 # Outside CI: about two and a half hours.
 SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS := -j $(SIGNOFF_CORES) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 export SIGNOFF_FLAGS
+SIGNOFF_STEP_OUT := build/signoff-steps
 SIGNOFF_STEPS := flow-engine flow-cluster views-engine-eco flow-cluster-eco \
     signoff-step-engine signoff-step-engine-eco signoff-step-cluster signoff-step-cluster-eco \
-    signoff-step-checks signoff-step-views
+    signoff-step-checks signoff-step-checks-eco signoff-step-views
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff:
-	$(MAKE) --no-print-directory -j 2 signoff-step-views
+	@mkdir -p $(SIGNOFF_STEP_OUT); rm -f $(SIGNOFF_STEP_OUT)/*.result
+	@$(MAKE) --no-print-directory -j 2 signoff-step-views
+	@passed=$$(grep -l pass $(SIGNOFF_STEP_OUT)/*.result | wc -l); failed=$$(grep -l fail $(SIGNOFF_STEP_OUT)/*.result | wc -l); \
+	    for step in $(SIGNOFF_STEPS); do echo "$$step: $$(cat $(SIGNOFF_STEP_OUT)/$$step.result 2>/dev/null || echo 'did not run')"; done; \
+	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(SIGNOFF_STEPS))
+
+# One step: its own make, its log, and a result that the closing line reads.
+signoff_step = @if $(MAKE) --no-print-directory -j 1 $(1) > $(SIGNOFF_STEP_OUT)/$@.log 2>&1; then \
+	    echo pass > $(SIGNOFF_STEP_OUT)/$@.result; echo "== $@: pass"; tail -n 3 $(SIGNOFF_STEP_OUT)/$@.log; \
+	else \
+	    echo fail > $(SIGNOFF_STEP_OUT)/$@.result; echo "== $@: FAIL"; tail -n 40 $(SIGNOFF_STEP_OUT)/$@.log; \
+	fi
 
 flow-engine:
-	$(MAKE) --no-print-directory -j 1 gds-engine abstract-engine
+	$(call signoff_step,gds-engine abstract-engine)
 
 flow-cluster: flow-engine
-	$(MAKE) --no-print-directory -j 1 gds-cluster
+	$(call signoff_step,gds-cluster)
 
 views-engine-eco: flow-engine
-	$(MAKE) --no-print-directory -j 1 eco-gds-engine eco-abstract-engine
+	$(call signoff_step,eco-gds-engine eco-abstract-engine)
 
 flow-cluster-eco: flow-cluster views-engine-eco
-	$(MAKE) --no-print-directory -j 1 eco-gds-cluster
+	$(call signoff_step,eco-gds-cluster)
 
 signoff-step-engine: flow-engine
-	$(MAKE) --no-print-directory -j 1 signoff-engine
+	$(call signoff_step,signoff-engine)
 
 signoff-step-engine-eco: signoff-step-engine views-engine-eco
-	$(MAKE) --no-print-directory -j 1 eco-signoff-engine
+	$(call signoff_step,eco-signoff-engine)
 
 signoff-step-cluster: signoff-step-engine flow-cluster
-	$(MAKE) --no-print-directory -j 1 signoff-cluster
+	$(call signoff_step,signoff-cluster)
 
 signoff-step-cluster-eco: signoff-step-engine-eco flow-cluster-eco
-	$(MAKE) --no-print-directory -j 1 eco-signoff-cluster
+	$(call signoff_step,eco-signoff-cluster)
 
 signoff-step-checks: signoff-step-cluster signoff-step-cluster-eco
-	$(MAKE) --no-print-directory -j 1 checks
-	$(MAKE) --no-print-directory -j 1 checks-eco
+	$(call signoff_step,checks)
 
-signoff-step-views: signoff-step-checks
-	$(MAKE) --no-print-directory -j 1 views
+signoff-step-checks-eco: signoff-step-checks
+	$(call signoff_step,checks-eco)
+
+signoff-step-views: signoff-step-checks-eco
+	$(call signoff_step,views)
