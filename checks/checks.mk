@@ -70,3 +70,12 @@ checks:
 
 checks-eco:
 	@$(MAKE) --no-print-directory checks CHECK_VARIANT=eco
+
+# Buffer counts by class for the run records. They have no limit, so the
+# target stays out of the checks list.
+.PHONY: buffer-classes
+buffer-classes:
+	@status=0; \
+	$(call in_flow,checks/buffer_classes.sh npc_engine) || status=1; \
+	$(call in_flow,checks/buffer_classes.sh npc_cluster) || status=1; \
+	exit $$status
