@@ -5,7 +5,8 @@ netlist=$1
 mkdir -p "$REPORTS"
 results=$(realpath "$RESULTS")
 reports=$(realpath "$REPORTS")
-work=$results/equiv
+name=${EQUIV_NAME:-equiv}
+work=$results/$name
 rm -rf "$work"
 mkdir -p "$work/in" "$work/out"
 
@@ -26,13 +27,13 @@ done
     -o "$work/in/ref.v" $VERILOG_FILES
 
 # CANDIDATE
-# Tap cells and the unconnected spare cells carry no logic, and the scan
-# outputs become inner wires.
+# Cells without pins (taps, fill and decaps) and the unconnected spare cells
+# carry no logic, and the scan outputs become inner wires.
 python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
 import re
 import sys
 text = open(sys.argv[1]).read()
-text = re.sub(r"^\s*TAPCELL_\w+\s+\S+\s*\(\);\n", "", text, flags=re.M)
+text = re.sub(r"^\s*\w+\s+\S+\s*\(\);\n", "", text, flags=re.M)
 text = re.sub(r"^\s*\w+\s+spare_\w+\s*\([^;]*\);\n", "", text, flags=re.M)
 head, body = text.split(");", 1)
 head = re.sub(r",\s*scan_out\b", "", head)
@@ -42,7 +43,22 @@ PYTHON
 cp -r "$results/synth_hints" "$work/in/hints"
 
 # JOB
+# A second clock turns off the guard against pulses on clocks and resets, so
+# glitches and crossings stay with the crossing check. The resets are named,
+# or the top's registers may power up in states that the RTL never reaches
+# and no relation between the two is found. A reset needs a hold count, set
+# past the two-stage reset synchronizers.
 lib_list=$(printf "'%s', " $LIB_FILES_SS)
+clocks=(${EQUIV_CLOCKS:-clk})
+clock_list=$(printf "'%s', " "${clocks[@]}")
+extra_keys=""
+if [ ${#clocks[@]} -gt 1 ]; then
+    extra_keys+="control_rule: off"$'\n'
+fi
+if [ -n "${EQUIV_RESETS:-}" ]; then
+    reset_map=$(printf "%s: 0, " $EQUIV_RESETS)
+    extra_keys+="reset: {${reset_map%, }}"$'\n'"reset_cycles: 8"$'\n'
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -53,8 +69,8 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
-constants: {scan_en: 0}
+clock: [${clock_list%, }]
+${extra_keys}constants: {scan_en: 0}
 clock_gates: as_enables
 hints: ['in/hints']
 threads: ${THREADS:-4}
@@ -67,7 +83,7 @@ JOB
 cd "$work"
 status=0
 "$EQUIV_EXE" --config job.yaml > out/summary.txt 2>&1 || status=$?
-cp out/summary.txt "$reports/equiv.rpt"
+cp out/summary.txt "$reports/$name.rpt"
 tail -n 20 out/summary.txt
 if [ $status -ne 0 ]; then
     echo "equivalence: FAILED with exit $status" >&2

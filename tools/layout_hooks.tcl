@@ -55,3 +55,15 @@ proc check_routed_design {report} {
     }
     return [list $markers [check_wiring]]
 }
+
+# EDGE BUFFERING
+# Design repair also buffers nets into or over hardened blocks for sharper
+# edges against crosstalk, which no limit asks for. Off, only the limits of
+# slew, capacitance and length are repaired. On restores the default.
+proc crosstalk_buffering {on} {
+    if {$on} {
+        set_signoff_parts -reset
+    } else {
+        set_signoff_parts -noise_cures 0
+    }
+}
