@@ -9,7 +9,7 @@ ifeq ($(DESIGN),)
 # LEVEL TARGETS
 LEVEL_STAGES := synth floorplan pdn scan-swap global-place scan-stitch \
                 detail-place place abstract cts global-route detail-route final route \
-                gds picture congestion-picture layout-picture ci check-floorplan early equiv signoff clean
+                gds picture congestion-picture layout-picture ci check-floorplan early equiv equiv-final signoff clean
 
 .PHONY: all model ci-engine $(foreach s,$(LEVEL_STAGES),$(s)-engine $(s)-cluster)
 
@@ -85,7 +85,7 @@ stage = flow/stamp.sh $(STAMPS)/$(1) "$(2)" "$(COMMON_INPUTS) $(3)" $(LOGS)/$(1)
 # STAGES
 .PHONY: synth floorplan pdn scan-swap global-place scan-stitch detail-place place \
         cts global-route detail-route final route gds abstract picture congestion-picture \
-        layout-picture ci check-floorplan early equiv signoff clean
+        layout-picture ci check-floorplan early equiv equiv-final signoff clean
 
 synth:
 	@$(call stage,1_synth,$(RESULTS)/1_synth.v,$(VERILOG_FILES) $(SDC_FUNC) $(SYNTH_INPUTS)) $(SYNTH_CMD)
@@ -204,6 +204,17 @@ check-floorplan:
 equiv: scan-stitch
 	@$(call stage,equiv,$(REPORTS)/equiv.rpt,$(RESULTS)/6_scan_stitch.v $(VERILOG_FILES) tools/equiv.sh) \
 	    $(EQUIV_CMD) $(RESULTS)/6_scan_stitch.v
+
+# A routed netlist against the RTL, from the reset of every clock domain.
+# Like early, it takes the netlist as it lies and starts no layout stage.
+# The engines are compared at their pins alone, so the base view serves
+# the ECO netlist as well.
+EQUIV_STAGE ?= 11_final
+EQUIV_CLOCKS = $(shell sed -n 's/^create_clock .*get_ports \([A-Za-z0-9_]*\)\].*/\1/p' $(SDC_FUNC))
+equiv-final:
+	@$(call stage,equiv_$(EQUIV_STAGE),$(REPORTS)/equiv_$(EQUIV_STAGE).rpt,$(RESULTS)/$(EQUIV_STAGE).v $(VERILOG_FILES) $(SDC_FUNC) tools/equiv.sh) \
+	    env EQUIV_NAME=equiv_$(EQUIV_STAGE) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_RESETS="$(RESET_INPUTS)" \
+	    $(EQUIV_CMD) $(RESULTS)/$(EQUIV_STAGE).v
 
 EARLY_DEF ?= $(RESULTS)/7_detail_place.def
 early:
