@@ -168,9 +168,10 @@ foreach scratchpad $scratchpads {
 }
 
 # ROWS AND TAPS
-cut_rows -halo_width_x $halo -halo_width_y $halo
+set halo_x [setting MACRO_HALO_X $halo]
+cut_rows -halo_width_x $halo_x -halo_width_y $halo
 tapcell -distance [setting TAPCELL_DISTANCE 25] -tapcell_master TAPCELL_ASAP7_75t_L \
-    -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
+    -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo_x -halo_width_y $halo
 
 # PINS
 # All signal pins are on the north edge in M5. West to east: refill, lookup

@@ -19,21 +19,29 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* \
 FLOORPLAN_TCL := flow/floorplan_engine.tcl
 CORE_UTILIZATION := 54
 CORE_ASPECT_RATIO := 1.5
-CORE_MARGIN_X := 0.864
-CORE_MARGIN_Y := 2.160
+CORE_MARGIN_X := 0
+CORE_MARGIN_Y := 0.54
 # Cell area added after the scan swap by the clock tree, repair, hold buffers,
 # spares and room for ECO upsizing, as a share of the scanned netlist.
 LAYOUT_GROWTH := 0.15
-# Outline fixed at RTL freeze (run E8). The script still derives one from
-# the netlist and stops if the two differ by more than a row.
-DIE_WIDTH := 136.08
-DIE_HEIGHT := 90.72
-CORE_WIDTH := 134.352
-CORE_HEIGHT := 86.4
+# Outline of release 1.1, the least legal landscape outline (trial T2 of the
+# outline record): no row reaches the west or east die edge, so the core
+# needs no margin there, and two rows at north and south keep the M5 straps'
+# ends clear of the pins. The script still derives one from the netlist and
+# stops if the two differ by more than a row.
+DIE_WIDTH := 128.79
+DIE_HEIGHT := 85.86
+CORE_WIDTH := 128.79
+CORE_HEIGHT := 84.78
 PIN_LAYER := M5
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M6
-MACRO_HALO := 1.0
+# Half a row above and below the macros, the least that keeps 313 rows for
+# the scratchpad stack. Beside them it stays 1 um: at half a row the router
+# left 32 shorts and spacing faults on the tag SRAM's M4 pins, where cells
+# stood 0.135 um from its pin face.
+MACRO_HALO := 0.135
+MACRO_HALO_X := 1.0
 TAG_SRAM_GAP := 6.0
 SCRATCHPAD_GAP := 0.2
 PIN_FACE_DEPTH := 3.0
@@ -90,7 +98,7 @@ ABSTRACT_TCL := flow/abstract.tcl
 
 FLOW_SETTINGS := VERILOG_FILES MACROS RESULT_SLOTS SYNTH_PARAMETERS CLOCK_GATE_CELL DONT_USE_CELLS \
     CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN_X CORE_MARGIN_Y LAYOUT_GROWTH DIE_WIDTH DIE_HEIGHT CORE_WIDTH CORE_HEIGHT PIN_LAYER MIN_ROUTING_LAYER \
-    MAX_ROUTING_LAYER MACRO_HALO TAG_SRAM_GAP SCRATCHPAD_GAP PIN_FACE_DEPTH TAPCELL_DISTANCE PLACE_DENSITY GPL_OVERFLOW CLOCK_LATENCY_PS \
+    MAX_ROUTING_LAYER MACRO_HALO MACRO_HALO_X TAG_SRAM_GAP SCRATCHPAD_GAP PIN_FACE_DEPTH TAPCELL_DISTANCE PLACE_DENSITY GPL_OVERFLOW CLOCK_LATENCY_PS \
     PDN_STRAP_PITCH PDN_SRAM_PITCH SPARE_FRACTION PORT_BUFFER_CELL SCAN_CHAINS SCAN_EXCLUDE_MODULES CTS_BUFFERS CTS_ROOT_BUFFER \
     CTS_MAX_SKEW_PS CTS_MAX_SLEW_PS CLOCK_WIRE_LAYER CLOCK_HUNG_MACROS SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTING_ADJUSTMENT FILL_CELLS
 export $(FLOW_SETTINGS) TOP

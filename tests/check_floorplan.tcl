@@ -26,8 +26,12 @@ proc box_of {inst} {
 proc overlaps {a b margin} {
     lassign $a alx aly aux auy
     lassign $b blx bly bux buy
-    return [expr {$alx < $bux + $margin - 1e-6 && $aux > $blx - $margin + 1e-6
-        && $aly < $buy + $margin - 1e-6 && $auy > $bly - $margin + 1e-6}]
+    lassign $margin mx my
+    if {$my eq ""} {
+        set my $mx
+    }
+    return [expr {$alx < $bux + $mx - 1e-6 && $aux > $blx - $mx + 1e-6
+        && $aly < $buy + $my - 1e-6 && $auy > $bly - $my + 1e-6}]
 }
 
 # The edge a pin stands on, or "inside".
@@ -325,6 +329,7 @@ if {$level eq "npc_engine"} {
 # let a cell overlap a macro's edge, so only a centre more than 2 um inside a
 # macro counts. Once the cells are legalized, none may stand within a halo.
 set halo [setting MACRO_HALO 1.0]
+set halo_x [setting MACRO_HALO_X $halo]
 set legal [setting CHECK_LEGAL 0]
 set macro_boxes [lmap macro [block_macros] {box_of $macro}]
 set rows_in_halo 0
@@ -332,10 +337,10 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set row_box [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
     foreach macro_box $macro_boxes {
-        incr rows_in_halo [overlaps $row_box $macro_box [expr {$halo - 0.001}]]
+        incr rows_in_halo [overlaps $row_box $macro_box [list [expr {$halo_x - 0.001}] [expr {$halo - 0.001}]]]
     }
 }
-check [expr {$rows_in_halo == 0}] "no row within the $halo um macro halos ($rows_in_halo found)"
+check [expr {$rows_in_halo == 0}] "no row within the macro halos of $halo_x um beside and $halo um above and below ($rows_in_halo found)"
 set intruders 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
@@ -345,7 +350,7 @@ foreach inst [$block getInsts] {
     set centre [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
     set cell_box [expr {$legal ? [list $lx $ly $ux $uy] : [concat $centre $centre]}]
     foreach macro_box $macro_boxes {
-        incr intruders [overlaps $cell_box $macro_box [expr {$legal ? $halo : -2.0}]]
+        incr intruders [overlaps $cell_box $macro_box [expr {$legal ? [list $halo_x $halo] : -2.0}]]
     }
 }
 set what [expr {$legal ? "no cell within the macro halos" : "no cell centre deep on a macro"}]
