@@ -124,6 +124,89 @@ proc keep_scan_enable {keep} {
     }
 }
 
+# DESIGN REPAIR
+# Slew and capacitance keep a margin against the kit update's heavier wires.
+# Where a level turns the router's edge buffering against crosstalk off, it
+# stays on for the nets at the engine pins that EDGE_BUFFERED_PINS names,
+# whose repeaters the update's ECO swaps to win back setup. A first repair
+# then sees only those nets, as every other net is held, and a second one
+# sees all nets without edge buffering.
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isSequential] && ![$master isBlock] && [llength [$inst getITerms]] <= 4
+        && [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"}]
+}
+
+proc repeater_tree {net} {
+    set nets [list $net]
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [is_repeater $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend nets {*}[repeater_tree [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+
+proc tree_root {net} {
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isOutputSignal] && [is_repeater $inst] && [[$inst findITerm A] getNet] ne "NULL"} {
+            return [tree_root [[$inst findITerm A] getNet]]
+        }
+    }
+    return $net
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc edge_buffered_nets {patterns} {
+    set nets [dict create]
+    foreach inst [block_macros] {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![matches_any [[$term getMTerm] getName] $patterns]} {
+                continue
+            }
+            foreach tree_net [repeater_tree [tree_root $net]] {
+                dict set nets [$tree_net getName] $tree_net
+            }
+        }
+    }
+    return $nets
+}
+
+proc repair_nets {} {
+    set margin [setting REPAIR_LIMIT_MARGIN_PCT 0]
+    if {[setting EDGE_BUFFERING 1]} {
+        repair_design -slew_margin $margin -cap_margin $margin
+        return
+    }
+    set kept [edge_buffered_nets [setting EDGE_BUFFERED_PINS]]
+    puts "design repair: [dict size $kept] nets keep edge buffering"
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $kept [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    crosstalk_buffering 1
+    repair_design -slew_margin $margin -cap_margin $margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    crosstalk_buffering 0
+    repair_design -slew_margin $margin -cap_margin $margin
+}
+
 # CHECKPOINTS
 proc load_checkpoint {name {corners ss}} {
     read_timing_views $corners
@@ -280,6 +363,10 @@ proc macro_area {} {
 # LAYOUT SETTINGS
 proc apply_dont_use {} {
     set_dont_use $::env(DONT_USE_CELLS)
+    set hold_cells [setting HOLD_CELLS]
+    if {$hold_cells ne ""} {
+        unset_dont_use $hold_cells
+    }
 }
 
 proc core_box {} {

@@ -187,7 +187,7 @@ foreach entry $hung {
 
     # Out from the macro's pin face by the halo and half a buffer.
     set macro_box [$macro getBBox]
-    set step [expr {[setting MACRO_HALO 1.0] + [dbu [[$nearest getMaster] getWidth]]}]
+    set step [expr {[setting MACRO_HALO_X [setting MACRO_HALO 1.0]] + [dbu [[$nearest getMaster] getWidth]]}]
     if {$pin_x > ([dbu [$macro_box xMin]] + [dbu [$macro_box xMax]]) / 2.0} {
         set x [expr {[dbu [$macro_box xMax]] + $step / 2.0}]
     } else {
@@ -297,6 +297,24 @@ proc nearest_walk {members x y} {
     return $order
 }
 
+# With SCAN_LEAF_ORDER = arrival the leaves of a chain are walked from the
+# latest clock arrival to the earliest, so that each hop between leaves
+# launches no earlier than it captures and needs no hold buffer.
+set leaf_order [setting SCAN_LEAF_ORDER place]
+if {$leaf_order eq "arrival"} {
+    set ::clock_tree_built 1
+    read_constraints
+    estimate_parasitics -placement
+}
+
+proc leaf_arrival {members} {
+    set sum 0.0
+    foreach member $members {
+        set sum [expr {$sum + [get_property [get_pins [[lindex $member 0] getName]/CLK] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $members]}]
+}
+
 set report [open $reports/8_cts_scan.rpt w]
 for {set chain 0} {$chain < [setting SCAN_CHAINS 0]} {incr chain} {
     set flops [chain_flops "scan_in\[$chain\]"]
@@ -326,8 +344,15 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS 0]} {incr chain} {
     set port_box [[lindex [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
     set x [dbu [$port_box xMin]]
     set y [dbu [$port_box yMin]]
+    if {$leaf_order eq "arrival"} {
+        set centres [lsort -real -decreasing -index 3 [lmap centre $centres {
+            linsert $centre end [leaf_arrival [dict get $leaves [lindex $centre 0]]]
+        }]]
+    } else {
+        set centres [nearest_walk $centres $x $y]
+    }
     set order {}
-    foreach centre [nearest_walk $centres $x $y] {
+    foreach centre $centres {
         set walk [nearest_walk [dict get $leaves [lindex $centre 0]] $x $y]
         lappend order {*}$walk
         lassign [lindex $walk end] - x y
@@ -375,11 +400,13 @@ puts "scan reorder: $dead repair buffers left without a load removed"
 # TIMING AFTER THE TREE
 # The constraints are read again with the tree built, so that port delays
 # count from the registers' mean arrival and the clock is propagated.
-set ::clock_tree_built 1
-read_constraints
+if {$leaf_order ne "arrival"} {
+    set ::clock_tree_built 1
+    read_constraints
+}
 estimate_parasitics -placement
 report_clock_tree 8_cts_tree
-repair_design
+repair_nets
 shift_input_hold
 repair_timing -setup_margin [setting SETUP_MARGIN_PS 20] -hold_margin [setting HOLD_MARGIN_PS 15]
 restore_input_hold

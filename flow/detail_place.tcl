@@ -8,7 +8,7 @@ set_layer_range
 # case analysis, already drives only the root of its tree.
 buffer_ports -inputs -outputs -buffer_cell [setting PORT_BUFFER_CELL BUFx3_ASAP7_75t_L]
 estimate_parasitics -placement
-repair_design
+repair_nets
 detailed_placement
 optimize_mirroring
 check_placement -verbose

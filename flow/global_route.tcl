@@ -23,7 +23,7 @@ report_timing_summary 9_global_route_unrepaired
 # REPAIR
 global_route -start_incremental
 keep_scan_enable 1
-repair_design
+repair_nets
 shift_input_hold
 repair_timing -setup_margin [setting SETUP_MARGIN_PS 20] -hold_margin [setting HOLD_MARGIN_PS 15]
 restore_input_hold

@@ -39,15 +39,17 @@ END_REGION := 24
 CHANNEL_WIDTH := 10
 CHANNEL_LIMIT := 12
 EDGE_MARGIN := 8
-SPINE_HEIGHT := 52
+# Below the 49.68 um that the 2.5:1 ratio leaves, so the width sets the die.
+SPINE_HEIGHT := 49.68
 MACRO_HALO := 1.0
-# Outline fixed at RTL freeze (run C7), exactly 2.5:1. The script still
-# derives one from the engine's size and stops if the two differ by more
-# than a row.
-DIE_WIDTH := 625.05
-DIE_HEIGHT := 250.02
-CORE_WIDTH := 624.186
-CORE_HEIGHT := 248.94
+# Outline of release 1.1, exactly 2.5:1. The end regions, four engines and
+# three channels ask for 593.16 um, which rounds up to the ratio's next step.
+# The script still derives one from the engine's size and stops if the two
+# differ by more than a row.
+DIE_WIDTH := 594.00
+DIE_HEIGHT := 237.60
+CORE_WIDTH := 593.136
+CORE_HEIGHT := 236.52
 SOUTH_ENGINES := 0 1 2 3
 NORTH_ENGINES := 4 5 6 7
 PIN_LAYER_HORIZONTAL := M4
@@ -72,7 +74,7 @@ BUMP_PAD := 16
 # Before the clock tree every register of the top takes the engines' mean
 # register arrival. The engine views carry their own tree's delay, so their
 # clock pins come out earlier by that much.
-PLACE_DENSITY := 0.55
+PLACE_DENSITY := 0.45
 CLOCK_LATENCY_PS := 500
 SPARE_FRACTION := 0.005
 PORT_BUFFER_CELL := BUFx3_ASAP7_75t_L
@@ -86,6 +88,8 @@ SCAN_EXCLUDE_MODULES := npc_sync npc_reset_sync
 # each, which holds the slew at the buffer inputs under the library's limit.
 SCAN_ENABLE_BUFFER := BUFx6f_ASAP7_75t_L
 SCAN_ENABLE_FANOUT := 16
+# Leaves of the tree in a chain from the latest clock arrival to the earliest.
+SCAN_LEAF_ORDER := arrival
 
 # CLOCK TREE
 # clk runs as a trunk from its pin to a root buffer at the middle of the
@@ -103,8 +107,19 @@ CLOCK_WIRE_LAYER := M5
 CLOCK_HUNG_MACROS :=
 
 # TIMING REPAIR
-SETUP_MARGIN_PS := 20
-HOLD_MARGIN_PS := 10
+# Slew and capacitance are repaired with 12% in hand, which the kit update's
+# capacitance takes. The router's edge buffering against crosstalk stays on
+# only for the lookup and refill return broadcasts and the unload buses,
+# whose repeaters the update's ECO swaps for setup.
+REPAIR_LIMIT_MARGIN_PCT := 12
+EDGE_BUFFERING := 0
+EDGE_BUFFERED_PINS := lookup_rsp_* refill_rsp_* unload_*
+SETUP_MARGIN_PS := 45
+HOLD_MARGIN_PS := 5
+# Hold repair takes the kit's delay cells, which the xp pattern above bars,
+# in place of strings of plain buffers. HB1xp67 stays barred, since the kit
+# update bans it.
+HOLD_CELLS := HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # The flat check read the inputs' hold 13.3 ps short of the top's own
 # timing at FF (run C8), so their hold is repaired against a budget 15 ps
 # earlier.
@@ -123,7 +138,7 @@ FLOW_SETTINGS := VERILOG_FILES MACROS EXTRA_LEFS EXTRA_LIBS_SS SYNTH_PARAMETERS 
     TAPCELL_DISTANCE MARGIN_ROW_REACH PDN_M7_PITCH PDN_M7_WIDTH PDN_MESH_WIDTH BUMP_PITCH BUMP_PAD \
     PLACE_DENSITY CLOCK_LATENCY_PS SPARE_FRACTION PORT_BUFFER_CELL SCAN_CHAINS SCAN_CLOCK_CHAINS \
     SCAN_EXCLUDE_MODULES SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT CLOCK_TRUNK_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW_PS CTS_MAX_SLEW_PS \
-    CLOCK_WIRE_LAYER CLOCK_HUNG_MACROS SETUP_MARGIN_PS HOLD_MARGIN_PS INPUT_HOLD_SHIFT_PS INPUT_HOLD_PORTS ROUTING_ADJUSTMENT FILL_CELLS EXTRA_GDS
+    CLOCK_WIRE_LAYER CLOCK_HUNG_MACROS SCAN_LEAF_ORDER REPAIR_LIMIT_MARGIN_PCT EDGE_BUFFERING EDGE_BUFFERED_PINS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS INPUT_HOLD_SHIFT_PS INPUT_HOLD_PORTS ROUTING_ADJUSTMENT FILL_CELLS EXTRA_GDS
 export $(FLOW_SETTINGS)
 
 # REPORTS
