@@ -48,7 +48,8 @@ cp -r "$results/synth_hints" "$work/in/hints"
 # or the top's registers may power up in states that the RTL never reaches
 # and no relation between the two is found. A reset needs a hold count, set
 # past the two-stage reset synchronizers.
-lib_list=$(printf "'%s', " $LIB_FILES_SS)
+# The job runs in its own folder, so the libraries go by absolute paths.
+lib_list=$(for lib in $LIB_FILES_SS; do printf "'%s', " "$(realpath "$lib")"; done)
 clocks=(${EQUIV_CLOCKS:-clk})
 clock_list=$(printf "'%s', " "${clocks[@]}")
 extra_keys=""
