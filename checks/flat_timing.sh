@@ -73,6 +73,9 @@ for session in $sessions; do
     copies=${13}
     endpoints=${15}
     echo "  $mode $corner: setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps, TNS $hold_tns ps, $copies engine copies, $endpoints endpoints"
+    top_hold=$(grep '^TOP_HOLD ' "$out/${mode}_$corner.rpt" | awk '{ print $5 " ps at " $7 }')
+    [ -n "$top_hold" ] || fail "no hold figure of the top's own registers for $mode at $corner"
+    echo "    top's own registers: hold WNS $top_hold"
     [ "$copies" -eq 8 ] || fail "$copies engine copies in the top's netlist, not 8"
     if [ -z "$worst_setup" ] || [ "$(calc "$setup_wns < ${worst_setup%% *}")" -eq 1 ]; then
         worst_setup="$setup_wns ps, TNS $setup_tns ps ($mode $corner)"

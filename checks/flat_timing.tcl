@@ -52,6 +52,24 @@ set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set endpoints [llength [sta::endpoints]]
 puts $report [format "RESULT %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f copies %d endpoints %d" \
     $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [llength $copies] $endpoints]
+
+# TOP ENDPOINTS
+# Worst hold at the top's own registers, which against the top's timing
+# alone gives the offset that the top's hold repair margin must cover. Pin
+# slacks come in the constraints' time unit.
+set top_hold 1e30
+set top_hold_pin ""
+foreach pin [all_registers -data_pins] {
+    if {[lsearch -exact $copies [lindex [split [get_full_name $pin] /] 0]] >= 0} {
+        continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $top_hold} {
+        set top_hold $slack
+        set top_hold_pin [get_full_name $pin]
+    }
+}
+puts $report [format "TOP_HOLD %s %s hold_wns %.1f at %s" $mode $corner $top_hold $top_hold_pin]
 close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file
