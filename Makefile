@@ -201,16 +201,18 @@ check-floorplan:
 	env CHECK_ODB=$(RESULTS)/$(FLOORPLAN_CHECK_STAGE).odb CHECK_LEGAL=$(if $(filter 7_%,$(FLOORPLAN_CHECK_STAGE)),1,0) \
 	    $(PNR_CMD) tests/check_floorplan.tcl
 
+# Every clock and reset is named, or the top's proof finds no relation
+# between the registers.
+EQUIV_CLOCKS = $(shell sed -n 's/^create_clock .*get_ports \([A-Za-z0-9_]*\)\].*/\1/p' $(SDC_FUNC))
 equiv: scan-stitch
-	@$(call stage,equiv,$(REPORTS)/equiv.rpt,$(RESULTS)/6_scan_stitch.v $(VERILOG_FILES) tools/equiv.sh) \
-	    $(EQUIV_CMD) $(RESULTS)/6_scan_stitch.v
+	@$(call stage,equiv,$(REPORTS)/equiv.rpt,$(RESULTS)/6_scan_stitch.v $(VERILOG_FILES) $(SDC_FUNC) tools/equiv.sh) \
+	    env EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_RESETS="$(RESET_INPUTS)" $(EQUIV_CMD) $(RESULTS)/6_scan_stitch.v
 
 # A routed netlist against the RTL, from the reset of every clock domain.
 # Like early, it takes the netlist as it lies and starts no layout stage.
 # The engines are compared at their pins alone, so the base view serves
 # the ECO netlist as well.
 EQUIV_STAGE ?= 11_final
-EQUIV_CLOCKS = $(shell sed -n 's/^create_clock .*get_ports \([A-Za-z0-9_]*\)\].*/\1/p' $(SDC_FUNC))
 equiv-final:
 	@$(call stage,equiv_$(EQUIV_STAGE),$(REPORTS)/equiv_$(EQUIV_STAGE).rpt,$(RESULTS)/$(EQUIV_STAGE).v $(VERILOG_FILES) $(SDC_FUNC) tools/equiv.sh) \
 	    env EQUIV_NAME=equiv_$(EQUIV_STAGE) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_RESETS="$(RESET_INPUTS)" \
