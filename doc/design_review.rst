@@ -290,3 +290,113 @@ each needed a change to the design.
      - ``+test=apb``, with the pulses of the case and a sweep of pulse
        start and width across a ``pclk`` period, on an idle bus and behind
        a read.
+
+
+Release 1.1
+-----------
+
+The plan's section Release 1.1 was reviewed before the work started
+(DR-27 to DR-31). Once the outlines of 1.1 were set and specified, the
+changed floorplan was reviewed again, independently of its design, from
+the requirements and the changed plan alone, by recomputing its derived
+sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - DR-27
+     - serious
+     - A hold repair margin taken from the flat offset alone drops to about
+       2 ps, while the ECO's swaps cost 1 to 3 ps of hold at FF on the
+       endpoints that repair leaves at the margin. The 1.1 ECO then fails
+       hold or needs more than 5% of its instances beyond swaps.
+     - The margin is the flat offset plus the swaps' hold cost. The flat
+       check's hold at the top's own registers equals the top's own (10.1
+       ps, offset 0.0 ps, F1), and the swaps cost 1.3, 4.6 and 0.2 ps in the
+       margin trials U1 to U3. The top repairs hold with 5 ps.
+     - Margin trials U1 to U3 (capacitance alone, swaps alone, both),
+       TOP_HOLD line of the flat check (F1), ECO sign-off X8.
+   * - DR-28
+     - serious
+     - 1.0's top met the update's capacitance only because swapping weak
+       repeaters on the return broadcasts gave back about 45 ps. Without
+       edge buffering little is left to swap, and a 300 ps net reads 324 to
+       336 ps after the update against the 320 ps limit.
+     - Edge buffering stays on the nets at the engines' lookup and refill
+       return and unload pins (5,080 nets at U3's global route). Every net
+       is repaired for slew and capacitance with 12% in hand, and setup
+       with 45 ps, because the trials put the capacitance's cost at 28 to
+       44 ps.
+     - Margin trials U1 to U3, ECO sign-off X8 (electrical and slack).
+   * - DR-29
+     - minor
+     - The top's chains are already ordered by clock leaf (1,196 leaves),
+       so that step saves no hold buffers.
+     - Hold buffers are counted by class on the 1.0 layout first
+       (``make buffer-classes``). The leaves of a chain are walked from the
+       latest clock arrival to the earliest, and hold repair takes the
+       kit's delay cells.
+     - Counts by class before and after in ``010_release_1_1.rst``.
+   * - DR-30
+     - minor
+     - The 2.5:1 ratio and the engine row, not the spine, set the top:
+       593.16 um rounds to 594.00 x 237.60 um, and any smaller spine
+       setting is overridden.
+     - The top is specified and fixed as 594.00 x 237.60 um (141,134 um2)
+       with a 49.68 um spine.
+     - Locked die-area goal of 141,135 um2 in sign-off C10.
+   * - DR-31
+     - minor
+     - The least legal outline still misses 54% utilization, and it moves
+       every pin, SRAM and bump feed point of a frozen outline.
+     - 1.1 is a new freeze point. The die-area goals are locked at 11,059
+       and 141,135 um2, the utilization miss stays listed with the routed
+       figure, and the integration notes are reissued.
+     - Locked goals in E10 and C10, ``signoff/pending``, integration notes.
+   * - DR-32
+     - serious
+     - The bumps are centred on the die with the VSS grid offset by half a
+       pitch in both directions. On 594.00 x 237.60 um only four rows of
+       VSS bumps fit (48 against 60 of VDD, 1.0 had 60 and 65). At 1.0's
+       186 mW each VSS bump carries 6.1 mA in place of 4.9 mA, and a
+       rough estimate from the kit's figures puts the VSS drop near the
+       top's 2.5% share.
+     - The drop is measured by sign-off on the 1.1 top with the bumps as
+       feed points before the grid is changed. The VSS grid can be offset
+       in x alone, which keeps five rows of each net, if it misses.
+     - Static IR drop of the top in C10 and X8.
+   * - DR-33
+     - minor
+     - The 49.68 um spine gives 1,289 M2 tracks across its middle, but one in
+       seven lies under a rail, and the grid's M2 to M7 stacks block M4 and
+       M6 beside the rails every 2.7 um. The 1,753 nets that 1.0 counted
+       across the middle would take 97% of M4 and M6 alone, and the die
+       cannot grow without breaking the locked goal.
+     - Judge the 1.1 top at global routing before routing it. If it
+       overflows, take rows from the north and south margins.
+     - Global route overflow of U1 to U3 (one gcell edge over in U3, 0
+       router violations after detailed routing in C10).
+   * - DR-34
+     - minor
+     - The specification said that no engine row reaches the west or east
+       die edge. The two top rows pass over the data SRAM and its halo,
+       which end at 84.711 um, and reach x = 0, and the top one also reaches
+       the east edge.
+     - The statement is corrected. The rails end at the die edge without
+       forming supply pins, and the engines stand 9.882 um apart at the top.
+     - Floorplan check (supply pins on M6 alone), sign-off DRC of the
+       engine (E10) and of the merged top (C10).
+   * - DR-35
+     - minor
+     - The west pins of the engine stand 0.1916 um apart, which leaves gaps
+       of three tracks, and seven of the eight scan pins land one track
+       (0.048 um) from a signal pin (five in 1.0).
+     - The engine routes with no violation. The top's wires to these pins
+       are judged by the router and by sign-off DRC.
+     - Router violations and sign-off DRC of E10 and C10.

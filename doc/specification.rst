@@ -648,38 +648,78 @@ synthesized netlist in the same way. It adds the area that the scan flops
 gain over the plain flops and then 15% for the clock tree, repair, hold
 buffers, spares and ECO sizing.
 
-The die is made exactly 1.5:1 on the site grid. The core is inset 0.864 um
-at the west and east edges and 2.16 um (8 rows) at the north and south
-edges, where the pins and the supply edge lie. The 84 um data SRAM with 1 um
-halos above and below sets a floor of 319 rows (86.1 um) on the core
-height, which the even row count of the die raises to 320 rows (86.4 um).
+The engine has much less logic than planned, and its macros set the
+outline. Release 1.1 takes the least legal landscape outline, which is a new
+freeze point. The die is made exactly 1.5:1 on the site grid with an even
+number of rows, and the core height follows from the scratchpad stack:
 
-The engine has much less logic than planned, so this floor sets the
-outline. The floorplan stage's sizing report and the routed engine's area
-report give:
+- The scratchpad halves (2 x 42.0 um) stand 0.2 um apart, and each is
+  lifted by less than one M4 pitch to put its pins on tracks. From a core
+  edge at 0.54 um the upper half ends at 84.792 um, 0.012 um above a
+  312-row core, and 313 rows is the least.
+- The halo above and below the macros is half a row (0.135 um), which keeps
+  the count at 313. Beside the macros the halo stays 1.0 um. At 0.135 um
+  the router left 32 shorts and spacing faults on the tag SRAM's M4 pins,
+  where cells stood 0.135 um from its pin face.
+- With two margin rows at the north and two at the south the die needs 317
+  rows. The even row count raises this to 318 rows (85.86 um), with a
+  314-row core of 84.78 um, and the width follows as 128.79 um.
+
+The macros stand at both core edges and the rows run between them, except
+the two top rows. These pass over the data SRAM and its halo, which end at
+84.711 um, and reach the west die edge, and the top one also passes over the
+scratchpad stack to the east edge. The core has no margin in x. The
+floorplan check still finds the supply pins on M6 alone, and the engine's
+DRC in sign-off is clean (design review DR-34).
+
+The signal pins reach 0.384 um into the die on M5, and an M5
+strap can end on the core's last rail with its via enclosure 0.023 um past
+the core edge. With the 0.04 um end-to-end spacing of M5, the core edge
+must lie at least 0.447 um inside the die, which takes two rows (0.54 um).
+The script applies the same margin at the south edge.
+
+============================== ======================= =====================
+Dimension                      1.1                     1.0 was
+============================== ======================= =====================
+die                            128.79 x 85.86 um       136.08 x 90.72 um
+die area                       11,058 um2              12,345 um2
+die rows                       318                     336
+core                           128.79 x 84.78 um       134.352 x 86.40 um
+core area                      10,918.8 um2            11,608.0 um2
+core rows                      314                     320
+core margin, west and east     0                       0.864 um
+core margin, north and south   0.54 um (2 rows)        2.16 um (8 rows)
+macro halo, above and below    0.135 um                1.0 um
+macro halo, beside             1.0 um                  1.0 um
+============================== ======================= =====================
+
+The locked goal for the engine die is at most 11,059 um2. The floorplan
+stage's sizing report and the routed engine's area report give:
 
 =============================== ================================ =================
 Item                            Floorplan stage                  Routed engine
 =============================== ================================ =================
-standard cell area              1,721.0 um2 synthesized          2,406.4 um2
-scan swap growth                266.2 um2
-routed cell estimate (+15%)     2,285.3 um2
+standard cell area              1,712.4 um2 synthesized          2,437.8 um2
+scan swap growth                265.1 um2
+routed cell estimate (+15%)     2,274.1 um2
 macro area                      2,870.7 um2                      2,870.7 um2
-core for 54%                    9,548.1 um2
-core at the height floor        134.35 x 86.40 um, 11,608 um2    same
-die                             136.08 x 90.72 um                same
-utilization                     44.4% (estimate)                 46%
+core for 54%                    9,527.4 um2
+die                             128.790 x 85.860 um              same
+utilization                     42.0%, 47.1% estimated routed    48.6%
 =============================== ================================ =================
 
-At 1.5:1 no core lower than 86.4 um exists, so the engine cannot reach 54%
-unless its cells grow to 0.54 x 11,608 - 2,871 = 3,397 um2. The outline
-above is the smallest that holds the macros, and it is fixed at RTL freeze.
-The routed engine has 13,498 standard cells (taps and fill aside), of which
-3,662 are flops, 505 clock buffers and 3,059 repair buffers and inverters.
+The routed engine fills 48.6% of its core (1.0 was 45.6%) and still misses
+54%, which stays a listed miss. A core that holds the routed engine at 54%
+and 1.5:1 would be 80.9 um tall, less than the 84 um data SRAM. The cells
+would have to grow to 0.54 x 10,918.8 - 2,871 = 3,025 um2 to reach the
+target in this outline. The routed engine has 13,476 standard cells (taps
+and fill aside), of which 3,647 are sequential cells, 435 clock buffers
+and 3,245 repair buffers and inverters.
 
 Across the core, the data SRAM (16.72 um), the 6 um keep-out at its pin
 face, the tag SRAM (5.51 um) and a scratchpad column (16.72 um) take 45 um,
-which leaves about 89 um of the width to the pipeline.
+which leaves about 84 um of the width to the pipeline. Macro places, pin
+order and the supply grid are those of 1.0.
 
 - The data SRAM stands flush on the west edge with its pins facing east.
 - The tag SRAM sits east of it, at least 6 um from the data SRAM's pin face,
@@ -719,9 +759,11 @@ total                                 608
 ===================================== =====
 
 The west half holds 322 pins and the east half 277. M5 runs north-south at
-a 0.048 um pitch, about 1,400 tracks in each half of a 136 um edge, so the
-pins are spread about 0.21 um apart in the west and 0.24 um in the east,
-every fourth or fifth track.
+a 0.048 um pitch, about 1,340 tracks in each half of the 128.79 um edge.
+The pins are spread about 0.19 um apart in the west and 0.22 um in the east
+(1.0 was 0.21 and 0.24 um), which is every fourth track in the west and
+every fourth or fifth in the east. The routed engine has no router
+violation.
 
 Top outline
 ~~~~~~~~~~~
@@ -731,8 +773,8 @@ that runs west to east. The plan sized it for an engine of 138 x 92 um as
 630 x 252 um. The floorplan script builds it from the engine's outline:
 
 - The least width is two 24 um end regions, four engines and three 10 um
-  channels. The least height is two 8 um margins, two engines and a 52 um
-  spine, with each margin and the spine rounded up to whole rows.
+  channels. The least height is two 8 um margins, two engines and the
+  spine setting, with each margin and the spine rounded up to whole rows.
 - The die then grows in steps of two rows (0.54 um) by 25 sites (1.35 um),
   which keep both sides on the grid at exactly 2.5:1, until it holds both.
 - Extra width goes to the end regions and extra height to the spine.
@@ -740,25 +782,42 @@ that runs west to east. The plan sized it for an engine of 138 x 92 um as
   grid and the M5 pitch, so every engine's pins land on the top's M5
   tracks.
 
-================================ ============== =========================
-Dimension (um)                   Plan           Engine of 136.08 x 90.72
-================================ ============== =========================
-least width                      630            622.32
-least height                     252            249.75
-die                              630 x 252      625.05 x 250.02
-engine column pitch              148            146.016
-channels                         10             9.936 (limit 12)
-west and east end regions        24             25.06 and 25.87
-south and north margins          8              8.10
-spine                            52             52.38
-================================ ============== =========================
+For the 1.1 engine the least width is 2 x 24 + 4 x 128.79 + 3 x 10 =
+593.16 um. The ratio's step rounds it up to 594.00 um (440 steps), and the
+height follows as 237.60 um. With the spine set at 49.68 um the least
+height is 2 x 8.10 + 2 x 85.86 + 49.68 = 237.60 um, which is the same 440
+steps. The width therefore sets the die, and a smaller spine setting is
+overridden (DR-30). Further area can come only from the end regions or the
+channels. The locked goal for the top die is at most 141,135 um2.
 
-The engines take 63% of the die. The south row is placed R0 and the north
-row MX, so every engine's pin edge faces the spine. A cell in a channel or
-a margin could reach the spine only through the channel's vertical tracks
-or over an engine on M7, so the channels carry wires alone and the margins
-have rows only within 70 um of the middle, under the north and south pins.
-The top's units are placed by their pins, not fenced into regions.
+================================ ========== ==================== ===================
+Dimension (um)                   Plan       1.1                  1.0 was
+================================ ========== ==================== ===================
+engine                           138 x 92   128.79 x 85.86       136.08 x 90.72
+least width                      630        593.16               622.32
+least height                     252        237.60               249.75
+die                              630 x 252  594.00 x 237.60      625.05 x 250.02
+die area (um2)                   158,760    141,134              156,275
+core                                        593.136 x 236.52     624.186 x 248.94
+engine column pitch              148        138.672              146.016
+channels (limit 12)              10         9.882                9.936
+west and east end regions        24         24.192 and 25.002    25.06 and 25.87
+south and north margins          8          8.10                 8.10
+spine                            52         49.68                52.38
+================================ ========== ==================== ===================
+
+The column pitch is 321 steps of 0.432 um, and the engines stand at
+x = 24.192, 162.864, 301.536 and 440.208 um. The south row is placed R0 at
+y = 8.10 um and the north row MX at y = 143.64 um, so every engine's pin
+edge faces the spine. The core is inset 0.432 um at the west and east and
+0.54 um at the north and south, which leaves 140,288.5 um2. The engines
+take 88,463 um2, 63% of the die.
+
+A cell in a channel or a margin could reach the spine only through the
+channel's vertical tracks or over an engine on M7, so the channels carry
+wires alone and the margins have rows only within 70 um of the middle,
+under the north and south pins. The top's units are placed by their pins,
+not fenced into regions.
 
 - The distributor sits at the west end of the spine next to header_in and
   the completion unit at the east end next to header_out.
@@ -786,9 +845,10 @@ south        166   M5    clk at the middle, APB to the west, rst_n, scan_en and
                          under its column
 ============ ===== ===== ======================================================
 
-The header rows take 28 um of the 52.38 um spine's edge. The north rows
+The header rows take 28 um of the 49.68 um spine's edge. The north rows
 take about 33 um each side of the middle, over the two middle engines of
-the north row, so those wires reach the spine on M7.
+the north row and the channel between them, so those wires reach the spine
+on M7.
 
 Spine routing
 ~~~~~~~~~~~~~
@@ -815,17 +875,18 @@ scan chains of four engines                         32
 total                                               about 1,450
 =================================================== ======
 
-The horizontal layers across the 52.38 um spine give 1,359 tracks on M2
-(seven a row), 1,091 on M4 and 819 on M6, 3,269 in all, as the floorplan
-stage reports them. The estimate uses 44% of them, or 76% of M4 and M6
-alone. At the 36 um spine that an earlier outline gave there would have
-been about 2,300 tracks (DR-10).
+The horizontal layers across the 49.68 um spine give 1,289 tracks on M2
+(seven a row), 1,035 on M4 and 777 on M6, 3,101 in all, as the floorplan
+stage reports them. The 52.38 um spine of 1.0 gave 3,269. The estimate
+uses 47% of the tracks, or 80% of M4 and M6 alone. At the 36 um spine that
+an earlier outline gave there would have been about 2,300 tracks (DR-10).
 
-The placed top's spine report counts 1,753 nets across the cut at the
-middle, 1,675 of them with a pin in the spine's rows. That is more than the
+Release 1.0's placed top counted 1,753 nets across the cut at the middle,
+1,675 of them with a pin in the spine's rows. That is more than the
 estimate, because placement spreads the lookup accelerator and the refill
-arbiter over 130 to 160 um around the middle. It is 54% of the
-tracks, and the top's global route showed no overflow.
+arbiter over 130 to 160 um around the middle. It was 54% of 1.0's tracks,
+and that top's global route showed no overflow. The 1.1 top has not been
+measured yet. The same count would take 57% of its tracks.
 
 
 Clocks and timing budgets
