@@ -49,8 +49,11 @@ set m8_offset [expr {fmod($bump_y0 - $mesh_pitch / 4.0 - [dbu [$core yMin]] + 2 
 define_pdn_grid -name top -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+# The M7 straps are not snapped to the routing tracks: on the 594 um die the
+# snapped set widened the last four straps to 0.76 and 0.8 um, over the
+# layer's 0.64 um limit (M7.W.2).
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-    -pitch $m7_pitch -offset [setting PDN_M7_OFFSET 1.0] -snap_to_grid -extend_to_boundary
+    -pitch $m7_pitch -offset [setting PDN_M7_OFFSET 1.0] -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
     -pitch $mesh_pitch -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
