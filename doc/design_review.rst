@@ -321,7 +321,7 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
        ps, offset 0.0 ps, F1), and the swaps cost 1.3, 4.6 and 0.2 ps in the
        margin trials U1 to U3. The top repairs hold with 5 ps.
      - Margin trials U1 to U3 (capacitance alone, swaps alone, both),
-       TOP_HOLD line of the flat check (F1), ECO sign-off S4.
+       TOP_HOLD line of the flat check (F1), ECO sign-off S10.
    * - DR-28
      - serious
      - 1.0's top met the update's capacitance only because swapping weak
@@ -333,7 +333,7 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
        is repaired for slew and capacitance with 12% in hand, and setup
        with 45 ps, because the trials put the capacitance's cost at 28 to
        44 ps.
-     - Margin trials U1 to U3, ECO sign-off S4 (electrical and slack).
+     - Margin trials U1 to U3, ECO sign-off S10 (electrical and slack).
    * - DR-29
      - minor
      - The top's chains are already ordered by clock leaf (1,196 leaves),
@@ -350,7 +350,7 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
        setting is overridden.
      - The top is specified and fixed as 594.00 x 237.60 um (141,134 um2)
        with a 49.68 um spine.
-     - Locked die-area goal of 141,135 um2 in sign-off S3.
+     - Locked die-area goal of 141,135 um2 in sign-off S9.
    * - DR-31
      - minor
      - The least legal outline still misses 54% utilization, and it moves
@@ -358,7 +358,7 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
      - 1.1 is a new freeze point. The die-area goals are locked at 11,059
        and 141,135 um2, the utilization miss stays listed with the routed
        figure, and the integration notes are reissued.
-     - Locked goals in S1 and S3, ``signoff/pending``, integration notes.
+     - Locked goals in S1 and S9, ``signoff/pending``, integration notes.
    * - DR-32
      - serious
      - The bumps are centred on the die with the VSS grid offset by half a
@@ -370,7 +370,7 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
      - The drop is measured by sign-off on the 1.1 top with the bumps as
        feed points before the grid is changed. The VSS grid can be offset
        in x alone, which keeps five rows of each net, if it misses.
-     - Static IR drop of the top in S3 and S4.
+     - Static IR drop of the top in S9 and S10.
    * - DR-33
      - minor
      - The 49.68 um spine gives 1,289 M2 tracks across its middle, but one in
@@ -381,7 +381,7 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
      - Judge the 1.1 top at global routing before routing it. If it
        overflows, take rows from the north and south margins.
      - Global route overflow of U1 to U3 (one gcell edge over in U3, 0
-       router violations after detailed routing in C10 and S3).
+       router violations after detailed routing in C10 and S9).
    * - DR-34
      - minor
      - The specification said that no engine row reaches the west or east
@@ -391,7 +391,7 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
      - The statement is corrected. The rails end at the die edge without
        forming supply pins, and the engines stand 9.882 um apart at the top.
      - Floorplan check (supply pins on M6 alone), sign-off DRC of the
-       engine (S1) and of the merged top (S3).
+       engine (S1) and of the merged top (S9). S3 failed on four M7 straps that the grid had widened, fixed before S9.
    * - DR-35
      - minor
      - The west pins of the engine stand 0.1916 um apart, which leaves gaps
@@ -399,4 +399,4 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
        (0.048 um) from a signal pin (five in 1.0).
      - The engine routes with no violation. The top's wires to these pins
        are judged by the router and by sign-off DRC.
-     - Router violations and sign-off DRC of S1 and S3.
+     - Router violations and sign-off DRC of S1 and S9.

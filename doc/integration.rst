@@ -6,8 +6,37 @@ headers from the parser on its west edge, returns them to the traffic
 manager on its east edge, reads the lookup memory and the instruction store
 through its north edge, and has APB, clock, reset and scan on its south
 edge. This note lists what the chip must provide around it. The ports and
-registers are specified in *Suleja-NPC interfaces*, and the outline and pin
-rows in *Suleja-NPC packet-engine cluster*, section Floorplan.
+registers are specified in *Suleja-NPC interfaces*, and the derivation of
+the outline in *Suleja-NPC packet-engine cluster*, section Floorplan. This
+issue of the note is for release 1.1, whose outline, pin rows, bump feed
+points and clock arrivals differ from 1.0's.
+
+
+Outline and pins
+----------------
+
+The cluster is 594.00 x 237.60 um (1.0 was 625.05 x 250.02 um). Its signal
+pins stand in rows on the four edges, in the cluster's own coordinates
+(origin at the south-west corner), as the routed layout of release 1.1
+places them:
+
+========== ===== ================================== ===================== ======
+Edge       Layer Pins                               Row                   Pitch
+========== ===== ================================== ===================== ======
+west       M4    header_in (195)                    y 104.844 to 132.780  0.144
+east       M4    header_out (195)                   y 104.844 to 132.780  0.144
+north      M5    lookup_req and lookup_rsp (173)    x 262.860 to 295.884  0.192
+north      M5    refill_req and refill_rsp (163)    x 298.092 to 329.196  0.192
+south      M5    pclk, presetn and APB (83)         x 280.140 to 295.884  0.192
+south      M5    clk                                x 296.988
+south      M5    rst_n, scan_en                     x 298.092, 298.284
+south      M5    scan_in and scan_out (80)          x 82.908 to 510.252   pairs
+========== ===== ================================== ===================== ======
+
+The west and east rows stay at the middle of the spine (y 93.96 to
+143.64 um). Each engine's four chains sit under its column, and the top's
+own eight chains east of the middle. The pin shapes, with their exact
+places, are in the LEF abstract of the views.
 
 
 Memories
@@ -100,24 +129,27 @@ pclk    10 ns     south edge, asynchronous to clk   10 ns
 ======= ========= ================================= ========================
 
 The clk pin feeds a trunk to a root buffer in the middle of the spine, and
-the tree is built from there. Run R5 (flat timing over both netlists of
-the release, SS, functional mode, late derate) measured these arrivals
+the tree is built from there. Run S11 (flat timing over both netlists of
+release 1.1, SS, functional mode, late derate) measured these arrivals
 from the clk pin:
 
 ============================== ========== ========== ========== =========
 Registers                      Count      Earliest   Mean       Latest
 ============================== ========== ========== ========== =========
-every clk register             38,636     340.8 ps   423.3 ps   465.6 ps
-behind header_in               391        363.4 ps   425.1 ps   454.6 ps
-behind header_out              199        369.5 ps   435.5 ps   454.6 ps
-behind the lookup ports        220        379.4 ps   454.4 ps   465.6 ps
-behind the refill ports        185        384.9 ps   449.5 ps   463.5 ps
+every clk register             38,629     349.8 ps   423.6 ps   449.4 ps
+behind header_in               391        357.6 ps   421.0 ps   439.3 ps
+behind header_out              199        359.2 ps   422.5 ps   439.3 ps
+behind the lookup ports        220        358.8 ps   425.9 ps   440.7 ps
+behind the refill ports        185        359.5 ps   425.4 ps   439.3 ps
 ============================== ========== ========== ========== =========
 
 The earliest figures are early arrivals with the early derate. The limits
 are 600 ps for the latest arrival and 100 ps of spread between the late
-arrivals. At FF the means behind the four interfaces are 266.9, 273.7,
-287.0 and 284.5 ps. The neighbours' port registers must be balanced to the
+arrivals. At FF the means behind the four interfaces are 264.5, 268.3,
+269.4 and 266.2 ps. Release 1.0 measured 423.3 ps mean and 465.6 ps latest
+over all registers (R5). After the kit update the 1.1 means rise by about
+10 ps (433.3 ps mean, 459.8 ps latest, S12).
+The neighbours' port registers must be balanced to the
 mean arrival over all registers, because the port budgets below count from
 it.
 The flat check prints the rows again in each mode and corner
@@ -136,8 +168,9 @@ APB            4.0 ns of pclk            system bus
 Every input has a hold budget of 0 ps from the same mean arrival. The
 cluster's input hold is repaired against a reference 15 ps earlier, which
 covers the engines' registers pulling the flat mean earlier at FF (13.3 ps
-in run C8). The flat hold at FF is +8.5 ps in R5, with the worst path
-inside an engine.
+in run C8). The flat hold at FF is +9.3 ps in S11, the same as the top
+alone, and +5.9 ps after the kit update (S12), at a lookup return input
+(``u_lookup.response_data[58]``).
 
 
 Supplies and bumps
@@ -147,14 +180,15 @@ The cluster has one supply pair, VDD (0.63 V at SS) and VSS. Both are pins on th
 M9 straps of the top's mesh (1.6 um wide, 6.25 um pitch). The chip's bumps
 must sit on a 50 um grid for each net, the VSS grid offset by half a pitch
 in both directions, with a 16 um pad centred over three straps of its own
-net. The feed points that sign-off uses, in the cluster's own coordinates,
-are listed in the sign-off configuration's sources file
+net. On the 1.1 die this places 60 VDD bumps (five rows of 12) and 48 VSS
+bumps (four rows of 12), against 65 and 60 on 1.0's die. The feed points
+that sign-off uses, 12 a bump in the cluster's own coordinates, are listed
+in the sign-off configuration's sources file
 (``signoff/npc_cluster_sources.toml``), which ``make power-sources-cluster``
 writes from the grid.
 
 Static IR drop is held to 3% of VDD over both levels, 0.5% in the engine
-and 2.5% in the top. Run R3 read 0.39% at the top and run R1 0.43% in the
-engine, on the workload's activity. These figures rest on the SRAMs'
+and 2.5% in the top. Run S9 read 0.57% at the top with 48 VSS bumps, and run S1 0.36% in the engine, on the workload's activity. These figures rest on the SRAMs'
 stated power (4.0, 2.5 and 0.8 mW a macro), which has only a typical
 corner, so they are estimates.
 
@@ -183,10 +217,12 @@ so a model carries no other corner's delays and no port driver. The SRAMs
 have a typical view only, so every arc through an SRAM is an estimate at
 SS and FF, derated as the constraints state.
 
-The top's own flow and its sign-off runs (R3, R4) read the engine's
-Liberty and LEF views, base for R3 and the engine's ECO views for R4. The
-flat timing check (R5, R6) reads neither: it links both final netlists
-with their SPEF.
+The views of release 1.1 are built by the release run (S13) and replace
+those of 1.0 as a whole, since the outline, the pins and the engine's
+views all changed. The top's own flow and its sign-off runs (S9, S10) read
+the engine's Liberty and LEF views, base for S9 and the engine's ECO views
+for S10. The flat timing check (S11, S12) reads neither: it links both final
+netlists with their SPEF.
 
 
 Scan
@@ -214,13 +250,13 @@ Known weaknesses
 - The SRAMs have typical-only timing and power views and no layout. Their
   arcs at SS and FF are the typical ones with a wider derate, and DRC and
   LVS take them as black boxes.
-- Flat hold at FF is +8.5 ps (R5), inside the engines. Sign-off of each
-  level alone gives +6.5 ps in the engine (R1) and +9.5 ps at the top
-  (R3).
+- Flat hold at FF is +9.3 ps on the base (S11) and +5.9 ps after the kit
+  update (S12), at a lookup return input. Sign-off of each level alone
+  gives +8.7 ps in the engine (S1) and +8.8 ps at the top (S9).
 - The scan-enable tree is timed by sign-off alone, because scan_en is held
-  by case analysis in both modes. Its worst slew in R3 is under the 320 ps
+  by case analysis in both modes. Its worst slew in S9 is under the 320 ps
   limit.
-- The engine fills 45.6% of its core against the 54% of its specification.
+- The engine fills 48.6% of its core against the 54% of its specification.
   The outline is set by the 84 um data SRAM at 1.5:1, so the cluster is
   larger than its logic needs.
 - The Liberty model of the cluster leaves out exceptions to internal pins,

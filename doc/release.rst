@@ -1,14 +1,96 @@
-Suleja-NPC release 1.0
-======================
+Suleja-NPC releases
+===================
 
-Release 1.0 is the packet-engine cluster as built and signed off at commit 66aeab9 (tag
-``v1.0``), in
-ASAP7 at 900 MHz (SS, 0.63 V, 100 C), with the kit update absorbed by ECO.
-Every deliverable below is rebuilt from the committed files by the make
-target beside it. Nothing built is kept in the repository.
+Each release is the packet-engine cluster as built and signed off at one
+commit, in ASAP7 at 900 MHz (SS, 0.63 V, 100 C), with the kit update
+absorbed by ECO. Every deliverable is rebuilt from that commit's files by
+the make target beside it, and nothing built is kept in the repository.
+The repository holds no release tags.
+
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 3c5f19c. It recovers area and power of the
+cluster, which is placed twelve times on the chip, with the function, the
+testbench and every target of the specification unchanged. The testbench
+(``tb/`` and ``tests/cases/``) is locked for this release and passes
+unchanged, and no RTL changed.
+
+- The engine takes the least legal landscape outline, 128.79 x 85.86 um
+  (11,058 um2, 1.0 was 12,345 um2), with the halo beside the macros kept
+  at 1 um.
+- The top follows at 594.00 x 237.60 um (141,134 um2, 1.0 was 156,275 um2),
+  with a 49.68 um spine and 9.882 um channels.
+- The router's edge buffering against crosstalk is kept only on the lookup
+  and refill return broadcasts and the unload buses. Slew and capacitance
+  are repaired with 12% in hand, setup with 45 ps, and hold with 5 ps and
+  the kit's delay cells. Scan chains walk their clock leaves from the
+  latest arrival to the earliest.
+- The top's repair and hold buffers fall from 32,814 to 18,751
+  (2,968 to 1,445 um2 of cells).
+
+================= ================ ================ ================
+Configuration     Sign-off         Release bars     Run
+================= ================ ================ ================
+npc_engine        SIGNOFF PASS     SIGNOFF PASS     S1, S7
+npc_engine_eco    SIGNOFF PASS     SIGNOFF PASS     S2, S8
+npc_cluster       SIGNOFF FAIL     not run          S9
+npc_cluster_eco   SIGNOFF PASS     not run          S10
+================= ================ ================ ================
+
+The release run ran from a clean clone. The engine and its ECO were
+signed off at fff9ad4, whose engine is the same at 3c5f19c. The top failed
+DRC there on four M7 straps that the grid had widened (S3). It was
+rebuilt at 3c5f19c and run through sign-off again: the base fails two pins
+of the electrical check (S9) and the ECO passes (S10). The project's own scripts
+pass 14 of 15 on the base (S11) and 14 of 15 on the ECO (S12), the miss
+being the engine's utilization, and ``make views`` built the views (S13).
+Their manifest names the commit as ``3c5f19c...-dirty``, because the run
+had written its figures into ``runs/signoff.csv``.
+The release bars were not run on the top and its ECO, for want of time
+after S9 and S10. The deliverables and their make targets are those of
+1.0 below.
+
+The outline is a new freeze point: every pin, SRAM and bump feed point
+moved, so the integration notes and all views are reissued, and the views
+of 1.0 do not fit a 1.1 cluster.
+
+Known misses and weaknesses of 1.1:
+
+- The top's base sign-off (S9) fails the electrical check on two pins of
+  one net, where setup repair used an ``HB2xp67`` delay cell as a buffer on
+  about 95 um of wire behind ``lookup_rsp_data[127]`` (0.341 ns against
+  0.32 ns). The delay cells freed for hold repair are free for every
+  repair. The top's ECO resizes that cell and passes.
+- The engine fills 48.6% of its core against the specification's 54%
+  (pending row ``utilization_npc_engine``).
+- Flat hold at FF is +9.3 ps (S11) and +5.9 ps after the kit update
+  (S12), at a lookup return input.
+- The bump grid gives the smaller top 48 VSS bumps against 60 of VDD
+  (design review DR-32). The drop is sign-off's figure with those bumps.
+- The cluster's workload power is above 1.0's, against the release's
+  target of below 186.5 mW, because each engine copy rose by 0.17 mW with
+  its repair and hold buffers (3,228 against 2,920).
+- The top's sign-off ``rtl`` check leaves 24 of 31,662 compare points
+  (``u_lookup.start_offset[2]`` to ``[25]``, the hash index) to 20,000
+  random cycles, on base and ECO. They are CRC parity trees grouped
+  differently from the RTL, which its search does not settle. ``make
+  equiv-final`` proves the whole routed top, base and ECO, against the RTL
+  with the engines compared at their pins, and so covers these registers
+  through the outputs they drive, but it does not pair them one to one.
+- The SRAMs' typical-only views, the locked top cell figure, the
+  surviving clock-gate mutant of the engine's draw and the scan-enable
+  tree stand as in 1.0 below.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 66aeab9.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 ======================================== ================== ==========================================
 Deliverable                              Make target        Where
@@ -30,28 +112,29 @@ do not carry: clock arrival at the port registers, port budgets, supplies,
 reset and scan hookup.
 
 Release run
------------
+~~~~~~~~~~~
 
 One ``make signoff RECORD=1`` from a clean clone (runs R1 to R6 in
 *Suleja-NPC runs*, record *Closure of the last misses and release 1.0*),
-then ``signoff run --release`` on the engine and its ECO (R7, R8).
+then ``signoff run --release`` on every configuration (R7 to R10).
 
 ================= ================ ================ ================
 Configuration     Sign-off         Release bars     Run
 ================= ================ ================ ================
 npc_engine        SIGNOFF PASS     SIGNOFF PASS     R1, R7
 npc_engine_eco    SIGNOFF PASS     SIGNOFF PASS     R2, R8
-npc_cluster       SIGNOFF PASS     not run          R3
-npc_cluster_eco   SIGNOFF PASS     not run          R4
+npc_cluster       SIGNOFF PASS     SIGNOFF PASS     R3, R9
+npc_cluster_eco   SIGNOFF PASS     SIGNOFF PASS     R4, R10
 ================= ================ ================ ================
 
-The release bars were not applied to the top and its ECO. Each whole run
-of the top takes about an hour, and they did not fit after the release
-run. The project's own scripts pass 14 of 15 on the base (R5) and
-14 of 15 on the ECO (R6). The miss is the engine's utilization.
+The release bars on the top and its ECO (R9, R10) were run later, from
+the release commit's layouts in a clone of that commit, and both passed
+with figures equal to the record. The project's own scripts pass 14 of 15
+on the base (R5) and 14 of 15 on the ECO (R6). The miss is the engine's
+utilization.
 
 Known misses and weaknesses
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The engine fills 45.6% of its core against the specification's 54%
   (pending row ``utilization_npc_engine``). The least legal landscape

@@ -20,7 +20,7 @@ platform's fakeram macros, closed at 900 MHz in the SS corner (0.63 V,
 Level      RTL top       Contents                      Planned First       Laid out
                                                                synthesis
 ========== ============= ============================= ======= =========== ================
-partition  npc_engine    RV32I pipeline, cache,        26,000  10,614      13,498 (routed)
+partition  npc_engine    RV32I pipeline, cache,        26,000  10,614      13,476 (routed)
                          scratchpad, lookup port,
                          4 SRAMs, placed 8 times
 top        npc_cluster   distributor, completion,      17,000  17,610      31,089 (placed)
@@ -1041,10 +1041,13 @@ energy (about 0.4 fJ an edge) of an LVT flop at SS, with a share of the
 tree. The leakage allows a quarter of the cells to be SLVT, the most the
 targets permit.
 
-Over the 625.05 x 250.02 um die this is about 0.68 W/mm2. The kit's own
-measurement of a similar grid gave 2.7% at 1.6 W/mm2 with single-point
-bumps, so we expect about 1.1% at the top with single points and less with
-pad-sized feeds, inside the 2.5%. One engine draws about 12.6 mW, 78% of
+Over the 625.05 x 250.02 um die of 1.0 this was about 0.68 W/mm2. The
+kit's own measurement of a similar grid gave 2.7% at 1.6 W/mm2 with
+single-point bumps, so we expected about 1.1% at the top with single points
+and less with pad-sized feeds, inside the 2.5%. Sign-off measured 186 mW on
+the workload and 0.39% at the top in release 1.0. The 594.00 x 237.60 um die
+of 1.1 holds 60 VDD and 48 VSS bumps (65 and 60 on 1.0), since only four
+rows of the offset VSS grid fit its height (DR-32). In release 1.1 sign-off measured 186.9 mW on the workload, of which 182.1 mW in the eight engines, and 0.57% at the top (S9). One engine draws about 12.6 mW, 78% of
 it in its SRAMs, on 0.012 mm2 of its own M2 to M6 grid.
 
 

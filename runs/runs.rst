@@ -7,47 +7,81 @@ report at that stage (ideal clock up to detailed placement, propagated
 after). Area is standard cells plus macros. A record of each decision run
 stands beside this table.
 
-=== ======= =========== =================== ====== === ======= ========== === ======== ====================================
-Run Commit  Level       Stage reached       WNS ps TNS Hold ps Overflow   DRC Area um2 Record
-=== ======= =========== =================== ====== === ======= ========== === ======== ====================================
-E1  3d0321b npc_engine  synthesis           met    0   n/a     n/a        n/a 4,260    ``001_engine_first_synthesis.rst``
-E2  b90da01 npc_engine  synthesis           met    0   n/a     n/a        n/a n/a      ``001_engine_first_synthesis.rst``
-E3  c308e20 npc_engine  detail placement    +57.2  0   +5.2    n/a        n/a n/a      ``002_engine_placement.rst``
-E4  0b22188 npc_engine  final (GDS)         +36.8  0   +10.2   0          0   5,313    ``003_engine_route_and_signoff.rst``
-E5  5e637dc npc_engine  sign-off (FAIL)     +41.0  0   +9.9    0          0   5,280    ``003_engine_route_and_signoff.rst``
-C1  f97c747 npc_cluster placement           -711   n/a n/a     16% of die n/a n/a      ``004_cluster_placement.rst``
-C2  f97c747 npc_cluster detail placement    +18.2  0   +7.3    0          n/a n/a      ``004_cluster_placement.rst``
-T1  d6e22ab npc_engine  ECO margin trial    +26.4  0   +8.7    0          n/a n/a      ``eco_margin_trial.rst``
-E6  b896db7 npc_engine  sign-off (PASS)     +41.0  0   +9.9    0          0   5,280    ``003_engine_route_and_signoff.rst``
-C3  7fc886b npc_cluster sign-off, no decks  +51.4  0   +9.9    0          n/a 105,710  ``006_cluster_signoff.rst``
-C5  ff7c3eb npc_cluster sign-off (FAIL)     +51.4  0   +9.9    0          0   105,710  ``006_cluster_signoff.rst``
-X1  ff7c3eb npc_engine  ECO sign-off (PASS) +36.7  0   +7.5    0          0   5,280    ``005_eco.rst``
-X2  ff7c3eb npc_cluster ECO, no decks       +66.0  0   +8.1    0          n/a n/a      ``005_eco.rst``
-E7  c8734fc npc_engine  sign-off (FAIL)     +58.3  0   +6.5    0          0   5,262    ``007_review_fixes.rst``
-E8  131c399 npc_engine  sign-off (PASS)     +58.3  0   +6.5    0          0   5,262    ``007_review_fixes.rst``
-C6  fe82879 npc_cluster sign-off, no decks  +43.8  0   +9.9    0          n/a n/a      ``007_review_fixes.rst``
-C7  131c399 npc_cluster sign-off (PASS)     +43.8  0   +9.9    0          0   106,739  ``007_review_fixes.rst``
-C8  131c399 both        project checks      +17.5  0   +0.7    n/a        n/a n/a      ``007_review_fixes.rst``
-X3  341f732 npc_engine  ECO sign-off (PASS) +50.2  0   +6.1    0          0   n/a      ``007_review_fixes.rst``
-X4  131c399 npc_cluster ECO, flat check     +26.5  0   -2.1    n/a        n/a n/a      ``007_review_fixes.rst``
-X5  131c399 npc_cluster ECO (stopped)       -79.7  n/a n/a     n/a        n/a n/a      ``007_review_fixes.rst``
-X6  341f732 npc_cluster ECO sign-off (PASS) +49.0  0   +8.1    0          0   n/a      ``007_review_fixes.rst``
-T2  0082ac1 npc_engine  global route (b)    +33.4  0   +9.2    0          n/a 5,284    ``008_engine_outline.rst``
-T3  0082ac1 npc_engine  global route (c)    +32.5  0   +11.0   0          n/a 5,270    ``008_engine_outline.rst``
-C9  de3e635 npc_cluster final (GDS)         +23.5  0   +10.3   0          0   n/a      ``009_closure.rst``
-R0  409c33c npc_cluster sign-off (FAIL)     n/a    n/a n/a     0          n/a n/a      ``009_closure.rst``
-T4  9cc3332 npc_cluster detail route (FAIL) +29.9  0   +10.2   0          n/a n/a      ``009_closure.rst``
-T5  fc76105 npc_cluster detail route (FAIL) +1.4   0   +10.3   2 edges    n/a n/a      ``009_closure.rst``
-R1  66aeab9 npc_engine  sign-off (PASS)     +58.3  0   +6.5    0          0   5,262    ``009_closure.rst``
-R2  66aeab9 npc_engine  ECO sign-off (PASS) +50.2  0   +6.1    0          0   n/a      ``009_closure.rst``
-R3  66aeab9 npc_cluster sign-off (PASS)     +40.6  0   +9.5    0          0   n/a      ``009_closure.rst``
-R4  66aeab9 npc_cluster ECO sign-off (PASS) +40.1  0   +9.4    0          0   n/a      ``009_closure.rst``
-R5  66aeab9 both        project checks      +20.6  0   +8.5    n/a        n/a n/a      ``009_closure.rst``
-R6  66aeab9 both        ECO checks, views   +30.7  0   +8.8    n/a        n/a n/a      ``009_closure.rst``
-R7  66aeab9 npc_engine  release bars (PASS) +58.3  0   +6.5    0          0   n/a      ``009_closure.rst``
-R8  66aeab9 npc_engine  ECO release (PASS)  +50.2  0   +6.1    0          0   n/a      ``009_closure.rst``
-=== ======= =========== =================== ====== === ======= ========== === ======== ====================================
+=== ======== =========== ====================== ====== === ======= ========== === ======== ====================================
+Run Commit   Level       Stage reached          WNS ps TNS Hold ps Overflow   DRC Area um2 Record
+=== ======== =========== ====================== ====== === ======= ========== === ======== ====================================
+E1  3d0321b  npc_engine  synthesis              met    0   n/a     n/a        n/a 4,260    ``001_engine_first_synthesis.rst``
+E2  b90da01  npc_engine  synthesis              met    0   n/a     n/a        n/a n/a      ``001_engine_first_synthesis.rst``
+E3  c308e20  npc_engine  detail placement       +57.2  0   +5.2    n/a        n/a n/a      ``002_engine_placement.rst``
+E4  0b22188  npc_engine  final (GDS)            +36.8  0   +10.2   0          0   5,313    ``003_engine_route_and_signoff.rst``
+E5  5e637dc  npc_engine  sign-off (FAIL)        +41.0  0   +9.9    0          0   5,280    ``003_engine_route_and_signoff.rst``
+C1  f97c747  npc_cluster placement              -711   n/a n/a     16% of die n/a n/a      ``004_cluster_placement.rst``
+C2  f97c747  npc_cluster detail placement       +18.2  0   +7.3    0          n/a n/a      ``004_cluster_placement.rst``
+T1  d6e22ab  npc_engine  ECO margin trial       +26.4  0   +8.7    0          n/a n/a      ``eco_margin_trial.rst``
+E6  b896db7  npc_engine  sign-off (PASS)        +41.0  0   +9.9    0          0   5,280    ``003_engine_route_and_signoff.rst``
+C3  7fc886b  npc_cluster sign-off, no decks     +51.4  0   +9.9    0          n/a 105,710  ``006_cluster_signoff.rst``
+C5  ff7c3eb  npc_cluster sign-off (FAIL)        +51.4  0   +9.9    0          0   105,710  ``006_cluster_signoff.rst``
+X1  ff7c3eb  npc_engine  ECO sign-off (PASS)    +36.7  0   +7.5    0          0   5,280    ``005_eco.rst``
+X2  ff7c3eb  npc_cluster ECO, no decks          +66.0  0   +8.1    0          n/a n/a      ``005_eco.rst``
+E7  c8734fc  npc_engine  sign-off (FAIL)        +58.3  0   +6.5    0          0   5,262    ``007_review_fixes.rst``
+E8  131c399  npc_engine  sign-off (PASS)        +58.3  0   +6.5    0          0   5,262    ``007_review_fixes.rst``
+C6  fe82879  npc_cluster sign-off, no decks     +43.8  0   +9.9    0          n/a n/a      ``007_review_fixes.rst``
+C7  131c399  npc_cluster sign-off (PASS)        +43.8  0   +9.9    0          0   106,739  ``007_review_fixes.rst``
+C8  131c399  both        project checks         +17.5  0   +0.7    n/a        n/a n/a      ``007_review_fixes.rst``
+X3  341f732  npc_engine  ECO sign-off (PASS)    +50.2  0   +6.1    0          0   n/a      ``007_review_fixes.rst``
+X4  131c399  npc_cluster ECO, flat check        +26.5  0   -2.1    n/a        n/a n/a      ``007_review_fixes.rst``
+X5  131c399  npc_cluster ECO (stopped)          -79.7  n/a n/a     n/a        n/a n/a      ``007_review_fixes.rst``
+X6  341f732  npc_cluster ECO sign-off (PASS)    +49.0  0   +8.1    0          0   n/a      ``007_review_fixes.rst``
+T2  0082ac1  npc_engine  global route (b)       +33.4  0   +9.2    0          n/a 5,284    ``008_engine_outline.rst``
+T3  0082ac1  npc_engine  global route (c)       +32.5  0   +11.0   0          n/a 5,270    ``008_engine_outline.rst``
+C9  de3e635  npc_cluster final (GDS)            +23.5  0   +10.3   0          0   n/a      ``009_closure.rst``
+R0  409c33c  npc_cluster sign-off (FAIL)        n/a    n/a n/a     0          n/a n/a      ``009_closure.rst``
+T4  9cc3332  npc_cluster detail route (FAIL)    +29.9  0   +10.2   0          n/a n/a      ``009_closure.rst``
+T5  fc76105  npc_cluster detail route (FAIL)    +1.4   0   +10.3   2 edges    n/a n/a      ``009_closure.rst``
+R1  66aeab9  npc_engine  sign-off (PASS)        +58.3  0   +6.5    0          0   5,262    ``009_closure.rst``
+R2  66aeab9  npc_engine  ECO sign-off (PASS)    +50.2  0   +6.1    0          0   n/a      ``009_closure.rst``
+R3  66aeab9  npc_cluster sign-off (PASS)        +40.6  0   +9.5    0          0   n/a      ``009_closure.rst``
+R4  66aeab9  npc_cluster ECO sign-off (PASS)    +40.1  0   +9.4    0          0   n/a      ``009_closure.rst``
+R5  66aeab9  both        project checks         +20.6  0   +8.5    n/a        n/a n/a      ``009_closure.rst``
+R6  66aeab9  both        ECO checks, views      +30.7  0   +8.8    n/a        n/a n/a      ``009_closure.rst``
+R7  66aeab9  npc_engine  release bars (PASS)    +58.3  0   +6.5    0          0   n/a      ``009_closure.rst``
+R8  66aeab9  npc_engine  ECO release (PASS)     +50.2  0   +6.1    0          0   n/a      ``009_closure.rst``
+R9  66aeab9  npc_cluster release bars (PASS)    +40.6  0   +9.5    0          0   n/a      ``010_release_1_1.rst``
+R10 66aeab9  npc_cluster ECO release (PASS)     +40.1  0   +9.4    0          0   n/a      ``010_release_1_1.rst``
+F1  66aeab9  both        flat hold, own regs    n/a    n/a +10.1   n/a        n/a n/a      ``010_release_1_1.rst``
+E9  c1e5151* npc_engine  detail route (FAIL)    n/a    n/a n/a     0          32  n/a      ``010_release_1_1.rst``
+E10 f049e8e  npc_engine  sign-off (FAIL)        +51.7  0   +8.7    0          0   5,274    ``010_release_1_1.rst``
+U1  c1e5151* npc_cluster global route           +7.9   0   +10.8   1 edge     n/a n/a      ``010_release_1_1.rst``
+U2  c1e5151* npc_cluster global route           +46.6  0   +7.5    0          n/a n/a      ``010_release_1_1.rst``
+U3  cbf1207  npc_cluster global route           +24.6  0   +7.4    1 edge     n/a n/a      ``010_release_1_1.rst``
+C10 cbf1207  npc_cluster final, sign-off (stop) +58.2  0   +7.4    0          0   n/a      ``010_release_1_1.rst``
+X7  cbf1207  npc_engine  ECO sign-off (stop)    +38.8  0   +5.9    0          n/a n/a      ``010_release_1_1.rst``
+K1  cbf1207  both        project checks         +42.4  0   +2.1    n/a        n/a n/a      ``010_release_1_1.rst``
+K2  cbf1207  both        ECO checks             +38.8  0   +3.4    n/a        n/a n/a      ``010_release_1_1.rst``
+S1  fff9ad4  npc_engine  sign-off (PASS)        +51.7  0   +8.7    0          0   5,274    ``010_release_1_1.rst``
+S2  fff9ad4  npc_engine  ECO sign-off (PASS)    +49.5  0   +5.6    0          0   n/a      ``010_release_1_1.rst``
+S3  fff9ad4  npc_cluster sign-off (FAIL)        +59.7  0   +7.7    0          4   n/a      ``010_release_1_1.rst``
+S4  fff9ad4  npc_cluster ECO sign-off (stop)    n/a    n/a n/a     n/a        n/a n/a      ``010_release_1_1.rst``
+S5  fff9ad4  both        project checks         +42.4  0   +2.1    n/a        n/a n/a      ``010_release_1_1.rst``
+S6  fff9ad4  both        ECO checks (stop)      n/a    n/a n/a     n/a        n/a n/a      ``010_release_1_1.rst``
+S7  fff9ad4  npc_engine  release bars (PASS)    +51.7  0   +8.7    0          0   n/a      ``010_release_1_1.rst``
+S8  fff9ad4  npc_engine  ECO release (PASS)     +49.5  0   +5.6    0          0   n/a      ``010_release_1_1.rst``
+S9  3c5f19c  npc_cluster sign-off (FAIL)        +32.5  0   +8.8    0          0   n/a      ``010_release_1_1.rst``
+S10 3c5f19c  npc_cluster ECO sign-off (PASS)    +74.0  0   +9.0    0          0   n/a      ``010_release_1_1.rst``
+S11 3c5f19c  both        project checks         +42.4  0   +9.3    n/a        n/a n/a      ``010_release_1_1.rst``
+S12 3c5f19c  both        ECO checks             +38.1  0   +5.9    n/a        n/a n/a      ``010_release_1_1.rst``
+S13 3c5f19c  both        views                  n/a    n/a n/a     n/a        n/a n/a      ``010_release_1_1.rst``
+=== ======== =========== ====================== ====== === ======= ========== === ======== ====================================
 
+C10 and X7 were stopped once the release run held the same layouts, C10
+after 19 sign-off checks had passed (slack and electrical among them), X7
+after 16. Their slacks are the flow's own. S4 was killed for memory and
+then stopped, and S6 was stopped, when S3 had failed on the grid that both
+shared. Rows C8, X4, K1, K2, F1 and the project-check rows of S are the flat
+timing of the project's checks (F1 is the worst hold at the top's own
+registers). Runs marked ``*`` ran with the 1.1 settings of their level
+uncommitted on top of that commit: E9 with the half-row halo beside the
+macros too, U1 and U2 with the margins and cells that their record lists.
 Rows C8 and X4 are the flat timing of the project's checks. Row E5 is the sign-off command's own figure on extracted wires (area is
 cell area plus macro area as the command counts it). Row T1 is the engine at
 global route with the kit update applied by script and the banned cells
