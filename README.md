@@ -25,7 +25,7 @@ grid was fixed at 3c5f19c, the top and its ECO were rebuilt in that clone,
 signed off with the record (S9, S10), and the project's checks and the
 views were run on them (S11 to S13). The release bars followed on the
 engine and its ECO (S7, S8). The record is `runs/010_release_1_1.rst`, and
-the layout pictures are of the release layouts. Slacks and clock figures
+the layout pictures are of the release layouts (3c5f19c). Slacks and clock figures
 are the sign-off command's, on extracted wires, unless marked flat.
 
 | Target | Limit | npc_engine | npc_cluster | Runs |
