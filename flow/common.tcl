@@ -361,11 +361,32 @@ proc macro_area {} {
 }
 
 # LAYOUT SETTINGS
+# The kit's delay cells (HOLD_CELLS) stay barred with the rest of the xp
+# pattern, and are freed only while hold is repaired, so that design repair
+# and setup rebuffering never take one as a buffer.
 proc apply_dont_use {} {
     set_dont_use $::env(DONT_USE_CELLS)
-    set hold_cells [setting HOLD_CELLS]
-    if {$hold_cells ne ""} {
-        unset_dont_use $hold_cells
+}
+
+proc with_hold_cells {script} {
+    set cells [setting HOLD_CELLS]
+    if {$cells ne ""} {
+        unset_dont_use $cells
+    }
+    set code [catch {uplevel 1 $script} result options]
+    if {$cells ne ""} {
+        set_dont_use $cells
+    }
+    return -options $options $result
+}
+
+# Setup first, with the delay cells barred, then hold with them freed.
+proc repair_setup_then_hold {} {
+    set setup_margin [setting SETUP_MARGIN_PS 20]
+    set hold_margin [setting HOLD_MARGIN_PS 15]
+    repair_timing -setup -setup_margin $setup_margin
+    with_hold_cells {
+        repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
     }
 }
 

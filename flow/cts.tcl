@@ -408,7 +408,7 @@ estimate_parasitics -placement
 report_clock_tree 8_cts_tree
 repair_nets
 shift_input_hold
-repair_timing -setup_margin [setting SETUP_MARGIN_PS 20] -hold_margin [setting HOLD_MARGIN_PS 15]
+repair_setup_then_hold
 restore_input_hold
 detailed_placement
 check_placement -verbose

@@ -25,7 +25,7 @@ global_route -start_incremental
 keep_scan_enable 1
 repair_nets
 shift_input_hold
-repair_timing -setup_margin [setting SETUP_MARGIN_PS 20] -hold_margin [setting HOLD_MARGIN_PS 15]
+repair_setup_then_hold
 restore_input_hold
 keep_scan_enable 0
 detailed_placement
