@@ -8,7 +8,7 @@ ifeq ($(DESIGN),)
 
 # LEVEL TARGETS
 LEVEL_STAGES := synth floorplan pdn scan-swap global-place scan-stitch \
-                detail-place place abstract cts global-route detail-route final route \
+                detail-place place abstract cts global-route detail-route final limits route \
                 gds picture congestion-picture layout-picture ci check-floorplan early equiv equiv-final signoff clean
 
 .PHONY: all model ci-engine $(foreach s,$(LEVEL_STAGES),$(s)-engine $(s)-cluster)
@@ -84,7 +84,7 @@ stage = flow/stamp.sh $(STAMPS)/$(1) "$(2)" "$(COMMON_INPUTS) $(3)" $(LOGS)/$(1)
 
 # STAGES
 .PHONY: synth floorplan pdn scan-swap global-place scan-stitch detail-place place \
-        cts global-route detail-route final route gds abstract picture congestion-picture \
+        cts global-route detail-route final limits route gds abstract picture congestion-picture \
         layout-picture ci check-floorplan early equiv equiv-final signoff clean
 
 synth:
@@ -137,14 +137,24 @@ final: detail-route
 	@$(call stage,11_final,$(RESULTS)/11_final.odb $(RESULTS)/11_final.def $(RESULTS)/11_final.v,$(RESULTS)/10_detail_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_TCL)) \
 	    $(PNR_ROUTE_CMD) $(FINAL_TCL)
 
-route: final
+# The final check of slew and capacitance limits reads parasitics from
+# OpenROAD's extractor on the final DEF (flow/extract_open.tcl says why).
+LIMITS_STAGE ?= 11_final
+limits: final
+	@$(call stage,$(LIMITS_STAGE)_open_spef,$(RESULTS)/$(LIMITS_STAGE)_open.spef,$(RESULTS)/$(LIMITS_STAGE).def flow/extract_open.tcl) \
+	    env LIMITS_STAGE=$(LIMITS_STAGE) openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract_open.tcl
+	@$(call stage,$(LIMITS_STAGE)_limits,$(REPORTS)/$(LIMITS_STAGE)_limits.rpt,$(RESULTS)/$(LIMITS_STAGE).odb $(RESULTS)/$(LIMITS_STAGE)_open.spef $(SDC_FUNC) flow/limits.tcl) \
+	    env LIMITS_STAGE=$(LIMITS_STAGE) $(PNR_CMD) flow/limits.tcl
+	@tail -n 2 $(REPORTS)/$(LIMITS_STAGE)_limits.rpt
+
+route: final limits
 
 # GDS
 # KLayout streams the final DEF with the cells' own layouts and those of the
 # hardened blocks. Cells without a layout (the SRAM models) stay empty.
 GDS_CELLS := $(SC_GDS) $(EXTRA_GDS)
 export GDS_CELLS
-gds: final
+gds: final limits
 	@$(call stage,11_gds,$(RESULTS)/11_final.gds,$(RESULTS)/11_final.def flow/gds_merge.py $(EXTRA_GDS)) \
 	    env GDS_DEF=$(RESULTS)/11_final.def GDS_OUT=$(RESULTS)/11_final.gds \
 	    klayout -zz -r flow/gds_merge.py

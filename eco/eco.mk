@@ -37,7 +37,7 @@ check-kit-update: kit-update
 ifeq ($(DESIGN),)
 
 # LEVEL TARGETS
-ECO_STAGES := margin-trial eco eco-gds eco-abstract eco-signoff
+ECO_STAGES := margin-trial eco eco-limits eco-gds eco-abstract eco-signoff
 
 .PHONY: $(foreach s,$(ECO_STAGES),$(s)-engine $(s)-cluster)
 
@@ -55,7 +55,7 @@ TRIAL_STAGE ?= $(lastword $(foreach s,7_detail_place 8_cts 9_global_route 10_det
 TRIAL_CORNERS ?= ss ff
 TRIAL_DIR := $(RESULTS)/eco_trial
 
-.PHONY: margin-trial eco eco-gds eco-abstract eco-signoff
+.PHONY: margin-trial eco eco-limits eco-gds eco-abstract eco-signoff
 
 margin-trial: kit-update
 	@test -n "$(TRIAL_STAGE)" || { echo "margin trial: no placed database in $(RESULTS)" >&2; exit 1; }
@@ -113,7 +113,17 @@ eco: kit-update final $(ECO_INPUTS)
 	    $(KIT_UPDATE_DIR)/banned_cells.tsv $(ECO_MAX_CHANGE_PERCENT) $(REPORTS)/12_eco_changes.rpt
 	@cat $(REPORTS)/12_eco_changes.rpt
 
-eco-gds: eco
+# Slew and capacitance limits of the ECO's layout on the open extractor's
+# parasitics, with the updated rules, as for the base (flow/extract_open.tcl).
+eco-limits: eco
+	@$(call stage,12_eco_open_spef,$(RESULTS)/12_eco_open.spef,$(RESULTS)/12_eco.def flow/extract_open.tcl $(KIT_UPDATE_OUTPUTS) $(ECO_INPUTS)) \
+	    env LIMITS_STAGE=12_eco PLATFORM_DIR=$(KIT_UPDATE_DIR) TECH_LEF=$(KIT_UPDATE_DIR)/asap7_tech_1x_201209.lef $(ECO_GDS_SETTINGS) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract_open.tcl
+	@$(call stage,12_eco_limits,$(REPORTS)/12_eco_limits.rpt,$(RESULTS)/12_eco.odb $(RESULTS)/12_eco_open.spef $(SDC_FUNC) flow/limits.tcl $(KIT_UPDATE_OUTPUTS) $(ECO_INPUTS)) \
+	    env LIMITS_STAGE=12_eco PLATFORM_DIR=$(KIT_UPDATE_DIR) $(ECO_SETTINGS) $(PNR_CMD) flow/limits.tcl
+	@tail -n 2 $(REPORTS)/12_eco_limits.rpt
+
+eco-gds: eco eco-limits
 	@$(call stage,12_eco_gds,$(RESULTS)/12_eco.gds,$(RESULTS)/12_eco.def flow/gds_merge.py $(ECO_INPUTS)) \
 	    env GDS_DEF=$(RESULTS)/12_eco.def GDS_OUT=$(RESULTS)/12_eco.gds $(ECO_GDS_SETTINGS) \
 	    klayout -zz -r flow/gds_merge.py
