@@ -26,4 +26,13 @@ if [ $status -ne 0 ] || [ -z "$repair" ] || ! grep -q '^UNCLASSIFIED 0$' "$table
     fail "buffers of $stage not counted by class (status $status), see $table"
 fi
 sed -n '/^Class/,/^$/p' "$table"
-pass "$repair repair and hold buffers in $stage, each in a class, table in $table"
+# The kit's delay cells serve hold alone: one in any other class fails.
+outside=$(awk '$1 == "DELAY_OUTSIDE_HOLD" { print $2 }' "$table")
+if [ -z "$outside" ]; then
+    fail "no count of delay cells outside the hold classes in $table"
+fi
+if [ "$outside" -ne 0 ]; then
+    grep 'delay cell outside the hold classes' "$table" | sed 's/^/ /'
+    fail "$outside delay cells of $stage stand outside the hold classes, see $table"
+fi
+pass "$repair repair and hold buffers in $stage, each in a class, no delay cell outside the hold classes, table in $table"

@@ -27,6 +27,27 @@ proc is_buffer {master} {
     return [regexp {^(BUF|HB)[0-9x]} [$master getName]]
 }
 
+# The kit's delay cells are meant for hold alone. Each class counts those
+# among its buffers, and any outside the hold classes is named.
+proc is_delay_cell {inst} {
+    return [string match HB* [[$inst getMaster] getName]]
+}
+set delay_outside_hold {}
+proc count_in {class inst} {
+    global count area delay
+    incr count($class)
+    set area($class) [expr {$area($class) + [cell_area $inst]}]
+    if {![info exists delay($class)]} {
+        set delay($class) 0
+    }
+    if {[is_delay_cell $inst]} {
+        incr delay($class)
+        if {![string match hold_* $class]} {
+            lappend ::delay_outside_hold "[$inst getName] ([[$inst getMaster] getName], $class)"
+        }
+    }
+}
+
 # Leading letters and underscores of an instance name, so load_slew13213
 # gives load_slew and clkbuf_1_0_0_clock_root gives clkbuf.
 proc name_prefix {name} {
@@ -298,8 +319,7 @@ foreach inst [dict get $members design] {
     } else {
         set class design_slew_cap
     }
-    incr count($class)
-    set area($class) [expr {$area($class) + [cell_area $inst]}]
+    count_in $class $inst
 
     foreach iterm [$input getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} {
@@ -311,8 +331,7 @@ foreach inst [dict get $members design] {
 }
 
 foreach inst [dict get $members setup] {
-    incr count(setup)
-    set area(setup) [expr {$area(setup) + [cell_area $inst]}]
+    count_in setup $inst
 }
 
 # HOLD BUFFERS BY PATH
@@ -455,8 +474,7 @@ foreach inst [dict get $members hold] {
         set area($class) 0.0
         lappend hold_classes $class
     }
-    incr count($class)
-    set area($class) [expr {$area($class) + [cell_area $inst]}]
+    count_in $class $inst
     foreach load $loads {
         set endpoints($class,[lindex $load 1]) 1
     }
@@ -468,20 +486,29 @@ foreach class $hold_classes {
 # TOTALS
 proc group_total {group} {
     set total 0.0
+    set delays 0
     set instances [dict get $::members $group]
     foreach inst $instances {
         set total [expr {$total + [cell_area $inst]}]
+        if {[is_delay_cell $inst]} {
+            incr delays
+            if {$group ni {design setup hold}} {
+                lappend ::delay_outside_hold "[$inst getName] ([[$inst getMaster] getName], $group)"
+            }
+        }
     }
-    return [list [llength $instances] $total]
+    return [list [llength $instances] $total $delays]
 }
 foreach group {design setup hold port clock scan_enable spare synthesis} {
-    lassign [group_total $group] count(total_$group) area(total_$group)
+    lassign [group_total $group] count(total_$group) area(total_$group) delay(total_$group)
 }
 set count(total_repair) 0
 set area(total_repair) 0.0
+set delay(total_repair) 0
 foreach group {design setup hold port} {
     incr count(total_repair) $count(total_$group)
     set area(total_repair) [expr {$area(total_repair) + $area(total_$group)}]
+    incr delay(total_repair) $delay(total_$group)
 }
 set count(total_logic) $logic
 set area(total_logic) $logic_area
@@ -520,10 +547,14 @@ puts ""
 set rows [list {*}{design_block_edge design_long_wire design_slew_cap setup} {*}$hold_classes \
     total_design total_setup total_hold total_port total_repair total_clock total_scan_enable \
     total_spare total_synthesis total_ties total_logic]
-puts [format "%-28s %10s %14s %10s" Class Count "Area (um2)" Endpoints]
+puts [format "%-28s %10s %14s %10s %12s" Class Count "Area (um2)" Endpoints "Delay cells"]
 foreach row $rows {
     set loads [expr {[info exists endpoint_count($row)] ? $endpoint_count($row) : ""}]
-    puts [format "%-28s %10d %14.3f %10s" $row $count($row) $area($row) $loads]
+    set delays [expr {[info exists delay($row)] ? $delay($row) : 0}]
+    if {$row in {total_logic total_ties}} {
+        set delays ""
+    }
+    puts [format "%-28s %10d %14.3f %10s %12s" $row $count($row) $area($row) $loads $delays]
 }
 puts ""
 
@@ -536,6 +567,10 @@ foreach class $hold_classes {
     puts "ENDPOINTS $class $endpoint_count($class)"
 }
 puts "SEQUENTIAL $sequential"
+puts "DELAY_OUTSIDE_HOLD [llength $delay_outside_hold]"
+foreach item [lrange $delay_outside_hold 0 9] {
+    puts "  delay cell outside the hold classes: $item"
+}
 puts [format "LONG_WIRE_UM %.1f" $long_wire_um]
 
 if {[llength $unclassified] > 0} {
