@@ -125,8 +125,11 @@ else
 	@$(foreach v,$(VIEW_VARIANTS),$(foreach c,$(VIEW_CORNERS),$(call stage,views_$(v)_abstract_$(c),$(call view_dir,$(v))/$(DESIGN)_$(c).lib $(if $(filter ss,$(c)),$(call view_dir,$(v))/$(DESIGN).lef),$(addprefix $(call view_source,$(v)),.odb .spef) $(SDC_FUNC) flow/abstract.tcl $(VIEW_KIT_$(v)) $(filter $(BUILD)/%,$(VIEW_LIBS_$(v)))) \
 	    env ABSTRACT_CORNER=$(c) ABSTRACT_SOURCE=$(call view_source,$(v)) ABSTRACT_DIR=$(call view_dir,$(v)) $(VIEW_SETTINGS_$(v)) $(PNR_CMD) flow/abstract.tcl &&)) true
 endif
+# The manifest names the commit, with -dirty if a file that the views rest
+# on differs from it. The run records under runs/, which a recorded sign-off
+# writes before the views are built, are left out of that test.
 	@$(foreach v,$(VIEW_VARIANTS),$(call stage,views_$(v)_manifest,$(call view_dir,$(v))/MANIFEST.tsv,$(call view_files,$(v)) flow/views.mk) \
-	    sh -c 'commit=$$(git rev-parse HEAD) && { git diff --quiet HEAD -- || commit=$$commit-dirty; } && \
+	    sh -c 'commit=$$(git rev-parse HEAD) && { git diff --quiet HEAD -- . ":(exclude)runs" || commit=$$commit-dirty; } && \
 	    printf "%s\t%s\t%s\t%s\t%s\t%s\t%s\n" file view level variant corner commit note $(call view_rows,$(v)) \
 	    > $(call view_dir,$(v))/MANIFEST.tsv' &&) true
 
