@@ -68,6 +68,9 @@ PORT_BUFFER_CELL := BUFx3_ASAP7_75t_L
 SCAN_CHAINS := 4
 # Synchronizer flops stay out of the chains.
 SCAN_EXCLUDE_MODULES := npc_sync npc_reset_sync
+# Leaves of each chain from the latest clock arrival to the earliest, so
+# that a hop between leaves launches no earlier than it captures.
+SCAN_LEAF_ORDER := arrival
 
 # CLOCK TREE
 # LVT buffers from x4 up. The skew bound keeps every register within the
@@ -76,15 +79,25 @@ CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASA
     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 CTS_MAX_SKEW_PS := 25
-CTS_MAX_SLEW_PS := 45
+# The slew aim at the register pins is the specification's clock slew limit
+# (60 ps, judged at TT) taken at SS. On the 1.1 outline an aim of 45 ps gave
+# 435 clock buffers of 79.7 um2 and 0.17 mW more clock power than 1.0's
+# tree; 60 ps gave 424 of 73.4 um2 and the flow's clock power estimate fell
+# from 1.30 to 1.14 mW, 1.0's 1.13.
+CTS_MAX_SLEW_PS := 60
 CLOCK_WIRE_LAYER := M5
 CLOCK_HUNG_MACROS := fakeram*
 
 # TIMING REPAIR
-# The hold margin covers the few picoseconds that flat timing at the top
-# reads worse than the block alone.
+# The hold margin is the offset of the flat check inside the engine plus
+# the kit update's swaps' hold cost: the flat check read no hold inside the
+# engines worse than the engine alone (offset 0), and the swaps cost
+# 3.1 ps (S1 against S2), so 4 ps.
 SETUP_MARGIN_PS := 20
-HOLD_MARGIN_PS := 8
+HOLD_MARGIN_PS := 4
+# Hold repair takes the kit's delay cells, freed only while hold is
+# repaired. HB1xp67 stays barred, since the kit update bans it.
+HOLD_CELLS := HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ROUTING AND FILL
 ROUTING_ADJUSTMENT :=
@@ -100,5 +113,5 @@ FLOW_SETTINGS := VERILOG_FILES MACROS RESULT_SLOTS SYNTH_PARAMETERS CLOCK_GATE_C
     CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN_X CORE_MARGIN_Y LAYOUT_GROWTH DIE_WIDTH DIE_HEIGHT CORE_WIDTH CORE_HEIGHT PIN_LAYER MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER MACRO_HALO MACRO_HALO_X TAG_SRAM_GAP SCRATCHPAD_GAP PIN_FACE_DEPTH TAPCELL_DISTANCE PLACE_DENSITY GPL_OVERFLOW CLOCK_LATENCY_PS \
     PDN_STRAP_PITCH PDN_SRAM_PITCH SPARE_FRACTION PORT_BUFFER_CELL SCAN_CHAINS SCAN_EXCLUDE_MODULES CTS_BUFFERS CTS_ROOT_BUFFER \
-    CTS_MAX_SKEW_PS CTS_MAX_SLEW_PS CLOCK_WIRE_LAYER CLOCK_HUNG_MACROS SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTING_ADJUSTMENT FILL_CELLS
+    CTS_MAX_SKEW_PS CTS_MAX_SLEW_PS CLOCK_WIRE_LAYER CLOCK_HUNG_MACROS SCAN_LEAF_ORDER SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS ROUTING_ADJUSTMENT FILL_CELLS
 export $(FLOW_SETTINGS) TOP
