@@ -32,23 +32,24 @@ proc extract_for_spef {rules} {
 # ROUTED REPAIR AND CHECKS
 # Setup and hold repair on extracted wires, routed and extracted anew after
 # each round; a round that loses is taken back. Every net is priced exactly,
-# where the repair would price most of them quickly. With delay cells for
-# hold, repair_routed_timing runs twice, since it repairs setup, limits and
-# hold in one call under one set of usable cells: first setup and limits
-# with the delay cells barred (-skip_hold), then hold with them freed, with
-# no design repair (-skip_design) and setup only by sizing.
-proc repair_routed {setup_margin hold_margin rules bottom_layer top_layer {hold_cells {}}} {
+# where the repair would price most of them quickly. repair_routed_timing
+# repairs setup, limits and hold in one call under one set of usable cells,
+# so where hold has cells of its own (hold_begin and hold_end, commands of
+# the caller that free and bar them) it runs twice: first setup and limits
+# (-skip_hold), then hold between the two commands, with no design repair
+# (-skip_design) and setup only by sizing.
+proc repair_routed {setup_margin hold_margin rules bottom_layer top_layer {hold_begin ""} {hold_end ""}} {
     set common [list -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules -exact] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]]
-    if {$hold_cells eq ""} {
+    if {$hold_begin eq ""} {
         repair_routed_timing {*}$common
         return
     }
     repair_routed_timing {*}$common -skip_hold
-    unset_dont_use $hold_cells
+    uplevel #0 $hold_begin
     set code [catch {repair_routed_timing {*}$common -skip_design -repair_args {-sequence size}} result options]
-    set_dont_use $hold_cells
+    uplevel #0 $hold_end
     return -options $options $result
 }
 
