@@ -363,20 +363,45 @@ proc macro_area {} {
 # LAYOUT SETTINGS
 # The kit's delay cells (HOLD_CELLS) stay barred with the rest of the xp
 # pattern, and are freed only while hold is repaired, so that design repair
-# and setup rebuffering never take one as a buffer.
+# and setup rebuffering never take one as a buffer. Hold repair would also
+# resize buffers that other steps placed (port buffers above all) into
+# delay cells, which then drive those steps' wires, so every buffer standing
+# before hold repair is held untouched while it runs and hold gets buffers
+# of its own.
 proc apply_dont_use {} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc with_hold_cells {script} {
+proc hold_repair_begin {} {
     set cells [setting HOLD_CELLS]
     if {$cells ne ""} {
         unset_dont_use $cells
     }
-    set code [catch {uplevel 1 $script} result options]
+    set ::held_buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend ::held_buffers $inst
+        }
+    }
+    puts "hold repair: delay cells freed, [llength $::held_buffers] standing buffers held"
+}
+
+proc hold_repair_end {} {
+    foreach inst $::held_buffers {
+        $inst setDoNotTouch 0
+    }
+    set ::held_buffers {}
+    set cells [setting HOLD_CELLS]
     if {$cells ne ""} {
         set_dont_use $cells
     }
+}
+
+proc with_hold_cells {script} {
+    hold_repair_begin
+    set code [catch {uplevel 1 $script} result options]
+    hold_repair_end
     return -options $options $result
 }
 

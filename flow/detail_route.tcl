@@ -16,7 +16,8 @@ set rules $env(PLATFORM_DIR)/rcx_patterns.rules
 shift_input_hold
 keep_scan_enable 1
 repair_routed [setting SETUP_MARGIN_PS 20] [setting HOLD_MARGIN_PS 15] $rules \
-    [setting MIN_ROUTING_LAYER M2] [setting MAX_ROUTING_LAYER M6] [setting HOLD_CELLS]
+    [setting MIN_ROUTING_LAYER M2] [setting MAX_ROUTING_LAYER M6] \
+    [expr {[setting HOLD_CELLS] ne "" ? "hold_repair_begin" : ""}] hold_repair_end
 keep_scan_enable 0
 restore_input_hold
 lassign [check_routed_design $reports/10_route_drc.rpt] markers faults
