@@ -114,7 +114,11 @@ CLOCK_HUNG_MACROS :=
 REPAIR_LIMIT_MARGIN_PCT := 12
 EDGE_BUFFERING := 0
 EDGE_BUFFERED_PINS := lookup_rsp_* refill_rsp_* unload_*
-SETUP_MARGIN_PS := 45
+# Setup is repaired with 30 ps in hand. At 45 ps the margin trial at global
+# routing read -9.6 ps with the update's capacitance and swaps (U3), and at
+# 30 ps -5.4 ps (run P7): the ECO recovers either, so the 15 ps more bought
+# nothing for the update, and 30 ps cost 353 fewer setup cells.
+SETUP_MARGIN_PS := 30
 HOLD_MARGIN_PS := 5
 # Hold repair takes the kit's delay cells, which the xp pattern above bars,
 # in place of strings of plain buffers. HB1xp67 stays barred, since the kit

@@ -83,7 +83,7 @@ CTS_MAX_SKEW_PS := 25
 # (60 ps, judged at TT) taken at SS. On the 1.1 outline an aim of 45 ps gave
 # 435 clock buffers of 79.7 um2 and 0.17 mW more clock power than 1.0's
 # tree; 60 ps gave 424 of 73.4 um2 and the flow's clock power estimate fell
-# from 1.30 to 1.14 mW, 1.0's 1.13.
+# from 1.30 to 1.14 mW, 1.0's 1.13 (runs P1, P3).
 CTS_MAX_SLEW_PS := 60
 CLOCK_WIRE_LAYER := M5
 CLOCK_HUNG_MACROS := fakeram*
