@@ -71,8 +71,9 @@ checks:
 checks-eco:
 	@$(MAKE) --no-print-directory checks CHECK_VARIANT=eco
 
-# Buffer counts by class for the run records. They have no limit, so the
-# target stays out of the checks list.
+# Buffer counts by class for the run records. The counts have no limit of
+# the specification, so the target stays out of the checks list; it fails
+# on a buffer in no class and on a delay cell outside the hold classes.
 .PHONY: buffer-classes
 buffer-classes:
 	@status=0; \
