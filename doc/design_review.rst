@@ -243,7 +243,7 @@ each needed a change to the design.
      - serious
      - The valid and ready outputs were ANDed with a reset that fell with
        the pin (DR-08), so they could fall inside a running neighbour's
-       setup and hold window. A memory that keeps running through our reset
+       setup and hold window. A memory that keeps running through the cluster's reset
        could take a request in some of its flops and not in others. The
        same held for apb_ready and presetn.
      - The reset synchronizer catches the pin asynchronously and retimes

@@ -1,7 +1,7 @@
 Suleja-NPC protocol models
 ==========================
 
-Two protocols carry the cluster's function, so we model-checked both in
+Two protocols carry the cluster's function, so both are model-checked in
 Murphi at the smallest size at which their requests collide. The first is
 the lookup slot protocol, with the engine's return cycle modelled clock by
 clock, because the MEM stage reads a slot's pending bit and data and the
@@ -12,7 +12,7 @@ deadlock, and each treats a message that arrives in a state that does not
 expect it as an error.
 
 Both models pass against the design as the specification
-(*Suleja-NPC packet-engine cluster*) describes it. What we had to decide to
+(*Suleja-NPC packet-engine cluster*) describes it. What had to be decided to
 write them is stated below as rules of the design. Each was then shown to
 catch a planted fault, and each counterexample is written out as a bench
 test.
@@ -180,7 +180,7 @@ Left out
 Rules of the design
 ~~~~~~~~~~~~~~~~~~~
 
-We had to fix the following to write the model. The specification states
+The following had to be fixed to write the model. The specification states
 the first three and the window's length. The point the window is counted
 from and the last three rules should be added to it.
 
@@ -304,7 +304,7 @@ Left out
 Rules of the design
 ~~~~~~~~~~~~~~~~~~~
 
-The plan's single pointer holds up. We had to fix the following, and the
+The plan's single pointer holds up. The following had to be fixed, and the
 specification should state the second, third and last.
 
 - A load always writes the half the pointer names, and the pointer moves

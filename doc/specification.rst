@@ -11,7 +11,7 @@ refill arbiter. This is the shared lookup coprocessor and completion unit
 arrangement of the surveyed network processors (Understanding Network
 Processors, sections 3.13 and 4.2).
 
-We harden the engine once and place it eight times. The top holds the
+The engine is hardened once and placed eight times. The top holds the
 shared units and the wiring between them. The process is ASAP7 with the
 platform's fakeram macros, closed at 900 MHz in the SS corner (0.63 V,
 100 C).
@@ -496,7 +496,7 @@ synchronizer.
 
 Every valid and ready output of both levels is ANDed at the port with a
 retimed reset. A reset pin can fall at any moment, and a neighbour that
-keeps running through our reset samples these outputs on its own flops. If
+keeps running through the cluster's reset samples these outputs on its own flops. If
 the pin cleared them directly, they would fall inside the neighbour's setup
 and hold window, where a shared memory could take a request in some flops
 and not in others. Retimed, they change only on a clock edge, like any
@@ -629,7 +629,7 @@ Engine outline
 ~~~~~~~~~~~~~~
 
 The engine is specified as a 1.5:1 rectangle, wider than tall, at 54%
-utilization. We count utilization as standard cells plus macros over the
+utilization. Utilization counts standard cells plus macros over the
 core area, as sign-off does, on the routed partition.
 
 ========================= ======= ============= ==========
@@ -1043,7 +1043,7 @@ targets permit.
 
 Over the 625.05 x 250.02 um die of 1.0 this was about 0.68 W/mm2. The
 kit's own measurement of a similar grid gave 2.7% at 1.6 W/mm2 with
-single-point bumps, so we expected about 1.1% at the top with single points
+single-point bumps, so about 1.1% was expected at the top with single points
 and less with pad-sized feeds, inside the 2.5%. Sign-off measured 186 mW on
 the workload and 0.39% at the top in release 1.0. The 594.00 x 237.60 um die
 of 1.1 holds 60 VDD and 48 VSS bumps (65 and 60 on 1.0), since only four
@@ -1076,7 +1076,7 @@ Late kit update and ECO
 After base sign-off, the kit update bans every SLVT flip-flop and latch and
 the weakest drive of every buffer and inverter in all Vts. It also raises
 wire capacitance by 12% on M1 to M3 and by 8% on M4 to M7, with resistance
-unchanged. We read the ban as covering the SLVT integrated clock gates too,
+unchanged. The ban is read as covering the SLVT integrated clock gates too,
 because each holds a latch.
 
 A script derives the update from the installed platform:

@@ -3,7 +3,7 @@ Engine first synthesis and the result slot count
 
 The plan estimated npc_engine at about 26,000 cells and sets RESULT_SLOTS,
 within 4 to 12, to bring the engine nearest that count after the first
-synthesis. We synthesized the complete engine at the slow corner with a
+synthesis. The complete engine was synthesized at the slow corner with a
 1,111 ps clock, once per slot count.
 
 ============ ========================= ===========================
@@ -23,7 +23,7 @@ Decision: RESULT_SLOTS = 12 (b90da01), the setting nearest 26,000. More
 slots than the 8 the throughput figures assume cannot lower throughput, and
 the forwarding program uses four slots in two alternating pairs.
 
-The engine is about 2.6 times smaller than planned. We added no logic to
+The engine is about 2.6 times smaller than planned. No logic was added to
 reach a size. The consequence is in the floorplan: the 84 um data SRAM fixes
 the core height at 86.4 um, the 1.5:1 rule then fixes the width, and cells
 plus macros fill about 46% of that core against the 54% target. The miss is

@@ -11,8 +11,8 @@ cell, so the units' unnamed logic and buffers were pushed into the channels
 and margins. 16% of the die was over routing capacity and setup missed by
 711 ps with repair (1,344 ps without).
 
-We dropped the regions, kept rows out of the channels and limited the rows
-in the north and south margins to the middle 140 um (f97c747). The units
+The regions were dropped, rows kept out of the channels and the rows
+in the north and south margins limited to the middle 140 um (f97c747). The units
 still land where the plan puts them, pulled by their pins: the distributor
 at x = 46 um, the completion unit at x = 567 um, the lookup accelerator at
 x = 306 um in the spine and the APB block at the middle of the south side.

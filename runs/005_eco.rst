@@ -3,7 +3,7 @@ ECO of the engine and the top for the kit update
 
 The late kit update bans every SLVT flip-flop, latch and clock gate and the
 weakest drive of every buffer and inverter family, and raises wire
-capacitance by 12% on M1 to M3 and by 8% on M4 to M7. We ran the ECO stage
+capacitance by 12% on M1 to M3 and by 8% on M4 to M7. The ECO stage ran
 on the routed bases as they stand now: the engine's final database, and the
 top's final database after its scan ports were timed in functional mode.
 The top's ECO reads the engine's ECO views, written from the engine's ECO
@@ -162,8 +162,8 @@ Not checked
 - The top is timed in its own sign-off by the engine's ECO views. Paths
   inside the engines are timed flat only by the project's check.
 - Before the engine's stages 7 to 11 were written again, the project's
-  checks took its stage 6 as current and found no ECO database. Our first
-  run of them went through a folder that linked only the final and ECO
+  checks took its stage 6 as current and found no ECO database. Their first
+  run went through a folder that linked only the final and ECO
   files, with the same results.
 - The ECO ran on the bases without rebuilding them, since their stages are
   no longer current after later changes to the build files. The ECO's own

@@ -4,8 +4,8 @@ Engine outline against the utilization target
 The routed engine (E8) fills 45.6% of its core against the specification's
 54%. The 84.0 um data SRAM sets the core height at 320 rows, the 1.5:1
 ratio then sets the width, and the engine synthesized 2.6 times smaller
-than planned. No logic is added to reach a size. We tried two other
-outlines and held all three to the targets of both levels:
+than planned. No logic is added to reach a size. Two other
+outlines were tried, and all three were held to the targets of both levels:
 
 - Outline a is the one in use (E8), taken from its own build.
 - Outline b is the same landscape engine at the least height that the
@@ -64,7 +64,7 @@ CI checks of the placed design passed.
 The outline reaches 48.4%. At 1.5:1 a 54% core would be 80.9 um tall, less
 than the data SRAM. Margins grown to about 6.7 um at each side would make
 the core read 54% in the same die, but that only moves unused area from
-the core into the margin, so we did not take it.
+the core into the margin, so it was not taken.
 
 The failed trials behind the minimum::
 
@@ -82,7 +82,7 @@ sides on the grid, and the step nearest the target is taken. The SRAMs
 stand along the south edge. The data SRAM is on the west edge and the
 scratchpad halves are stacked on the east edge. The logic fills the 36 um
 band above them and the column between them, and all pins are on the north
-edge. We sized it with ``LAYOUT_GROWTH = 0.22``, the growth from the scanned
+edge. It was sized with ``LAYOUT_GROWTH = 0.22``, the growth from the scanned
 netlist to global route that E8 (22.7%) and b (22.0%) showed, in place of
 the flow's 0.15.
 
@@ -193,7 +193,7 @@ Not run or not checked
   edge, lost its vias to the SRAM's M4 rails (110 vias). The drop on the
   scratchpads is unchecked.
 - c's utilization is at global route. E8 routed to the same area as at
-  global route, so we expect the same of c.
+  global route, so the same is expected of c.
 - No top was placed or routed for b or c. Their top figures are arithmetic,
   with the top's cell area taken from C7. The routing over the denser pins
   of c is unchecked.

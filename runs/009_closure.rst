@@ -114,7 +114,7 @@ always been thin and the extra hold buffers of C9 tipped it. Timed with
 scan_en free, the placed tree also had 500 ps on its upper nets, which
 span up to 300 um of thin metal.
 
-We then built the tree for slew and kept it as built, with a repeater
+The tree was then built for slew and kept as built, with a repeater
 wherever a load lay farther than 40 um from its buffer and every cell of
 the tree dont_touch. Placed, the worst slew in the tree fell to 176 ps
 (946 repeaters), but detailed routing of the top left 1,347 violations

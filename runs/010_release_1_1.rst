@@ -244,7 +244,7 @@ Release 1.0's release bars
 --------------------------
 
 The release bars had not been applied to the top and its ECO in release
-1.0. We ran ``signoff run --release`` on both from the 1.0 release
+1.0. ``signoff run --release`` ran on both from the 1.0 release
 commit's layouts (66aeab9), in a clone of that commit with no lock beside
 it, since the lock now holds the 1.1 goals (its lock check was then not
 applicable). Both ended SIGNOFF PASS with their figures equal to the

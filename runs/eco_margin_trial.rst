@@ -5,9 +5,9 @@ The late kit update bans every SLVT flip-flop, latch and clock gate and the
 weakest drive of every buffer and inverter family, and raises wire
 capacitance by 12% on M1 to M3 and 8% on M4 to M7. Design review DR-18 asks
 that the base keep the margin that a trial with both parts shows the update
-will cost. We ran the trial on the engine at global route and on its routed
-final database, then ran the ECO stage itself on that final database and
-signed it off with the updated kit.
+will cost. The trial ran on the engine at global route and on its routed
+final database, then the ECO stage itself ran on that final database and
+was signed off with the updated kit.
 
 Derived kit
 -----------
@@ -142,7 +142,7 @@ current bases.
 Trial on the current routed bases
 ---------------------------------
 
-We ran the trial again on the final databases of both levels as they now
+The trial ran again on the final databases of both levels as they now
 stand, with the engine's base views at the top. Slack in ps, worst of the
 functional mode:
 
