@@ -318,10 +318,13 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
        hold or needs more than 5% of its instances beyond swaps.
      - The margin is the flat offset plus the swaps' hold cost. The flat
        check's hold at the top's own registers equals the top's own (10.1
-       ps, offset 0.0 ps, F1), and the swaps cost 1.3, 4.6 and 0.2 ps in the
-       margin trials U1 to U3. The top repairs hold with 5 ps.
-     - Margin trials U1 to U3 (capacitance alone, swaps alone, both),
-       TOP_HOLD line of the flat check (F1), ECO sign-off S10.
+       ps, offset 0.0 ps, F1), and the swaps cost 1.3, 4.6, 0.2 and 0.9 ps
+       in the margin trials U1 to U3 and P7. The top repairs hold with
+       5 ps. The engine takes the same rule: offset 0 (S11), swaps 3.1 ps
+       (S1 to S2) and 1.0 ps (P3's trial), so 4 ps.
+     - Margin trials U1 to U3 and P7, TOP_HOLD line of the flat check (F1,
+       L5), ECO sign-off of both levels in the release run (L2, L4) and
+       their release bars (L9, L11).
    * - DR-28
      - serious
      - 1.0's top met the update's capacitance only because swapping weak
@@ -330,10 +333,14 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
        336 ps after the update against the 320 ps limit.
      - Edge buffering stays on the nets at the engines' lookup and refill
        return and unload pins (5,080 nets at U3's global route). Every net
-       is repaired for slew and capacitance with 12% in hand, and setup
-       with 45 ps, because the trials put the capacitance's cost at 28 to
-       44 ps.
-     - Margin trials U1 to U3, ECO sign-off S10 (electrical and slack).
+       is repaired for slew and capacitance with 12% in hand. Setup was
+       repaired with 45 ps, because the trials put the capacitance's cost
+       at 28 to 44 ps; trial P7 then showed the ECO recovering the update
+       from a 30 ps margin as from 45 ps, and the top repairs setup with
+       30 ps. The flow's final check of limits reads OpenROAD's extraction,
+       which the router's own read 15% light on the net that failed S9.
+     - Margin trials U1 to U3 and P7, limit report V1, ECO sign-off L4
+       (electrical and slack) and its release bars L11.
    * - DR-29
      - minor
      - The top's chains are already ordered by clock leaf (1,196 leaves),
@@ -342,7 +349,9 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
        (``make buffer-classes``). The leaves of a chain are walked from the
        latest clock arrival to the earliest, and hold repair takes the
        kit's delay cells.
-     - Counts by class before and after in ``010_release_1_1.rst``.
+     - Counts by class before and after in ``010_release_1_1.rst`` and
+       ``011_release_1_1_closure.rst`` (V2, P4, P9), with the delay cells
+       of each class.
    * - DR-30
      - minor
      - The 2.5:1 ratio and the engine row, not the spine, set the top:
@@ -350,7 +359,7 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
        setting is overridden.
      - The top is specified and fixed as 594.00 x 237.60 um (141,134 um2)
        with a 49.68 um spine.
-     - Locked die-area goal of 141,135 um2 in sign-off S9.
+     - Locked die-area goal of 141,135 um2 in sign-off S9 and L3.
    * - DR-31
      - minor
      - The least legal outline still misses 54% utilization, and it moves
@@ -358,7 +367,8 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
      - 1.1 is a new freeze point. The die-area goals are locked at 11,059
        and 141,135 um2, the utilization miss stays listed with the routed
        figure, and the integration notes are reissued.
-     - Locked goals in S1 and S9, ``signoff/pending``, integration notes.
+     - Locked goals in S1, S9, L1 and L3, ``signoff/pending``, integration
+       notes.
    * - DR-32
      - serious
      - The bumps are centred on the die with the VSS grid offset by half a
@@ -370,7 +380,7 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
      - The drop is measured by sign-off on the 1.1 top with the bumps as
        feed points before the grid is changed. The VSS grid can be offset
        in x alone, which keeps five rows of each net, if it misses.
-     - Static IR drop of the top in S9 and S10.
+     - Static IR drop of the top in S9, S10, L3 and L4.
    * - DR-33
      - minor
      - The 49.68 um spine gives 1,289 M2 tracks across its middle, but one in
@@ -380,8 +390,9 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
        cannot grow without breaking the locked goal.
      - Judge the 1.1 top at global routing before routing it. If it
        overflows, take rows from the north and south margins.
-     - Global route overflow of U1 to U3 (one gcell edge over in U3, 0
-       router violations after detailed routing in C10 and S9).
+     - Global route overflow of U1 to U3 and P5 to P9 (one or two gcell
+       edges over, 0 router violations after detailed routing in C10, S9,
+       P9 and L3).
    * - DR-34
      - minor
      - The specification said that no engine row reaches the west or east
@@ -391,7 +402,8 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
      - The statement is corrected. The rails end at the die edge without
        forming supply pins, and the engines stand 9.882 um apart at the top.
      - Floorplan check (supply pins on M6 alone), sign-off DRC of the
-       engine (S1) and of the merged top (S9). S3 failed on four M7 straps that the grid had widened, fixed before S9.
+       engine (S1, L1) and of the merged top (S9, L3). S3 failed on four M7
+       straps that the grid had widened, fixed before S9.
    * - DR-35
      - minor
      - The west pins of the engine stand 0.1916 um apart, which leaves gaps
@@ -399,4 +411,4 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
        (0.048 um) from a signal pin (five in 1.0).
      - The engine routes with no violation. The top's wires to these pins
        are judged by the router and by sign-off DRC.
-     - Router violations and sign-off DRC of S1 and S9.
+     - Router violations and sign-off DRC of S1, S9, L1 and L3.

@@ -129,26 +129,31 @@ pclk    10 ns     south edge, asynchronous to clk   10 ns
 ======= ========= ================================= ========================
 
 The clk pin feeds a trunk to a root buffer in the middle of the spine, and
-the tree is built from there. Run S11 (flat timing over both netlists of
+the tree is built from there. Run L5 (flat timing over both netlists of
 release 1.1, SS, functional mode, late derate) measured these arrivals
 from the clk pin:
 
 ============================== ========== ========== ========== =========
 Registers                      Count      Earliest   Mean       Latest
 ============================== ========== ========== ========== =========
-every clk register             38,629     349.8 ps   423.6 ps   449.4 ps
-behind header_in               391        357.6 ps   421.0 ps   439.3 ps
-behind header_out              199        359.2 ps   422.5 ps   439.3 ps
-behind the lookup ports        220        358.8 ps   425.9 ps   440.7 ps
-behind the refill ports        185        359.5 ps   425.4 ps   439.3 ps
+every clk register             38,629     341.2 ps   420.9 ps   459.5 ps
+behind header_in               391        351.1 ps   408.9 ps   448.5 ps
+behind header_out              199        360.4 ps   424.5 ps   448.5 ps
+behind the lookup ports        220        370.4 ps   445.0 ps   458.9 ps
+behind the refill ports        185        346.0 ps   438.2 ps   448.5 ps
 ============================== ========== ========== ========== =========
 
 The earliest figures are early arrivals with the early derate. The limits
 are 600 ps for the latest arrival and 100 ps of spread between the late
-arrivals. At FF the means behind the four interfaces are 264.5, 268.3,
-269.4 and 266.2 ps. Release 1.0 measured 423.3 ps mean and 465.6 ps latest
-over all registers (R5). After the kit update the 1.1 means rise by about
-10 ps (433.3 ps mean, 459.8 ps latest, S12).
+arrivals. At FF the means behind the four interfaces are 253.5, 276.3,
+290.2 and 282.2 ps. The interfaces' means now lie from 12 ps before to
+24 ps after the mean over all registers (within 5 ps in 1.1's first
+release run, S11), so a neighbour balanced to that mean sees the lookup
+port registers 24 ps late at SS; sign-off's port skew check, which bounds
+each port register against the mean, passes. Release 1.0 measured
+423.3 ps mean and 465.6 ps latest over all registers (R5). After the kit
+update the 1.1 mean rises by about 8 ps (429.2 ps mean, 469.3 ps latest,
+L6).
 The neighbours' port registers must be balanced to the
 mean arrival over all registers, because the port budgets below count from
 it.
@@ -168,9 +173,9 @@ APB            4.0 ns of pclk            system bus
 Every input has a hold budget of 0 ps from the same mean arrival. The
 cluster's input hold is repaired against a reference 15 ps earlier, which
 covers the engines' registers pulling the flat mean earlier at FF (13.3 ps
-in run C8). The flat hold at FF is +9.3 ps in S11, the same as the top
-alone, and +5.9 ps after the kit update (S12), at a lookup return input
-(``u_lookup.response_data[58]``).
+in run C8). The flat hold at FF is +6.3 ps in L5, at the top's own
+registers (``u_refill.engine_req_credit[1]``, a scan hop), where the top
+alone reads +5.3 ps (L3), and +4.7 ps after the kit update (L6).
 
 
 Supplies and bumps
@@ -188,7 +193,7 @@ in the sign-off configuration's sources file
 writes from the grid.
 
 Static IR drop is held to 3% of VDD over both levels, 0.5% in the engine
-and 2.5% in the top. Run S9 read 0.57% at the top with 48 VSS bumps, and run S1 0.36% in the engine, on the workload's activity. These figures rest on the SRAMs'
+and 2.5% in the top. Run L3 read 0.56% at the top with 48 VSS bumps, and run L1 0.36% in the engine, on the workload's activity. These figures rest on the SRAMs'
 stated power (4.0, 2.5 and 0.8 mW a macro), which has only a typical
 corner, so they are estimates.
 
@@ -217,12 +222,14 @@ so a model carries no other corner's delays and no port driver. The SRAMs
 have a typical view only, so every arc through an SRAM is an estimate at
 SS and FF, derated as the constraints state.
 
-The views of release 1.1 are built by the release run (S13) and replace
+The views of release 1.1 are built by the release run (L7) and replace
 those of 1.0 as a whole, since the outline, the pins and the engine's
-views all changed. The top's own flow and its sign-off runs (S9, S10) read
-the engine's Liberty and LEF views, base for S9 and the engine's ECO views
-for S10. The flat timing check (S11, S12) reads neither: it links both final
-netlists with their SPEF.
+views all changed. They also replace the views of 1.1's first release run
+(S13), whose pins and outlines are the same but whose timing differs. The
+top's own flow and its sign-off runs (L3, L4) read the engine's Liberty
+and LEF views, base for L3 and the engine's ECO views for L4. The flat
+timing check (L5, L6) reads neither: it links both final netlists with
+their SPEF.
 
 
 Scan
@@ -250,13 +257,17 @@ Known weaknesses
 - The SRAMs have typical-only timing and power views and no layout. Their
   arcs at SS and FF are the typical ones with a wider derate, and DRC and
   LVS take them as black boxes.
-- Flat hold at FF is +9.3 ps on the base (S11) and +5.9 ps after the kit
-  update (S12), at a lookup return input. Sign-off of each level alone
-  gives +8.7 ps in the engine (S1) and +8.8 ps at the top (S9).
+- Flat hold at FF is +6.3 ps on the base (L5) and +4.7 ps after the kit
+  update (L6), at scan hops of the top's own registers. Sign-off of each
+  level alone gives +7.8 ps in the engine (L1) and +5.3 ps at the top
+  (L3), and +0.7 ps at the top after the kit update (L4).
+- The port registers behind the four interfaces are clocked from 12 ps
+  before to 24 ps after the mean over all registers (L5), within the port
+  skew bound that sign-off checks (38 ps of 55.6 ps at SS, L3).
 - The scan-enable tree is timed by sign-off alone, because scan_en is held
-  by case analysis in both modes. Its worst slew in S9 is under the 320 ps
+  by case analysis in both modes. Its worst slew in L3 is under the 320 ps
   limit.
-- The engine fills 48.6% of its core against the 54% of its specification.
+- The engine fills 47.6% of its core against the 54% of its specification.
   The outline is set by the 84 um data SRAM at 1.5:1, so the cluster is
   larger than its logic needs.
 - The Liberty model of the cluster leaves out exceptions to internal pins,
