@@ -11,7 +11,7 @@ The repository holds no release tags.
 Release 1.1
 -----------
 
-Release 1.1 is commit 3c5f19c. It recovers area and power of the
+Release 1.1 is commit 39c8a7c. It recovers area and power of the
 cluster, which is placed twelve times on the chip, with the function, the
 testbench and every target of the specification unchanged. The testbench
 (``tb/`` and ``tests/cases/``) is locked for this release and passes
@@ -24,61 +24,70 @@ unchanged, and no RTL changed.
   with a 49.68 um spine and 9.882 um channels.
 - The router's edge buffering against crosstalk is kept only on the lookup
   and refill return broadcasts and the unload buses. Slew and capacitance
-  are repaired with 12% in hand, setup with 45 ps, and hold with 5 ps and
-  the kit's delay cells. Scan chains walk their clock leaves from the
-  latest arrival to the earliest.
-- The top's repair and hold buffers fall from 32,814 to 18,751
-  (2,968 to 1,445 um2 of cells).
+  are repaired with 12% in hand, setup with 30 ps at the top and 20 ps in
+  the engine, and hold with 5 ps at the top and 4 ps in the engine. Scan
+  chains of both levels walk their clock leaves from the latest arrival to
+  the earliest.
+- The kit's delay cells ``HB2xp67`` to ``HB4xp67`` are freed only while
+  hold is repaired, with every standing buffer held untouched then, so no
+  delay cell stands outside the hold classes.
+- The engine's clock tree aims its register pins at 60 ps of slew, the
+  specification's clock slew limit, which took its clock power back to
+  1.0's.
+- The flow's final check of slew and capacitance reads OpenROAD's
+  extraction (``make limits``, ``eco-limits``).
+- The top's repair and hold buffers fall from 32,814 to 18,199
+  (2,968 to 1,408 um2 of cells), and the cluster's workload power
+  from 186.47 to 185.33 mW.
 
 ================= ================ ================ ================
 Configuration     Sign-off         Release bars     Run
 ================= ================ ================ ================
-npc_engine        SIGNOFF PASS     SIGNOFF PASS     S1, S7
-npc_engine_eco    SIGNOFF PASS     SIGNOFF PASS     S2, S8
-npc_cluster       SIGNOFF FAIL     not run          S9
-npc_cluster_eco   SIGNOFF PASS     not run          S10
+npc_engine        SIGNOFF PASS     SIGNOFF PASS     L1, L8
+npc_engine_eco    SIGNOFF PASS     SIGNOFF PASS     L2, L9
+npc_cluster       SIGNOFF PASS     SIGNOFF PASS     L3, L10
+npc_cluster_eco   SIGNOFF PASS     SIGNOFF PASS     L4, L11
 ================= ================ ================ ================
 
-The release run ran from a clean clone. The engine and its ECO were
-signed off at fff9ad4, whose engine is the same at 3c5f19c. The top failed
-DRC there on four M7 straps that the grid had widened (S3). It was
-rebuilt at 3c5f19c and run through sign-off again: the base fails two pins
-of the electrical check (S9) and the ECO passes (S10). The project's own scripts
-pass 14 of 15 on the base (S11) and 14 of 15 on the ECO (S12), the miss
-being the engine's utilization, and ``make views`` built the views (S13).
-Their manifest names the commit as ``3c5f19c...-dirty``, because the run
-had written its figures into ``runs/signoff.csv``.
-The release bars were not run on the top and its ECO, for want of time
-after S9 and S10. The deliverables and their make targets are those of
-1.0 below.
+The release run ran from a clean clone of 39c8a7c into an empty build
+folder: ``make signoff RECORD=1`` (L1 to L7), then ``signoff run
+--release`` on each configuration (L8 to L11). The project's own scripts
+pass 14 of 15 on the base (L5) and 14 of 15 on the ECO (L6), the
+miss being the engine's utilization, and ``make views`` built the views
+(L7), whose manifest names 39c8a7c. 1.1's first release run at 3c5f19c
+(S1 to S13) is superseded: its top failed two pins of the electrical
+check (S9).
 
 The outline is a new freeze point: every pin, SRAM and bump feed point
-moved, so the integration notes and all views are reissued, and the views
-of 1.0 do not fit a 1.1 cluster.
+moved from 1.0, so the integration notes and all views are reissued, and
+the views of 1.0 do not fit a 1.1 cluster. The views of 39c8a7c replace
+those of 3c5f19c, whose pins and outlines are the same but whose timing
+differs.
 
 Known misses and weaknesses of 1.1:
 
-- The top's base sign-off (S9) fails the electrical check on two pins of
-  one net, where setup repair used an ``HB2xp67`` delay cell as a buffer on
-  about 95 um of wire behind ``lookup_rsp_data[127]`` (0.341 ns against
-  0.32 ns). The delay cells freed for hold repair are free for every
-  repair. The top's ECO resizes that cell and passes.
-- The engine fills 48.6% of its core against the specification's 54%
+- The engine fills 47.6% of its core against the specification's 54%
   (pending row ``utilization_npc_engine``).
-- Flat hold at FF is +9.3 ps (S11) and +5.9 ps after the kit update
-  (S12), at a lookup return input.
+- The top's hold classes were not mended at the clock tree: the
+  engine-to-top and input classes wait on port registers clocked later
+  than the mean arrival, and scan hops remain between leaves of equal
+  arrival. Hold repair now inserts its own cells rather than resizing
+  port buffers, so the top's hold buffers rose to 4,377 (3,339 in S9).
+- Flat hold at FF is +6.3 ps (L5) and +4.7 ps after the kit
+  update (L6).
 - The bump grid gives the smaller top 48 VSS bumps against 60 of VDD
   (design review DR-32). The drop is sign-off's figure with those bumps.
-- The cluster's workload power is above 1.0's, against the release's
-  target of below 186.5 mW, because each engine copy rose by 0.17 mW with
-  its repair and hold buffers (3,228 against 2,920).
 - The top's sign-off ``rtl`` check leaves 24 of 31,662 compare points
   (``u_lookup.start_offset[2]`` to ``[25]``, the hash index) to 20,000
   random cycles, on base and ECO. They are CRC parity trees grouped
   differently from the RTL, which its search does not settle. ``make
   equiv-final`` proves the whole routed top, base and ECO, against the RTL
-  with the engines compared at their pins, and so covers these registers
-  through the outputs they drive, but it does not pair them one to one.
+  with the engines compared at their pins (L13), and so covers these
+  registers through the outputs they drive, but it does not pair them one
+  to one.
+- The flow's final limit report reads an extraction that the router's
+  repair does not: repair still runs on the router's own extraction, with
+  12% in hand.
 - The SRAMs' typical-only views, the locked top cell figure, the
   surviving clock-gate mutant of the engine's draw and the scan-enable
   tree stand as in 1.0 below.

@@ -71,8 +71,40 @@ S10 3c5f19c  npc_cluster ECO sign-off (PASS)    +74.0  0   +9.0    0          0 
 S11 3c5f19c  both        project checks         +42.4  0   +9.3    n/a        n/a n/a      ``010_release_1_1.rst``
 S12 3c5f19c  both        ECO checks             +38.1  0   +5.9    n/a        n/a n/a      ``010_release_1_1.rst``
 S13 3c5f19c  both        views                  n/a    n/a n/a     n/a        n/a n/a      ``010_release_1_1.rst``
+V1  78800e8  npc_cluster limit report on S9     n/a    n/a n/a     n/a        n/a n/a      ``011_release_1_1_closure.rst``
+V2  c51784a  npc_cluster buffer classes on S9   n/a    n/a n/a     n/a        n/a n/a      ``011_release_1_1_closure.rst``
+P1  30da4f3* npc_engine  final (GDS)            +54.8  0   +7.8    0          0   n/a      ``011_release_1_1_closure.rst``
+P2  30da4f3* npc_engine  final (GDS)            +39.5  0   +6.0    0          0   n/a      ``011_release_1_1_closure.rst``
+P3  b5c81b7  npc_engine  final (GDS)            +52.3  0   +9.8    0          0   n/a      ``011_release_1_1_closure.rst``
+P4  2dacf64  npc_engine  final (GDS)            +45.7  0   +8.2    0          0   n/a      ``011_release_1_1_closure.rst``
+P5  b5c81b7  npc_cluster global route           +46.1  0   +6.5    1 edge     n/a n/a      ``011_release_1_1_closure.rst``
+P6  b5c81b7* npc_cluster global route           +54.9  0   +6.2    0          n/a n/a      ``011_release_1_1_closure.rst``
+P7  b5c81b7* npc_cluster global route           +50.7  0   +6.5    1 edge     n/a n/a      ``011_release_1_1_closure.rst``
+P8  2dacf64  npc_cluster global route           +66.9  0   +6.5    1 edge     n/a n/a      ``011_release_1_1_closure.rst``
+P9  39c8a7c  npc_cluster final (GDS)            +62.7  0   +6.3    2 edges    0   n/a      ``011_release_1_1_closure.rst``
+L1  39c8a7c  npc_engine  sign-off (PASS)        +55.2  0   +7.8    0          0   5,168    ``011_release_1_1_closure.rst``
+L2  39c8a7c  npc_engine  ECO sign-off (PASS)    +50.4  0   +8.4    0          0   n/a      ``011_release_1_1_closure.rst``
+L3  39c8a7c  npc_cluster sign-off (PASS)        +77.0  0   +5.3    0          0   n/a      ``011_release_1_1_closure.rst``
+L4  39c8a7c  npc_cluster ECO sign-off (PASS)    +72.4  0   +0.7    0          0   n/a      ``011_release_1_1_closure.rst``
+L5  39c8a7c  both        project checks         +53.7  0   +6.3    n/a        n/a n/a      ``011_release_1_1_closure.rst``
+L6  39c8a7c  both        ECO checks             +44.3  0   +4.7    n/a        n/a n/a      ``011_release_1_1_closure.rst``
+L7  39c8a7c  both        views                  n/a    n/a n/a     n/a        n/a n/a      ``011_release_1_1_closure.rst``
+L8  39c8a7c  npc_engine  release bars (PASS)    +55.2  0   +7.8    0          0   n/a      ``011_release_1_1_closure.rst``
+L9  39c8a7c  npc_engine  ECO release (PASS)     +50.4  0   +8.4    0          0   n/a      ``011_release_1_1_closure.rst``
+L10 39c8a7c  npc_cluster release bars (PASS)    +77.0  0   +5.3    0          0   n/a      ``011_release_1_1_closure.rst``
+L11 39c8a7c  npc_cluster ECO release (PASS)     +72.4  0   +0.7    0          0   n/a      ``011_release_1_1_closure.rst``
+L12 39c8a7c  both        buffer classes         n/a    n/a n/a     n/a        n/a n/a      ``011_release_1_1_closure.rst``
+L13 39c8a7c  both        equivalence, routed    n/a    n/a n/a     n/a        n/a n/a      ``011_release_1_1_closure.rst``
 === ======== =========== ====================== ====== === ======= ========== === ======== ====================================
 
+Rows V1 and V2 run the new limit report and buffer-class count on S9's
+database. P1 to P9 are the flow's own figures (P5 to P8 at global
+routing); P5's build ran twice at once in one folder for its first stages,
+so its figures are indicative only. Rows L5 and L6 are flat timing, and
+L5, L6 pass 14 of 15 checks (the engine's utilization). Runs marked ``*``
+ran with settings uncommitted at that commit: P1 and P2 with the engine's
+settings of b5c81b7 but a slew aim of 45 and 55 ps, P6 with a 60 ps slew aim
+at the top, P7 with a 30 ps setup margin at the top.
 C10 and X7 were stopped once the release run held the same layouts, C10
 after 19 sign-off checks had passed (slack and electrical among them), X7
 after 16. Their slacks are the flow's own. S4 was killed for memory and

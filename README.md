@@ -17,114 +17,120 @@ The routed engine partition is in `doc/npc_engine_layout.png`.
 ## Targets and results
 
 Every figure below comes from the release run of release 1.1, commit
-3c5f19c, in one clean clone with an empty build folder. `make signoff
-RECORD=1` at fff9ad4 rebuilt both levels and both ECOs and signed off the
-engine and its ECO (S1, S2), whose layouts and inputs are the same at
-3c5f19c. Its top failed DRC on four widened M7 straps (S3), so the top's
-grid was fixed at 3c5f19c, the top and its ECO were rebuilt in that clone,
-signed off with the record (S9, S10), and the project's checks and the
-views were run on them (S11 to S13). The release bars followed on the
-engine and its ECO (S7, S8). The record is `runs/010_release_1_1.rst`, and
-the layout pictures are of the release layouts (3c5f19c). Slacks and clock figures
-are the sign-off command's, on extracted wires, unless marked flat.
+39c8a7c, in one clean clone with an empty build folder: `make signoff
+RECORD=1` rebuilt both levels and both ECOs, signed them off with the
+record (L1 to L4), ran the project's checks (L5, L6) and built the views
+(L7), and `signoff run --release` then applied the release bars to all
+four configurations (L8 to L11). The record is
+`runs/011_release_1_1_closure.rst`, and the layout pictures are of the
+release layouts. Slacks and clock figures are the sign-off command's, on
+extracted wires, unless marked flat.
 
 | Target | Limit | npc_engine | npc_cluster | Runs |
 |---|---|---|---|---|
-| Setup slack, SS, func | >= 0 at 1.111 ns | +51.7 ps | +32.5 ps (top, engines by their view); +42.4 ps flat | S1, S9, S11 |
-| Hold slack, FF | >= 0 | +8.7 ps | +8.8 ps; +9.3 ps flat | S1, S9, S11 |
-| Shift mode, 10 ns | setup and hold >= 0 | met | met | S1, S9 |
-| Clock insertion (SS, late) | <= 600 ps at every register | 190 ps mean (engine alone) | 449.4 ps latest, 423.6 ps mean over all 38,629 clk registers, engines included | S1, S11 |
-| Clock skew | <= 100 ps | 18 ps (engine alone) | 39.1 ps over all clk registers, engines included | S1, S11 |
-| Header interval at header_out | <= 24 cycles | 20.65 cycles | 20.65 cycles | S9 |
-| Engine cycles per packet | <= 192 cycles | 160.15 cycles | 160.15 cycles | S9 |
-| Static IR drop | 0.5% engine, 2.5% top | 0.36% | 0.57% | S1, S9 |
-| SLVT share | <= 25% of cells | 2.7% | 5.8% (engines included) | S11 |
-| Utilization | 54% (engine) | 48.6%, missed and listed | 67.8% | S11 |
-| Die area (locked goals of 1.1) | <= 11,059 and 141,135 um2 | 11,058 um2, 128.79 x 85.86 um | 141,134 um2, 594.00 x 237.60 um | S1, S9 |
-| Outline | 1.5:1 and 2.5:1 | 1.500:1 | 2.500:1 | S11 |
-| Channels between partitions | <= 12 um | | 9.88 um | S11 |
-| Refill loop, own part | <= 12 cycles + store latency | 10 cycles + store latency | | S11 |
-| Cells | at most 20,000 and 34,000 synthesized | 13,476 placed, 9,562 synthesized | 19,900 synthesized | S1, S9 |
-| Top's repair and hold buffers (1.1 target) | <= 22,000 (1.0: 32,814) | | 18,751 (1,445 um2 of cells; 1.0: 2,968 um2), 18,799 after the ECO | S9, S10 |
-| Power, workload (1.1 target) | below 186.5 mW at the cluster | 22.8 mW (20.0 mW SRAMs) | 186.9 mW | S1, S9 |
-| Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 1,575 swaps, 0 beyond, 0 left, +49.5 ps / +5.6 ps | 6,679 swaps, 115 beyond (0.25%), 0 left, +74.0 ps / +9.0 ps; +38.1 / +5.9 ps flat | S2, S10, S12 |
-| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | **FAIL** (base), **PASS** (ECO) | S1, S2, S9, S10 |
-| Release bars | SIGNOFF PASS with --release | PASS (base), PASS (ECO) | not run (base), not run (ECO) | S7, S8 |
+| Setup slack, SS, func | >= 0 at 1.111 ns | +55.2 ps | +77.0 ps (top, engines by their view); +53.7 ps flat | L1, L3, L5 |
+| Hold slack, FF | >= 0 | +7.8 ps | +5.3 ps; +6.3 ps flat | L1, L3, L5 |
+| Shift mode, 10 ns | setup and hold >= 0 | met | met | L1, L3 |
+| Clock insertion (SS, late) | <= 600 ps at every register | 179 ps mean (engine alone) | 459.5 ps latest, 420.9 ps mean over all 38,629 clk registers, engines included | L1, L5 |
+| Clock skew | <= 100 ps | 15 ps (engine alone) | 64.3 ps over all clk registers, engines included | L1, L5 |
+| Header interval at header_out | <= 24 cycles | 20.65 cycles | 20.65 cycles | L3 |
+| Engine cycles per packet | <= 192 cycles | 160.15 cycles | 160.15 cycles | L3 |
+| Static IR drop | 0.5% engine, 2.5% top | 0.36% | 0.56% | L1, L3 |
+| SLVT share | <= 25% of cells | 2.5% | 3.6% (engines included) | L5 |
+| Utilization | 54% (engine) | 47.6%, missed and listed | 67.7% | L5 |
+| Die area (locked goals of 1.1) | <= 11,059 and 141,135 um2 | 11,058 um2, 128.79 x 85.86 um | 141,134 um2, 594.00 x 237.60 um | L1, L3 |
+| Outline | 1.5:1 and 2.5:1 | 1.500:1 | 2.500:1 | L5 |
+| Channels between partitions | <= 12 um | | 9.88 um | L5 |
+| Refill loop, own part | <= 12 cycles + store latency | 10 cycles + store latency | | L5 |
+| Cells | at most 20,000 and 34,000 synthesized | 12,471 placed, 9,562 synthesized | 19,841 synthesized | L1, L3 |
+| Top's repair and hold buffers (1.1 target) | <= 22,000 (1.0: 32,814) | 2,219 (1.0: 2,920) | 18,199 (1,408 um2 of cells; 1.0: 2,968 um2), no delay cell outside hold | L12 |
+| Power, workload (1.1 target) | below 186.5 mW at the cluster | 22.56 mW (20.01 mW SRAMs) | **185.33 mW** (1.0: 186.47); 185.77 mW after the ECO (1.0: 187.00) | L1, L3, L4 |
+| Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 1,180 swaps, 0 beyond, 0 left, +50.4 ps / +8.4 ps | 7,879 swaps, 51 beyond (0.11%), 0 left, +72.4 ps / +0.7 ps; +44.3 / +4.7 ps flat | L2, L4, L6 |
+| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | **PASS** (base), **PASS** (ECO) | L1 to L4 |
+| Release bars | SIGNOFF PASS with --release | PASS (base), PASS (ECO) | PASS (base), PASS (ECO) | L8 to L11 |
 
 ## Status
 
-Release 1.1 is not signed off at the top. In the release run npc_engine
-(S1) and npc_engine_eco (S2) end SIGNOFF PASS, and the release bars pass
-on both (S7, S8). npc_cluster ends SIGNOFF FAIL on two pins of the electrical
-check (S9, see Open), and npc_cluster_eco ends SIGNOFF PASS (S10). One of the project's own scripts still misses its target (the
-engine's utilization), so the design as a whole is not signed off.
+Release 1.1 is signed off at both levels, base and ECO: npc_engine,
+npc_engine_eco, npc_cluster and npc_cluster_eco end SIGNOFF PASS in the
+release run (L1 to L4) and pass the release bars (L8 to L11). One of the
+project's own scripts still misses its target (the engine's utilization,
+47.6% against 54%, listed in `signoff/pending`), so the design as a whole
+is not signed off.
 
 Closed in release 1.1:
 - Both outlines meet the locked goals: the engine is 11,058 um2 against
   11,059 um2 and the top 141,134 um2 against 141,135 um2 (1.0: 12,345 and
   156,275 um2).
-- The top's repair and hold buffers are 18,751 against the target of
-  22,000 (32,814 in 1.0), with 1,445 um2 of cells against 2,968 um2,
-  counted by class with `make buffer-classes`. Edge
-  buffering against crosstalk is kept only on the return broadcasts and
-  unload buses, slew and capacitance are repaired with 12% in hand, hold
-  with the kit's delay cells, and the chains walk their clock leaves by
-  arrival.
-- The engine and its ECO meet every target of the specification, as the
-  table shows. The top is judged by S9 and S10, whose state is given above. The kit-update ECO ran again on the 1.1
-  databases by the same scripts (no banned cell left, 0.25% of the top's
-  instances beyond one-for-one swaps, no SRAM, pin or partition moved).
+- The cluster's workload power is 185.33 mW, below the release's target
+  of 186.5 mW and 1.0's 186.47 mW (L3). The 1.1 engine's rise had been its
+  clock tree (+0.17 mW a copy); the tree now aims its register pins at the
+  specification's clock slew limit, and each copy is 22.56 mW (L1).
+- The top's repair and hold buffers are 18,199 against the target of
+  22,000 (32,814 in 1.0), with 1,408 um2 of cells against 2,968 um2,
+  counted by class with `make buffer-classes`. Edge buffering against
+  crosstalk is kept only on the return broadcasts and unload buses, slew
+  and capacitance are repaired with 12% in hand and setup with 30 ps, and
+  the chains walk their clock leaves by arrival.
+- The kit's delay cells serve hold alone: they are freed only while hold
+  is repaired, and every standing buffer is held untouched then. `make
+  buffer-classes` fails on a delay cell outside the hold classes; it fails
+  on 1.1's first release top (1,985 such cells) and passes on both levels
+  of this release (L12).
+- The flow's final check of slew and capacitance (`make limits`, and
+  `eco-limits`) reads OpenROAD's extraction of the final DEF, because the
+  router's own extraction read the wire that failed 1.1's first release
+  top 15% light. On that database it lists the two pins that sign-off
+  failed; on this release's layouts it lists none.
+- The engine and its ECO, and the top and its ECO, end SIGNOFF PASS in
+  the release run, and the release bars are applied to all four (see the
+  table). The kit-update ECO ran again on the new databases by the same
+  scripts (no banned cell left, 0.11% of the top's instances beyond
+  one-for-one swaps, no SRAM, pin or partition moved).
 - `make equiv-final` proves the routed netlists of both levels, base and
-  ECO, against the RTL. This covers the 24 hash-index registers
-  (`u_lookup.start_offset[2]` to `[25]`) that sign-off's `rtl` check on the
-  top leaves to random cycles, through the outputs that they drive.
-- The release bars of release 1.0 now pass on the top and its ECO as well
-  (R9, R10).
+  ECO, against the RTL (L13). This covers the 24 hash-index registers
+  (`u_lookup.start_offset[2]` to `[25]`) that sign-off's `rtl` check on
+  the top leaves to random cycles, through the outputs that they drive.
+- The views' manifest names the release commit without `-dirty`: the run
+  records under `runs/` are left out of its test (L7).
 - `make signoff` runs every step whatever an earlier one gave, and ends
   with each step's result and a non-zero exit if any failed.
 
 Open:
-- The rebuilt top's sign-off (S9) failed the electrical check on two pins
-  of one net: an `HB2xp67` delay cell that setup repair put behind the
-  input `lookup_rsp_data[127]` drives about 95 um of wire at 0.341 ns
-  against 0.32 ns. Freeing the delay cells for hold repair freed them for
-  every repair (1,267 setup buffers in S9 are delay cells). The fix, to
-  free them around the hold repair alone, was not run. The top's ECO (S10)
-  resized that cell to `BUFx3`.
-- The engine's utilization is 48.6% against 54%, listed in
+- The engine's utilization is 47.6% against 54%, listed in
   `signoff/pending`. The 84 um data SRAM at 1.5:1 sets the outline.
-- The release bars were not run on npc_cluster and npc_cluster_eco of
-  1.1. The top's first sign-off (S3) failed DRC on four M7 straps that the
-  grid had widened past 0.64 um at the east end, and the first ECO sign-off
-  (S4) was killed by the kernel's out-of-memory killer with four sign-off
-  runs of the top on the machine at once. The rebuilt top's two sign-offs
-  (S9, S10) left no time for the bars, which take about 90 minutes each.
-- The cluster's workload power is 186.9 mW, above 1.0's 186.5 mW. The
-  top's own part fell by about 0.9 mW, and each engine copy rose by
-  0.17 mW (22.76 against 22.59 mW) with its hold and repair buffers
-  (3,228 against 2,920).
-- Flat hold at FF is +5.9 ps after the kit update, at a lookup return
-  input (S12).
+- The top's hold classes were not mended at the clock tree: the
+  engine-to-top and input classes wait on port registers clocked later
+  than the mean arrival that the budgets count from, and 855 scan
+  hops remain between leaves of equal arrival. With the standing buffers
+  held, hold repair inserts its own cells, so the top's hold buffers are
+  4,377 (3,339 in 1.1's first release top).
+- Flat hold at FF is +6.3 ps on the base and +4.7 ps after the
+  kit update (L5, L6).
 - The smaller die holds 48 VSS bumps against 60 of VDD (design review
-  DR-32). The top's static drop is 0.57% (S9) against its 2.5% share.
+  DR-32). The top's static drop is 0.56% (L3) against its 2.5% share.
 - The clock-gate mutant of the engine's register file survives the
   sign-off draw. The clock-gate check of `tb/run.sh` catches it, but the
   sign-off bench may not hold that check.
 - The SRAMs have typical-only views, the locked top cell figure (34,000) is
   twice the plan's, and the scan-enable tree is judged by sign-off alone,
   as in 1.0.
+- The flow's power estimate, which judged the changes at global routing,
+  propagates a fixed input activity and reads far more combinational
+  power than the workload; only its clock part was used to choose.
 
 
 ## Releases
 
-Release 1.1 is commit 3c5f19c, and release 1.0 is commit 66aeab9,
-which still builds its own layouts and views from its own files. No
-release tag is kept in the repository. The deliverables, the make target
-that builds each, and the known misses of both releases are listed in
-`doc/release.rst`. The integration notes (`doc/integration.rst`) give the
-pin rows, clock arrival at the port registers, port budgets, supplies and
-bump feed points, the views for base and ECO, and the reset and scan
-hookup of release 1.1.
+Release 1.1 is commit 39c8a7c, and release 1.0 is commit 66aeab9, which
+still builds its own layouts and views from its own files. 1.1's first
+release run, at 3c5f19c, is recorded in `runs/010_release_1_1.rst`; its top
+failed the electrical check and is superseded. No release tag is kept in
+the repository. The deliverables, the make target that builds each, and
+the known misses of both releases are listed in `doc/release.rst`. The
+integration notes (`doc/integration.rst`) give the pin rows, clock arrival
+at the port registers, port budgets, supplies and bump feed points, the
+views for base and ECO, and the reset and scan hookup of release 1.1.
 
 ## Layout of the repository
 
@@ -156,9 +162,9 @@ does not contain.
   both levels with coverage and mutants, the own bench with the clock-gate
   check, the engine flow through placement with its checks and the
   equivalence proof, and the early constraint run of the top. On a fresh
-  clone of the release commit into an empty build folder it passed 6 of 6
-  steps in 1,489 s, with the release run's sign-off runs busy on the same
-  machine.
+  clone of 3c5f19c into an empty build folder it passed 6 of 6 steps in
+  1,489 s; on 39c8a7c, whose engine flow now also runs the limit report,
+  it was not run outside CI.
 - `make place-engine`, `make route-engine`, `make gds-engine` and the same
   with `-cluster` build a level's stages into `build/`. A stage runs again
   only when the content of its inputs, settings or command changes.
@@ -169,12 +175,16 @@ does not contain.
   into `build/views/` with a manifest.
 - `make signoff RECORD=1` rebuilds both levels and their ECOs, runs the
   sign-off command on each and records the figures, then the project's own
-  scripts and the views. It takes several hours on 15 cores, most of it in
-  the top's two sign-off runs (1 h 26 min for S9). Every step runs
+  scripts and the views. The release run took 2 h 38 min on 15 cores
+  (L1 to L7), most of it in the top's two sign-off runs. Every step runs
   whatever an earlier one gave, and the last lines count the steps that
   passed and failed. `RELEASE=1` applies the release bars instead, which
   compare the figures with the record.
 - `make equiv-final` proves a level's routed netlist against the RTL
   (`EQUIV_STAGE=12_eco` for the ECO), and `make buffer-classes` counts the
-  repair and hold buffers of both levels by class.
+  repair and hold buffers of both levels by class, with the delay cells
+  of each class (`CHECK_VARIANT=eco` for the ECO).
+- `make limits-engine` and `make limits-cluster` (part of `gds`) list the
+  pins over the slew and capacitance limits of the final layout on
+  OpenROAD's extraction; `eco-limits` does the same for the ECO.
 - `make model` runs the Murphi models.
