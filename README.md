@@ -23,8 +23,10 @@ record (L1 to L4), ran the project's checks (L5, L6) and built the views
 (L7), and `signoff run --release` then applied the release bars to all
 four configurations (L8 to L11). The record is
 `runs/011_release_1_1_closure.rst`, and the layout pictures are of the
-release layouts. Slacks and clock figures are the sign-off command's, on
-extracted wires, unless marked flat.
+release layouts. Commits after 39c8a7c change only documents, run records,
+the recorded figures and one comment of `checks/checks.mk`. Slacks and
+clock figures are the sign-off command's, on extracted wires, unless
+marked flat.
 
 | Target | Limit | npc_engine | npc_cluster | Runs |
 |---|---|---|---|---|
