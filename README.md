@@ -164,9 +164,9 @@ does not contain.
   both levels with coverage and mutants, the own bench with the clock-gate
   check, the engine flow through placement with its checks and the
   equivalence proof, and the early constraint run of the top. On a fresh
-  clone of 3c5f19c into an empty build folder it passed 6 of 6 steps in
-  1,489 s; on 39c8a7c, whose engine flow now also runs the limit report,
-  it was not run outside CI.
+  clone of d660dd2 (the release commit's flow, with this record's
+  documents) into an empty build folder and an empty HOME it passed 6 of 6
+  steps in 800 s.
 - `make place-engine`, `make route-engine`, `make gds-engine` and the same
   with `-cluster` build a level's stages into `build/`. A stage runs again
   only when the content of its inputs, settings or command changes.
