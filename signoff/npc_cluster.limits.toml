@@ -83,3 +83,8 @@ max = 192
 [[goal]]
 figure = "die_area_um2"
 max = 141135
+
+# Release 1.2: SRAM clocks gated by access (1.1: 185.33 mW)
+[[goal]]
+figure = "power_mw"
+max = 155
