@@ -173,11 +173,24 @@ module npc_engine_fetch (
     end
 
     // SRAMS
+    // Each SRAM is clocked only in the cycles that read or write it: the fetch's own read cycles, which are the
+    // cycles that load the decode word, and the refill's writes. In a held cycle the word captured on the first
+    // held cycle serves, and the first cycle after the hold reads the fetch address again, after a redirect
+    // during the hold too. Chip enable and gate enable are one signal.
+    wire data_enable = advance | beat_write;
+    wire data_clk;
     wire [7:0] data_address = beat_write ? {refill_line[11:6], beat} : fetch_pc[11:4];
 
+    npc_sram_clock_gate u_data_clock_gate (
+        .clk       (clk),
+        .enable    (data_enable),
+        .scan_en   (scan_en),
+        .gated_clk (data_clk)
+    );
+
     npc_sram_256x128 u_data (
-        .clk        (clk),
-        .enable     (running | beat_write),
+        .clk        (data_clk),
+        .enable     (data_enable),
         .write      (beat_write),
         .address    (data_address),
         .write_data (refill_beat_data),
@@ -185,12 +198,21 @@ module npc_engine_fetch (
     );
 
     wire tag_write = clearing | last_beat;
+    wire tag_enable = advance | tag_write;
+    wire tag_clk;
     wire [5:0] tag_address = clearing ? clear_index : (last_beat ? refill_line[11:6] : fetch_pc[11:6]);
     wire [20:0] tag_write_data = {~clearing, refill_line[31:12]};
 
+    npc_sram_clock_gate u_tag_clock_gate (
+        .clk       (clk),
+        .enable    (tag_enable),
+        .scan_en   (scan_en),
+        .gated_clk (tag_clk)
+    );
+
     npc_sram_64x21 u_tag (
-        .clk        (clk),
-        .enable     (running | tag_write),
+        .clk        (tag_clk),
+        .enable     (tag_enable),
         .write      (tag_write),
         .address    (tag_address),
         .write_data (tag_write_data),

@@ -257,18 +257,39 @@ module npc_engine_scratchpad (
     wire [63:0] half0_word;
     wire [63:0] half1_word;
 
+    // Each half is clocked only in the cycles that load, unload or access it; chip enable and gate enable are
+    // one signal.
+    wire enable0 = load0 | unload0 | access0;
+    wire enable1 = load1 | unload1 | access1;
+    wire half0_clk;
+    wire half1_clk;
+
+    npc_sram_clock_gate u_half0_clock_gate (
+        .clk       (clk),
+        .enable    (enable0),
+        .scan_en   (scan_en),
+        .gated_clk (half0_clk)
+    );
+
     npc_sram_256x64 u_half0 (
-        .clk        (clk),
-        .enable     (load0 | unload0 | access0),
+        .clk        (half0_clk),
+        .enable     (enable0),
         .write      (load0 | (access_write & ~access_half)),
         .address    (address0),
         .write_data (write_data0),
         .read_data  (half0_word)
     );
 
+    npc_sram_clock_gate u_half1_clock_gate (
+        .clk       (clk),
+        .enable    (enable1),
+        .scan_en   (scan_en),
+        .gated_clk (half1_clk)
+    );
+
     npc_sram_256x64 u_half1 (
-        .clk        (clk),
-        .enable     (load1 | unload1 | access1),
+        .clk        (half1_clk),
+        .enable     (enable1),
         .write      (load1 | (access_write & access_half)),
         .address    (address1),
         .write_data (write_data1),
