@@ -203,6 +203,7 @@ ci: scan-stitch
 	@$(call stage,ci_checks,$(REPORTS)/ci_checks.rpt,$(RESULTS)/6_scan_stitch.odb $(SDC_FUNC) $(SDC_SHIFT) $(CI_CHECKS_TCL)) \
 	    $(PNR_CMD) $(CI_CHECKS_TCL)
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_STAGE=6_scan_stitch
+	$(if $(CLOCK_HUNG_MACROS),PNR_CMD="$(PNR_CMD)" checks/sram_clock_gates.sh $(DESIGN) $(RESULTS)/6_scan_stitch.odb)
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early EARLY_DEF=$(RESULTS)/6_scan_stitch.def
 

@@ -7,8 +7,12 @@ set_layer_range
 
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, clocked well before the
-# registers, which costs hold buffers on every SRAM input. Their clock pins
-# leave the net while the tree is built and join the register tree after it.
+# registers, which costs hold buffers on every SRAM input. Each SRAM clock pin
+# is driven by a clock gate of its own, so the gate's clock pin is what leaves
+# the net while the tree is built and joins the register tree after it; the
+# net from the gate to the SRAM stays as it is. An SRAM pin that is not driven
+# by its own gate stops the step, since hanging the pin itself would bypass
+# the gate.
 set hung {}
 foreach pattern [setting CLOCK_HUNG_MACROS] {
     foreach inst [block_macros] {
@@ -20,10 +24,23 @@ foreach pattern [setting CLOCK_HUNG_MACROS] {
             if {$net eq "NULL" || ![$term isInputSignal]} {
                 continue
             }
-            if {[sta::is_clock [get_pins [$inst getName]/[[$term getMTerm] getName]]]} {
-                lappend hung [list $inst $term $net]
-                $term disconnect
+            if {![sta::is_clock [get_pins [$inst getName]/[[$term getMTerm] getName]]]} {
+                continue
             }
+            set drivers {}
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend drivers [$other getInst]
+                }
+            }
+            set gate [lindex $drivers 0]
+            if {[llength $drivers] != 1 || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0
+                    || ![string match ICG* [[$gate getMaster] getName]]} {
+                error "cts: [$inst getName]/[[$term getMTerm] getName] is not driven by a clock gate of its own"
+            }
+            set gate_clock [$gate findITerm CLK]
+            lappend hung [list $inst $term $gate $gate_clock [$gate_clock getNet]]
+            $gate_clock disconnect
         }
     }
 }
@@ -114,9 +131,11 @@ if {[llength $barred]} {
 }
 
 # HANG THE MACROS
-# Each macro clock pin gets a buffer of its own beside the pin, a twin of
-# the nearest leaf buffer of the tree that its net fed, driven from the same
-# net. The macro is then clocked like the registers of that leaf.
+# Each SRAM's clock gate is moved beside the SRAM's clock pin. Its clock pin
+# joins the tree CLOCK_GATE_HANG_LEVEL levels above the nearest register leaf
+# (1 is the net that feeds that leaf buffer), so that the gate's own delay
+# stands in for the levels it skips and the SRAM pin lines up with the
+# registers.
 proc leaf_buffers {net} {
     set leaves {}
     set queue [list $net]
@@ -151,9 +170,23 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
+proc leaf_input_net {buffer} {
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            return [$term getNet]
+        }
+    }
+    error "cts: [$buffer getName] has no input net"
+}
+
+proc is_tree_buffer {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isSequential] && ![$master isBlock] && [llength [$inst getITerms]] <= 4}]
+}
+
 set report [open $reports/8_cts_macros.rpt w]
 foreach entry $hung {
-    lassign $entry macro term net
+    lassign $entry macro term gate gate_clock net
     lassign [term_location $term] pin_x pin_y
     set nearest NULL
     set best 1e9
@@ -166,37 +199,35 @@ foreach entry $hung {
         }
     }
     if {$nearest eq "NULL"} {
-        error "no leaf of the tree on [$net getName] for [$macro getName]"
+        error "cts: no leaf of the tree on [$net getName] for [$gate getName]"
     }
-    set input NULL
-    set output NULL
-    foreach leaf_term [$nearest getITerms] {
-        if {[$leaf_term isInputSignal]} {
-            set input $leaf_term
-        } elseif {[$leaf_term isOutputSignal]} {
-            set output $leaf_term
+    set feed [leaf_input_net $nearest]
+    for {set level 1} {$level < [setting CLOCK_GATE_HANG_LEVEL 1]} {incr level} {
+        set driver NULL
+        foreach feed_term [$feed getITerms] {
+            if {[$feed_term isOutputSignal]} {
+                set driver [$feed_term getInst]
+            }
         }
+        if {$driver eq "NULL" || ![is_tree_buffer $driver]} {
+            break
+        }
+        set feed [leaf_input_net $driver]
     }
-    set name clock_macro_[string map {. _ / _} [$macro getName]]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-    set macro_net [odb::dbNet_create $block ${name}_net]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
-    [$buffer findITerm [[$output getMTerm] getName]] connect $macro_net
-    $term connect $macro_net
+    $gate_clock connect $feed
 
-    # Out from the macro's pin face by the halo and half a buffer.
+    # Out from the macro's pin face by the halo and half a gate.
     set macro_box [$macro getBBox]
-    set step [expr {[setting MACRO_HALO_X [setting MACRO_HALO 1.0]] + [dbu [[$nearest getMaster] getWidth]]}]
+    set step [expr {[setting MACRO_HALO_X [setting MACRO_HALO 1.0]] + [dbu [[$gate getMaster] getWidth]]}]
     if {$pin_x > ([dbu [$macro_box xMin]] + [dbu [$macro_box xMax]]) / 2.0} {
         set x [expr {[dbu [$macro_box xMax]] + $step / 2.0}]
     } else {
         set x [expr {[dbu [$macro_box xMin]] - $step * 1.5}]
     }
-    $buffer setLocation [um $x] [um $pin_y]
-    $buffer setPlacementStatus PLACED
-    puts $report [format "%-32s beside %-28s %6.1f um from the pin, fed by %s" [$macro getName] \
-        [$nearest getName] $best [[$input getNet] getName]]
+    $gate setLocation [um $x] [um $pin_y]
+    $gate setPlacementStatus PLACED
+    puts $report [format "%-32s gate %-40s %6.1f um from the pin, nearest leaf %s, hung on %s" [$macro getName] \
+        [$gate getName] $best [$nearest getName] [$feed getName]]
 }
 close $report
 global_connect
