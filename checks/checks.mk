@@ -23,7 +23,7 @@ export CHECK_VARIANT
 # reads the same kit, so the cluster's checks use it too.
 in_flow = $(MAKE) --no-print-directory -s -f Makefile -f checks/context.mk DESIGN=npc_engine CHECK_COMMAND='$(1)' run-check
 
-CHECK_TARGETS := check-scan check-unknowns check-flat-timing check-clock check-cells check-targets
+CHECK_TARGETS := check-scan check-unknowns check-flat-timing check-clock check-cells check-targets check-sram-gates check-sram-clocks
 .PHONY: checks checks-eco $(CHECK_TARGETS)
 
 check-scan:
@@ -49,6 +49,16 @@ check-cells:
 
 check-targets:
 	@$(call in_flow,checks/floorplan_targets.sh)
+
+# SRAMs stand only in the engine. SRAM_GATE_DATABASE names a stage of its own
+# in place of the variant's final one.
+check-sram-gates:
+	@$(call in_flow,checks/sram_clock_gates.sh npc_engine $(SRAM_GATE_DATABASE))
+
+# SRAM clock edges against the chip enables, and the glitch check on the
+# SRAM gates, in the RTL bench.
+check-sram-clocks:
+	@$(call in_flow,checks/sram_clocks.sh)
 
 # A target that stops without a verdict line counts as failed.
 CHECK_LOGS := $(BUILD)/checks/$(CHECK_VARIANT)

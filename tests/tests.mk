@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the closing line counts them.
 CI_OUT := build/ci
-CI_STEPS := model-tests engine-function cluster-function own-bench engine-flow cluster-early
+CI_STEPS := model-tests engine-function cluster-function own-bench sram-clocks engine-flow cluster-early
 
 .PHONY: test $(addprefix ci-step-,$(CI_STEPS))
 
@@ -32,6 +32,11 @@ ci-step-cluster-function:
 # sign-off bench may not hold.
 ci-step-own-bench:
 	BENCH_BUILD=$(CI_OUT)/bench tb/run.sh
+
+# Every chip enable has an SRAM clock edge, edges without one stay in their
+# bound, and the SRAM gates pass the glitch check.
+ci-step-sram-clocks:
+	$(MAKE) --no-print-directory -s check-sram-clocks
 
 ci-step-engine-flow:
 	$(MAKE) --no-print-directory ci-engine
