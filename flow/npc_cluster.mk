@@ -131,6 +131,13 @@ INPUT_HOLD_SHIFT_PS := 15
 INPUT_HOLD_PORTS := header_in_valid header_in_data* header_in_desc* header_in_last header_out_ready \
     lookup_req_ready lookup_rsp_* refill_req_ready refill_rsp_*
 
+# KIT-UPDATE ECO
+# The ECO repairs hold on its own timing, which read the shift hop from
+# u_lookup.g_context[6].stored[152] to response_data[76] at +4.5 ps where
+# sign-off read +0.7 ps (run L4): 3.8 ps of offset. The top's ECO hold margin
+# is the ECO's own 3 ps plus that offset, rounded up.
+ECO_HOLD_MARGIN_PS := 7
+
 # ROUTING AND FILL
 ROUTING_ADJUSTMENT :=
 FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
