@@ -9,6 +9,26 @@ set_layer_range
 buffer_ports -inputs -outputs -buffer_cell [setting PORT_BUFFER_CELL BUFx3_ASAP7_75t_L]
 estimate_parasitics -placement
 repair_nets
+
+# Setup repair may take out the buffer between a port and its logic, as it
+# did at the top's clock tree step on refill_rsp_valid and rst_n, which
+# fails sign-off's port buffer check. Where HOLD_PORT_BUFFERS is set, each
+# port's own buffer is held, as sized here, to the end of the flow.
+if {[setting HOLD_PORT_BUFFERS 0]} {
+    set held 0
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "port buffers held: $held"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
