@@ -58,7 +58,11 @@ set swap_counts {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[dict exists $replacement $name]} {
+        # A held port buffer takes its swap too, and stays held.
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster [$db findMaster [dict get $replacement $name]]
+        $inst setDoNotTouch $held
         dict incr swap_counts "[dict get $kind_of $name] $name"
     }
 }

@@ -85,6 +85,7 @@ foreach inst [$block getInsts] {
         continue
     }
     dict incr swaps "[dict get $kind_of $name] $name"
+    $inst setDoNotTouch 0
     $inst swapMaster [$db findMaster [dict get $replacement $name]]
 }
 use_wire_values $kit_update

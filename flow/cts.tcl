@@ -397,8 +397,13 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS 0]} {incr chain} {
         $si connect $previous
         set previous [[[lindex $member 0] findITerm QN] getNet]
     }
+    # The chain's end may be a held port buffer.
+    set end_buffer [$output getInst]
+    set held [$end_buffer isDoNotTouch]
+    $end_buffer setDoNotTouch 0
     $output disconnect
     $output connect $previous
+    $end_buffer setDoNotTouch $held
     puts $report "chain $chain: [llength $order] flops under [dict size $leaves] leaves"
 }
 close $report
