@@ -81,6 +81,12 @@ checks:
 checks-eco:
 	@$(MAKE) --no-print-directory checks CHECK_VARIANT=eco
 
+# Clock arrivals at SS at the engine's registers, SRAM pins and SRAM gates,
+# for the run records. A report with no limit, so it stays out of the list.
+.PHONY: sram-arrivals
+sram-arrivals:
+	@$(call in_flow,checks/sram_arrivals.sh)
+
 # Buffer counts by class for the run records. The counts have no limit of
 # the specification, so the target stays out of the checks list; it fails
 # on a buffer in no class and on a delay cell outside the hold classes.
