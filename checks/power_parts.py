@@ -98,7 +98,9 @@ def split(folder, config=None, blocks=None):
     hard = {}
     for _, cell, *values in rows:
         if cell not in macros and not FILLER.match(cell) and not re.search(r"_ASAP7_", cell):
-            where = pathlib.Path(blocks.get(cell) or folder.parent / cell)
+            # An ECO configuration counts the block's own ECO run.
+            variant = "_eco" if folder.name.endswith("_eco") else ""
+            where = pathlib.Path(blocks.get(cell) or folder.parent / f"{cell}{variant}")
             if not (where / "report.json").is_file():
                 fail(2, f"{cell} is a hardened block; its sign-off folder {where} (--block {cell}=FOLDER) is missing")
             hard[cell] = where
@@ -182,7 +184,7 @@ def main(argv):
     parser.add_argument("--config", metavar="TOML", help="configuration with the [power] macro_mw "
                         "table (default signoff/NAME.toml of this repository)")
     parser.add_argument("--block", metavar="NAME=FOLDER", action="append", default=[],
-                        help="sign-off folder of a hardened block (default the sibling folder of that name)")
+                        help="sign-off folder of a hardened block (default the sibling folder of that name, with _eco for an ECO folder)")
     options = parser.parse_args(argv)
 
     blocks = {}
