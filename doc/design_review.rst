@@ -412,3 +412,78 @@ sizes (DR-32 to DR-35). The run names refer to ``runs/runs.rst``.
      - The engine routes with no violation. The top's wires to these pins
        are judged by the router and by sign-off DRC.
      - Router violations and sign-off DRC of S1, S9, L1 and L3.
+
+
+Release 1.2
+-----------
+
+The plan's section Release 1.2 (SRAM clock gating) was reviewed before the
+work started (DR-36 to DR-40).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - DR-36
+     - serious
+     - The tree step hung each SRAM clock pin on a twin of the nearest
+       leaf, found by walking the pin's old net. Behind a gate that net
+       holds only the gate's output, so the walk finds no leaf, and a step
+       patched to walk past the gate would drive the SRAM from the ungated
+       tree without an error.
+     - The gate's clock pin is unhooked and hung, two tree levels above
+       the nearest register leaf, and the gate-to-SRAM net is kept. The
+       step stops on an SRAM pin without a gate of its own, and a check
+       fails unless each SRAM clock pin is driven by its own gate.
+     - ``checks/sram_clock_gates.sh`` in the engine's CI flow and in
+       ``make checks`` (N5), seen failing on L1's database (V3); sign-off
+       power on the workload (N1, N3).
+   * - DR-37
+     - serious
+     - The register gates' ICGx2 on a 25 fF SRAM pin gives a 96 to 114 ps
+       edge at TT against the 60 ps clock slew limit, and 82 to 95 ps of
+       delay at SS.
+     - The SRAM gates are an ICGx5 in a wrapper of their own. The routed
+       engine reads 52 ps at SS on the SRAM pins (G6), and sign-off's clock
+       slew is 38.8 ps at TT (N1). Sign-off's setup slack is +73.4 ps with
+       no enable retimed (N1).
+     - Sign-off clocks and electrical checks of the engine (N1, N2); the
+       flow's limits report.
+   * - DR-38
+     - serious
+     - A load-use cycle in the idle loop holds the pipeline with the data
+       SRAM's chip enable still true. A gate enable that drops in hold
+       misses that edge, and one that drops in the refill wait loses the
+       beats.
+     - Chip enable and gate enable are one signal,
+       ``(running & ~hold) | beat_write`` for the data and
+       ``(running & ~hold) | tag_write`` for the tag, so the clock runs in
+       the refill wait.
+     - Locked bench, all twelve runs, on the RTL and the netlists (N1, N3);
+       the access check, which misses 278 tag edges an engine when the tag
+       gate loses ``tag_write`` (V4).
+   * - DR-39
+     - minor
+     - A retimed enable opens a gate where the access is then refused, and
+       scan shift opens every gate, so a strict check of no edge without an
+       access fails on a correct design.
+     - Every enabled cycle must have an edge, in every mode. Edges without
+       an access are counted outside shift against a bound stated from the
+       design's enable (0, as no enable was retimed).
+     - ``checks/sram_clocks.sh`` in CI and ``make checks``, each check seen
+       failing on a stuck enable (V4).
+   * - DR-40
+     - minor
+     - An idle engine spins in its wait loop, so its instruction cache
+       does not stop, and loads and unloads are nine words each. The
+       instruction cache saves only its hold fraction.
+     - The estimate was restated from the measured rates: the fetch holds
+       in 0.149 of its running cycles, and the prediction was 139.2 mW for
+       the cluster.
+     - Access rates and hold fraction from the workload run, sign-off
+       power of the engine and the cluster (N1, N3).

@@ -8,8 +8,9 @@ through its north edge, and has APB, clock, reset and scan on its south
 edge. This note lists what the chip must provide around it. The ports and
 registers are specified in *Suleja-NPC interfaces*, and the derivation of
 the outline in *Suleja-NPC packet-engine cluster*, section Floorplan. This
-issue of the note is for release 1.1, whose outline, pin rows, bump feed
-points and clock arrivals differ from 1.0's.
+edition of the notes is for release 1.2. Its outline, pin rows and bump feed
+points are those of 1.1 (1.0's differ), and its clock arrivals, power and
+timing views are new.
 
 
 Outline and pins
@@ -129,31 +130,31 @@ pclk    10 ns     south edge, asynchronous to clk   10 ns
 ======= ========= ================================= ========================
 
 The clk pin feeds a trunk to a root buffer in the middle of the spine, and
-the tree is built from there. Run L5 (flat timing over both netlists of
-release 1.1, SS, functional mode, late derate) measured these arrivals
+the tree is built from there. Run N5 (flat timing over both netlists of
+release 1.2, SS, functional mode, late derate) measured these arrivals
 from the clk pin:
 
 ============================== ========== ========== ========== =========
 Registers                      Count      Earliest   Mean       Latest
 ============================== ========== ========== ========== =========
-every clk register             38,629     341.2 ps   420.9 ps   459.5 ps
-behind header_in               391        351.1 ps   408.9 ps   448.5 ps
-behind header_out              199        360.4 ps   424.5 ps   448.5 ps
-behind the lookup ports        220        370.4 ps   445.0 ps   458.9 ps
-behind the refill ports        185        346.0 ps   438.2 ps   448.5 ps
+every clk register             38,636     390.1 ps   470.8 ps   498.2 ps
+behind header_in               391        399.1 ps   463.8 ps   486.8 ps
+behind header_out              199        405.3 ps   470.8 ps   486.8 ps
+behind the lookup ports        220        413.7 ps   483.9 ps   490.8 ps
+behind the refill ports        185        415.9 ps   481.8 ps   488.2 ps
 ============================== ========== ========== ========== =========
 
-The earliest figures are early arrivals with the early derate. The limits
-are 600 ps for the latest arrival and 100 ps of spread between the late
-arrivals. At FF the means behind the four interfaces are 253.5, 276.3,
-290.2 and 282.2 ps. The interfaces' means now lie from 12 ps before to
-24 ps after the mean over all registers (within 5 ps in 1.1's first
-release run, S11), so a neighbour balanced to that mean sees the lookup
-port registers 24 ps late at SS; sign-off's port skew check, which bounds
-each port register against the mean, passes. Release 1.0 measured
-423.3 ps mean and 465.6 ps latest over all registers (R5). After the kit
-update the 1.1 mean rises by about 8 ps (429.2 ps mean, 469.3 ps latest,
-L6).
+The earliest figures are early arrivals with the early derate. The count
+includes the SRAM clock pins of the engines. The limits are 600 ps for the
+latest arrival and 100 ps of spread between the late arrivals, and the
+spread is 46.5 ps. At FF the means behind the four interfaces are 288.1,
+294.8, 308.5 and 303.1 ps. The interfaces' means lie from 7 ps before to
+13 ps after the mean over all registers (12 ps before to 24 ps after in
+1.1, L5). Against 1.1 (L5: 420.9 ps mean, 459.5 ps latest) every arrival
+is about 50 ps later, because the top's tree is built to the engine's new
+views, so a neighbour balanced to 1.1's mean must move with it. After the
+kit update the mean rises by about 12 ps (482.5 ps mean, 511.0 ps latest,
+N6).
 The neighbours' port registers must be balanced to the
 mean arrival over all registers, because the port budgets below count from
 it.
@@ -173,9 +174,8 @@ APB            4.0 ns of pclk            system bus
 Every input has a hold budget of 0 ps from the same mean arrival. The
 cluster's input hold is repaired against a reference 15 ps earlier, which
 covers the engines' registers pulling the flat mean earlier at FF (13.3 ps
-in run C8). The flat hold at FF is +6.3 ps in L5, at the top's own
-registers (``u_refill.engine_req_credit[1]``, a scan hop), where the top
-alone reads +5.3 ps (L3), and +4.7 ps after the kit update (L6).
+in run C8). The flat hold at FF is +5.8 ps in N5, where the top alone
+reads +2.9 ps (N3), and +7.0 ps after the kit update (N6).
 
 
 Supplies and bumps
@@ -193,9 +193,14 @@ in the sign-off configuration's sources file
 writes from the grid.
 
 Static IR drop is held to 3% of VDD over both levels, 0.5% in the engine
-and 2.5% in the top. Run L3 read 0.56% at the top with 48 VSS bumps, and run L1 0.36% in the engine, on the workload's activity. These figures rest on the SRAMs'
-stated power (4.0, 2.5 and 0.8 mW a macro), which has only a typical
-corner, so they are estimates.
+and 2.5% in the top. Run N3 read 0.42% at the top with 48 VSS bumps, and
+run N1 0.29% in the engine, on the workload's activity, with the cluster
+at 139.25 mW (185.33 mW, 0.56% and 0.36% in 1.1). These figures rest on
+the SRAMs' stated power (4.0, 2.5 and 0.8 mW a macro), which sign-off
+counts at full activity and which has only a typical corner, so they are
+estimates. With the SRAM clocks gated, a cluster's current follows its
+memories' access rates more than in 1.1, and the stated figures cover a
+memory at every cycle.
 
 
 Views
@@ -222,14 +227,13 @@ so a model carries no other corner's delays and no port driver. The SRAMs
 have a typical view only, so every arc through an SRAM is an estimate at
 SS and FF, derated as the constraints state.
 
-The views of release 1.1 are built by the release run (L7) and replace
-those of 1.0 as a whole, since the outline, the pins and the engine's
-views all changed. They also replace the views of 1.1's first release run
-(S13), whose pins and outlines are the same but whose timing differs. The
-top's own flow and its sign-off runs (L3, L4) read the engine's Liberty
-and LEF views, base for L3 and the engine's ECO views for L4. The flat
-timing check (L5, L6) reads neither: it links both final netlists with
-their SPEF.
+The views of release 1.2 are built by the release run (N7), 40 files whose
+manifest names 43b9908. They replace those of 1.1 as a whole: the outline
+and the pins are 1.1's, but the timing, the netlists and the layouts
+differ. The top's own flow and its sign-off runs (N3, N4) read the
+engine's Liberty and LEF views, base for N3 and the engine's ECO views for
+N4. The flat timing check (N5, N6) reads neither: it links both final
+netlists with their SPEF.
 
 
 Scan
@@ -257,17 +261,17 @@ Known weaknesses
 - The SRAMs have typical-only timing and power views and no layout. Their
   arcs at SS and FF are the typical ones with a wider derate, and DRC and
   LVS take them as black boxes.
-- Flat hold at FF is +6.3 ps on the base (L5) and +4.7 ps after the kit
-  update (L6), at scan hops of the top's own registers. Sign-off of each
-  level alone gives +7.8 ps in the engine (L1) and +5.3 ps at the top
-  (L3), and +0.7 ps at the top after the kit update (L4).
-- The port registers behind the four interfaces are clocked from 12 ps
-  before to 24 ps after the mean over all registers (L5), within the port
-  skew bound that sign-off checks (38 ps of 55.6 ps at SS, L3).
+- Flat hold at FF is +5.8 ps on the base (N5) and +7.0 ps after the kit
+  update (N6). Sign-off of each level alone gives +7.9 ps in the engine
+  (N1) and +2.9 ps at the top (N3), and +3.1 ps at the top after the kit
+  update (N4).
+- The port registers behind the four interfaces are clocked from 7 ps
+  before to 13 ps after the mean over all registers (N5), within the port
+  skew bound that sign-off checks (24.5 ps at SS, N3).
 - The scan-enable tree is timed by sign-off alone, because scan_en is held
-  by case analysis in both modes. Its worst slew in L3 is under the 320 ps
+  by case analysis in both modes. Its worst slew in N3 is under the 320 ps
   limit.
-- The engine fills 47.6% of its core against the 54% of its specification.
+- The engine fills 47.7% of its core against the 54% of its specification.
   The outline is set by the 84 um data SRAM at 1.5:1, so the cluster is
   larger than its logic needs.
 - The Liberty model of the cluster leaves out exceptions to internal pins,

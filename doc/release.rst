@@ -8,6 +8,101 @@ the make target beside it, and nothing built is kept in the repository.
 The repository holds no release tags.
 
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 43b9908. It gates the clock of every SRAM by its
+access. The function at the cluster's pins, the testbench (locked, and
+passing unchanged), the outlines and every target of the specification are
+those of 1.1. The locked cluster limits gain one goal, a workload power of
+at most 155 mW, base and ECO.
+
+- Each of an engine's four SRAMs has an ICGx5 of its own, opened by its
+  chip enable and forced open by ``scan_en``. The instruction cache's SRAMs
+  are read only in cycles that advance the fetch, ``(running & ~hold)``,
+  and written by the refill. The scratchpad halves are clocked on load,
+  unload and access.
+- The engine's tree step hangs each SRAM gate two levels above the nearest
+  register leaf and keeps the gate-to-SRAM net. A check fails unless every
+  SRAM clock pin has a gate of its own (CI and ``make checks``).
+- ``make check-sram-clocks`` checks that every chip-enable cycle clocks its
+  SRAM and that no SRAM is clocked without an access, and binds the
+  gated-clock check to the new gates (CI and ``make checks``).
+- The top holds each port's buffer from detailed placement on, since the
+  tree step's setup repair took two out in the first release run (M3).
+- The top's kit-update ECO repairs hold with 7 ps in hand: its own 3 ps
+  plus the 3.8 ps that sign-off read below the ECO's own timing in 1.1
+  (L4). In N4 that offset was 4.0 ps, and sign-off read +3.1 ps.
+
+Sign-off's power of an SRAM is the kit model's power at the workload's
+activity plus the specification's stated figure (4.0, 2.5 and 0.8 mW),
+which sign-off adds at any activity. The stated figures stay at full
+activity, as the requirements fix them for IR analysis, so the saving that
+sign-off counts is the model's clock energy alone (1.345 pJ an edge). On
+the workload the data and tag SRAMs are clocked in 0.743 and 0.753 of the
+cycles on engine 0 (0.870 and 0.880 before), the fetch stage holds in
+0.149 of its running cycles, and the scratchpad halves are clocked in
+0.060 and 0.066 of the cycles (1.0 before). A real memory's saving would
+be larger than the figure shows.
+
+================= ================ ================ ================
+Configuration     Sign-off         Release bars     Run
+================= ================ ================ ================
+npc_engine        SIGNOFF PASS     SIGNOFF PASS     N1, N8
+npc_engine_eco    SIGNOFF PASS     not finished     N2, N9
+npc_cluster       SIGNOFF PASS     not finished     N3, N10
+npc_cluster_eco   SIGNOFF PASS     not finished     N4, N11
+================= ================ ================ ================
+
+=============================== ============== ============== ==========
+Figure                          1.1 (L runs)   1.2 (N runs)   Runs
+=============================== ============== ============== ==========
+Engine power, workload          22.56 mW       16.77 mW       L1, N1
+Cluster power, workload         185.33 mW      139.25 mW      L3, N3
+Cluster power after the ECO     185.77 mW      139.66 mW      L4, N4
+Engine setup / hold             +55.2 / +7.8   +73.4 / +7.9   L1, N1
+Top setup / hold                +77.0 / +5.3   +53.6 / +2.9   L3, N3
+Top static IR drop              0.56%          0.42%          L3, N3
+Engine repair and hold buffers  2,219          2,182          L12, N12
+Top repair and hold buffers     18,199         18,246         L12, N12
+=============================== ============== ============== ==========
+
+The release run ran from a clean clone of 43b9908 into an empty build
+folder: ``make signoff RECORD=1`` (N1 to N7), then ``signoff run
+--release`` on each configuration (N8 to N11). N9 to N11 ran side by side
+and were ended by a machine stop before they
+finished: N9 had passed 26 checks, DRC and gate-level simulation among
+them, and N10 and N11 25 each, with DRC still running. Those three bars are
+open. The first
+release run, at 18a6dd6 (M1 to M4), is superseded: its top failed sign-off's
+port buffer check.
+
+The outline, pins and bump feed points are those of 1.1, so the views of
+1.2 drop in where 1.1's stood. The engine's timing views differ, and the
+top's tree is balanced to them.
+
+Known misses and weaknesses of 1.2:
+
+- The top's repair and hold buffers are 18,246 against 1.1's 18,199
+  (N12), a rise of 47 where none was asked for. The top's placement moved
+  with the engine's new views; the engine's own fell from 2,219 to 2,182.
+- The engine fills 47.7% of its core against the specification's 54%, as
+  in 1.1 (pending row ``utilization_npc_engine``).
+- The top's hold at FF is +2.9 ps at sign-off (N3), against +5.3 ps in
+  1.1, and +5.8 ps flat (N5). The clock spread over all registers is
+  46.5 ps (64.3 ps in 1.1), and every arrival is about 50 ps later than in
+  1.1.
+- The stated SRAM figures (78.4 mW of the cluster's 139.25 mW) do not
+  follow the access rates, so the workload figure overstates the SRAMs.
+- The SRAM access checks run on the RTL. In shift they cover one 64-cycle
+  window with ``scan_en`` forced, and the netlist shift test does not watch
+  the SRAM pins.
+- Sign-off's mutant draw has the tag gate's enable stuck at 1 as a
+  survivor, which only ``make check-sram-clocks`` catches, since the
+  sign-off bench may not reach inside the design. The register-file gate
+  mutant of 1.1 stands as before.
+- The weaknesses of 1.1 below that are not named here stand.
+
 Release 1.1
 -----------
 
@@ -101,20 +196,20 @@ Release 1.0 is commit 66aeab9.
 Deliverables
 ~~~~~~~~~~~~
 
-======================================== ================== ==========================================
-Deliverable                              Make target        Where
-======================================== ================== ==========================================
-Engine layout, base and ECO              ``gds-engine``,    ``build/npc_engine/11_final.gds``,
-                                         ``eco-gds-engine`` ``12_eco.gds``
-Cluster layout with the engines merged   ``gds-cluster``,   ``build/npc_cluster/11_final.gds``,
-                                         ``eco-gds-cluster`` ``12_eco.gds``
-Hand-off views of both levels, base and  ``views``          ``build/views/``, listed in
-ECO (GDS, LEF, Liberty SS/FF/TT, netlists,                  ``MANIFEST.tsv``
+========================================== ==================== ==========================================
+Deliverable                                Make target          Where
+========================================== ==================== ==========================================
+Engine layout, base and ECO                ``gds-engine``,      ``build/npc_engine/11_final.gds``,
+                                           ``eco-gds-engine``   ``12_eco.gds``
+Cluster layout with the engines merged     ``gds-cluster``,     ``build/npc_cluster/11_final.gds``,
+                                           ``eco-gds-cluster``  ``12_eco.gds``
+Hand-off views of both levels, base and    ``views``            ``build/views/``, listed in
+ECO (GDS, LEF, Liberty SS/FF/TT, netlists,                      ``MANIFEST.tsv``
 SPEF, SDC of both modes)
-Sign-off of both levels and ECOs, the    ``signoff``        ``build/signoff/``, ``build/checks/``
+Sign-off of both levels and ECOs, the      ``signoff``          ``build/signoff/``, ``build/checks/``
 project's checks and the views
-Continuous integration                   ``test``           ``build/ci/``
-======================================== ================== ==========================================
+Continuous integration                     ``test``             ``build/ci/``
+========================================== ==================== ==========================================
 
 The integration notes (*Suleja-NPC integration notes*) give what the views
 do not carry: clock arrival at the port registers, port budgets, supplies,

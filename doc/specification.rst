@@ -100,6 +100,13 @@ word          pc[5:4]              data address bits [1:0]
 instruction   pc[3:2]              selects 32 bits of the 128-bit word
 ============= ==================== =====================================
 
+Both SRAMs are clocked only in the cycles that use them. Their chip enable
+is also the enable of the SRAM's own clock gate: ``(running & ~hold) |
+beat_write`` for the data and ``(running & ~hold) | tag_write`` for the tag.
+In a held cycle the word captured on the first held cycle serves, and the
+first cycle after the hold reads the fetch address again, after a redirect
+during the hold too. The clock runs while a refill writes its beats.
+
 After reset the engine clears the 64 tags in 64 cycles before its first
 fetch. A miss requests the line at ``{pc[31:6], 6'b0}``, writes the four
 returned beats into the data SRAM, writes the tag and restarts the fetch.
@@ -135,7 +142,9 @@ to next (DR-04).
 The loaded other half can be read by the program, with its state in
 ``STATUS`` bit 1, so the program can launch the next packet's lookups while
 it finishes the current one (DR-01). The SRAM has no write mask, so byte and
-halfword stores are read-modify-write and cost one stall cycle.
+halfword stores are read-modify-write and cost one stall cycle. Each half is
+clocked by a gate of its own only in the cycles that load, unload or access
+it, with its chip enable as the gate enable.
 
 Lookup port
 ~~~~~~~~~~~
@@ -613,7 +622,12 @@ Two runs carry directed checks for rules that results alone do not show.
 A check on every clock gate fails when a gated clock rises while clk is
 low or is still high after clk falls. It is bound into the kit's gate cell,
 and the sign-off command refuses a bench that reaches inside the design, so
-it runs in ``tb/run.sh`` only.
+it runs in ``tb/run.sh`` only. ``make check-sram-clocks`` runs the twelve
+runs again with two more checks bound into every SRAM: a cycle with the chip
+enable asserted must have an edge at the SRAM's clock pin, in every mode,
+and edges without an access, outside shift, must stay within a bound
+stated from the gate enable (0, since the gate enable is the chip enable).
+It also binds the gate check to the SRAM gates.
 
 With these checks the redirect flag held set (cluster draw) and a store
 landing in the watchdog's cycle (engine draw) are caught. The inverted
@@ -910,8 +924,9 @@ Clock tree
 ``clk`` enters at the middle of the south edge, runs north through the
 middle channel of the south row to the middle of the spine, and fans out
 over a balanced tree to the eight engine clock pins and the top's leaf
-clusters. SRAM clock pins hang on the register tree. ``pclk`` has its own
-small tree in the APB block.
+clusters. Each SRAM clock pin is driven by a clock gate of its own, and the
+gate hangs on the register tree. ``pclk`` has its own small tree in the APB
+block.
 
 The neighbours' port registers are balanced to the cluster's insertion
 delay, so it is held to 600 ps with 100 ps of skew. The budget is at SS
@@ -930,8 +945,13 @@ skew across every register of the cluster       100 ps
 
 The top's registers are balanced to the engines' mean arrival of 500 ps,
 and 50 ps of margin is left under the limit. The engine's tree is built
-from LVT buffers of x4 and up with a 25 ps skew bound, and the SRAM clock
-pins hang on the register tree. In the routed engine it reaches the
+from LVT buffers of x4 and up with a 25 ps skew bound. Each SRAM's gate
+(ICGx5, since the register gates' x2 gives about 100 ps edges on a 25 fF
+SRAM pin) stands beside the SRAM's clock pin and hangs two tree levels above
+the nearest register leaf, because its own delay of about 53 ps at SS
+equals two levels. In release 1.2 the SRAM pins are clocked 9 to 13 ps
+before the registers' mean late arrival of 206.4 ps (G6, ``make
+sram-arrivals`` on a layout identical to N1's). In the routed engine it reaches the
 registers and SRAM clock pins between 95 ps (early) and 232 ps (late) at
 SS, inside the engine's 250 ps. Before the tree is built, the
 engine is timed with 250 ps of ideal clock latency and the top with 500 ps.
@@ -1047,8 +1067,38 @@ single-point bumps, so about 1.1% was expected at the top with single points
 and less with pad-sized feeds, inside the 2.5%. Sign-off measured 186 mW on
 the workload and 0.39% at the top in release 1.0. The 594.00 x 237.60 um die
 of 1.1 holds 60 VDD and 48 VSS bumps (65 and 60 on 1.0), since only four
-rows of the offset VSS grid fit its height (DR-32). In release 1.1 sign-off measured 186.9 mW on the workload, of which 182.1 mW in the eight engines, and 0.57% at the top (S9). One engine draws about 12.6 mW, 78% of
-it in its SRAMs, on 0.012 mm2 of its own M2 to M6 grid.
+rows of the offset VSS grid fit its height (DR-32). Release 1.1 measured
+185.33 mW on the workload, 22.56 mW an engine, and 0.56% at the top (L1,
+L3).
+
+Sign-off's power of an SRAM is the kit model's power at the workload's
+activity plus the stated per-macro figure in the table above, which
+sign-off adds to every copy at any activity. The stated figures stay at
+full activity, because the requirements fix them for IR analysis. The
+model draws 1.345 pJ at each clock edge whatever the chip enable, plus
+0.129 mW of leakage, so in 1.1 it cost 2.42 mW a macro at 900 MHz. Release
+1.2 clocks each SRAM only in the cycles that access it. On the workload the
+data and tag SRAMs of engine 0 are then clocked in 0.743 and 0.753 of the
+cycles, the fetch stage holding in 0.149 of its running cycles, and the
+scratchpad halves in 0.060 and 0.066.
+
+======================= =========== =========== ============
+Part of one engine      1.1 (L1)    1.2 (N1)    Basis
+======================= =========== =========== ============
+SRAM clock pins         9.68 mW     3.92 mW     model, workload
+SRAM leakage            0.52 mW     0.52 mW     model
+SRAM stated figures     9.80 mW     9.80 mW     at any activity
+clock tree and gates    1.02 mW     1.00 mW     workload
+sequential              1.06 mW     1.07 mW     workload
+combinational           0.47 mW     0.45 mW     workload
+engine                  22.56 mW    16.77 mW
+cluster                 185.33 mW   139.25 mW   eight engines and the top
+======================= =========== =========== ============
+
+In release 1.2 sign-off measures 139.25 mW for the cluster (N3), of which
+5.09 mW are the top's own, and 0.42% of static drop at the top. One
+engine draws 16.77 mW, 85% of it in its SRAMs, on 0.012 mm2 of its own M2
+to M6 grid, with 0.29% of drop (N1).
 
 
 Scan

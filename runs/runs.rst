@@ -95,8 +95,42 @@ L10 39c8a7c  npc_cluster release bars (PASS)    +77.0  0   +5.3    0          0 
 L11 39c8a7c  npc_cluster ECO release (PASS)     +72.4  0   +0.7    0          0   n/a      ``011_release_1_1_closure.rst``
 L12 39c8a7c  both        buffer classes         n/a    n/a n/a     n/a        n/a n/a      ``011_release_1_1_closure.rst``
 L13 39c8a7c  both        equivalence, routed    n/a    n/a n/a     n/a        n/a n/a      ``011_release_1_1_closure.rst``
+G1  a883908* npc_engine  final (GDS)            +51.8  0   +6.4    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+G2  a883908* npc_engine  final (GDS)            +66.1  0   +7.8    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+G3  a883908* npc_engine  sign-off, power only   n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+G4  a883908* npc_cluster final (GDS)            +34.6  0   +7.9    n/a        0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+G5  a883908* both        flat clock check       n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+G6  683ee71  npc_engine  SRAM arrivals on G2    n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+V3  d46a449  npc_engine  SRAM gate check on L1  n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+V4  b4f7585  npc_engine  SRAM clock checks      n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+M1  18a6dd6  npc_engine  sign-off (PASS)        +73.4  0   +7.9    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+M2  18a6dd6  npc_engine  ECO sign-off (PASS)    +66.1  0   +7.8    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+M3  18a6dd6  npc_cluster sign-off (FAIL)        +44.7  0   +6.3    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+M4  18a6dd6  npc_cluster ECO sign-off, stopped  n/a    n/a n/a     0          n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+N1  43b9908  npc_engine  sign-off (PASS)        +73.4  0   +7.9    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+N2  43b9908  npc_engine  ECO sign-off (PASS)    +66.1  0   +7.8    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+N3  43b9908  npc_cluster sign-off (PASS)        +53.6  0   +2.9    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+N4  43b9908  npc_cluster ECO sign-off (PASS)    +50.1  0   +3.1    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+N5  43b9908  both        project checks         +60.5  0   +5.8    n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+N6  43b9908  both        project checks, ECO    +52.5  0   +7.0    n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+N7  43b9908  both        views                  n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+N8  43b9908  npc_engine  release bars (PASS)    +73.4  0   +7.9    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+N9  43b9908  npc_engine  ECO release bars, cut  n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+N10 43b9908  npc_cluster release bars, cut      n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+N11 43b9908  npc_cluster ECO release bars, cut  n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+N12 43b9908  both        buffer classes         n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+N13 43b9908  both        equivalence, routed    n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
 === ======== =========== ====================== ====== === ======= ========== === ======== ====================================
 
+Runs marked ``*`` at a883908 ran with the tree step and checks of d46a449
+uncommitted, G1 with the SRAM gates hung on the leaf's input net, G2 to G5
+two levels up as committed. G3 is the engine's sign-off of G2, read for its
+power (16.77 mW) while its later checks ran. G4's slacks are the flow's
+final report at SS and FF. G2 and G4 hold the same DEF as M1 and M3, and
+G2 as N1. M4 was stopped in DRC once M3's electrical miss was understood.
+Rows N5 and N6 are flat timing and pass 16 of 17 checks (the engine's
+utilization). A first launch of the release at 0020956 stopped at the
+top's clock tree step and is not a row.
 Rows V1 and V2 run the new limit report and buffer-class count on S9's
 database. P1 to P9 are the flow's own figures (P5 to P8 at global
 routing); P5's build ran twice at once in one folder for its first stages,

@@ -1,61 +1,61 @@
 name,figure,value
 npc_cluster,bench_cycles_per_packet,20.65
 npc_cluster,bench_engine_cycles_per_packet,160.15
-npc_cluster,cell_area_um2,6418.87
+npc_cluster,cell_area_um2,6482.92
 npc_cluster,core_area_um2,140289
 npc_cluster,die_area_um2,141134
 npc_cluster,excepted_endpoints,852
 npc_cluster,exceptions,14
-npc_cluster,hold_slack_ns,0.005253
+npc_cluster,hold_slack_ns,0.002889
 npc_cluster,max_delays_ns,1.111
 npc_cluster,period_ns,1.111
-npc_cluster,power_mw,185.33
-npc_cluster,setup_slack_ns,0.076987
-npc_cluster,synth_cells,19841
+npc_cluster,power_mw,139.254
+npc_cluster,setup_slack_ns,0.053576
+npc_cluster,synth_cells,19826
 npc_cluster,timed_endpoints,44574
-npc_cluster,wire_length_um,858943
+npc_cluster,wire_length_um,863508
 npc_cluster_eco,bench_cycles_per_packet,20.65
 npc_cluster_eco,bench_engine_cycles_per_packet,160.15
-npc_cluster_eco,cell_area_um2,6538.07
+npc_cluster_eco,cell_area_um2,6598.02
 npc_cluster_eco,core_area_um2,140289
 npc_cluster_eco,die_area_um2,141134
 npc_cluster_eco,excepted_endpoints,852
 npc_cluster_eco,exceptions,14
-npc_cluster_eco,hold_slack_ns,0.000656
+npc_cluster_eco,hold_slack_ns,0.003083
 npc_cluster_eco,max_delays_ns,1.111
 npc_cluster_eco,period_ns,1.111
-npc_cluster_eco,power_mw,185.774
-npc_cluster_eco,setup_slack_ns,0.072381
-npc_cluster_eco,synth_cells,19841
+npc_cluster_eco,power_mw,139.66
+npc_cluster_eco,setup_slack_ns,0.050091
+npc_cluster_eco,synth_cells,19826
 npc_cluster_eco,timed_endpoints,44574
-npc_cluster_eco,wire_length_um,860021
+npc_cluster_eco,wire_length_um,864128
 npc_engine,bench_cycles_per_packet,20.65
 npc_engine,bench_engine_cycles_per_packet,160.15
-npc_engine,cell_area_um2,2296.96
+npc_engine,cell_area_um2,2305.08
 npc_engine,core_area_um2,7906.41
 npc_engine,die_area_um2,11057.9
 npc_engine,excepted_endpoints,8
 npc_engine,exceptions,6
-npc_engine,hold_slack_ns,0.007848
+npc_engine,hold_slack_ns,0.007926
 npc_engine,max_delays_ns,1.111
 npc_engine,period_ns,1.111
-npc_engine,power_mw,22.5607
-npc_engine,setup_slack_ns,0.05525
-npc_engine,synth_cells,9562
-npc_engine,timed_endpoints,15796
-npc_engine,wire_length_um,114898
+npc_engine,power_mw,16.7709
+npc_engine,setup_slack_ns,0.073405
+npc_engine,synth_cells,9685
+npc_engine,timed_endpoints,15804
+npc_engine,wire_length_um,115826
 npc_engine_eco,bench_cycles_per_packet,20.65
 npc_engine_eco,bench_engine_cycles_per_packet,160.15
-npc_engine_eco,cell_area_um2,2314.34
+npc_engine_eco,cell_area_um2,2313.73
 npc_engine_eco,core_area_um2,7906.41
 npc_engine_eco,die_area_um2,11057.9
 npc_engine_eco,excepted_endpoints,8
 npc_engine_eco,exceptions,6
-npc_engine_eco,hold_slack_ns,0.008421
+npc_engine_eco,hold_slack_ns,0.007837
 npc_engine_eco,max_delays_ns,1.111
 npc_engine_eco,period_ns,1.111
-npc_engine_eco,power_mw,22.5974
-npc_engine_eco,setup_slack_ns,0.050435
-npc_engine_eco,synth_cells,9562
-npc_engine_eco,timed_endpoints,15796
-npc_engine_eco,wire_length_um,115114
+npc_engine_eco,power_mw,16.8039
+npc_engine_eco,setup_slack_ns,0.066091
+npc_engine_eco,synth_cells,9685
+npc_engine_eco,timed_endpoints,15804
+npc_engine_eco,wire_length_um,115900
