@@ -48,10 +48,10 @@ be larger than the figure shows.
 ================= ================ ================ ================
 Configuration     Sign-off         Release bars     Run
 ================= ================ ================ ================
-npc_engine        SIGNOFF PASS     SIGNOFF PASS     N1, N8
-npc_engine_eco    SIGNOFF PASS     not finished     N2, N9
-npc_cluster       SIGNOFF PASS     not finished     N3, N10
-npc_cluster_eco   SIGNOFF PASS     not finished     N4, N11
+npc_engine        SIGNOFF PASS     SIGNOFF PASS     N1, N8, Q1
+npc_engine_eco    SIGNOFF PASS     SIGNOFF PASS     N2, Q2
+npc_cluster       SIGNOFF PASS     SIGNOFF PASS     N3, Q3
+npc_cluster_eco   SIGNOFF PASS     SIGNOFF PASS     N4, Q4
 ================= ================ ================ ================
 
 =============================== ============== ============== ==========
@@ -69,13 +69,14 @@ Top repair and hold buffers     18,199         18,246         L12, N12
 
 The release run ran from a clean clone of 43b9908 into an empty build
 folder: ``make signoff RECORD=1`` (N1 to N7), then ``signoff run
---release`` on each configuration (N8 to N11). N9 to N11 ran side by side
-and were ended by a machine stop before they
-finished: N9 had passed 26 checks, DRC and gate-level simulation among
-them, and N10 and N11 25 each, with DRC still running. Those three bars are
-open. The first
-release run, at 18a6dd6 (M1 to M4), is superseded: its top failed sign-off's
-port buffer check.
+--release`` on each configuration (N8 to N11). The engine's bars passed
+(N8); a machine stop ended the other three before their DRC had finished
+(N9 to N11). A second clean clone of 43b9908, with N1 to N4's record in
+place, then ran ``make signoff RELEASE=1`` in 1 h 50 min: all four
+configurations SIGNOFF PASS with the release bars (Q1 to Q4), with the
+same figures as N1 to N4, and the checks and views as before (Q5 to Q7).
+The first release run, at 18a6dd6 (M1 to M4), is superseded: its top
+failed sign-off's port buffer check.
 
 The outline, pins and bump feed points are those of 1.1, so the views of
 1.2 drop in where 1.1's stood. The engine's timing views differ, and the
@@ -91,7 +92,9 @@ Known misses and weaknesses of 1.2:
 - The top's hold at FF is +2.9 ps at sign-off (N3), against +5.3 ps in
   1.1, and +5.8 ps flat (N5). The clock spread over all registers is
   46.5 ps (64.3 ps in 1.1), and every arrival is about 50 ps later than in
-  1.1.
+  1.1. Its late end is the lookup accelerator's gated storage rows, 18 ps
+  after the engines' mean, behind trees four levels deep below their
+  clock gates (Q10).
 - The stated SRAM figures (78.4 mW of the cluster's 139.25 mW) do not
   follow the access rates, so the workload figure overstates the SRAMs.
 - The SRAM access checks run on the RTL. In shift they cover one 64-cycle

@@ -234,6 +234,90 @@ N13 make equiv-final               engine and top, base and ECO, EQUIVALENT in 1
 The top ECO's own timing read +7.1 ps of hold at FF, and sign-off +3.1 ps
 (N4): an offset of 4.0 ps, inside the 7 ps margin that replaced 3 ps.
 
+Release bars, second clone
+--------------------------
+
+A machine stop ended N9 to N11 before their DRC had finished, and took
+the clone's build folder with it. A second clean clone of 43b9908, with
+N1 to N4's record (``runs/signoff.csv`` as committed after the release
+commit) in its working tree, ran ``make signoff RELEASE=1`` into an empty
+build folder: both levels and both ECOs rebuilt, each configuration signed
+off with the release bars, then the checks and the views. It took 1 h
+50 min and ended 9 steps passed, 2 failed (the checks of base and ECO, on
+the engine's utilization), as the first clone did. The views' manifest
+ignores ``runs/``, so the record in the working tree leaves no ``-dirty``
+mark. ``make buffer-classes`` and ``make equiv-final`` ran on this
+clone's layouts afterwards.
+
+=== ============================== =============================================
+Run What                           Result
+=== ============================== =============================================
+Q1  npc_engine release bars        SIGNOFF PASS, 28 checks, +73.4 / +7.9 ps, 16.771 mW, record compared
+Q2  npc_engine_eco release bars    SIGNOFF PASS, 29 checks, +66.1 / +7.8 ps, 16.804 mW
+Q3  npc_cluster release bars       SIGNOFF PASS, 29 checks, +53.6 / +2.9 ps, 139.25 mW, 66 min
+Q4  npc_cluster_eco release bars   SIGNOFF PASS, 30 checks, +50.1 / +3.1 ps, 139.66 mW, 62 min
+Q5  make checks                    16 of 17, utilization 47.7% missed; flat +60.5 / +5.8 ps
+Q6  make checks-eco                16 of 17, utilization 47.8% missed; flat +52.5 / +7.0 ps
+Q7  make views                     40 rows, every row 43b9908 without -dirty, 633 MB
+Q8  make buffer-classes            engine 2,182, top 18,246, ECO 2,182 and 18,268; no delay cell outside hold
+Q9  make equiv-final               engine and top, base and ECO, EQUIVALENT in 7 to 13 s
+=== ============================== =============================================
+
+The last lines of the four runs and of the release make (excerpts):
+
+.. code-block:: text
+
+   SIGNOFF PASS npc_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS npc_engine_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS npc_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS npc_cluster_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   signoff-step-checks: fail
+   signoff-step-checks-eco: fail
+   signoff-step-views: pass
+   9 passed, 2 failed
+
+The two failed steps are the checks of base and ECO, each on the engine's
+utilization alone (47.7% and 47.8% against 54%).
+
+Every figure of Q1 to Q8 equals N1 to N8's and N12's: the layouts of the
+two clones give the same sign-off figures, clock arrivals and buffer
+counts. The record bar compared each configuration's figures with N1 to
+N4's record and passed (17 of 17 items each).
+
+Clock arrivals by unit
+----------------------
+
+To find what sets the 46.5 ps spread, the flat session of the clock check
+ran once more on a development build of the same build inputs, with every
+register's late arrival written out (Q10; its latest, mean and spread
+equal Q5's). The session ran from a copy of ``checks/flat_timing.tcl`` whose
+list of the ten latest registers was opened to all of them; that copy is
+not kept. Late arrivals at SS, functional mode, in ps:
+
+======================== ======= ======= ======= =======
+Registers                Count   Least   Mean    Latest
+======================== ======= ======= ======= =======
+Engines (all eight)      29,184  454.1   467.5   475.9
+Engine SRAM clock pins   32      451.7   455.9   459.9
+Top: lookup accelerator  6,135   457.8   485.6   498.2
+Top: refill arbiter      468     454.3   483.3   493.3
+Top: APB block           370     474.6   486.5   490.1
+Top: completion unit     739     465.5   471.5   486.5
+Top: distributor         713     454.7   464.5   484.4
+Top: spine               175     453.8   469.5   483.7
+Top: header slices       780     460.4   467.0   472.2
+======================== ======= ======= ======= =======
+
+The engines' registers span 22 ps and their SRAM pins sit just before
+them, as G6 aimed. The late end is the top's own: the lookup
+accelerator's gated storage rows, 18 ps after the engines' mean. The
+latest of them (``u_lookup.g_early[6].stored[57]``) passes its row's clock
+gate at 359.1 ps, and the tree that the builder grew behind the gate
+takes four more levels and 139 ps to reach it, one of them a 46.5 ps
+stage into 5.7 fF. The spread is so set by the top's tree behind its own
+clock gates, not by the aim at the engines' insertion; no change to the
+top's tree was tried in 1.2.
+
 Before and after
 ----------------
 
@@ -272,7 +356,9 @@ Not checked or still open
   to this, and no further change was tried.
 - The clock spread over all registers is 46.5 ps (64.3 ps in L5), not
   back to 1.1's first run's 39.1 ps. The top's tree is built to the
-  engine's views, and no other aim was tried. Its mean arrival rose by
+  engine's views, and no other aim was tried. The late end is the lookup
+  accelerator's gated storage rows, whose trees behind their gates run
+  four levels deep (Q10). Its mean arrival rose by
   50 ps to 470.8 ps, inside the 600 ps limit, and the interface port
   registers' means now lie 7 ps before to 13 ps after the mean over all
   registers (12 before to 24 after in L5).

@@ -120,6 +120,16 @@ N10 43b9908  npc_cluster release bars, cut      n/a    n/a n/a     n/a        n/
 N11 43b9908  npc_cluster ECO release bars, cut  n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
 N12 43b9908  both        buffer classes         n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
 N13 43b9908  both        equivalence, routed    n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q1  43b9908  npc_engine  release bars (PASS)    +73.4  0   +7.9    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q2  43b9908  npc_engine  ECO bars (PASS)        +66.1  0   +7.8    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q3  43b9908  npc_cluster release bars (PASS)    +53.6  0   +2.9    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q4  43b9908  npc_cluster ECO bars (PASS)        +50.1  0   +3.1    0          0   n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q5  43b9908  both        project checks         +60.5  0   +5.8    n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q6  43b9908  both        project checks, ECO    +52.5  0   +7.0    n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q7  43b9908  both        views                  n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q8  43b9908  both        buffer classes         n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q9  43b9908  both        equivalence, routed    n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q10 cbd4243* both        flat arrivals by unit  n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
 === ======== =========== ====================== ====== === ======= ========== === ======== ====================================
 
 Runs marked ``*`` at a883908 ran with the tree step and checks of d46a449
@@ -131,6 +141,12 @@ G2 as N1. M4 was stopped in DRC once M3's electrical miss was understood.
 Rows N5 and N6 are flat timing and pass 16 of 17 checks (the engine's
 utilization). A first launch of the release at 0020956 stopped at the
 top's clock tree step and is not a row.
+N9 to N11 were ended by a machine stop before their DRC finished and give
+no figures. Q1 to Q9 are the second clone's ``make signoff RELEASE=1``
+against N1 to N4's record, with figures equal to the N runs'. Q10 ran on a
+development build at cbd4243, whose build inputs are 43b9908's, routed at
+4 threads where the release routes at 8, with an altered copy of the flat
+session script; its latest, mean and spread equal Q5's.
 Rows V1 and V2 run the new limit report and buffer-class count on S9's
 database. P1 to P9 are the flow's own figures (P5 to P8 at global
 routing); P5's build ran twice at once in one folder for its first stages,

@@ -16,19 +16,22 @@ The routed engine partition is in `doc/npc_engine_layout.png`.
 
 ## Targets and results
 
-Every figure below comes from the release run of release 1.2, commit
-43b9908, in one clean clone with an empty build folder: `make signoff
-RECORD=1` rebuilt both levels and both ECOs, signed them off with the
-record (N1 to N4), ran the project's checks (N5, N6) and built the views
-(N7), and `signoff run --release` then applied the release bars to all
-four configurations (N8 to N11). `make buffer-classes` (N12) and `make
-equiv-final` (N13) ran on the same layouts. The record is
-`runs/012_release_1_2_sram_clock_gating.rst`, and the layout pictures are
-of the release layouts. Commits after 43b9908 change only documents, run
-records, the recorded figures and check scripts that no build step reads
-(`make sram-arrivals`, the ECO default of `checks/power_parts.py`). Slacks
-and clock figures are the sign-off command's, on extracted wires, unless
-marked flat.
+Every figure below comes from the release runs of release 1.2, commit
+43b9908, each in a clean clone with an empty build folder. In the first,
+`make signoff RECORD=1` rebuilt both levels and both ECOs, signed them off
+with the record (N1 to N4), ran the project's checks (N5, N6) and built
+the views (N7); `signoff run --release` then passed on the engine (N8),
+and a machine stop ended the other three bar runs (N9 to N11). In the
+second, `make signoff RELEASE=1` rebuilt everything against that record
+and signed off all four configurations with the release bars (Q1 to Q4),
+with the same figures, checks and views (Q5 to Q7). `make buffer-classes`
+and `make equiv-final` ran on the layouts of both clones (N12, N13; Q8,
+Q9). The record is `runs/012_release_1_2_sram_clock_gating.rst`, and the
+layout pictures are of the release layouts. Commits after 43b9908 change
+only documents, run records, the recorded figures and check scripts that
+no build step reads (`make sram-arrivals`, the ECO default of
+`checks/power_parts.py`). Slacks and clock figures are the sign-off
+command's, on extracted wires, unless marked flat.
 
 | Target | Limit | npc_engine | npc_cluster | Runs |
 |---|---|---|---|---|
@@ -52,15 +55,16 @@ marked flat.
 | Power, workload (locked goal of 1.2) | at most 155 mW at the cluster | 16.77 mW (14.26 mW SRAMs; 1.1: 22.56) | **139.25 mW** (1.1: 185.33); 139.66 mW after the ECO (1.1: 185.77) | N1, N3, N4 |
 | Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 587 swaps, 0 beyond, 0 left, +66.1 ps / +7.8 ps | 7,533 swaps, 45 beyond (0.10%), 0 left, +50.1 ps / +3.1 ps; +52.5 / +7.0 ps flat | N2, N4, N6 |
 | Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | **PASS** (base), **PASS** (ECO) | N1 to N4 |
-| Release bars | SIGNOFF PASS with --release | PASS (base, N8); ECO not finished (N9) | not finished (N10, N11), open | N8 to N11 |
+| Release bars | SIGNOFF PASS with --release | **PASS** (base), **PASS** (ECO) | **PASS** (base), **PASS** (ECO) | N8, Q1 to Q4 |
 
 ## Status
 
 Release 1.2 is signed off at both levels, base and ECO: npc_engine,
 npc_engine_eco, npc_cluster and npc_cluster_eco end SIGNOFF PASS in the
-release run (N1 to N4). The release bars passed on the engine (N8); the runs on the engine's ECO and on the top, base and ECO (N9 to N11), were ended by a machine stop before their DRC finished, so those three bars are open. One of the project's own scripts
-still misses its target (the engine's utilization, 47.7% against 54%,
-listed in `signoff/pending`), so the design as a whole is not signed off.
+release run (N1 to N4), and with the release bars (Q1 to Q4). One of the
+project's own scripts still misses its target (the engine's utilization,
+47.7% against 54%, listed in `signoff/pending`), so the design as a whole
+is not signed off.
 
 Closed in release 1.2:
 - Every SRAM is clocked by a gate of its own (ICGx5) only in the cycles
@@ -94,14 +98,15 @@ Closed in release 1.2:
   `-dirty` (N7).
 
 Open:
-- The release bars of the engine's ECO and of the top, base and ECO
-  (N9 to N11): a machine stop ended the runs before their DRC finished.
 - The top's repair and hold buffers are 18,246 against 1.1's 18,199 (N12),
   a rise of 47. The engine's fell from 2,219 to 2,182.
 - The engine's utilization is 47.7% against 54%, listed in
   `signoff/pending`. The 84 um data SRAM at 1.5:1 sets the outline.
 - The clock spread is 46.5 ps, not back to 1.1's first run's 39.1 ps, and
-  every arrival is about 50 ps later than in 1.1 (470.8 ps mean).
+  every arrival is about 50 ps later than in 1.1 (470.8 ps mean). The
+  late end is the lookup accelerator's gated storage rows, 18 ps after the
+  engines' mean, behind trees four levels deep below their clock gates
+  (Q10); no change to the top's tree was tried.
 - The top's hold at FF is +2.9 ps at sign-off (N3), +5.8 ps flat (N5).
 - The SRAM access checks run on the RTL. In shift they cover one 64-cycle
   window with `scan_en` forced, and the netlist shift test does not watch
@@ -160,11 +165,9 @@ does not contain.
   both levels with coverage and mutants, the own bench with the clock-gate
   check, the SRAM clock checks, the engine flow through placement with its
   checks, the SRAM gate trace and the equivalence proof, and the early
-  constraint run of the top. The last `make test` on a fresh clone was of d660dd2
-  (release 1.1's documents): 6 of 6 steps in 800 s. On 1.2 the new step
-  `make check-sram-clocks` ran alone (80 s), and the engine flow's step
-  with the SRAM gate trace ran on a development build; `make test` as a
-  whole has not been run on 1.2.
+  constraint run of the top. `.ci/run` on a fresh clone of cbd4243
+  (release 1.2's record; its build files are 43b9908's), with an empty
+  HOME, passed 7 of 7 steps in 733 s.
 - `make place-engine`, `make route-engine`, `make gds-engine` and the same
   with `-cluster` build a level's stages into `build/`. A stage runs again
   only when the content of its inputs, settings or command changes.
@@ -175,8 +178,9 @@ does not contain.
   into `build/views/` with a manifest.
 - `make signoff RECORD=1` rebuilds both levels and their ECOs, runs the
   sign-off command on each and records the figures, then the project's own
-  scripts and the views. The release run took 2 h 13 min on 15 cores
-  (N1 to N7), most of it in the top's two sign-off runs. Every step runs
+  scripts and the views. The release runs took 2 h 13 min (N1 to N7)
+  and, with `RELEASE=1`, 1 h 50 min (Q1 to Q7) on 15 cores, most of it in
+  the top's two sign-off runs. Every step runs
   whatever an earlier one gave, and the last lines count the steps that
   passed and failed. `RELEASE=1` applies the release bars instead, which
   compare the figures with the record.
