@@ -94,7 +94,9 @@ Known misses and weaknesses of 1.2:
   46.5 ps (64.3 ps in 1.1), and every arrival is about 50 ps later than in
   1.1. Its late end is the lookup accelerator's gated storage rows, 18 ps
   after the engines' mean, behind trees four levels deep below their
-  clock gates (Q10).
+  clock gates (Q10), which routing sped up less than the rest of the
+  tree. Three settings of the top's tree builder gave the same tree and a
+  fourth a wider spread (Q11 to Q14).
 - The stated SRAM figures (78.4 mW of the cluster's 139.25 mW) do not
   follow the access rates, so the workload figure overstates the SRAMs.
 - The SRAM access checks run on the RTL. In shift they cover one 64-cycle

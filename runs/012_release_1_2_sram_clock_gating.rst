@@ -315,8 +315,49 @@ latest of them (``u_lookup.g_early[6].stored[57]``) passes its row's clock
 gate at 359.1 ps, and the tree that the builder grew behind the gate
 takes four more levels and 139 ps to reach it, one of them a 46.5 ps
 stage into 5.7 fF. The spread is so set by the top's tree behind its own
-clock gates, not by the aim at the engines' insertion; no change to the
-top's tree was tried in 1.2.
+clock gates, not by the aim at the engines' insertion.
+
+The same session on the tree step's and the final database of that build
+shows where the gap opens (late arrivals at SS, ps):
+
+============================================ ========= ========
+Pin                                          Tree step Routed
+============================================ ========= ========
+``u_lookup.g_early[6].stored[57]`` clock     502.5     498.2
+``u_lookup.g_early[6].u_gate`` clock         351.8     339.9
+``u_spine.load_data[12]`` clock              493.1     453.8
+``u_completion.g_half[4].stored[49]`` clock  502.3     475.7
+``u_engine0`` clock pin                      306.4     271.9
+============================================ ========= ========
+
+On the tree step's estimate the builder held its tree to 22.2 ps of skew
+and expected routing to add up to 28.5 ps (its own report). Routing then
+brought most of the tree 26 to 39 ps earlier, and the lookup rows' gated
+branches only 4 ps: the spread is what the estimate missed on those
+branches.
+
+Four settings of the top's tree builder were tried on copies of that
+build (Q11 to Q14), each with the flow otherwise as committed and the
+engine as released:
+
+=== ======================================= ============ ========= ==========
+Run Top tree setting                        Tree step    Spread    Buffers
+=== ======================================= ============ ========= ==========
+Q11 non-default rule on no level            same skew    59.7 ps   18,249
+Q12 non-default rule on every level         same tree    46.5 ps   18,246
+Q13 skew limit 15 ps in place of 25         same tree    as Q5     as Q8
+Q14 no skew on purpose, limit 0            same tree    as Q5     as Q8
+=== ======================================= ============ ========= ==========
+
+Q12 to Q14 built the same tree, DEF for DEF, as the release (Q12's spread
+and buffers were measured; Q13's and Q14's checks would not run on
+databases made under a changed setting or hook, and their final DEFs are
+the release's): every level
+of the top's tree already takes the non-default rule, and neither bound
+moves a tree whose skew the builder holds at 22.2 ps on its estimate.
+Q11 made the spread worse. Closing the spread needs the top's gated
+branches timed on routed wires and padded, or their gates hung higher as
+the SRAM gates are; neither is in 1.2.
 
 Before and after
 ----------------
@@ -358,7 +399,8 @@ Not checked or still open
   back to 1.1's first run's 39.1 ps. The top's tree is built to the
   engine's views, and no other aim was tried. The late end is the lookup
   accelerator's gated storage rows, whose trees behind their gates run
-  four levels deep (Q10). Its mean arrival rose by
+  four levels deep (Q10). Three settings of the top's tree builder gave
+  the same tree and a fourth a wider spread (Q11 to Q14). Its mean arrival rose by
   50 ps to 470.8 ps, inside the 600 ps limit, and the interface port
   registers' means now lie 7 ps before to 13 ps after the mean over all
   registers (12 before to 24 after in L5).

@@ -130,6 +130,10 @@ Q7  43b9908  both        views                  n/a    n/a n/a     n/a        n/
 Q8  43b9908  both        buffer classes         n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
 Q9  43b9908  both        equivalence, routed    n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
 Q10 cbd4243* both        flat arrivals by unit  n/a    n/a n/a     n/a        n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q11 cbd4243* npc_cluster top tree, no NDR       n/a    n/a n/a     0          n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q12 cbd4243* npc_cluster top tree, NDR all      n/a    n/a n/a     0          n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q13 cbd4243* npc_cluster top tree, skew 15 ps   n/a    n/a n/a     0          n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+Q14 cbd4243* npc_cluster top tree, no own skew  n/a    n/a n/a     0          n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
 === ======== =========== ====================== ====== === ======= ========== === ======== ====================================
 
 Runs marked ``*`` at a883908 ran with the tree step and checks of d46a449
@@ -147,6 +151,10 @@ against N1 to N4's record, with figures equal to the N runs'. Q10 ran on a
 development build at cbd4243, whose build inputs are 43b9908's, routed at
 4 threads where the release routes at 8, with an altered copy of the flat
 session script; its latest, mean and spread equal Q5's.
+Q11 to Q14 are copies of that build with one setting of the top's tree
+builder each (the non-default rule on no level, on every level, a 15 ps
+skew limit, no skew on purpose), passed to the tree step by an uncommitted
+change to its hook; their spreads are flat, from the clock check's session.
 Rows V1 and V2 run the new limit report and buffer-class count on S9's
 database. P1 to P9 are the flow's own figures (P5 to P8 at global
 routing); P5's build ran twice at once in one folder for its first stages,

@@ -106,7 +106,10 @@ Open:
   every arrival is about 50 ps later than in 1.1 (470.8 ps mean). The
   late end is the lookup accelerator's gated storage rows, 18 ps after the
   engines' mean, behind trees four levels deep below their clock gates
-  (Q10); no change to the top's tree was tried.
+  (Q10). Routing brought most of the top's tree 26 to 39 ps earlier than
+  the tree step's estimate, and those branches 4 ps. Three settings of the
+  top's tree builder gave the same tree and a fourth a wider spread (Q11
+  to Q14).
 - The top's hold at FF is +2.9 ps at sign-off (N3), +5.8 ps flat (N5).
 - The SRAM access checks run on the RTL. In shift they cover one 64-cycle
   window with `scan_en` forced, and the netlist shift test does not watch
