@@ -276,7 +276,7 @@ module npc_engine #(
     );
 
     // OUTPUT PORTS
-    // Valid and ready fall with the asynchronously asserted reset, so no transfer is offered while the engine is in reset
+    // Valid and ready fall with the retimed reset, on the second clk edge after rst_n falls, and stay 0 until it is released
     assign load_ready = load_credit & rst_sync_n;
     assign unload_valid = unload_valid_q & rst_sync_n;
     assign lookup_req_valid = lookup_request & rst_sync_n;
