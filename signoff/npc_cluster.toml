@@ -67,8 +67,8 @@ reason = "reset synchronizers are not scanned, so shift mode keeps the functiona
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request*", "u_apb.core_ack*", "u_apb.core_up*", "u_apb.down_seen*"]
-reason = "four-phase request and acknowledge between pclk and clk, the core side's up state into pclk and its acknowledgement back, each through npc_sync"
+from = ["u_apb.request*", "u_apb.core_ack*", "u_apb.core_up*", "u_apb.core_epoch*", "u_apb.down_copy*"]
+reason = "four-phase request and acknowledge between pclk and clk, the core side's up state and reset epoch into pclk and the epoch's copy back, each through npc_sync"
 
 [[crossing]]
 scheme = "qualified"

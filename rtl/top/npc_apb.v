@@ -44,14 +44,17 @@ module npc_apb (
     wire        apb_rst_sync_n;
     wire        ack_seen;
     wire        core_up_seen;
+    wire        core_epoch_seen;
     reg         core_ack;
     reg         core_up;
+    reg         core_epoch;
     reg         core_error;
     reg  [31:0] core_rdata;
-    reg         down_seen;
+    reg         down_copy;
 
     reg  [1:0]  apb_state;
     reg         request;
+    reg         pending;
     reg  [11:2] access_addr;
     reg         access_write;
     reg  [31:0] access_wdata;
@@ -59,8 +62,14 @@ module npc_apb (
     reg         slverr_reg;
     reg  [31:0] rdata_reg;
 
-    // A transfer starts in its setup cycle and ends in the access-phase cycle that sees apb_ready
-    wire        start = (apb_state == STATE_IDLE) && apb_sel && !ready_reg;
+    // An access is taken in its setup cycle, whatever the state of the last
+    // one, and ends in the access-phase cycle that sees apb_ready. An access
+    // whose setup cycle fell in the block's own reset is taken in its access
+    // phase. A taken access waits as pending while the acknowledge of the
+    // last one is still up.
+    wire        access_open = pending || (apb_state == STATE_WAIT_ACK) || ready_reg;
+    wire        take = apb_sel && !access_open;
+    wire        issue = (take || pending) && (apb_state != STATE_WAIT_ACK);
     wire        complete = apb_sel && apb_enable && ready_reg;
     wire        answer = (apb_state == STATE_WAIT_ACK) && core_up_seen && ack_seen;
 
@@ -82,12 +91,19 @@ module npc_apb (
         .q   (core_up_seen)
     );
 
+    npc_sync u_epoch_sync (
+        .clk (pclk),
+        .d   (core_epoch),
+        .q   (core_epoch_seen)
+    );
+
     // An access ends at once with an error while the core side is down, and
-    // a new request waits until the acknowledge of the last one has fallen.
+    // a request is raised only once the acknowledge of the last one has fallen.
     always @(posedge pclk) begin
         if (!apb_rst_sync_n) begin
             apb_state <= STATE_IDLE;
             request <= 1'b0;
+            pending <= 1'b0;
             ready_reg <= 1'b0;
             slverr_reg <= 1'b0;
         end else begin
@@ -95,40 +111,45 @@ module npc_apb (
                 ready_reg <= 1'b0;
                 slverr_reg <= 1'b0;
             end
-            if (apb_state == STATE_IDLE) begin
-                if (start && !core_up_seen) begin
+            if (issue) begin
+                if (!core_up_seen) begin
                     ready_reg <= 1'b1;
                     slverr_reg <= 1'b1;
-                end else if (start && !ack_seen) begin
+                    pending <= 1'b0;
+                end else if (!ack_seen) begin
                     request <= 1'b1;
+                    pending <= 1'b0;
                     apb_state <= STATE_WAIT_ACK;
+                end else begin
+                    pending <= 1'b1;
                 end
-            end else if (apb_state == STATE_WAIT_ACK) begin
+            end
+            if (apb_state == STATE_WAIT_ACK) begin
                 if (!core_up_seen || ack_seen) begin
                     ready_reg <= 1'b1;
                     slverr_reg <= !core_up_seen || core_error;
                     request <= 1'b0;
                     apb_state <= STATE_WAIT_RELEASE;
                 end
-            end else if (!ack_seen) begin
+            end else if (apb_state == STATE_WAIT_RELEASE && !ack_seen && !(issue && core_up_seen)) begin
                 apb_state <= STATE_IDLE;
             end
         end
     end
 
-    // The core side waits for this before it comes up after a reset, so
-    // that a reset too short for pclk to sample still ends the open access.
-    // In its own reset the pclk side has no access open and lets it come up.
+    // The core side flips its epoch bit on entering each reset and comes up
+    // only when this copy of it is back. The copy follows the bit only while
+    // the core side is seen down, so an acknowledgement is always one that
+    // this side gave after the reset began, in any order of the two resets.
+    // The copy has no reset: presetn makes no acknowledgement.
     always @(posedge pclk) begin
-        if (!apb_rst_sync_n)
-            down_seen <= 1'b1;
-        else
-            down_seen <= !core_up_seen;
+        if (!core_up_seen)
+            down_copy <= core_epoch_seen;
     end
 
     // Address, direction and write data stay still while the request is up.
     always @(posedge pclk) begin
-        if (start) begin
+        if (take) begin
             access_addr <= apb_addr[11:2];
             access_write <= apb_write;
             access_wdata <= apb_wdata;
@@ -147,10 +168,11 @@ module npc_apb (
 
     // CORE CLOCK DOMAIN HANDSHAKE
     // After a core reset the core side comes up only once the pclk side has
-    // seen it down and the request is low. A request cut short by the reset,
-    // or raised behind it before pclk could see it, is never carried out.
+    // seen it down since the reset began and the request is low. A request
+    // cut short by the reset, or raised behind it before pclk could see it,
+    // is never carried out.
     wire request_seen;
-    wire down_acknowledged;
+    wire down_copy_seen;
     wire access = request_seen && !core_ack && core_up;
 
     npc_sync u_request_sync (
@@ -161,16 +183,30 @@ module npc_apb (
 
     npc_sync u_down_sync (
         .clk (clk),
-        .d   (down_seen),
-        .q   (down_acknowledged)
+        .d   (down_copy),
+        .q   (down_copy_seen)
     );
+
+    // In each reset cycle the epoch is set against the copy now seen, so it
+    // flips on entry when the core side was up, and the copy must come back
+    // through pclk before the core side comes up. The epoch may start at
+    // either value; written as a branch, an unknown copy at power-up takes
+    // one of them in four-state simulation as it does in hardware.
+    always @(posedge clk) begin
+        if (!rst_sync_n) begin
+            if (down_copy_seen)
+                core_epoch <= 1'b0;
+            else
+                core_epoch <= 1'b1;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             core_ack <= 1'b0;
             core_up <= 1'b0;
         end else begin
-            if (down_acknowledged && !request_seen)
+            if (down_copy_seen == core_epoch && !request_seen)
                 core_up <= 1'b1;
             if (access)
                 core_ack <= 1'b1;

@@ -302,7 +302,7 @@ module npc_lookup (
     // free. Walk steps and new contexts that find it busy wait as pending
     // until the round-robin picks them.
     reg  [15:0] pending;
-    reg  [31:0] outstanding;      // two bits per context, requests taken by the memory
+    reg  [31:0] in_flight;        // one bit per tag, set when the memory takes it
     reg         second_valid;
     reg  [3:0]  second_number;
     reg  [26:0] second_address;   // entry address bits 31:5
@@ -389,7 +389,7 @@ module npc_lookup (
     reg          response_word;     // result word of a hash entry
     reg  [15:0]  parity;            // next response is the second word of an entry
     reg  [15:0]  match;             // key word arrived first and equals the key
-    reg  [1:0]   response_outstanding;
+    reg          response_in_flight;  // the response's own tag is in flight
 
     always @(posedge clk) begin
         if (!rst_sync_n)
@@ -405,13 +405,11 @@ module npc_lookup (
         response_data <= mem_rsp_data;
     end
 
-    always @(*) begin : outstanding_mux
-        integer index;
+    // Tag bit 4 picks the half of the in-flight bits, and the context the bit within it
+    wire [15:0]  in_flight_half = response_word ? in_flight[31:16] : in_flight[15:0];
 
-        response_outstanding = 2'd0;
-        for (index = 0; index < 16; index = index + 1) begin
-            response_outstanding = response_outstanding | (outstanding[2*index +: 2] & {2{response_onehot[index]}});
-        end
+    always @(*) begin
+        response_in_flight = |(in_flight_half & response_onehot);
     end
 
     always @(*) begin : entry_mux
@@ -465,7 +463,10 @@ module npc_lookup (
     // The response is worked on in the cycle after the port register, and the
     // match flag of a first word is written in time for a second word that
     // follows it at once.
-    wire         walk_valid = response_valid && window_done && (response_outstanding != 2'd0);
+    // A response is worked only when its own tag is in flight: one whose tag
+    // has nothing in flight is dropped, even when the other word of its
+    // context is in flight.
+    wire         walk_valid = response_valid && window_done && response_in_flight;
     wire [127:0] walk_data = response_data;
     wire [127:0] walk_payload = response_entry[127:0];
     wire [1:0]   walk_op = response_entry[OP_LSB +: 2];
@@ -488,20 +489,15 @@ module npc_lookup (
     wire [26:0]  result_chain = response_word ? walk_data[95:69] : early_result[90:64];
     wire [63:0]  result_value = response_word ? walk_data[63:0] : early_result[63:0];
 
-    always @(posedge clk) begin : response_state
-        integer index;
-
+    always @(posedge clk) begin
         if (!rst_sync_n) begin
-            outstanding <= 32'd0;
+            in_flight <= 32'd0;
             parity <= 16'd0;
             match <= 16'd0;
             response_dropped <= 1'b0;
         end else begin
-            for (index = 0; index < 16; index = index + 1) begin
-                outstanding[2*index +: 2] <= outstanding[2*index +: 2]
-                                             + {1'b0, mem_req_valid && mem_req_ready && (mem_req_tag[3:0] == index[3:0])}
-                                             - {1'b0, walk_valid && (response_number == index[3:0])};
-            end
+            in_flight <= (in_flight & ~(walk_valid ? (32'd1 << {response_word, response_number}) : 32'd0))
+                         | ((mem_req_valid && mem_req_ready) ? (32'd1 << mem_req_tag) : 32'd0);
             parity <= parity ^ ((walk_valid && is_hash) ? (16'd1 << response_number) : 16'd0);
             if (walk_valid && is_hash && !walk_second && !response_word)
                 match[response_number] <= match_now;
