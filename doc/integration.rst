@@ -86,7 +86,8 @@ descriptor 0 and ``last`` on the fifth, ahead of any header. The beats of a
 header cut short and the filler form one run of six to eight beats, which
 the rule discards, and the next header is kept. The traffic manager
 therefore needs no sight of the cluster's reset, and counts one discarded
-run for every core reset.
+run for every core reset, or one for several resets that come before the
+filler is out.
 
 
 Reset
@@ -113,8 +114,9 @@ the engines 6 cycles after that. The engines clear their cache tags (64
 cycles) before their first fetch. The memory request valids stay low, and
 responses are dropped, for the 64 cycles after the top's logic leaves
 reset, which is 68 cycles after the pin. APB accesses end with apb_slverr
-until the core's state has crossed into ``pclk``, about two ``pclk`` cycles
-after the release. The configuration registers are back at their reset
+until the ``pclk`` side has seen the core side down since the reset began
+and then up again, about two ``pclk`` cycles after the release of a long
+reset and a few more after a short one. The configuration registers are back at their reset
 values, so the table bases and the mask must be written again before
 traffic that needs lookups.
 
@@ -128,6 +130,10 @@ Clock   Period    Pin                               Shift mode
 clk     1.111 ns  middle of the south edge          10 ns
 pclk    10 ns     south edge, asynchronous to clk   10 ns
 ======= ========= ================================= ========================
+
+pclk may stop between APB accesses, and the core runs on without it. After
+a core reset in that time, the first access once pclk runs again may end
+with apb_slverr.
 
 The clk pin feeds a trunk to a root buffer in the middle of the spine, and
 the tree is built from there. Run N5 (flat timing over both netlists of

@@ -57,9 +57,9 @@ reset (rst_n for the core ports, presetn for apb_ready and apb_slverr). X
 marks data that is undefined until its first transfer. Both resets are
 asynchronous at the pins, and the cluster retimes their assertion as well
 as their release, so every output changes only on a rising edge of its own
-clock. Valid and ready outputs are 0 from the second rising edge after the
+clock. Valid and ready outputs fall on the second rising edge after the
 assertion (the third if the reset falls inside the first edge's setup and
-hold window). Reset at the ports, below, gives the release.
+hold window), so the last transfer can take place on that edge. Reset at the ports, below, gives the release.
 
 Header streams
 ~~~~~~~~~~~~~~
@@ -84,8 +84,9 @@ fifth beat only, so the receiver drops them as one malformed header. A
 header that the reset cut short after one, two or three beats runs into the
 filler, and the receiver drops the cut beats and the filler together as one
 frame of six to eight beats. The next header is then kept, whatever the
-cut. The receiver therefore counts exactly one dropped frame for each core
-reset, and ``PACKETS_OUT`` counts no filler.
+cut. The receiver therefore counts one dropped frame for each core reset,
+or one for several resets that come before the filler is out, and
+``PACKETS_OUT`` counts no filler.
 
 Headers leave in the order they arrived, less those dropped. Each leaves
 with the descriptor that the forwarding program wrote.
@@ -109,7 +110,8 @@ result word of a hash entry (the entry address plus 16). The two words of a
 hash entry are requested back to back and may return in either order, and
 the one that returns first is held until the other arrives. There is no
 response ready, because a context is held for every tag in flight. At most
-32 requests are outstanding, two per context.
+32 requests are outstanding, one per tag. A tag is not issued again until
+its response has arrived.
 
 Instruction store
 ~~~~~~~~~~~~~~~~~
@@ -133,9 +135,12 @@ apb_ready is 1.
 The block starts an access in its setup cycle. Each access crosses to
 ``clk`` and back through two-flop synchronizers, so an access that completes
 normally has 3 or 4 wait states, depending on the phase of the two clocks.
-An access that follows another at once can wait up to 2 cycles more, while
-the handshake returns to idle. An access that meets a core reset ends in its
-first access cycle with apb_slverr.
+An access that follows another at once is taken in its setup cycle too,
+and its request crosses as soon as the last acknowledge has fallen, so it
+can wait 1 cycle more. An access set up within the 4 ``pclk`` cycles
+after presetn's release, while apb_ready is still held low, waits for the
+end of those cycles and then takes its 3 or 4 wait states. An access that
+meets a core reset ends in its first access cycle with apb_slverr.
 
 apb_rdata holds the value of the last read that completed without an error.
 A read that ends with apb_slverr leaves it unchanged, except a read of an
@@ -224,8 +229,10 @@ scan_in          in    4           chain inputs
 scan_out         out   4     X     chain outputs
 ================ ===== ===== ===== ============================================================
 
-Valid and ready outputs are 0 from the assertion of rst_n itself, and
-engine_error from the first clock edge after it.
+The engine retimes its reset like the top. Valid and ready outputs fall on
+the second ``clk`` edge after rst_n falls, and engine_error on the third
+(one edge later each if rst_n falls inside the first edge's setup and hold
+window).
 
 Packet load
 ~~~~~~~~~~~
@@ -282,7 +289,7 @@ Address                      Name      Access Meaning
 0x2000_0004                  KEY1      RW     key[63:32]
 0x2000_0008                  KEY2      RW     key[95:64]
 0x2000_000C                  KEY3      RW     key[127:96]
-0x2000_0010                  LAUNCH    W      [3:0] slot, [9:8] operation, sends the request
+0x2000_0010                  LAUNCH    W      [3:0] slot, [9:8] operation, sends the request, other bits ignored
 0x2000_0014                  PENDING   R      bit s is 1 while slot s is pending
 0x2000_0100 + 16s + 4w       RESULT    R      slot s, word w (w = 0 to 3) = result[32w+31:32w]
 0x3000_0000                  DONE      W      any value, hands the work half back
@@ -299,6 +306,8 @@ Address                      Name      Access Meaning
   and the load takes the returned data.
 - The operations are 0 hash exact match, 1 IPv4 LPM, 2 IPv6 LPM and
   3 direct read. Their keys and results are given in the specification.
+- A load from ``LAUNCH`` or ``DONE``, or from ``RESULT`` of a slot of
+  RESULT_SLOTS or more, is an error.
 
 Scratchpad words
 ~~~~~~~~~~~~~~~~
@@ -379,29 +388,35 @@ Where requests meet
      - The bit stays set.
    * - An APB access during a core reset
      - Ends in its first access cycle with apb_slverr, and a write is
-       dropped. This holds for two or three ``pclk`` cycles after the release
-       too.
+       dropped. This holds after the release too, until the ``pclk`` side
+       sees the core side up again.
    * - A core reset during an APB access, of any width
      - The core side stays down after the reset until the ``pclk`` side has
-       seen it down, ended the open access and dropped its request, so a
-       reset too short for ``pclk`` to sample is still seen there. The access ends within
-       16 ``pclk`` cycles of its setup cycle, with apb_slverr unless the
-       acknowledge of a write done before the reset had already crossed. A
-       write open at the reset, or raised behind it before ``pclk`` saw it,
-       is never done after the reset, so once the core is up the register
-       reads its reset value.
+       seen it down since the reset began, ended the open access and dropped
+       its request, so a reset too short for ``pclk`` to sample is still seen
+       there. This holds for a reset that closely follows another core reset
+       or presetn. The access ends within 16 ``pclk`` cycles of its setup
+       cycle, with apb_slverr unless the acknowledge of a write done before
+       the reset had already crossed. A write open at the reset, or raised
+       behind it before ``pclk`` saw it, is never done after the reset, so
+       once the core is up the register reads its reset value.
    * - presetn during an APB access or its handshake
      - apb_ready falls on the second ``pclk`` edge after the assertion and
-       the access gets no answer. A write whose
-       setup cycle had ended before the assertion is done in the core. The
-       first access after the release waits until the core has dropped the
-       old acknowledge.
+       the access gets no answer. A write whose setup cycle had ended before
+       the assertion is done in the core, also when it followed another
+       access at once. The first access after the release waits until the
+       core has dropped the old acknowledge.
    * - Lookup or refill responses during a core reset
      - Dropped, and not counted.
    * - Lookup or refill responses in the 64 cycles after a core reset
      - Dropped and counted in ``RESPONSES_DROPPED``.
    * - A lookup response for a tag with nothing in flight
-     - Dropped and counted.
+     - Dropped and counted, also when the other word of its context is in
+       flight.
+   * - A write of a table base or ``HASH_MASK`` while lookups run
+     - Each lookup reads the bases and the mask once, when its first read
+       address is formed. A lookup between a write of ``HASH_BASE`` and one
+       of ``HASH_MASK`` uses one old value and one new.
    * - A refill beat with no line outstanding
      - Dropped and counted.
    * - The two words of a hash entry returning in either order
@@ -425,13 +440,14 @@ Reset at the ports
 ======================== =========================================== ====================================
 Port group               While rst_n is asserted                     While presetn is asserted
 ======================== =========================================== ====================================
-header_in                ready 0 from the second edge                no effect
-header_out               valid 0 from the second edge, a header in   no effect
+header_in                ready falls on the second edge              no effect
+header_out               valid falls on the second edge, a header in no effect
                          progress is cut short, five filler beats
                          follow the release
-lookup_req, refill_req   valid 0, and for 64 cycles after release    no effect
+lookup_req, refill_req   valid falls on the second edge, and stays 0 no effect
+                         for 64 cycles after release
 lookup_rsp, refill_rsp   dropped, and for 64 cycles after release    no effect
-APB                      an access ends at once with apb_slverr      apb_ready 0 from the second edge
+APB                      an access ends at once with apb_slverr      apb_ready falls on the second edge
 ======================== =========================================== ====================================
 
 The top's logic leaves reset 4 cycles after rst_n is released, and the

@@ -137,12 +137,17 @@ to next (DR-04).
   is loaded. The pointer then flips.
 - A store to ``DONE`` hands the work half to the unload side. If the next
   half is already loaded, the switch follows in the next cycle.
+- Until the switch, the work half's addresses still map the half just
+  handed back, and a store there changes that packet if it has not been
+  unloaded yet. A program must not store to words 0 to 8 of the work half
+  after ``DONE``.
 - A half becomes empty when its ninth word has been unloaded.
 
 The loaded other half can be read by the program, with its state in
 ``STATUS`` bit 1, so the program can launch the next packet's lookups while
-it finishes the current one (DR-01). The SRAM has no write mask, so byte and
-halfword stores are read-modify-write and cost one stall cycle. Each half is
+it finishes the current one (DR-01). The SRAM has 64-bit words and no write
+mask, so every store to a half is a read-modify-write and costs one stall
+cycle. Each half is
 clocked by a gate of its own only in the cycles that load, unload or access
 it, with its chip enable as the gate enable.
 
@@ -184,11 +189,14 @@ and an unmapped or read-only access are errors. An error pulses
 ``engine_error``, hands the work packet back with descriptor bit 63 set if
 there is one, flushes the pipeline and restarts the program at address 0.
 The registers keep their values. A store to ``DONE`` without a work
-packet is ignored.
+packet is ignored. A jump or taken branch whose target is misaligned or
+outside the instruction space is itself the error, so its link register is
+not written. Running off the end of the instruction space is an error of
+the fetch.
 
 The watchdog counts the cycles since the work half was switched in, and the
 count stops at 65,535. When
-the count reaches ``watchdog_limit`` (0 disables it), the packet is handed
+the count reaches or passes ``watchdog_limit`` (0 disables it), the packet is handed
 back in the same way. The instruction in MEM in the firing cycle does not
 complete. A store to a half reads its word in the first MEM cycle and
 writes it in the second, and the next instruction enters MEM in the cycle
@@ -228,7 +236,8 @@ buffer, which decouples the four input beats from the nine load words. It
 holds one load credit per engine and takes beats only while some engine
 holds a credit, the order queue has room and the buffer is not being
 loaded. A header therefore passes in 14 cycles at best, four beats, one to
-choose the engine and nine load words. Traced on the workload run, loads
+choose the engine and nine load words. The first sequence number after a
+core reset is 0. Traced on the workload run, loads
 started 14 cycles apart at first and 18 apart in steady state, where the
 completion unit sets the pace. The load bus is shared by all engines, with
 a valid per engine, and has one register at mid-spine.
@@ -279,8 +288,11 @@ holds the key and then the result so far, the next address, level, slot,
 engine and operation), so the 16 contexts take 2,704 flops (DR-14), and
 their early-result registers 1,488 more.
 
-A response is registered at the port and worked on in the next cycle. A
-trie step or a chain step writes the context back and queues its next read,
+A response is registered at the port and worked on in the next cycle,
+but only when its own tag is in flight. Each of the 32 tags has an
+in-flight bit, set when the memory takes its request and cleared when its
+response is worked, so a response for any other tag is dropped and counted,
+even when the other word of its context is in flight. A trie step or a chain step writes the context back and queues its next read,
 and the last step drives the result onto one return bus. The bus is driven
 from the middle of the spine, with a valid per engine, and reaches every
 engine in one cycle.
@@ -299,7 +311,8 @@ Op Name           Key                  Result to the slot
 == ============== ==================== ==========================================
 
 Result bits not listed are 0. For the LPM keys the first address byte on
-the wire is the most significant byte of the key.
+the wire is the most significant byte of the key. A direct read returns the
+128-bit word that holds byte key[31:0], so key[3:0] is ignored.
 
 **Hash.** The index is the CRC-32 of the 16 key bytes (the reflected
 Ethernet polynomial 0xEDB88320, initial value and final XOR 0xFFFFFFFF,
@@ -321,8 +334,9 @@ Word      Bits       Field
 1         127        entry valid
 ========= ========== ======================================
 
-An entry hits when it is valid and its stored key equals the key. On a
-mismatch with a valid next pointer the walk follows the chain (DR-15). At
+An entry hits when it is valid and its stored key equals the key. When an
+entry does not hit (invalid, or another key) and its next pointer is valid,
+the walk follows the chain (DR-15). At
 most 8 entries are visited, and the lookup then misses.
 
 **Trie.** The walker does longest-prefix match on a multibit trie with
@@ -368,9 +382,15 @@ domain and are reached through a four-phase request and acknowledge
 handshake with a two-flop synchronizer each way, and apb_ready stays low
 until the core side answers. The core's reset state is synchronized into
 ``pclk`` too, so an access that meets a core reset ends at once with an
-error instead of waiting for it (DR-07). The ``pclk`` side returns its
-sight of that state, and the core side comes up only once it has arrived
-(DR-26).
+error instead of waiting for it (DR-07). While in reset, the core side sets
+an epoch bit to the opposite of the copy of it that comes back from
+``pclk``, so the bit flips when a reset begins. The ``pclk`` side copies
+the bit back only while it sees the core side down, and the core side comes
+up only when the copy equals the bit and the request is low. An
+acknowledgement from before the reset therefore never lets it up (DR-26,
+DR-41). An access is taken in its setup
+cycle even when it follows another at once, and its request is raised as
+soon as the last acknowledge has fallen (DR-42).
 
 
 Throughput
@@ -509,9 +529,9 @@ keeps running through the cluster's reset samples these outputs on its own flops
 the pin cleared them directly, they would fall inside the neighbour's setup
 and hold window, where a shared memory could take a request in some flops
 and not in others. Retimed, they change only on a clock edge, like any
-other registered output, and the clock-to-output budgets cover them. No
-port offers or accepts a transfer from the second edge after the assertion
-(DR-08).
+other registered output, and the clock-to-output budgets cover them. The
+last transfer at a port can take place on the second edge after the
+assertion, and none comes after it (DR-08).
 
 **rst_n alone** resets the engines, the distributor, the completion unit,
 the lookup accelerator, the refill arbiter, the counters and the
@@ -557,19 +577,23 @@ cluster are lost.
   open when the reset began, or raised behind it before ``pclk`` saw it, is
   carried out after the reset. One done before it is undone by it, so the
   register reads its reset value whatever the response. An access that a
-  reset meets ends within 16 ``pclk`` cycles of its setup cycle. While
-  ``presetn`` is asserted the ``pclk`` side has no access open, and the
-  core side may come up without it.
+  reset meets ends within 16 ``pclk`` cycles of its setup cycle. The
+  ``pclk`` side answers only a reset that it has seen begin, so this holds
+  for a second reset soon after the first and in either order of the two
+  resets. It answers while ``presetn`` is asserted too, and ``presetn``
+  itself gives no answer.
 
 **presetn alone** resets the ``pclk`` side of the APB block. The
 configuration, the counters and all packet traffic are unaffected.
 
 - apb_ready falls on the second ``pclk`` edge after the assertion and an
-  access in progress gets no answer. A write whose setup cycle had ended before the assertion is done
-  in the core all the same.
-- apb_ready stays low until 4 ``pclk`` cycles after the release. The first
-  access after that waits until the core side has dropped the old
-  acknowledge, then proceeds normally.
+  access in progress gets no answer. A write whose setup cycle had ended
+  before the assertion is done in the core all the same, also when it
+  followed another access at once.
+- apb_ready stays low until 4 ``pclk`` cycles after the release. An access
+  set up in those cycles waits for their end and then takes its 3 or 4
+  wait states. The first access after them waits until the core side has
+  dropped the old acknowledge, then proceeds normally.
 
 The outcome of each case at the ports is given in *Suleja-NPC interfaces*.
 The bench tests each reset alone in mid-traffic, followed by an access in
