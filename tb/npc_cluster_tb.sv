@@ -136,6 +136,7 @@ module npc_cluster_tb;
     logic lookup_sweep = 1'b0;
     logic lookup_any_order = 1'b0;
     logic lookup_result_first = 1'b0;
+    int   lookup_strays = 0;
     int   lookup_ready_percent = 100;
     int   lookup_stall_period = 0;
     int   lookup_stall_length = 0;
@@ -225,6 +226,7 @@ module npc_cluster_tb;
     int lookup_outstanding;
     int lookup_pairs;
     int lookup_pairs_reversed;
+    int lookup_strays_sent;
     int lookup_errors;
 
     npc_tb_lookup_memory lookup_memory (
@@ -246,11 +248,13 @@ module npc_cluster_tb;
         .latency_sweep (lookup_sweep),
         .any_order     (lookup_any_order),
         .result_first  (lookup_result_first),
+        .strays        (lookup_strays),
         .requests      (lookup_requests),
         .responses     (lookup_responses),
         .outstanding   (lookup_outstanding),
         .pairs         (lookup_pairs),
         .pairs_reversed (lookup_pairs_reversed),
+        .strays_sent   (lookup_strays_sent),
         .error_count   (lookup_errors)
     );
 
@@ -419,6 +423,40 @@ module npc_cluster_tb;
     always @(negedge rst_n)
         reset_fall = $realtime;
 
+    // Edges since rst_n last fell and last rose, where a change at the very
+    // time of an edge counts from the next one. A pulse may hold no edge or
+    // only the first, so both go on counting after the release.
+    realtime reset_rise = -1.0;
+    realtime previous_edge = 0.0;
+    int      edges_after_fall = 0;
+    int      edges_after_rise = 0;
+
+    always @(posedge rst_n)
+        reset_rise = $realtime;
+
+    function automatic int edges_after(realtime change, int count);
+        if (change == $realtime)
+            return 0;
+        if (change >= previous_edge)
+            return 1;
+        return count + 1;
+    endfunction
+
+    // Both request valids are low from the third edge after the assertion
+    // until 64 edges after the release. The value sampled at the second edge
+    // is still the one from before the reset, so it is not judged.
+    always @(posedge clk) begin
+        edges_after_fall = edges_after(reset_fall, edges_after_fall);
+        edges_after_rise = edges_after(reset_rise, edges_after_rise);
+        previous_edge = $realtime;
+        if (rst_n && core_reset_acted && edges_after_fall > RESET_ENTRY_EDGES && edges_after_rise <= 64) begin
+            if (lookup_req_valid !== 1'b0)
+                fail($sformatf("lookup_req_valid high %0d cycles after rst_n release", edges_after_rise));
+            if (refill_req_valid !== 1'b0)
+                fail($sformatf("refill_req_valid high %0d cycles after rst_n release", edges_after_rise));
+        end
+    end
+
     always @(posedge clk) begin
         edges_in_reset <= (rst_n || reset_fall == $realtime) ? 0 : edges_in_reset + 1;
         if (!rst_n) begin
@@ -439,12 +477,6 @@ module npc_cluster_tb;
             if ($isunknown(header_out_last)) fail("header_out_last is unknown");
             if ($isunknown(lookup_req_valid)) fail("lookup_req_valid is unknown");
             if ($isunknown(refill_req_valid)) fail("refill_req_valid is unknown");
-            if (since_release < 64) begin
-                if (lookup_req_valid !== 1'b0)
-                    fail($sformatf("lookup_req_valid high %0d cycles after rst_n release", since_release + 1));
-                if (refill_req_valid !== 1'b0)
-                    fail($sformatf("refill_req_valid high %0d cycles after rst_n release", since_release + 1));
-            end
             if (since_release < 6) begin
                 stale_lookup_early <= stale_lookup_early + int'(lookup_rsp_valid);
                 stale_refill_early <= stale_refill_early + int'(refill_rsp_valid);
@@ -854,7 +886,10 @@ module npc_cluster_tb;
         register_expect(REG_PACKETS_OUT, outputs_since_reset, "PACKETS_OUT");
         register_expect(REG_PACKETS_IN, headers_since_reset, "PACKETS_IN");
         if (core_resets == 0)
-            register_expect(REG_RESPONSES_DROPPED, 0, "RESPONSES_DROPPED");
+            register_expect(REG_RESPONSES_DROPPED, lookup_strays_sent, "RESPONSES_DROPPED");
+        if (lookup_strays_sent != lookup_strays)
+            fail($sformatf("%0d of %0d stray lookup responses sent, too few contexts with one word in flight",
+                           lookup_strays_sent, lookup_strays));
         if (!expected_errors)
             register_expect(REG_ENGINE_ERROR, 0, "ENGINE_ERROR");
 
@@ -1681,6 +1716,185 @@ module npc_cluster_tb;
                  index, short_writes_slverr, short_writes_okay);
     endtask
 
+    // WRITES ACROSS A SECOND SHORT CORE RESET
+    // A core reset of 2 to 6 cycles is followed by writes to TRIE4_BASE back to
+    // back, and a second reset pulse of one clk period or 200 ps falls 36 to
+    // 60 ns after the first release, in half-clk steps, while the core side
+    // comes up. The writes stop with the first one set up at or after the
+    // pulse. pclk needs two edges to see the core down and two more to see it
+    // up again, so a write set up within two pclk periods of the pulse is
+    // either raised before pclk saw the reset or ends with apb_slverr. It must
+    // not be done, and the register must read its reset value once the core
+    // is up.
+
+    localparam real SECOND_RESET_FIRST = 36.15;     // ns after the first release
+    localparam int  SECOND_RESET_STEPS = 44;
+
+    int second_resets_judged = 0;
+
+    task automatic writes_across_second_core_reset(real delay, real width, int cycles, logic [31:0] written);
+        string setting = $sformatf("a %0.2f ns core reset %0.2f ns after the first", width, delay);
+        realtime assertion;
+        realtime setup = 0.0;
+        logic [31:0] unused;
+        logic slverr;
+        logic aborted;
+        int waits;
+
+        wait_pclk(2);
+        assert_core_reset();
+        wait_cycles(cycles);
+        release_core_reset();
+        assertion = $realtime + delay;
+        fork
+            begin
+                #(delay);
+                rst_n = 1'b0;
+                core_resets++;
+                #(width);
+                rst_n = 1'b1;
+            end
+            begin
+                @(negedge pclk);
+                do begin
+                    setup = $realtime + 5.0;
+                    apb.access(1'b1, REG_TRIE4_BASE, written, unused, slverr, aborted, waits, 1'b1);
+                    if (aborted)
+                        fail($sformatf("write of TRIE4_BASE around %s got no answer", setting));
+                end while (setup < assertion);
+            end
+        join
+
+        first_access_after_core_reset();
+        wait_for_filler();
+        if (setup - assertion < 20.0) begin
+            second_resets_judged++;
+            register_expect(REG_TRIE4_BASE, 0, $sformatf("TRIE4_BASE after a write set up %0.2f ns into %s",
+                                                         setup - assertion, setting));
+        end
+    endtask
+
+    task automatic writes_across_second_core_resets();
+        int index = 0;
+
+        for (int step = 0; step < SECOND_RESET_STEPS; step++) begin
+            for (int narrow = 0; narrow < 2; narrow++) begin
+                writes_across_second_core_reset(SECOND_RESET_FIRST + step * period_ns / 2.0, narrow ? 0.2 : period_ns,
+                                                2 + index % 5, 32'h0001_0000 + 32'(index << 4));
+                index++;
+            end
+        end
+        $display("%0d writes across a second core reset, %0d set up within two pclk periods of it",
+                 index, second_resets_judged);
+        if (second_resets_judged < index / 2)
+            fail($sformatf("only %0d of %0d writes across a second core reset were set up within two pclk periods of it",
+                           second_resets_judged, index));
+    endtask
+
+    // CORE RESET RIGHT AFTER PRESETN
+    // presetn is low for 4 pclk cycles and a write to TRIE4_BASE is set up in
+    // the first cycle after its release. A core reset of 200 ps, half a clk
+    // period or 3 clk periods starts 0 to 30 ns into that setup cycle. apb_ready
+    // is low for 4 pclk cycles after the release, so the write is still open
+    // when the core reset begins, and TRIE4_BASE must read its reset value.
+
+    task automatic core_reset_after_apb_reset(real delay, real width, logic [31:0] written);
+        string setting = $sformatf("a %0.2f ns core reset %0.1f ns into its setup cycle", width, delay);
+        realtime assertion;
+        realtime ended;
+        logic [31:0] unused;
+        logic slverr;
+        logic aborted;
+        int waits;
+
+        wait_pclk(3);
+        assert_apb_reset();
+        wait_pclk(4);
+        release_apb_reset();
+        assertion = $realtime + delay;
+        fork
+            begin
+                apb.access(1'b1, REG_TRIE4_BASE, written, unused, slverr, aborted, waits, 1'b1);
+                ended = $realtime;
+            end
+            begin
+                #(delay);
+                rst_n = 1'b0;
+                core_resets++;
+                #(width);
+                rst_n = 1'b1;
+            end
+        join
+        if (aborted)
+            fail($sformatf("write after presetn with %s got no answer", setting));
+        else if (ended <= assertion)
+            fail($sformatf("write after presetn ended before %s began", setting));
+
+        first_access_after_core_reset();
+        wait_for_filler();
+        register_expect(REG_TRIE4_BASE, 0, $sformatf("TRIE4_BASE after a write behind presetn with %s", setting));
+    endtask
+
+    task automatic core_resets_after_apb_resets();
+        real widths [0:2] = '{0.2, period_ns / 2.0, 3.0 * period_ns};
+        int index = 0;
+
+        for (int width = 0; width < 3; width++) begin
+            for (int step = 0; step < 16; step++) begin
+                core_reset_after_apb_reset(0.3 + 2.0 * step, widths[width], 32'h0002_0000 + 32'(index << 4));
+                index++;
+            end
+        end
+    endtask
+
+    // PRESETN AFTER A WRITE BEHIND A READ
+    // A read of ID is followed at once, or after one idle cycle, by a write to
+    // TRIE4_BASE, and presetn falls up to 1.25 pclk periods (0.25 after the
+    // idle cycle) past the edge that ends the write's setup cycle. The setup
+    // cycle has ended, so the core must do the write.
+
+    task automatic apb_reset_after_write_behind_read(logic idle_cycle, real fraction, logic [31:0] written);
+        string place = idle_cycle ? "one idle cycle behind a read" : "right behind a read";
+        string setting = $sformatf("presetn %0.2f pclk periods after its setup cycle, %s", fraction, place);
+        logic [31:0] value;
+        logic slverr;
+        logic aborted;
+        int waits;
+
+        wait_pclk(3);
+        register_read(REG_ID, value);
+        fork
+            apb.access(1'b1, REG_TRIE4_BASE, written, value, slverr, aborted, waits, !idle_cycle);
+            begin
+                do
+                    @(posedge pclk);
+                while (!(apb_sel === 1'b1 && apb_enable === 1'b0));
+                #(fraction * 10.0);
+                presetn = 1'b0;
+            end
+        join
+        wait_pclk(3);
+        release_apb_reset();
+
+        apb.access(1'b0, REG_TRIE4_BASE, '0, value, slverr, aborted, waits, 1'b1);
+        if (aborted || slverr)
+            fail($sformatf("read of TRIE4_BASE after a write with %s ended with %s",
+                           setting, aborted ? "no answer" : "apb_slverr"));
+        else if (value !== written)
+            fail($sformatf("TRIE4_BASE reads 0x%08h after a write of 0x%08h with %s", value, written, setting));
+    endtask
+
+    task automatic apb_resets_after_writes_behind_reads();
+        int index = 0;
+
+        for (int round = 0; round < 3; round++) begin
+            for (int step = 0; step < 13; step++)
+                apb_reset_after_write_behind_read(1'b0, 0.02 + 0.1 * step, 32'h0001_0000 + 32'(index++ << 4));
+            for (int step = 0; step < 3; step++)
+                apb_reset_after_write_behind_read(1'b1, 0.02 + 0.1 * step, 32'h0001_0000 + 32'(index++ << 4));
+        end
+    endtask
+
     task automatic during_traffic();
         case (test)
             "backpressure": single_requester_phase();
@@ -2036,6 +2250,11 @@ module npc_cluster_tb;
                 check_redirect_lines();
             end
             "latency_max":  check_reordered_pairs();
+            "reset_core":   writes_across_second_core_resets();
+            "reset_apb": begin
+                core_resets_after_apb_resets();
+                apb_resets_after_writes_behind_reads();
+            end
             default: ;
         endcase
     endtask
@@ -2122,13 +2341,16 @@ module npc_cluster_tb;
                 gap_max = 200;
             end
             // The program itself sets up the cases "launch meets return" and "return
-            // releases a held load", and its output holds what they read.
+            // releases a held load", and its output holds what they read. Four
+            // stray responses carry the result-word tag of a context with one
+            // word in flight, in this program mostly a direct read.
             "slots": begin
                 traffic = "slots";
                 firmware = "firmware_slots";
                 lookup_latency_min = 4;
                 lookup_latency_max = 16;
                 lookup_sweep = 1'b1;
+                lookup_strays = 4;
             end
             default: begin
                 fail($sformatf("unknown test '%s'", test));

@@ -22,16 +22,20 @@ module npc_tb_lookup_memory #(
     input  logic         latency_sweep,    // latency steps through the range request by request
     input  logic         any_order,        // responses with one tag may pass each other
     input  logic         result_first,     // a hash key word waits for its result word
+    input  int           strays,           // responses to send for a tag with nothing in flight
     output int           requests,
     output int           responses,
     output int           outstanding,
     output int           pairs,            // hash entries, key word then result word
     output int           pairs_reversed,   // of those, result word returned first
+    output int           strays_sent,
     output int           error_count
 );
 
     localparam int BOUND = 64;             // every request is answered within this many cycles
     localparam int PAIR_WAIT = 4;          // cycles a key word waits for its result word's request
+    localparam int STRAY_HOLD = 6;         // cycles of low ready around a stray response
+    localparam int STRAY_SPACING = 48;     // requests between stray responses
 
     logic [127:0] memory [0:WORDS-1];
 
@@ -57,6 +61,10 @@ module npc_tb_lookup_memory #(
 
     logic        stalled = 1'b0;
     logic [36:0] stalled_request = '0;
+
+    int          stray_hold = 0;
+    logic        stray_done = 1'b0;        // sent in this hold
+    int          stray_mark = STRAY_SPACING / 2;    // requests before the next stray
 
     initial begin
         for (int word = 0; word < WORDS; word++)
@@ -88,6 +96,7 @@ module npc_tb_lookup_memory #(
         outstanding = 0;
         pairs = 0;
         pairs_reversed = 0;
+        strays_sent = 0;
         error_count = 0;
     end
 
@@ -131,6 +140,33 @@ module npc_tb_lookup_memory #(
                 best = entry;
         end
         return best;
+    endfunction
+
+    // STRAY RESPONSES
+    // A word with tag bit 4 clear is in flight and the other word of its
+    // context is not, so a response with bit 4 set has nothing in flight.
+    function automatic int stray_entry();
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            logic other_in_flight = 1'b0;
+            if (!entry_used[entry] || entry_tag[entry][4])
+                continue;
+            for (int other = 0; other < ENTRIES; other++)
+                if (entry_used[other] && entry_tag[other] == {1'b1, entry_tag[entry][3:0]})
+                    other_in_flight = 1'b1;
+            if (!other_in_flight)
+                return entry;
+        end
+        return -1;
+    endfunction
+
+    function automatic logic tag_in_flight(logic [4:0] tag, output int accepted);
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            if (entry_used[entry] && entry_tag[entry] === tag) begin
+                accepted = entry_accepted[entry];
+                return 1'b1;
+            end
+        end
+        return 1'b0;
     endfunction
 
     function automatic int free_entry();
@@ -191,13 +227,21 @@ module npc_tb_lookup_memory #(
 
     always @(posedge clk) begin
         int chosen;
+        int stray;
         int slot;
         int latency;
+        int accepted;
         logic [27:0] word;
         cycle <= cycle + 1;
 
         // RESPOND
+        // A stray goes out only with ready low on its own edge and the next,
+        // because the cluster judges it two edges later against the requests
+        // taken by then.
         chosen = pick_response();
+        stray = -1;
+        if (chosen < 0 && stray_hold >= 2 && !stray_done)
+            stray = stray_entry();
         if (chosen >= 0) begin
             word = entry_addr[chosen][31:4];
             rsp_valid <= 1'b1;
@@ -207,6 +251,15 @@ module npc_tb_lookup_memory #(
                 report($sformatf("response to tag %0d is %0d cycles past its bound", entry_tag[chosen], cycle - entry_deadline[chosen]));
             release_entry(chosen);
             responses <= responses + 1;
+        end else if (stray >= 0) begin
+            word = entry_addr[stray][31:4];
+            rsp_valid <= 1'b1;
+            rsp_tag <= {1'b1, entry_tag[stray][3:0]};
+            rsp_data <= ~((word < WORDS) ? memory[word] : '0);
+            stray_done = 1'b1;
+            strays_sent <= strays_sent + 1;
+            $display("lookup memory: stray response with tag %0d at cycle %0d, while tag %0d is in flight",
+                     {1'b1, entry_tag[stray][3:0]}, cycle, entry_tag[stray]);
         end else begin
             rsp_valid <= 1'b0;
             rsp_tag <= '0;
@@ -219,6 +272,11 @@ module npc_tb_lookup_memory #(
                 report("lookup_req_valid is unknown");
             if (stalled && (req_valid !== 1'b1 || {req_addr, req_tag} !== stalled_request))
                 report("lookup request withdrawn or changed before it was taken");
+            // A tag is not issued again until its response has gone out
+            if (req_valid === 1'b1 && !(stalled && {req_addr, req_tag} === stalled_request)
+                && tag_in_flight(req_tag, accepted))
+                report($sformatf("request with tag %0d issued while the one taken at cycle %0d is still in flight",
+                                 req_tag, accepted));
         end
         stalled = rst_n && req_valid === 1'b1 && !req_ready;
         stalled_request = {req_addr, req_tag};
@@ -249,8 +307,19 @@ module npc_tb_lookup_memory #(
         end
         outstanding <= outstanding + ((checking && req_valid === 1'b1 && req_ready) ? 1 : 0) - ((chosen >= 0) ? 1 : 0);
 
+        // HOLD FOR A STRAY
+        if (stray_hold > 0) begin
+            stray_hold--;
+            if (stray_hold == 0 && stray_done)
+                stray_mark = requests + STRAY_SPACING;
+        end else if (strays_sent < strays && requests >= stray_mark && checking && rst_n && stray_entry() >= 0) begin
+            stray_hold = STRAY_HOLD;
+            stray_done = 1'b0;
+        end
+
         req_ready <= ($urandom_range(99, 0) < ready_percent)
-                     && !(stall_period > 0 && (cycle + 1) % stall_period < stall_length);
+                     && !(stall_period > 0 && (cycle + 1) % stall_period < stall_length)
+                     && stray_hold == 0;
     end
 
 endmodule
