@@ -487,3 +487,60 @@ work started (DR-36 to DR-40).
        the cluster.
      - Access rates and hold fraction from the workload run, sign-off
        power of the engine and the cluster (N1, N3).
+
+
+Release 1.3
+-----------
+
+Three defects were found at the cluster's ports of release 1.2, each with
+legal stimulus but the last (DR-41 to DR-43).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - DR-41
+     - serious
+     - The core side came up on an acknowledgement that the ``pclk`` side
+       had given to an earlier reset. It stayed up for three or four
+       ``pclk`` cycles after a core reset, and after presetn, which forced
+       it. A second core reset in that time came up at its release, before
+       ``pclk`` had seen it, and a write raised behind it was carried out.
+     - In reset the core side sets an epoch bit against the copy that
+       comes back from ``pclk``, so the bit flips as a reset begins. The
+       ``pclk`` side copies it only while it sees the core side down, and
+       presetn does not touch the copy. The core side comes up when the
+       copy equals the bit and the request is low.
+     - ``+test=reset_core`` (88 placements of a second pulse 36 to 60 ns
+       after the first release) and ``+test=reset_apb`` (48 placements of
+       a core reset in a write's setup cycle just after presetn). Both
+       failed on 1.2's RTL.
+   * - DR-42
+     - serious
+     - An access set up while the last one's acknowledge was still falling
+       was started only in its access phase. presetn just after its setup
+       cycle then cleared it before its request was raised, and a write
+       whose setup cycle had ended was never done.
+     - The access is taken in its setup cycle in any state and waits as
+       pending, and its request is raised as soon as the acknowledge has
+       fallen.
+     - ``+test=reset_apb`` (48 placements of presetn after a write behind
+       a read), which failed on 1.2's RTL.
+   * - DR-43
+     - moderate
+     - The accelerator counted the requests in flight per context, so a
+       response whose own tag had nothing in flight was taken when the
+       other word of its context was. A direct read returned the stray
+       data, and its context was reused while its request was still at the
+       memory. Only a memory outside its rules sends such a response.
+     - One in-flight bit per tag, set when the memory takes the request and
+       cleared when its response is worked. A response is worked only when
+       its own bit is set, and is otherwise dropped and counted.
+     - ``+test=slots`` (four stray responses, counted in
+       ``RESPONSES_DROPPED``), and the memory model's check in every run
+       that no tag is issued while in flight. Both failed on 1.2's RTL.

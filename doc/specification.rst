@@ -623,11 +623,15 @@ isa            the instruction-set program
 errors         every error cause, endless programs, a healthy header behind a
                stuck one, and the watchdog's count at its top
 reset_core     rst_n in mid-traffic, at four phases of the period, and after one,
-               two and three beats of an output header
-reset_apb      presetn during accesses and at four phases of the period
+               two and three beats of an output header, then writes across a
+               second short core reset soon after the first
+reset_apb      presetn during accesses and at four phases of the period, a core
+               reset in the setup cycle of a write just after presetn, and
+               presetn just after the setup cycle of a write behind a read
 apb            the register map, and short core resets around writes
 malformed      headers whose ``last`` is early or missing
-slots          result slots, launches and returns on one slot
+slots          result slots, launches and returns on one slot, and stray lookup
+               responses for the idle word of a context with a read in flight
 ============== ===================================================================
 
 Two runs carry directed checks for rules that results alone do not show.
@@ -642,6 +646,9 @@ Two runs carry directed checks for rules that results alone do not show.
   store, then exactly one limit with the error bit and the store landed,
   then no error. The limits are derived from the program's instruction
   count and stalls by the case generator.
+
+In every run the lookup memory model fails a request whose tag is still in
+flight.
 
 A check on every clock gate fails when a gated clock rises while clk is
 low or is still high after clk falls. It is bound into the kit's gate cell,
