@@ -511,8 +511,9 @@ legal stimulus but the last (DR-41 to DR-43).
        ``pclk`` cycles after a core reset, and after presetn, which forced
        it. A second core reset in that time came up at its release, before
        ``pclk`` had seen it, and a write raised behind it was carried out.
-     - In reset the core side sets an epoch bit against the copy that
-       comes back from ``pclk``, so the bit flips as a reset begins. The
+     - In the first cycle of each reset the core side sets an epoch bit
+       against the copy that comes back from ``pclk``, so the bit flips as
+       a reset begins. The
        ``pclk`` side copies it only while it sees the core side down, and
        presetn does not touch the copy. The core side comes up when the
        copy equals the bit and the request is low.

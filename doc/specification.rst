@@ -382,9 +382,9 @@ domain and are reached through a four-phase request and acknowledge
 handshake with a two-flop synchronizer each way, and apb_ready stays low
 until the core side answers. The core's reset state is synchronized into
 ``pclk`` too, so an access that meets a core reset ends at once with an
-error instead of waiting for it (DR-07). While in reset, the core side sets
-an epoch bit to the opposite of the copy of it that comes back from
-``pclk``, so the bit flips when a reset begins. The ``pclk`` side copies
+error instead of waiting for it (DR-07). In the first cycle of each reset,
+the core side sets an epoch bit to the opposite of the copy of it that
+comes back from ``pclk``, so the bit flips when a reset begins. The ``pclk`` side copies
 the bit back only while it sees the core side down, and the core side comes
 up only when the copy equals the bit and the request is low. An
 acknowledgement from before the reset therefore never lets it up (DR-26,

@@ -187,14 +187,21 @@ module npc_apb (
         .q   (down_copy_seen)
     );
 
-    // In each reset cycle the epoch is set against the copy now seen, so it
-    // flips on entry when the core side was up, and the copy must come back
-    // through pclk before the core side comes up. The epoch may start at
-    // either value; written as a branch, an unknown copy at power-up takes
-    // one of them in four-state simulation as it does in hardware.
+    // The epoch is set against the copy now seen in the first cycle of each
+    // reset only, so it flips when the core side was up, and the copy must
+    // come back through pclk before the core side comes up. Set in every
+    // reset cycle, it would flip again whenever the copy came back during a
+    // reset, and cost a second round trip after the release. Both registers
+    // may start at either value; written as branches, unknowns at power-up
+    // take one of them in four-state simulation as they do in hardware.
+    reg core_in_reset;      // rst_sync_n was low at the last edge
+
     always @(posedge clk) begin
+        core_in_reset <= !rst_sync_n;
         if (!rst_sync_n) begin
-            if (down_copy_seen)
+            if (core_in_reset)
+                core_epoch <= core_epoch;
+            else if (down_copy_seen)
                 core_epoch <= 1'b0;
             else
                 core_epoch <= 1'b1;
