@@ -124,6 +124,23 @@ proc keep_scan_enable {keep} {
     }
 }
 
+# The timer also gives no slew to a net held by case analysis, so where
+# REPAIR_SCAN_ENABLE is set, design repair lifts the case analysis on
+# scan_en and repairs its tree like any other net. At the top, an inverter
+# put on the tree at the clock tree step drove eleven loads at 0.326 ns,
+# over the 0.32 ns limit, and the flow's own checks could not see it.
+proc time_scan_enable {timed} {
+    set port [get_ports -quiet scan_en]
+    if {[llength $port] == 0} {
+        return
+    }
+    if {$timed} {
+        unset_case_analysis $port
+    } else {
+        set_case_analysis 0 $port
+    }
+}
+
 # DESIGN REPAIR
 # Slew and capacitance keep a margin against the kit update's heavier wires.
 # Where a level turns the router's edge buffering against crosstalk off, it
@@ -184,6 +201,17 @@ proc edge_buffered_nets {patterns} {
 }
 
 proc repair_nets {} {
+    set scan_enable_timed [setting REPAIR_SCAN_ENABLE 0]
+    if {$scan_enable_timed} {
+        time_scan_enable 1
+    }
+    repair_nets_timed
+    if {$scan_enable_timed} {
+        time_scan_enable 0
+    }
+}
+
+proc repair_nets_timed {} {
     set margin [setting REPAIR_LIMIT_MARGIN_PCT 0]
     if {[setting EDGE_BUFFERING 1]} {
         repair_design -slew_margin $margin -cap_margin $margin

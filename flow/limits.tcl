@@ -12,6 +12,10 @@ read_timing_views $corners
 read_db $results/$stage.odb
 read_constraints
 set_wire_values
+
+# scan_en's tree is judged like any other net, since the timer gives a net
+# held by case analysis no slew.
+time_scan_enable 1
 foreach corner $corners {
     read_spef -corner $corner $results/${stage}_open.spef
 }
