@@ -8,9 +8,9 @@ through its north edge, and has APB, clock, reset and scan on its south
 edge. This note lists what the chip must provide around it. The ports and
 registers are specified in *Suleja-NPC interfaces*, and the derivation of
 the outline in *Suleja-NPC packet-engine cluster*, section Floorplan. This
-edition of the notes is for release 1.2. Its outline, pin rows and bump feed
-points are those of 1.1 (1.0's differ), and its clock arrivals, power and
-timing views are new.
+edition of the notes is for release 1.3. Its outline, pin rows and bump feed
+points are those of 1.1 (1.0's differ), the engine's views are those of
+1.2, and the top's clock arrivals, power and timing views are new.
 
 
 Outline and pins
@@ -136,31 +136,30 @@ a core reset in that time, the first access once pclk runs again may end
 with apb_slverr.
 
 The clk pin feeds a trunk to a root buffer in the middle of the spine, and
-the tree is built from there. Run N5 (flat timing over both netlists of
-release 1.2, SS, functional mode, late derate) measured these arrivals
+the tree is built from there. Run B5 (flat timing over both netlists of
+release 1.3, SS, functional mode, late derate) measured these arrivals
 from the clk pin:
 
 ============================== ========== ========== ========== =========
 Registers                      Count      Earliest   Mean       Latest
 ============================== ========== ========== ========== =========
-every clk register             38,636     390.1 ps   470.8 ps   498.2 ps
-behind header_in               391        399.1 ps   463.8 ps   486.8 ps
-behind header_out              199        405.3 ps   470.8 ps   486.8 ps
-behind the lookup ports        220        413.7 ps   483.9 ps   490.8 ps
-behind the refill ports        185        415.9 ps   481.8 ps   488.2 ps
+every clk register             38,639     337.5 ps   415.3 ps   433.7 ps
+behind header_in               391        342.0 ps   404.7 ps   427.6 ps
+behind header_out              199        346.1 ps   404.9 ps   427.6 ps
+behind the lookup ports        220        350.1 ps   419.7 ps   427.6 ps
+behind the refill ports        185        350.6 ps   421.1 ps   427.6 ps
 ============================== ========== ========== ========== =========
 
 The earliest figures are early arrivals with the early derate. The count
 includes the SRAM clock pins of the engines. The limits are 600 ps for the
 latest arrival and 100 ps of spread between the late arrivals, and the
-spread is 46.5 ps. At FF the means behind the four interfaces are 288.1,
-294.8, 308.5 and 303.1 ps. The interfaces' means lie from 7 ps before to
-13 ps after the mean over all registers (12 ps before to 24 ps after in
-1.1, L5). Against 1.1 (L5: 420.9 ps mean, 459.5 ps latest) every arrival
-is about 50 ps later, because the top's tree is built to the engine's new
-views, so a neighbour balanced to 1.1's mean must move with it. After the
-kit update the mean rises by about 12 ps (482.5 ps mean, 511.0 ps latest,
-N6).
+spread is 41.0 ps. At FF the means behind the four interfaces are 252.2,
+257.8, 264.1 and 265.2 ps. The interfaces' means lie from 11 ps before to
+6 ps after the mean over all registers (7 ps before to 13 ps after in
+1.2, N5). The top was synthesized and placed afresh, and against 1.2
+(N5: 470.8 ps mean, 498.2 ps latest) every arrival is about 55 ps earlier,
+so a neighbour balanced to 1.2's mean must move with it. After the kit update
+the mean rises by about 10 ps (425.0 ps mean, 443.8 ps latest, B6).
 The neighbours' port registers must be balanced to the
 mean arrival over all registers, because the port budgets below count from
 it.
@@ -180,8 +179,8 @@ APB            4.0 ns of pclk            system bus
 Every input has a hold budget of 0 ps from the same mean arrival. The
 cluster's input hold is repaired against a reference 15 ps earlier, which
 covers the engines' registers pulling the flat mean earlier at FF (13.3 ps
-in run C8). The flat hold at FF is +5.8 ps in N5, where the top alone
-reads +2.9 ps (N3), and +7.0 ps after the kit update (N6).
+in run C8). The flat hold at FF is +7.8 ps in B5, where the top alone
+reads +9.7 ps (B3), and +7.7 ps after the kit update (B6).
 
 
 Supplies and bumps
@@ -199,9 +198,9 @@ in the sign-off configuration's sources file
 writes from the grid.
 
 Static IR drop is held to 3% of VDD over both levels, 0.5% in the engine
-and 2.5% in the top. Run N3 read 0.42% at the top with 48 VSS bumps, and
-run N1 0.29% in the engine, on the workload's activity, with the cluster
-at 139.25 mW (185.33 mW, 0.56% and 0.36% in 1.1). These figures rest on
+and 2.5% in the top. Run B3 read 0.42% at the top with 48 VSS bumps, and
+run B1 0.29% in the engine, on the workload's activity, with the cluster
+at 139.19 mW (139.25 mW in 1.2; 185.33 mW, 0.56% and 0.36% in 1.1). These figures rest on
 the SRAMs' stated power (4.0, 2.5 and 0.8 mW a macro), which sign-off
 counts at full activity and which has only a typical corner, so they are
 estimates. With the SRAM clocks gated, a cluster's current follows its
@@ -233,12 +232,13 @@ so a model carries no other corner's delays and no port driver. The SRAMs
 have a typical view only, so every arc through an SRAM is an estimate at
 SS and FF, derated as the constraints state.
 
-The views of release 1.2 are built by the release run (N7), 40 files whose
-manifest names 43b9908. They replace those of 1.1 as a whole: the outline
-and the pins are 1.1's, but the timing, the netlists and the layouts
-differ. The top's own flow and its sign-off runs (N3, N4) read the
-engine's Liberty and LEF views, base for N3 and the engine's ECO views for
-N4. The flat timing check (N5, N6) reads neither: it links both final
+The views of release 1.3 are built by the release run (B7), 40 files whose
+manifest names c0cdec8. The engine's equal 1.2's in timing and layout,
+since its layouts are 1.2's. The top's replace 1.2's as a whole: the
+outline and the pins are 1.1's, but the timing, the netlists and the
+layouts differ. The top's own flow and its sign-off runs (B3, B4) read the
+engine's Liberty and LEF views, base for B3 and the engine's ECO views for
+B4. The flat timing check (B5, B6) reads neither: it links both final
 netlists with their SPEF.
 
 
@@ -267,16 +267,21 @@ Known weaknesses
 - The SRAMs have typical-only timing and power views and no layout. Their
   arcs at SS and FF are the typical ones with a wider derate, and DRC and
   LVS take them as black boxes.
-- Flat hold at FF is +5.8 ps on the base (N5) and +7.0 ps after the kit
-  update (N6). Sign-off of each level alone gives +7.9 ps in the engine
-  (N1) and +2.9 ps at the top (N3), and +3.1 ps at the top after the kit
-  update (N4).
-- The port registers behind the four interfaces are clocked from 7 ps
-  before to 13 ps after the mean over all registers (N5), within the port
-  skew bound that sign-off checks (24.5 ps at SS, N3).
-- The scan-enable tree is timed by sign-off alone, because scan_en is held
-  by case analysis in both modes. Its worst slew in N3 is under the 320 ps
-  limit.
+- Flat hold at FF is +7.8 ps on the base (B5) and +7.7 ps after the kit
+  update (B6). Sign-off of each level alone gives +7.9 ps in the engine
+  (B1) and +9.7 ps at the top (B3), and +9.8 ps at the top after the kit
+  update (B4).
+- The port registers behind the four interfaces are clocked from 11 ps
+  before to 6 ps after the mean over all registers (B5), within the port
+  skew bound that sign-off checks (21.5 ps at SS, B3).
+- The scan-enable tree is held by case analysis in both modes. The top's
+  design repair and the limits report lift that case analysis to see its
+  slew; the engine's repair does not, and its tree is judged by sign-off
+  and the limits report.
+- After a core reset shorter than the round trip to ``pclk`` and back,
+  APB accesses end with apb_slverr for a few ``pclk`` cycles longer than
+  in 1.2, and the core side of the APB block cannot come up while
+  ``pclk`` is stopped.
 - The engine fills 47.7% of its core against the 54% of its specification.
   The outline is set by the 84 um data SRAM at 1.5:1, so the cluster is
   larger than its logic needs.

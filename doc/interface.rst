@@ -59,7 +59,8 @@ asynchronous at the pins, and the cluster retimes their assertion as well
 as their release, so every output changes only on a rising edge of its own
 clock. Valid and ready outputs fall on the second rising edge after the
 assertion (the third if the reset falls inside the first edge's setup and
-hold window), so the last transfer can take place on that edge. Reset at the ports, below, gives the release.
+hold window), so the last transfer can take place on that edge. Reset at
+the ports, below, gives the release.
 
 Header streams
 ~~~~~~~~~~~~~~
@@ -132,12 +133,12 @@ that lasts until apb_ready is 1. Address, write and write data stay steady
 through the transfer. apb_rdata and apb_slverr are valid in the cycle
 apb_ready is 1.
 
-The block starts an access in its setup cycle. Each access crosses to
-``clk`` and back through two-flop synchronizers, so an access that completes
-normally has 3 or 4 wait states, depending on the phase of the two clocks.
-An access that follows another at once is taken in its setup cycle too,
-and its request crosses as soon as the last acknowledge has fallen, so it
-can wait 1 cycle more. An access set up within the 4 ``pclk`` cycles
+The block starts every access in its setup cycle, also one that follows
+another at once. Each access crosses to ``clk`` and back through two-flop
+synchronizers, so an access that completes normally has 3 or 4 wait states,
+depending on the phase of the two clocks. An access that follows another
+at once raises its request as soon as the last acknowledge has fallen, so
+it can wait 1 cycle more. An access set up within the 4 ``pclk`` cycles
 after presetn's release, while apb_ready is still held low, waits for the
 end of those cycles and then takes its 3 or 4 wait states. An access that
 meets a core reset ends in its first access cycle with apb_slverr.

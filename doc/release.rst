@@ -8,6 +8,96 @@ the make target beside it, and nothing built is kept in the repository.
 The repository holds no release tags.
 
 
+Release 1.3
+-----------
+
+Release 1.3 is commit c0cdec8. It mends three defects at the cluster's
+ports, two in the APB block's crossing to ``clk`` and one in the lookup
+accelerator. The engine's logic, layouts and views are those of 1.2, and
+the top is synthesized, placed and routed afresh. The outline, pins and
+bump feed points are 1.1's, as in 1.2.
+
+- A write raised just after a core reset could be carried out after it,
+  when the core side came up on an acknowledgement that the ``pclk`` side
+  had given to an earlier core reset or to presetn. The core side now
+  flips an epoch bit as each reset begins and comes up only when the
+  ``pclk`` side has copied it back, which it does only while it sees the
+  core side down (DR-41).
+- A write that followed another access closely was started only in its
+  access phase, and presetn just after its setup cycle lost it. An access
+  is now taken in its setup cycle whatever the state of the last one
+  (DR-42). An access right behind another has 1 wait state less than in
+  1.2 at the phase of the two clocks measured (4 against 5).
+- A lookup response whose own tag had nothing in flight was taken when
+  the other word of its context was in flight. The accelerator now keeps
+  one in-flight bit per tag and drops and counts any other response
+  (DR-43).
+- The testbench checks each case in its existing runs (reset_core,
+  reset_apb, slots). The three files that needed the checks were taken
+  out of the locked set, and every earlier check stands.
+- The top's design repair sees the slew of the scan-enable tree, which
+  case analysis hid from the flow's timer, and the limits report judges
+  that tree too.
+
+================= ================ ================ ================
+Configuration     Sign-off         Release bars     Run
+================= ================ ================ ================
+npc_engine        SIGNOFF PASS     SIGNOFF PASS     B1, C1
+npc_engine_eco    SIGNOFF PASS     SIGNOFF PASS     B2, C2
+npc_cluster       SIGNOFF PASS     SIGNOFF PASS     B3, C3
+npc_cluster_eco   SIGNOFF PASS     SIGNOFF PASS     B4, C4
+================= ================ ================ ================
+
+=============================== ============== ============== ==========
+Figure                          1.2 (N runs)   1.3 (B runs)   Runs
+=============================== ============== ============== ==========
+Cluster power, workload         139.25 mW      139.19 mW      N3, B3
+Cluster power after the ECO     139.66 mW      139.61 mW      N4, B4
+Top setup / hold                +53.6 / +2.9   +80.0 / +9.7   N3, B3
+Top setup / hold after the ECO  +50.1 / +3.1   +71.8 / +9.8   N4, B4
+Top static IR drop              0.42%          0.42%          N3, B3
+Clock latest / mean, flat       498.2 / 470.8  433.7 / 415.3  N5, B5
+Clock spread, flat              46.5 ps        41.0 ps        N5, B5
+Top repair and hold buffers     18,246         17,563         N12, B8
+Top cells, synthesized          19,826         20,378         N3, B3
+=============================== ============== ============== ==========
+
+The release run ran from a clean clone of c0cdec8 into an empty build
+folder: ``make signoff RECORD=1`` (B1 to B7), then ``make buffer-classes``
+and ``make equiv-final`` on its layouts (B8, B9). A second clean clone of
+c0cdec8, with B1 to B4's record in its working tree, then ran ``make
+signoff RELEASE=1`` in 56 min (C1 to C7): all four configurations SIGNOFF
+PASS with the release bars and B's figures, and the checks and views as
+in B. The first release run, at a5592ef (A1 to A7), is
+superseded: its top failed sign-off's gate-level runs from two random
+starts, on the APB block's power-up, and the slew of one branch of the
+scan-enable tree.
+
+The engine's views are 1.2's and drop in where they stood. The top's
+views are new: its timing, netlists and layout differ, while its outline
+and pins do not.
+
+Known misses and weaknesses of 1.3:
+
+- The engine fills 47.7% of its core against the specification's 54%, as
+  in 1.1 and 1.2 (pending row ``utilization_npc_engine``).
+- After a core reset shorter than the round trip to ``pclk`` and back,
+  APB accesses end with apb_slverr for a few ``pclk`` cycles longer than
+  in 1.2, until the ``pclk`` side has seen the core side down and up
+  again. The core side cannot come up while ``pclk`` is stopped.
+- The epoch bit and its copy have no reset value. In four-state
+  simulation they settle through an if-else branch on an unknown, which
+  takes one arm as hardware would take one value.
+- The stray responses of the slots run (four) carry tag bit 4 for a
+  context whose single word is in flight. A stray key word beside a hash
+  result word in flight is not sent.
+- The clock spread is 41.0 ps (B5), not back to 1.1's first run's
+  39.1 ps.
+- The weaknesses of 1.2 below that are not named here stand, but for the
+  top's repair and hold buffers (17,563 now, below 1.1's 18,199), its hold
+  at FF (+9.7 ps now) and the scan-enable tree, which the top's repair
+  and the limits report now see.
+
 Release 1.2
 -----------
 

@@ -195,18 +195,18 @@ not written. Running off the end of the instruction space is an error of
 the fetch.
 
 The watchdog counts the cycles since the work half was switched in, and the
-count stops at 65,535. When
-the count reaches or passes ``watchdog_limit`` (0 disables it), the packet is handed
-back in the same way. The instruction in MEM in the firing cycle does not
-complete. A store to a half reads its word in the first MEM cycle and
-writes it in the second, and the next instruction enters MEM in the cycle
-after, so a store whose second MEM cycle is the firing cycle does not land,
-and a ``DONE`` store right behind it is not done either. A packet that waits in the next half behind a stuck
+count stops at 65,535. When the count reaches or passes ``watchdog_limit``
+(0 disables it), the packet is handed back in the same way. The instruction
+in MEM in the firing cycle does not complete. A store to a half reads its
+word in the first MEM cycle and writes it in the second, and the next
+instruction enters MEM in the cycle after, so a store whose second MEM
+cycle is the firing cycle does not land, and a ``DONE`` store right behind
+it is not done either. A packet that waits in the next half behind a stuck
 one starts its count only when it becomes the work packet, so it gets the
 whole limit. A count from its load would give it only the gap between the
 two loads, about 104 cycles in a burst, which is less than its budget of
-192. The order queue still never waits longer than two limits on one
-engine (DR-04, DR-12).
+192. The order queue still never waits longer than two limits on one engine
+(DR-04, DR-12).
 
 Memory map
 ~~~~~~~~~~
@@ -237,10 +237,10 @@ holds one load credit per engine and takes beats only while some engine
 holds a credit, the order queue has room and the buffer is not being
 loaded. A header therefore passes in 14 cycles at best, four beats, one to
 choose the engine and nine load words. The first sequence number after a
-core reset is 0. Traced on the workload run, loads
-started 14 cycles apart at first and 18 apart in steady state, where the
-completion unit sets the pace. The load bus is shared by all engines, with
-a valid per engine, and has one register at mid-spine.
+core reset is 0. Traced on the workload run, loads started 14 cycles apart
+at first and 18 apart in steady state, where the completion unit sets the
+pace. The load bus is shared by all engines, with a valid per engine, and
+has one register at mid-spine.
 
 Headers are delimited by ``last``. A header whose ``last`` is not on its
 fourth beat is dropped and counted in ``HEADERS_DROPPED``, and the
@@ -288,14 +288,14 @@ holds the key and then the result so far, the next address, level, slot,
 engine and operation), so the 16 contexts take 2,704 flops (DR-14), and
 their early-result registers 1,488 more.
 
-A response is registered at the port and worked on in the next cycle,
-but only when its own tag is in flight. Each of the 32 tags has an
-in-flight bit, set when the memory takes its request and cleared when its
-response is worked, so a response for any other tag is dropped and counted,
-even when the other word of its context is in flight. A trie step or a chain step writes the context back and queues its next read,
-and the last step drives the result onto one return bus. The bus is driven
-from the middle of the spine, with a valid per engine, and reaches every
-engine in one cycle.
+A response is registered at the port and worked on in the next cycle, but
+only when its own tag is in flight. Each of the 32 tags has an in-flight
+bit, set when the memory takes its request and cleared when its response is
+worked, so a response for any other tag is dropped and counted, even when
+the other word of its context is in flight. A trie step or a chain step
+writes the context back and queues its next read, and the last step drives
+the result onto one return bus. The bus is driven from the middle of the
+spine, with a valid per engine, and reaches every engine in one cycle.
 
 The operations follow the two usual lookup kernels, exact match by hashing
 and longest-prefix match on a trie (Understanding Network Processors,
@@ -384,13 +384,13 @@ until the core side answers. The core's reset state is synchronized into
 ``pclk`` too, so an access that meets a core reset ends at once with an
 error instead of waiting for it (DR-07). In the first cycle of each reset,
 the core side sets an epoch bit to the opposite of the copy of it that
-comes back from ``pclk``, so the bit flips when a reset begins. The ``pclk`` side copies
-the bit back only while it sees the core side down, and the core side comes
-up only when the copy equals the bit and the request is low. An
-acknowledgement from before the reset therefore never lets it up (DR-26,
-DR-41). An access is taken in its setup
-cycle even when it follows another at once, and its request is raised as
-soon as the last acknowledge has fallen (DR-42).
+comes back from ``pclk``, so the bit flips when a reset begins. The
+``pclk`` side copies the bit back only while it sees the core side down,
+and the core side comes up only when the copy equals the bit and the
+request is low. An acknowledgement from before the reset therefore never
+lets it up (DR-26, DR-41). An access is taken in its setup cycle even when
+it follows another at once, and its request is raised as soon as the last
+acknowledge has fallen (DR-42).
 
 
 Throughput

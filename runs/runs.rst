@@ -134,8 +134,39 @@ Q11 cbd4243* npc_cluster top tree, no NDR       n/a    n/a n/a     0          n/
 Q12 cbd4243* npc_cluster top tree, NDR all      n/a    n/a n/a     0          n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
 Q13 cbd4243* npc_cluster top tree, skew 15 ps   n/a    n/a n/a     0          n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
 Q14 cbd4243* npc_cluster top tree, no own skew  n/a    n/a n/a     0          n/a n/a      ``012_release_1_2_sram_clock_gating.rst``
+A1  a5592ef  npc_engine  sign-off (PASS)        +73.4  0   +7.9    0          0   n/a      ``013_release_1_3_port_defects.rst``
+A2  a5592ef  npc_engine  ECO sign-off (PASS)    +66.1  0   +7.8    0          0   n/a      ``013_release_1_3_port_defects.rst``
+A3  a5592ef  npc_cluster sign-off (FAIL)        +60.1  0   +7.9    0          0   n/a      ``013_release_1_3_port_defects.rst``
+A4  a5592ef  npc_cluster ECO sign-off (FAIL)    +45.3  0   +8.3    0          0   n/a      ``013_release_1_3_port_defects.rst``
+A5  a5592ef  both        project checks         +52.2  0   +7.8    n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+A6  a5592ef  both        project checks, ECO    +35.4  0   +7.7    n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+A7  a5592ef  both        views                  n/a    n/a n/a     n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+D1  c0cdec8* npc_cluster electrical, gatesim    n/a    n/a n/a     n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+B1  c0cdec8  npc_engine  sign-off (PASS)        +73.4  0   +7.9    0          0   n/a      ``013_release_1_3_port_defects.rst``
+B2  c0cdec8  npc_engine  ECO sign-off (PASS)    +66.1  0   +7.8    0          0   n/a      ``013_release_1_3_port_defects.rst``
+B3  c0cdec8  npc_cluster sign-off (PASS)        +80.0  0   +9.7    0          0   n/a      ``013_release_1_3_port_defects.rst``
+B4  c0cdec8  npc_cluster ECO sign-off (PASS)    +71.8  0   +9.8    0          0   n/a      ``013_release_1_3_port_defects.rst``
+B5  c0cdec8  both        project checks         +65.3  0   +7.8    n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+B6  c0cdec8  both        project checks, ECO    +55.6  0   +7.7    n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+B7  c0cdec8  both        views                  n/a    n/a n/a     n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+B8  c0cdec8  both        buffer classes         n/a    n/a n/a     n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+B9  c0cdec8  both        equivalence, routed    n/a    n/a n/a     n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+C1  c0cdec8  npc_engine  release bars (PASS)    +73.4  0   +7.9    0          0   n/a      ``013_release_1_3_port_defects.rst``
+C2  c0cdec8  npc_engine  ECO bars (PASS)        +66.1  0   +7.8    0          0   n/a      ``013_release_1_3_port_defects.rst``
+C3  c0cdec8  npc_cluster release bars (PASS)    +80.0  0   +9.7    0          0   n/a      ``013_release_1_3_port_defects.rst``
+C4  c0cdec8  npc_cluster ECO bars (PASS)        +71.8  0   +9.8    0          0   n/a      ``013_release_1_3_port_defects.rst``
+C5  c0cdec8  both        project checks         +65.3  0   +7.8    n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+C6  c0cdec8  both        project checks, ECO    +55.6  0   +7.7    n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+C7  c0cdec8  both        views                  n/a    n/a n/a     n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
 === ======== =========== ====================== ====== === ======= ========== === ======== ====================================
 
+A1 to A7 are the first release run of 1.3, at a5592ef, whose top failed
+the gate-level runs and one branch's slew. D1 is sign-off's electrical and
+gate-level checks alone on a development build whose build inputs equal
+c0cdec8's, laid out before that commit with the same files uncommitted.
+B1 to B9 are the release run of 1.3, and C1 to C7 the second clone's
+``make signoff RELEASE=1`` against B1 to B4's record, with figures equal
+to the B runs'.
 Runs marked ``*`` at a883908 ran with the tree step and checks of d46a449
 uncommitted, G1 with the SRAM gates hung on the leaf's input net, G2 to G5
 two levels up as committed. G3 is the engine's sign-off of G2, read for its

@@ -16,127 +16,120 @@ The routed engine partition is in `doc/npc_engine_layout.png`.
 
 ## Targets and results
 
-Every figure below comes from the release runs of release 1.2, commit
-43b9908, each in a clean clone with an empty build folder. In the first,
-`make signoff RECORD=1` rebuilt both levels and both ECOs, signed them off
-with the record (N1 to N4), ran the project's checks (N5, N6) and built
-the views (N7); `signoff run --release` then passed on the engine (N8),
-and a machine stop ended the other three bar runs (N9 to N11). In the
-second, `make signoff RELEASE=1` rebuilt everything against that record
-and signed off all four configurations with the release bars (Q1 to Q4),
-with the same figures, checks and views (Q5 to Q7). `make buffer-classes`
-and `make equiv-final` ran on the layouts of both clones (N12, N13; Q8,
-Q9). The record is `runs/012_release_1_2_sram_clock_gating.rst`, and the
-layout pictures are of the release layouts. Commits after 43b9908 change
-only documents, run records, the recorded figures and check scripts that
-no build step reads (`make sram-arrivals`, the ECO default of
-`checks/power_parts.py`). Slacks and clock figures are the sign-off
-command's, on extracted wires, unless marked flat.
+Every figure below comes from the release run of release 1.3, commit
+c0cdec8, in a clean clone with an empty build folder. `make signoff
+RECORD=1` rebuilt both levels and both ECOs, signed them off with the
+record (B1 to B4), ran the project's checks (B5, B6) and built the views
+(B7). `make buffer-classes` and `make equiv-final` ran on its layouts (B8,
+B9). A second clean clone then ran `make signoff RELEASE=1` against that
+record (C1 to C7), and all four configurations passed with the release
+bars and the same figures. The engine's layouts are those of release
+1.2, DEF for DEF, and the top's are new. The record is
+`runs/013_release_1_3_port_defects.rst`, and the layout pictures are of
+the release layouts. Commits after c0cdec8 change only documents, run
+records and the recorded figures. Slacks and clock figures are the
+sign-off command's, on extracted wires, unless marked flat.
 
 | Target | Limit | npc_engine | npc_cluster | Runs |
 |---|---|---|---|---|
-| Setup slack, SS, func | >= 0 at 1.111 ns | +73.4 ps | +53.6 ps (top, engines by their view); +60.5 ps flat | N1, N3, N5 |
-| Hold slack, FF | >= 0 | +7.9 ps | +2.9 ps; +5.8 ps flat | N1, N3, N5 |
-| Shift mode, 10 ns | setup and hold >= 0 | met | met | N1, N3 |
-| Clock insertion (SS, late) | <= 600 ps at every register | 188 ps mean (engine alone) | 498.2 ps latest, 470.8 ps mean over all 38,636 clk registers and SRAM pins, engines included | N1, N5 |
-| Clock skew | <= 100 ps | 17 ps (engine alone) | 46.5 ps over all clk registers, engines included | N1, N5 |
-| Clock slew at typical | <= 60 ps | 38.8 ps (SRAM gates included) | 32.7 ps | N1, N3 |
-| Header interval at header_out | <= 24 cycles | 20.65 cycles | 20.65 cycles | N3 |
-| Engine cycles per packet | <= 192 cycles | 160.15 cycles | 160.15 cycles | N3 |
-| Static IR drop | 0.5% engine, 2.5% top | 0.29% | 0.42% | N1, N3 |
-| SLVT share | <= 25% of cells | 6.3% | 7.4% (engines included) | N5 |
-| Utilization | 54% (engine) | 47.7%, missed and listed | 67.8% | N5, N3 |
-| Die area (locked goals of 1.1) | <= 11,059 and 141,135 um2 | 11,058 um2, 128.79 x 85.86 um | 141,134 um2, 594.00 x 237.60 um | N1, N3 |
-| Outline | 1.5:1 and 2.5:1 | 1.500:1 | 2.500:1 | N5 |
-| Channels between partitions | <= 12 um | | 9.88 um | N5 |
-| Refill loop, own part | <= 12 cycles + store latency | 10 cycles + store latency | | N5 |
-| Cells | at most 20,000 and 34,000 synthesized | 12,554 placed, 9,685 synthesized | 19,826 synthesized | N1, N3 |
-| Repair and hold buffers (1.2: no rise on 1.1) | 2,219 and 18,199 (1.1, L12) | 2,182 | **18,246**, a rise of 47, listed; no delay cell outside hold | N12 |
-| Power, workload (locked goal of 1.2) | at most 155 mW at the cluster | 16.77 mW (14.26 mW SRAMs; 1.1: 22.56) | **139.25 mW** (1.1: 185.33); 139.66 mW after the ECO (1.1: 185.77) | N1, N3, N4 |
-| Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 587 swaps, 0 beyond, 0 left, +66.1 ps / +7.8 ps | 7,533 swaps, 45 beyond (0.10%), 0 left, +50.1 ps / +3.1 ps; +52.5 / +7.0 ps flat | N2, N4, N6 |
-| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | **PASS** (base), **PASS** (ECO) | N1 to N4 |
-| Release bars | SIGNOFF PASS with --release | **PASS** (base), **PASS** (ECO) | **PASS** (base), **PASS** (ECO) | N8, Q1 to Q4 |
+| Setup slack, SS, func | >= 0 at 1.111 ns | +73.4 ps | +80.0 ps (top, engines by their view); +65.3 ps flat | B1, B3, B5 |
+| Hold slack, FF | >= 0 | +7.9 ps | +9.7 ps; +7.8 ps flat | B1, B3, B5 |
+| Shift mode, 10 ns | setup and hold >= 0 | met | met | B1, B3 |
+| Clock insertion (SS, late) | <= 600 ps at every register | 188 ps mean (engine alone) | 433.7 ps latest, 415.3 ps mean over all 38,639 clk registers and SRAM pins, engines included | B1, B5 |
+| Clock skew | <= 100 ps | 17 ps (engine alone) | 41.0 ps over all clk registers, engines included | B1, B5 |
+| Clock slew at typical | <= 60 ps | 38.8 ps (SRAM gates included) | 31.5 ps | B1, B3 |
+| Header interval at header_out | <= 24 cycles | 20.65 cycles | 20.65 cycles | B3 |
+| Engine cycles per packet | <= 192 cycles | 160.15 cycles | 160.15 cycles | B3 |
+| Static IR drop | 0.5% engine, 2.5% top | 0.29% | 0.42% | B1, B3 |
+| SLVT share | <= 25% of cells | 6.3% | 6.5% (engines included) | B5 |
+| Utilization | 54% (engine) | 47.7%, missed and listed | 67.8% | B5, B3 |
+| Die area (locked goals of 1.1) | <= 11,059 and 141,135 um2 | 11,058 um2, 128.79 x 85.86 um | 141,134 um2, 594.00 x 237.60 um | B1, B3 |
+| Outline | 1.5:1 and 2.5:1 | 1.500:1 | 2.500:1 | B5 |
+| Channels between partitions | <= 12 um | | 9.88 um | B5 |
+| Refill loop, own part | <= 12 cycles + store latency | 10 cycles + store latency | | B5 |
+| Cells | at most 20,000 and 34,000 synthesized | 12,554 placed, 9,685 synthesized | 20,378 synthesized | B1, B3 |
+| Repair and hold buffers (no rise on 1.1) | 2,219 and 18,199 (1.1, L12) | 2,182 | 17,563; no delay cell outside hold | B8 |
+| Power, workload (locked goal of 1.2) | at most 155 mW at the cluster | 16.77 mW (1.1: 22.56) | **139.19 mW** (1.2: 139.25); 139.61 mW after the ECO | B1, B3, B4 |
+| Kit update ECO | 0 banned, < 5% beyond swaps, targets met on the new wires | 587 swaps, 0 beyond, 0 left, +66.1 ps / +7.8 ps | 7,611 swaps, 0 beyond, 0 left, +71.8 ps / +9.8 ps; +55.6 / +7.7 ps flat | B2, B4, B6 |
+| Sign-off | SIGNOFF PASS | **PASS** (base), **PASS** (ECO) | **PASS** (base), **PASS** (ECO) | B1 to B4 |
+| Release bars | SIGNOFF PASS with --release | **PASS** (base), **PASS** (ECO) | **PASS** (base), **PASS** (ECO) | C1 to C4 |
 
 ## Status
 
-Release 1.2 is signed off at both levels, base and ECO: npc_engine,
+Release 1.3 is signed off at both levels, base and ECO: npc_engine,
 npc_engine_eco, npc_cluster and npc_cluster_eco end SIGNOFF PASS in the
-release run (N1 to N4), and with the release bars (Q1 to Q4). One of the
-project's own scripts still misses its target (the engine's utilization,
-47.7% against 54%, listed in `signoff/pending`), so the design as a whole
-is not signed off.
+release run (B1 to B4), and with the release bars (C1 to C4). One of the
+project's own scripts still
+misses its target (the engine's utilization, 47.7% against 54%, listed in
+`signoff/pending`), so the design as a whole is not signed off.
 
-Closed in release 1.2:
-- Every SRAM is clocked by a gate of its own (ICGx5) only in the cycles
-  that access it. The cluster's workload power is 139.25 mW against the
-  locked goal of 155 mW (N3), 139.66 mW after the kit update (N4), from
-  185.33 mW in 1.1. The engine's SRAM clock pins fell from 9.68 to
-  3.92 mW; the stated SRAM figures (9.8 mW an engine) stay at full
-  activity, as the requirements fix them for IR analysis.
-- The instruction cache's chip enables became `(running & ~hold) |
-  beat_write` and `(running & ~hold) | tag_write`. The locked bench passes
-  unchanged on the RTL and the netlists of both levels (N1 to N4), with
-  coverage and mutants.
-- `make check-sram-clocks` (CI and `make checks`) shows that every
-  chip-enable cycle clocks its SRAM and that no SRAM is clocked without an
-  access, and binds the gated-clock check to the new gates. Each check was
-  seen failing on an altered copy. It also kills the one sign-off mutant
-  on the new enables that the locked bench cannot (the tag gate's enable
-  stuck at 1).
-- The tree step hangs each SRAM gate two levels above the nearest register
-  leaf, so that the SRAM pins sit 9 to 13 ps before the registers' mean.
-  `checks/sram_clock_gates.sh` (CI and `make checks`) fails unless every
-  SRAM clock pin has a gate of its own; it fails on 1.1's engine.
-- The top holds each port's buffer from detailed placement on, after the
-  tree step's repair took two out in the first release run (M3).
-- The top's kit-update ECO repairs hold with 7 ps in hand, covering the
-  offset that sign-off read below the ECO's own timing (4.0 ps in N4,
-  3.8 ps in 1.1).
-- The clock spread over all registers is 46.5 ps, from 64.3 ps in 1.1.
-- `make equiv-final` proves the routed netlists of both levels, base and
-  ECO, against the RTL (N13). The views' manifest names 43b9908 without
-  `-dirty` (N7).
+Closed in release 1.3:
+- After a core reset the APB block's core side comes up only on an
+  acknowledgement that the `pclk` side gave after that reset began, so a
+  write raised behind a second reset soon after the first, or behind a
+  core reset just after presetn, is not carried out (design review
+  DR-41).
+- An APB access is taken in its setup cycle even right behind another, so
+  presetn just after its setup cycle no longer loses a write (DR-42).
+- The lookup accelerator keeps one in-flight bit per tag, and a response
+  whose own tag has nothing in flight is dropped and counted, also when
+  the other word of its context is in flight (DR-43).
+- The testbench checks each case in its existing runs (reset_core,
+  reset_apb, slots). Each check failed on release 1.2's RTL and passes
+  now. The release check of the request valids judges from the third
+  edge after a reset's assertion, as the ports behave.
+- The top's design repair and the limits report see the slew of the
+  scan-enable tree, which case analysis hid from the flow's timer; the
+  first release run's top failed sign-off on one branch of it (A3).
+- The specification, interface and integration notes state the rules a
+  verifier needs that they had left open or stated wrongly: the reset
+  edges of both levels' ports, the stall of every store to a half, jump
+  target errors, the work half after DONE, the hash chain rule, the first
+  sequence number, the watchdog at a lowered limit, the direct read's
+  word, table writes during lookups, loads of write-only engine
+  registers, a stopped pclk and accesses held after presetn.
+- The top's repair and hold buffers are 17,563 (B8), below 1.1's 18,199,
+  and its sign-off hold at FF is +9.7 ps (B3).
 
 Open:
-- The top's repair and hold buffers are 18,246 against 1.1's 18,199 (N12),
-  a rise of 47. The engine's fell from 2,219 to 2,182.
 - The engine's utilization is 47.7% against 54%, listed in
   `signoff/pending`. The 84 um data SRAM at 1.5:1 sets the outline.
-- The clock spread is 46.5 ps, not back to 1.1's first run's 39.1 ps, and
-  every arrival is about 50 ps later than in 1.1 (470.8 ps mean). The
-  late end is the lookup accelerator's gated storage rows, 18 ps after the
-  engines' mean, behind trees four levels deep below their clock gates
-  (Q10). Routing brought most of the top's tree 26 to 39 ps earlier than
-  the tree step's estimate, and those branches 4 ps. Three settings of the
-  top's tree builder gave the same tree and a fourth a wider spread (Q11
-  to Q14).
-- The top's hold at FF is +2.9 ps at sign-off (N3), +5.8 ps flat (N5).
+- The clock spread is 41.0 ps (B5), not back to 1.1's first run's
+  39.1 ps.
+- After a core reset shorter than the round trip to `pclk` and back, APB
+  accesses end with apb_slverr for a few `pclk` cycles longer than in 1.2,
+  and the core side cannot come up while `pclk` is stopped.
+- The APB block's epoch bit and its copy have no reset value; in
+  four-state simulation they settle through an if-else branch on an
+  unknown.
+- The stray lookup responses of the slots run (four) carry tag bit 4 for
+  a context whose single word is in flight. A stray key word beside a
+  hash result word in flight is not sent.
 - The SRAM access checks run on the RTL. In shift they cover one 64-cycle
   window with `scan_en` forced, and the netlist shift test does not watch
   the SRAM pins.
 - The smaller die holds 48 VSS bumps against 60 of VDD (design review
-  DR-32). The top's static drop is 0.42% (N3) against its 2.5% share.
-- The clock-gate mutant of the engine's register file survives the
-  sign-off draw, as in 1.1. The clock-gate check of `tb/run.sh` catches
-  it, but the sign-off bench may not hold that check.
-- The SRAMs have typical-only views, the locked top cell figure (34,000) is
-  twice the plan's, and the scan-enable tree is judged by sign-off alone,
-  as in 1.0.
-- The flow's power estimate, which judged the changes at global routing,
-  propagates a fixed input activity; only its clock part was used.
+  DR-32). The top's static drop is 0.42% (B3) against its 2.5% share.
+- The clock-gate mutant of the engine's register file can survive the
+  sign-off draw, as in 1.1 and 1.2. The clock-gate check of `tb/run.sh`
+  catches it, but the sign-off bench may not hold that check.
+- The SRAMs have typical-only views, the stated SRAM figures stay at full
+  activity, the locked top cell figure (34,000) is twice the plan's, and
+  the scan-enable tree is judged by sign-off and the limits report alone.
 
 
 ## Releases
 
-Release 1.2 is commit 43b9908, release 1.1 is commit 39c8a7c and release
-1.0 is commit 66aeab9. Each still builds its own layouts and views from
-its own files. 1.2's first release run, at 18a6dd6, failed the top's port
-buffer check and is superseded. No release tag is kept in the repository.
-The deliverables, the make target that builds each, and the known misses
-of every release are listed in `doc/release.rst`. The integration notes
+Release 1.3 is commit c0cdec8, release 1.2 is commit 43b9908, release 1.1
+is commit 39c8a7c and release 1.0 is commit 66aeab9. Each still builds its
+own layouts and views from its own files. 1.3's first release run, at
+a5592ef, failed the top's gate-level runs and one slew branch, and is
+superseded. No release tag is kept in the repository. The deliverables,
+the make target that builds each, and the known misses of every release
+are listed in `doc/release.rst`. The integration notes
 (`doc/integration.rst`) give the pin rows, clock arrival at the port
 registers, port budgets, supplies and bump feed points, the views for base
-and ECO, and the reset and scan hookup of release 1.2.
+and ECO, and the reset and scan hookup of release 1.3.
 
 ## Layout of the repository
 
@@ -168,9 +161,9 @@ does not contain.
   both levels with coverage and mutants, the own bench with the clock-gate
   check, the SRAM clock checks, the engine flow through placement with its
   checks, the SRAM gate trace and the equivalence proof, and the early
-  constraint run of the top. `.ci/run` on a fresh clone of cbd4243
-  (release 1.2's record; its build files are 43b9908's), with an empty
-  HOME, passed 7 of 7 steps in 733 s.
+  constraint run of the top. `.ci/run` on a fresh clone of cd8cbc8
+  (release 1.3's record; its build files are c0cdec8's), with an empty
+  HOME, passed 7 of 7 steps in 555 s.
 - `make place-engine`, `make route-engine`, `make gds-engine` and the same
   with `-cluster` build a level's stages into `build/`. A stage runs again
   only when the content of its inputs, settings or command changes.
@@ -181,9 +174,8 @@ does not contain.
   into `build/views/` with a manifest.
 - `make signoff RECORD=1` rebuilds both levels and their ECOs, runs the
   sign-off command on each and records the figures, then the project's own
-  scripts and the views. The release runs took 2 h 13 min (N1 to N7)
-  and, with `RELEASE=1`, 1 h 50 min (Q1 to Q7) on 15 cores, most of it in
-  the top's two sign-off runs. Every step runs
+  scripts and the views. The release run took 55 min (B1 to B7) on 15
+  cores, most of it in the top's two sign-off runs. Every step runs
   whatever an earlier one gave, and the last lines count the steps that
   passed and failed. `RELEASE=1` applies the release bars instead, which
   compare the figures with the record.
