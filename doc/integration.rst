@@ -115,10 +115,10 @@ cycles) before their first fetch. The memory request valids stay low, and
 responses are dropped, for the 64 cycles after the top's logic leaves
 reset, which is 68 cycles after the pin. APB accesses end with apb_slverr
 until the ``pclk`` side has seen the core side down since the reset began
-and then up again, about two ``pclk`` cycles after the release of a long
-reset and a few more after a short one. The configuration registers are back at their reset
-values, so the table bases and the mask must be written again before
-traffic that needs lookups.
+and then up again, up to the third ``pclk`` edge after the release or the
+sixth after the assertion, whichever is later. The configuration
+registers are back at their reset values, so the table bases and the mask
+must be written again before traffic that needs lookups.
 
 
 Clocks
@@ -278,10 +278,9 @@ Known weaknesses
   design repair and the limits report lift that case analysis to see its
   slew; the engine's repair does not, and its tree is judged by sign-off
   and the limits report.
-- After a core reset shorter than the round trip to ``pclk`` and back,
-  APB accesses end with apb_slverr for a few ``pclk`` cycles longer than
-  in 1.2, and the core side of the APB block cannot come up while
-  ``pclk`` is stopped.
+- The core side of the APB block cannot come up after a core reset while
+  ``pclk`` is stopped, so APB accesses end with apb_slverr until it runs
+  again (Reset).
 - The engine fills 47.7% of its core against the 54% of its specification.
   The outline is set by the 84 um data SRAM at 1.5:1, so the cluster is
   larger than its logic needs.

@@ -140,8 +140,8 @@ depending on the phase of the two clocks. An access that follows another
 at once raises its request as soon as the last acknowledge has fallen, so
 it can wait 1 cycle more. An access set up within the 4 ``pclk`` cycles
 after presetn's release, while apb_ready is still held low, waits for the
-end of those cycles and then takes its 3 or 4 wait states. An access that
-meets a core reset ends in its first access cycle with apb_slverr.
+end of those cycles and is then answered as one set up then. An access
+that meets a core reset ends in its first access cycle with apb_slverr.
 
 apb_rdata holds the value of the last read that completed without an error.
 A read that ends with apb_slverr leaves it unchanged, except a read of an
@@ -403,7 +403,8 @@ Where requests meet
        once the core is up the register reads its reset value.
    * - presetn during an APB access or its handshake
      - apb_ready falls on the second ``pclk`` edge after the assertion and
-       the access gets no answer. A write whose setup cycle had ended before
+       the access gets no answer. presetn resets the requester too, which
+       abandons the access. A write whose setup cycle had ended before
        the assertion is done in the core, also when it followed another
        access at once. The first access after the release waits until the
        core has dropped the old acknowledge.

@@ -81,10 +81,9 @@ Known misses and weaknesses of 1.3:
 
 - The engine fills 47.7% of its core against the specification's 54%, as
   in 1.1 and 1.2 (pending row ``utilization_npc_engine``).
-- After a core reset shorter than the round trip to ``pclk`` and back,
-  APB accesses end with apb_slverr for a few ``pclk`` cycles longer than
-  in 1.2, until the ``pclk`` side has seen the core side down and up
-  again. The core side cannot come up while ``pclk`` is stopped.
+- After a core reset, APB accesses end with apb_slverr until the
+  ``pclk`` side has seen the core side down and up again (specification,
+  Resets). The core side cannot come up while ``pclk`` is stopped.
 - The epoch bit and its copy have no reset value. In four-state
   simulation they settle through an if-else branch on an unknown, which
   takes one arm as hardware would take one value.

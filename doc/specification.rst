@@ -569,19 +569,20 @@ cluster are lost.
   against a memory outside its bound.
 - An APB access during the reset ends at once with apb_slverr, and a write
   is dropped. The core's state reaches ``pclk`` through a synchronizer, so
-  accesses keep ending this way for two or three ``pclk`` cycles after the
-  release. After the reset the core side stays down until the ``pclk``
-  side has seen it down, which ends any open access with apb_slverr, and
-  until the request is low. A reset shorter than a ``pclk`` period is
-  therefore still seen there, and no access can hang. No write that was
-  open when the reset began, or raised behind it before ``pclk`` saw it, is
-  carried out after the reset. One done before it is undone by it, so the
-  register reads its reset value whatever the response. An access that a
-  reset meets ends within 16 ``pclk`` cycles of its setup cycle. The
-  ``pclk`` side answers only a reset that it has seen begin, so this holds
-  for a second reset soon after the first and in either order of the two
-  resets. It answers while ``presetn`` is asserted too, and ``presetn``
-  itself gives no answer.
+  accesses keep ending this way until the ``pclk`` side has seen the core
+  side up again, that is, up to the third ``pclk`` edge after the release or
+  the sixth after the assertion, whichever is later. After the reset the
+  core side stays down until the ``pclk`` side has seen it down, which ends
+  any open access with apb_slverr, and until the request is low. A reset
+  shorter than a ``pclk`` period is therefore still seen there, and no
+  access can hang. No write that was open when the reset began, or raised
+  behind it before ``pclk`` saw it, is carried out after the reset. One done
+  before it is undone by it, so the register reads its reset value whatever
+  the response. An access that a reset meets ends within 16 ``pclk`` cycles
+  of its setup cycle. The ``pclk`` side answers only a reset that it has
+  seen begin, so this holds for a second reset soon after the first and in
+  either order of the two resets. It answers while ``presetn`` is asserted
+  too, and ``presetn`` itself gives no answer.
 
 **presetn alone** resets the ``pclk`` side of the APB block. The
 configuration, the counters and all packet traffic are unaffected.
@@ -591,8 +592,8 @@ configuration, the counters and all packet traffic are unaffected.
   before the assertion is done in the core all the same, also when it
   followed another access at once.
 - apb_ready stays low until 4 ``pclk`` cycles after the release. An access
-  set up in those cycles waits for their end and then takes its 3 or 4
-  wait states. The first access after them waits until the core side has
+  set up in those cycles waits for their end and is then answered as one
+  set up then. The first access after them waits until the core side has
   dropped the old acknowledge, then proceeds normally.
 
 The outcome of each case at the ports is given in *Suleja-NPC interfaces*.

@@ -296,10 +296,10 @@ for; the synthesized netlist was not compared cell by cell with 1.2's.
 Not checked or still open
 -------------------------
 
-- After a core reset shorter than the round trip to ``pclk`` and back, APB
-  accesses end with apb_slverr for a few ``pclk`` cycles longer than in
-  1.2, and the core side cannot come up while ``pclk`` is stopped. The
-  wait after such a reset was not measured across clock phases.
+- After a core reset, APB accesses end with apb_slverr until the ``pclk``
+  side has seen the core side up again, and the core side cannot come up
+  while ``pclk`` is stopped. The wait after a short reset was not measured
+  across clock phases in these runs.
 - The epoch bit and its copy have no reset value. The four-state run
   resolves them through an if-else branch on an unknown, which is
   optimistic in the way Verilog's ``if`` is; the gate-level runs from

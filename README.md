@@ -96,9 +96,9 @@ Open:
   `signoff/pending`. The 84 um data SRAM at 1.5:1 sets the outline.
 - The clock spread is 41.0 ps (B5), not back to 1.1's first run's
   39.1 ps.
-- After a core reset shorter than the round trip to `pclk` and back, APB
-  accesses end with apb_slverr for a few `pclk` cycles longer than in 1.2,
-  and the core side cannot come up while `pclk` is stopped.
+- After a core reset, APB accesses end with apb_slverr until the `pclk`
+  side has seen the core side up again (specification, Resets), and the
+  core side cannot come up while `pclk` is stopped.
 - The APB block's epoch bit and its copy have no reset value; in
   four-state simulation they settle through an if-else branch on an
   unknown.
