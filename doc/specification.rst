@@ -625,7 +625,8 @@ errors         every error cause, endless programs, a healthy header behind a
                stuck one, and the watchdog's count at its top
 reset_core     rst_n in mid-traffic, at four phases of the period, and after one,
                two and three beats of an output header, then writes across a
-               second short core reset soon after the first
+               second short core reset soon after the first, and an output
+               header whose last beat is taken at the reset's second edge
 reset_apb      presetn during accesses and at four phases of the period, a core
                reset in the setup cycle of a write just after presetn, and
                presetn just after the setup cycle of a write behind a read
@@ -635,7 +636,7 @@ slots          result slots, launches and returns on one slot, and stray lookup
                responses for the idle word of a context with a read in flight
 ============== ===================================================================
 
-Two runs carry directed checks for rules that results alone do not show.
+Three runs carry directed checks for rules that results alone do not show.
 
 - The errors and apb runs take every engine through four cold lines after
   each core reset, with a taken jump ending the first and a taken branch
@@ -647,6 +648,10 @@ Two runs carry directed checks for rules that results alone do not show.
   store, then exactly one limit with the error bit and the store landed,
   then no error. The limits are derived from the program's instruction
   count and stalls by the case generator.
+- The reset_core run holds the last beat of an output header until rst_n
+  has fallen and takes it at the reset's second edge. The header must
+  arrive whole, and ``PACKETS_OUT`` must read 0 after the release, since a
+  header that leaves as the reset begins is not counted.
 
 In every run the lookup memory model fails a request whose tag is still in
 flight.

@@ -1642,6 +1642,56 @@ module npc_cluster_tb;
         lookup_latency_min = 24;
         lookup_latency_max = 24;
         cut_output_headers();
+        last_beat_at_reset_entry();
+    endtask
+
+    // LAST OUTPUT BEAT AT THE EDGE WHERE THE RESET ACTS
+    // The sink holds the fourth beat of a header, rst_n falls half a cycle after
+    // an edge, and the sink raises ready at the next edge, so the beat moves at
+    // the second edge after the fall: the last edge before the valid outputs
+    // fall. The header arrives whole, and the counters, which that same edge
+    // puts into reset, must read 0 after the release: PACKETS_OUT counts no
+    // packet sent before the reset.
+
+    task automatic last_beat_at_reset_entry();
+        int start = cycle;
+        int out_before;
+
+        sink_hold_after = 3;
+        while (!(sink_held && header_out_valid) && cycle - start < 4000)
+            @(posedge clk);
+        if (!(sink_held && header_out_valid)) begin
+            fail("header_out never waited with the fourth beat of a header within 4000 cycles");
+            finish_run();
+        end
+        source_enable = 1'b0;
+        out_before = out_count;
+        @(negedge clk);
+        rst_n = 1'b0;
+        core_resets++;
+        sink_hold_after = 0;
+        clear_stale_counts();
+        $display("core reset at cycle %0d with the fourth beat of a header waiting on header_out", cycle);
+        @(posedge clk);
+        @(negedge clk);
+        if (!(header_out_valid === 1'b1 && header_out_ready === 1'b1 && header_out_last === 1'b1))
+            fail($sformatf("the fourth beat was not offered and taken before the reset's second edge (valid %b, ready %b, last %b)",
+                           header_out_valid, header_out_ready, header_out_last));
+        wait_cycles(8);
+        if (out_count != out_before + 1)
+            fail($sformatf("%0d whole headers arrived across the reset, expected the one whose last beat moved at its second edge",
+                           out_count - out_before));
+        release_core_reset();
+        subsequence = 1'b1;
+
+        wait_for_filler();
+        reconfigure_after_core_reset();
+        register_expect(REG_PACKETS_OUT, 0, "PACKETS_OUT after a core reset whose second edge took a header's last beat");
+        while (source_busy || since_release < 80)
+            @(posedge clk);
+        register_expect(REG_HEADERS_DROPPED, fragments_since_reset, "HEADERS_DROPPED after the cut input header");
+        source_enable = 1'b1;
+        check_headers_after_release(6);
     endtask
 
     // SHORT CORE RESETS DURING A WRITE
