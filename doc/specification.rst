@@ -666,6 +666,26 @@ and edges without an access, outside shift, must stay within a bound
 stated from the gate enable (0, since the gate enable is the chip enable).
 It also binds the gate check to the SRAM gates.
 
+The engine testbench drives one engine at its own ports in a single run
+(``+test=refill``). The engine's interface lets the top return the refill
+credit at any time after it has taken the request, but the cluster's refill
+arbiter returns it when it grants, before the line's first beat. A miss
+that finds the credit still out, and must wait for it before it requests
+its line, can therefore occur only at the engine's own ports. The run's
+program is a chain of 50 lines, built by the bench, each entered once from
+the line before, and every other line is left by a jump at once. The store
+answers each request after 2 to 8 cycles, with or without an idle cycle
+between beats, and returns the credit at one of 13 points, from the cycle
+after the request to 80 cycles after the last beat. The run fails on a
+request without the credit, a request while a line is returning, a line
+out of chain order, a wrong lookup key, or no lookup within 12,000 cycles.
+It must also see at least one request that waited for its credit. The
+engine keeps its default of 12 result slots, because a sign-off bench may
+not set parameters, and the fetch unit has no such parameter. The run is
+part of ``tb/run.sh`` and, as an extra bench of the engine's sign-off
+configuration, of its coverage and mutant checks. Sign-off's bench check
+does not run it.
+
 With these checks the redirect flag held set (cluster draw) and a store
 landing in the watchdog's cycle (engine draw) are caught. The inverted
 clock of register x7's gate (engine draw) is caught by the gate check in

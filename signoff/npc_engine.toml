@@ -37,6 +37,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# The engine at its own ports: refills with the credit returned before, with and after the
+# line, which the cluster's arbiter never does, since it returns the credit when it grants.
+[[extra_bench]]
+top = "npc_engine_tb"
+files = ["tb/npc_engine_tb.sv"]
+plusargs = ["+test=refill"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]

@@ -29,7 +29,7 @@ ci-step-cluster-function:
 	signoff run signoff/npc_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-cluster
 
 # The same twelve runs with the clock-gate check bound in, which the
-# sign-off bench may not hold.
+# sign-off bench may not hold, and the engine bench's run.
 ci-step-own-bench:
 	BENCH_BUILD=$(CI_OUT)/bench tb/run.sh
 
