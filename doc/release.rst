@@ -92,6 +92,10 @@ Known misses and weaknesses of 1.3:
   result word in flight is not sent.
 - The clock spread is 41.0 ps (B5), not back to 1.1's first run's
   39.1 ps.
+- The testbench of 1.3 passes with the core reset's clear of
+  ``packet_sent`` removed, and with the fetch unit's wait for a refill
+  credit returned after the line removed. The checks that catch both were
+  added on main after the release, and 1.3's RTL passes them.
 - The weaknesses of 1.2 below that are not named here stand, but for the
   top's repair and hold buffers (17,563 now, below 1.1's 18,199), its hold
   at FF (+9.7 ps now) and the scan-enable tree, which the top's repair

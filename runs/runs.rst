@@ -158,6 +158,14 @@ C4  c0cdec8  npc_cluster ECO bars (PASS)        +71.8  0   +9.8    0          0 
 C5  c0cdec8  both        project checks         +65.3  0   +7.8    n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
 C6  c0cdec8  both        project checks, ECO    +55.6  0   +7.7    n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
 C7  c0cdec8  both        views                  n/a    n/a n/a     n/a        n/a n/a      ``013_release_1_3_port_defects.rst``
+H1  3836878  both        own bench (PASS)       n/a    n/a n/a     n/a        n/a n/a      ``014_bench_faults.rst``
+H2  3836878* npc_engine  bench with fault, PASS n/a    n/a n/a     n/a        n/a n/a      ``014_bench_faults.rst``
+H3  3836878* npc_cluster bench with fault, PASS n/a    n/a n/a     n/a        n/a n/a      ``014_bench_faults.rst``
+H4  45b4e45  both        own bench (PASS)       n/a    n/a n/a     n/a        n/a n/a      ``014_bench_faults.rst``
+H5  45b4e45* npc_engine  bench with fault, FAIL n/a    n/a n/a     n/a        n/a n/a      ``014_bench_faults.rst``
+H6  45b4e45* npc_cluster bench with fault, FAIL n/a    n/a n/a     n/a        n/a n/a      ``014_bench_faults.rst``
+H7  45b4e45  npc_cluster function checks (PASS) n/a    n/a n/a     n/a        n/a n/a      ``014_bench_faults.rst``
+H8  45b4e45  npc_engine  function checks (PASS) n/a    n/a n/a     n/a        n/a n/a      ``014_bench_faults.rst``
 === ======== =========== ====================== ====== === ======= ========== === ======== ====================================
 
 A1 to A7 are the first release run of 1.3, at a5592ef, whose top failed
@@ -167,6 +175,9 @@ c0cdec8's, laid out before that commit with the same files uncommitted.
 B1 to B9 are the release run of 1.3, and C1 to C7 the second clone's
 ``make signoff RELEASE=1`` against B1 to B4's record, with figures equal
 to the B runs'.
+H1 to H8 are testbench runs on RTL that equals release 1.3's. Runs marked
+``*`` at 3836878 and 45b4e45 ran on a copy of the tree with one RTL fault
+put in by hand.
 Runs marked ``*`` at a883908 ran with the tree step and checks of d46a449
 uncommitted, G1 with the SRAM gates hung on the leaf's input net, G2 to G5
 two levels up as committed. G3 is the engine's sign-off of G2, read for its
