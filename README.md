@@ -63,6 +63,21 @@ project's own scripts still
 misses its target (the engine's utilization, 47.7% against 54%, listed in
 `signoff/pending`), so the design as a whole is not signed off.
 
+Since release 1.3 the testbench has two more checks, and the RTL, the
+constraints and the layouts are unchanged, so the figures above stand.
+- The reset_core run takes the last beat of an output header at the
+  second edge of a core reset, and `PACKETS_OUT` must read 0 after the
+  release.
+- An engine bench drives one engine at its own ports, with the refill
+  credit returned from the cycle after each request to 80 cycles after its
+  line, which the cluster's refill arbiter never does. It runs in
+  `tb/run.sh` and in the engine's coverage and mutant checks, where it
+  brings line and branch coverage to 100% (run H8). Sign-off's bench check
+  and the release bars do not count it.
+- Release 1.3's testbench passed with either fault that these checks
+  catch (runs H2 and H3, `runs/014_bench_faults.rst`), and each check
+  fails with its fault (H5, H6).
+
 Closed in release 1.3:
 - After a core reset the APB block's core side comes up only on an
   acknowledgement that the `pclk` side gave after that reset began, so a
@@ -112,7 +127,9 @@ Open:
   DR-32). The top's static drop is 0.42% (B3) against its 2.5% share.
 - The clock-gate mutant of the engine's register file can survive the
   sign-off draw, as in 1.1 and 1.2. The clock-gate check of `tb/run.sh`
-  catches it, but the sign-off bench may not hold that check.
+  catches it, but the sign-off bench may not hold that check. The tag
+  SRAM gate's enable stuck at 1 survives the engine's draw too (H8), and
+  only `make check-sram-clocks` catches it.
 - The SRAMs have typical-only views, the stated SRAM figures stay at full
   activity, the locked top cell figure (34,000) is twice the plan's, and
   the scan-enable tree is judged by sign-off and the limits report alone.
@@ -136,7 +153,7 @@ and ECO, and the reset and scan hookup of release 1.3.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of the wrappers (`common/`), the engine (`engine/`) and the top (`top/`) |
-| `tb/` | the self-checking cluster testbench and behavioural SRAM models |
+| `tb/` | the self-checking cluster and engine testbenches and behavioural SRAM models |
 | `model/` | the reference model (instruction-set model, lookups) and the Murphi models |
 | `firmware/` | the forwarding program and the test programs, RV32I assembly |
 | `tests/` | the test-case generator, generated cases in `tests/cases/`, CI targets |
@@ -158,12 +175,13 @@ Sign-off is the installed `signoff` command, which the project needs and
 does not contain.
 
 - `make test` runs what CI runs: the model tests, the function checks of
-  both levels with coverage and mutants, the own bench with the clock-gate
-  check, the SRAM clock checks, the engine flow through placement with its
+  both levels with coverage and mutants, the own bench (the twelve cluster
+  runs with the clock-gate check, and the engine bench), the SRAM clock
+  checks, the engine flow through placement with its
   checks, the SRAM gate trace and the equivalence proof, and the early
-  constraint run of the top. `.ci/run` on a fresh clone of cd8cbc8
-  (release 1.3's record; its build files are c0cdec8's), with an empty
-  HOME, passed 7 of 7 steps in 555 s.
+  constraint run of the top. `.ci/run` on a fresh clone of 45b4e45
+  (release 1.3's build files and the two checks added since), with an
+  empty HOME, passed 7 of 7 steps in 461 s, the own bench 13 of 13 runs.
 - `make place-engine`, `make route-engine`, `make gds-engine` and the same
   with `-cluster` build a level's stages into `build/`. A stage runs again
   only when the content of its inputs, settings or command changes.
