@@ -2,9 +2,9 @@ Two faults that release 1.3's testbench passed
 ==============================================
 
 Two one-line faults in the RTL of release 1.3 passed every test that CI
-runs. We put each in by hand on a copy of the tree, saw the twelve runs
-of ``tb/run.sh`` pass with it (H2 and H3 at 3836878), added a check for
-each, and ran the faults again (H5 and H6). The RTL, constraints and
+runs. With each put into a copy of the tree, the twelve runs of
+``tb/run.sh`` pass (H2 and H3 at 3836878). A check for each was added, and
+the faults were run again (H5 and H6). The RTL, constraints and
 layouts are unchanged, so release 1.3's sign-off figures stand.
 
 Refill credit returned after the line

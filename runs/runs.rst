@@ -177,7 +177,7 @@ B1 to B9 are the release run of 1.3, and C1 to C7 the second clone's
 to the B runs'.
 H1 to H8 are testbench runs on RTL that equals release 1.3's. Runs marked
 ``*`` at 3836878 and 45b4e45 ran on a copy of the tree with one RTL fault
-put in by hand.
+put in.
 Runs marked ``*`` at a883908 ran with the tree step and checks of d46a449
 uncommitted, G1 with the SRAM gates hung on the leaf's input net, G2 to G5
 two levels up as committed. G3 is the engine's sign-off of G2, read for its
